@@ -1,0 +1,265 @@
+Wadi-HIST specification
+=======================
+
+Wadi-HIST is the histogram and tracking engine of a four-channel scanning lidar receiver, built in IHP
+SG13G2 at 117.5 MHz. For each receive channel it sorts the front end's timestamps into range gates that
+follow the tracked targets, builds a histogram of each gate over an adaptive number of shots, finds the
+peak, and feeds the peak back through an alpha-beta filter that places the gate for the next dwell.
+Configuration comes in and track reports go out as packets on a 50 MHz host link.
+
+Everything seen at the ports is in *Interface of wadi_hist*. This note covers the structure, the numbers
+and the physical plan.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+     - Value
+   * - Top level
+     - ``wadi_hist``
+     - one instance of the block
+   * - Partition
+     - ``hist_channel``
+     - ``u_channel0`` to ``u_channel3``, channel order west to east, hardened once and placed four times
+   * - Core clock
+     - ``clk``
+     - 8.51 ns in ``func``, 40 ns in ``shift``
+   * - Host clock
+     - ``host_clk``
+     - 20 ns in ``func``, 40 ns in ``shift``, asynchronous to ``clk``
+   * - Modes
+     - ``func``, ``shift``
+     - ``shift`` holds ``scan_en`` = 1 and ``test_mode`` = 1 by case analysis
+   * - Resets
+     - ``rst_n``, ``host_rst_n``
+     - active low, asserted asynchronously, released through two-flop synchronizers
+   * - Gates per channel
+     - ``GATES``
+     - 32, set in ``hist_pkg``
+
+The partition has ``clk`` only. Its ``rst_n`` comes from the top's synchronizer through one top flop and
+is a synchronous release inside the partition. In ``test_mode`` the top's ``rst_n`` pin drives it
+directly, so no scan flop drives a reset during shift.
+
+Shared numbers
+--------------
+
+* A timestamp LSB is 8.51 ns / 64 = 133 ps, or 2.0 cm of range. ``ts[15:6]`` is the core cycle after the
+  shot, so the timestamp range is 1,024 cycles (8.71 us, 1,306 m).
+* The minimum shot interval equals the timestamp range, 1,024 cycles. A shorter strobe is ignored by the
+  top (see the interface).
+* A bin is ``2^BIN_SHIFT`` LSBs, so a gate of 64 bins spans 64 LSBs (1.28 m) at ``BIN_SHIFT`` 0 and
+  4,096 LSBs (82 m, 64 cycles) at ``BIN_SHIFT`` 6.
+* ``FE_LAG`` is at most 127 cycles, so the close of a gate at the end of the range comes at most 1,023 +
+  127 + 1 = 1,151 cycles after its shot's strobe. An 11-bit count covers it.
+* A dwell is 4 to 64 shots. The time between two dwell centres is ``(N_previous + N_next) / 2`` shots
+  within a sector. Across a sector change or a long wait it is the real number of shots, taken from the
+  shot numbers, so the rate update divides by the true elapsed time.
+* Histogram word address is ``{buffer, gate[4:0], bin[5:1]}``. The memory is selected by ``{buffer,
+  gate[4]}``, its address is ``{gate[3:0], bin[5:1]}``, and ``bin[0]`` picks the 16-bit half by bit mask.
+  Two buffers of 32 gates of 32 words fill the four 512x32 memories exactly.
+* Track index is ``{sector[2:0], channel[1:0], gate[4:0]}``, 1,024 records of 128 bits. Bank is
+  ``sector[0]``, so a track and the next sector's track sit in different banks.
+
+Partition units
+---------------
+
+Listed in data-flow order.
+
+* **Front-end port.** ``fe_ts`` and ``fe_ts_valid`` go into flops at the south pins with no logic ahead.
+  Two stages copy the timestamp into two and then eight registers, one for each group of four gates. No
+  register drives more than eight loads, counting its scan output. The shot count is copied the same way.
+* **Gate table.** 32 entries of start, exponent, shot count, open and pending flags, first-shot flag and
+  buffer bit. Each entry loads behind its own clock gate. It is written only from ``gate_*``.
+* **Match unit.** Two comparators per gate (start and end), qualified by the dwell's acceptance window,
+  then a priority encoder. The buffer bit is read at the compare and travels with the event, so a close
+  that flips the buffer never moves an event already matched. The output is ``{buffer, gate, bin}``.
+* **Accumulator.** Reads port A, increments, and writes port B with the half-word mask, saturating at
+  65,535. Read data is captured by flops beside the memory pins, because the memory's clock-to-output is
+  6.6 ns at the slow corner. The memory has no conflict handling between its ports, so forwarding compares
+  whole word addresses and forwards the whole 32-bit word. No event uses read data of a word that has a
+  write in flight or landing on the same edge. The memory wrapper asserts that port A never reads the word
+  that port B writes on the same edge.
+* **Window-enable generator.** The copied shot count is compared with every armed gate's first and last
+  cycle less ``WIN_LEAD``, and the OR of the 32 results is registered in the flop that drives
+  ``fe_win_en``. The count runs ahead by the generator's own pipeline, so the flop's output matches the
+  shot cycle from cycle 6 on.
+* **Close control.** A dwell in its last shot closes at count ``last + FE_LAG + 1``. The compare is made
+  at the match stage, so every timestamp that arrived by count ``last + FE_LAG`` is matched with the old
+  buffer. The count is not restarted by the next strobe for a gate waiting to close, and such a gate does
+  not count that strobe as a shot.
+* **Revision.** A gate write takes effect at once when its cycle ``w`` satisfies ``w + 4 <= first -
+  WIN_LEAD``, and that shot is then the first of the new dwell. Otherwise it takes effect at the next
+  strobe. A new dwell accepts timestamps from count ``first`` on in its first shot.
+* **Peak finder.** Two lanes, one for gates 0 to 15 and one for gates 16 to 31, since their closed buffers
+  always sit in different memories. Each lane takes its closed gates in closing order and starts a gate
+  once the last event matched to its closed buffer has been written. It reads one word (two bins) a cycle,
+  keeps the first maximum inside the search window, its neighbours and the sum, and clears each word on
+  port B three cycles after its read. The accumulator has priority on both ports, so a lane waits in any
+  cycle in which the accumulator uses its memory. The report is offered only after the last clear.
+* **Top interface and registers.** Registers at the north pins for ``gate_*``, ``peak_*``, ``close_*`` and
+  ``cfg_*``, the channel registers, the clear after reset and the drain after a disable.
+
+Top units
+---------
+
+* **Shot and azimuth port.** ``fe_shot`` and ``fe_azimuth`` are registered at the south pins in the central
+  channel. The strobe filter, shot number and sector live here. The accepted strobe is registered once in
+  the strip under the partitions and reaches each partition's south ``shot`` pin with the same delay (edge 2
+  of the shot).
+* **Host link.** A receiver and a transmitter on ``host_clk``, two asynchronous FIFOs of 16 words of 17 bits
+  (data and last) with Gray pointers, and a packet decoder and encoder on ``clk``. The writing side of each
+  FIFO makes a packet visible only when its last word is written, so a cut packet never reaches the reader
+  and the transmitter always holds a whole packet before it starts.
+* **Link resets.** Each reset is synchronized into both domains. The rules are in the interface. The core
+  side keeps the decoder and encoder in reset until the host side reports that the transmit FIFO has been
+  emptied after a core reset.
+* **Register file.** Top settings and status, and forwarding of channel registers over ``cfg_*``, with a
+  copy of each channel's ``ENABLE`` and ``BIN_SHIFT``.
+* **Track table.** Four 512x64 memories as two banks of 128-bit records. Read data is registered beside the
+  memories. The arbiter of each bank serves the update first, then the sequencer, then the host. After a
+  core reset every record is written invalid in 512 cycles.
+* **Update pipeline.** Takes peak reports from the four channels in round robin, reads the record, runs the
+  alpha-beta filter and the dwell controller, writes the record back, writes the gate, and queues the track
+  report. The arithmetic is in the interface. The prediction uses a 20 by 16 bit product and the rate update
+  a product with the 32-entry reciprocal table.
+* **Gate state and sector sequencer.** 128 states of two bits, the sector of each held track, and an 8-bit
+  close stamp per gate. The sequencer loads idle gates at a sector change and when a channel is enabled.
+* **Report queue.** Four reports. When full, the update stops taking peak reports.
+
+Dwell loop budget
+-----------------
+
+From the edge at which a dwell's last timestamp can be sampled at the pins to its revised gate in effect
+in the partition, with no contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Total
+   * - Port flop, two copy stages, compare, encode (the dwell closes here)
+     - 5
+     - 5
+   * - Memory read, capture, increment, write (the scan may start after it)
+     - 4
+     - 9
+   * - Scan of 32 words, pipeline tail, floor, last clear
+     - 37
+     - 46
+   * - Partition output register, top input register, round robin
+     - 3
+     - 49
+   * - Record read and capture, filter, dwell controller
+     - 9
+     - 58
+   * - Top output register, partition input register, gate table write
+     - 3
+     - 61
+
+The limit is 64 cycles, which leaves 3. Contention comes from the accumulator sharing a memory with a scan
+lane, from other gates queued in the same lane (32 gates closing in one shot take about 16 x 37 = 592
+cycles in each lane), from reports of other channels, and from a full report queue.
+
+Throughput
+----------
+
+Each channel takes one timestamp per cycle, so the block takes four per cycle. The testbench's sustained
+workload measures it from the reported totals.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Count
+     - Use
+   * - ``u_channelN.u_hist_ram[0..3]``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 16
+     - two buffers by two gate halves, port A read, port B write
+   * - ``u_track_ram[0..3]``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 4
+     - two banks by two 64-bit halves
+
+Every macro is behind a wrapper (``hist_ram``, ``track_ram``). BIST inputs are tied inactive, and
+``A_DLY`` and ``B_DLY`` are tied to 1 as the datasheet asks. Clock gates are ``sg13g2_slgcp_1`` behind the
+wrapper ``clock_gate``, with ``scan_en`` on the test enable. Synchronizers are behind ``sync_2ff`` and
+``reset_sync``.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The first outline is 1,180 x 1,480 um. The four histogram memories (685.49 x 219.77 um each, pins on one
+long edge) stand in a column on the west side at the north end, as two pairs whose pin edges face a 50 um
+channel. From the north they are R0, MX, a 20 um gap, R0, MX, so the column is 4 x 219.77 + 2 x 50 + 20 =
+999 um tall. Their data pins run along the whole 685 um edge, with address and control in the middle, so
+the capture flops line the two channels, each within about 300 um of its pin (the 64 fF load limit of
+``A_DOUT``). The rest of the accumulator sits in the east strip beside the channels. The south band below
+the column, full width and about 450 um tall, holds the front-end port flops, the gate table, the match unit
+and the window-enable generator, since the timestamp and the enable have about 2.7 ns inside the block. The
+peak finder and the top interface sit at the north end of the east strip, under the north pins.
+
+The memories cover 4 x 150,650 = 602,600 um2. With about 14,000 cells of 28 um2 on average (392,000 um2),
+the first outline gives (602,600 + 392,000) / 1,746,400 = 57% utilization before the tree and repairs.
+The target is 52% on the routed database, and at RTL freeze the outline follows from the routed cell area.
+
+The partition routes on Metal1 to Metal5. Its grid is Metal1 rails, Metal5 straps across the memories
+(whose supply pins are on Metal4), and TopMetal1 straps, which are its supply pins.
+
+Top
+~~~
+
+The first outline is 4,980 x 1,992 um (2.5:1). The partitions stand in a row at y = 30 um, 40 um apart,
+with a 120 um central channel between channels 1 and 2 for the shot, azimuth, clock and reset, so the row
+is 4 x 1,180 + 2 x 40 + 120 = 4,920 um wide with 30 um at each end. The 30 um strip under the partitions
+carries the strobe to their south ``shot`` pins. The band above them, 1,992 - 30 - 1,480 = 482 um tall,
+holds the track memories (784.48 x 191.34 um) at the north edge in a west pair and an east pair, all R0
+with their pins facing south. Their read registers line the space below them. Between the pairs sit the
+host link under its north pins and the filter, dwell controller and register file in the centre. The top
+routes up to TopMetal1 and cannot cross a partition below TopMetal1, so all east-west wiring runs in the
+band. Every crossing between the band and a partition is registered on both sides. TopMetal2 straps carry
+power over the whole die and join the partitions' TopMetal1 pins.
+
+Power
+~~~~~
+
+Power enters the top at supply bumps assumed on a 250 um grid on TopMetal2, alternating VDD and VSS. The
+3% static drop limit is shared as 1.5% for the top (bumps to partition pins and top cells) and 1.5% inside
+a partition (its pins to its cells), since the two drops add.
+
+Clocking
+--------
+
+The ``clk`` root is the south-centre pin. The top tree climbs the central channel and feeds each
+partition's ``clk`` pin early by the partition's own insertion delay, which its Liberty view gives. The
+``host_clk`` tree starts at the north-centre pin and stays in the host link. Budgets at the ports count
+from the mean clock arrival at the registers. Their derivation is in *Constraints and budgets*.
+
+Kit update readiness
+--------------------
+
+A later kit release bans the delay cells, ``sg13g2_buf_1``, ``sg13g2_inv_1``, ``sg13g2_xor2_1`` and
+``sg13g2_xnor2_1``, and raises wire capacitance on Metal1 to Metal5 by 12%. The frozen design is closed on
+the current kit with setup slack held for the capacitance rise and room left in the rows for the
+replacement cells.
+
+Verification
+------------
+
+The reference model (``model/``) implements this specification and the interface at the ports. The
+self-checking testbench (``tb/``) drives the top, compares every track report, answer and ``fe_win_en``
+cycle with the model, and prints the throughput and dwell-latency figures. Its runs are listed in the
+design review table beside the findings they cover.
