@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was read against the requirements, with concrete cases worked through it step by step. Each row is a fault that was shown with a failing case, the fix now in the specification,
+and the testbench run (``+test=NAME``) or flow run that covers it. Rows R1 to R10 come from the first
+reading of the plan and rows S1 to S5 from a second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A bin-63 timestamp at the last allowed cycle of a dwell was compared after the gate had gone
+       inactive and was lost, and one a cycle earlier landed in the new buffer. At ``BIN_SHIFT`` 0 the
+       whole last shot was lost.
+     - high
+     - The close compare sits at the match stage and counts to ``last + FE_LAG + 1``. Each event carries
+       its buffer bit from the compare. A scan starts only after the gate's last write.
+     - ``close_edge``: last-shot timestamps at the last allowed count, ``BIN_SHIFT`` 0 and 6, every count
+       checked against the model
+   * - R2
+     - A gate at cycles 960 to 1,023 with ``BIN_SHIFT`` 6 had its close point beyond the 10-bit counter,
+       which the next strobe restarted. The gate never closed.
+     - high
+     - An 11-bit count per shot that a later strobe does not restart for a gate waiting to close, and such
+       a gate does not count that strobe.
+     - ``close_edge``: gate at the end of the range, minimum shot interval, ``FE_LAG`` 127, report and
+       revision checked
+   * - R3
+     - A gate revised at cycle 2 of a shot whose window lay ahead took that shot but started its count at
+       the next strobe, so a 4-shot dwell held 5 shots.
+     - high
+     - A write takes effect at once only when ``w + 4 <= first - WIN_LEAD``, and that shot is the first of
+       the dwell. Otherwise it waits for the next strobe.
+     - ``revision``: writes before and after the gate's range, ``peak_total`` checked against exactly 2^n
+       shots
+   * - R4
+     - A gate closed, the sector changed ten cycles later, and the sequencer loaded the new sector's track
+       into the inactive gate. The old track's revision then moved the gate while its reports were filed
+       under the new sector.
+     - high
+     - Per-gate state (tracking, closed, idle). The sequencer loads only idle gates. A closed gate gets one
+       revision, which carries the new sector's track when the sector has changed.
+     - ``sector``: sector change inside the close-to-revision window, both records and a single gate load
+       checked
+   * - R5
+     - ``host_rst_n`` alone zeroed the receive write pointer while the core side still held 6, and the
+       decoder replayed ten stale words. ``rst_n`` alone let the host side accept words into a core in
+       reset.
+     - high
+     - Each reset is synchronized into both domains. While either is in reset the FIFOs, decoder and
+       encoder are held and ``host_rx_ready`` is low. A cut received packet is dropped. The transmitter
+       starts only whole packets.
+     - ``core_reset`` and ``host_reset``: each reset alone in mid-packet, then a packet in the first cycle
+       after release
+   * - R6
+     - After a reset the histogram memories held old or unknown data, so the first dwells added to it, and
+       an unknown reached ``gate_start`` and ``fe_win_en`` in four-state simulation.
+     - high
+     - After a core reset the partitions zero all memories in 512 cycles and the top invalidates every
+       record, with gates inactive and ``fe_win_en`` low meanwhile.
+     - ``core_reset``: first dwell after a mid-traffic reset against the model; the four-state simulation
+       from unknown memories
+   * - R7
+     - Bins 2k, 2k, 2k, 2k+1 in consecutive cycles made the fourth event read word k on the edge that port B
+       wrote it. The macro has no conflict handling, and its model returns the old word.
+     - high
+     - Forwarding compares word addresses and forwards whole words. The memory wrapper asserts that no read
+       meets a write of the same word.
+     - ``same_word``: same-word patterns at every distance in flight, with the wrapper's assertion armed
+   * - R8
+     - 32 gates closing together took 1,152 cycles in one scan lane, longer than the minimum shot interval,
+       so the last gates missed a shot after every such burst.
+     - medium
+     - Two scan lanes, one per half of the gates, about 600 cycles for a full burst.
+     - ``burst``: all 32 gates closing in one shot, every report checked
+   * - R9
+     - The registered enable armed one cycle late, and the strobe reached the generator through five
+       stages, so near gates could not be armed.
+     - medium
+     - Compare against the gate's cycles less ``WIN_LEAD`` with the count running ahead of the pipeline, and
+       feed the strobe to a south pin of each partition. Nearest armable cycle is ``6 + WIN_LEAD``.
+     - ``window``: ``fe_win_en`` every cycle against the model, a gate at the nearest armable range, at
+       ``BIN_SHIFT`` 0
+   * - R10
+     - Four timestamp copies serving eight gates gave 16 comparator inputs per bit, against the kit's fanout
+       limit of 8, and the shot count had about 98 loads.
+     - medium
+     - Two copy stages (two, then eight copies of four gates each), the same for the shot count. The loop
+       budget takes the two extra cycles.
+     - placed timing of ``hist_channel`` at the slow corner and the fanout check
+   * - S1
+     - A track measured once a frame, about 500 shots apart, had its rate divided by the dwell length (64),
+       so its next prediction moved 62 LSBs instead of 8 and the gate lost the target.
+     - high
+     - The record keeps the shot number of its last dwell centre. Both the prediction and the rate update use
+       the real elapsed shots, with a 32-entry reciprocal table defined bit-exactly.
+     - ``sector``: a track returning after a frame, rate and range checked against the model
+   * - S2
+     - Disabling a channel in mid-dwell to change ``BIN_SHIFT`` either mixed bin widths in one histogram or
+       left the top's gates tracking forever.
+     - high
+     - A disable abandons open dwells, clears the memories and sets the channel's gates idle in the top
+       before ``ENABLED`` and ``BUSY`` read 0. An enable loads the current sector's tracks.
+     - ``packets``: disable in mid-dwell, setting change, enable, next reports checked
+   * - S3
+     - A gate revised too late for shot k became active at strobe k+1 and took shot k's late timestamps,
+       which belonged to a lower-priority gate still open.
+     - high
+     - In its first shot a dwell accepts timestamps only from count ``first`` on.
+     - ``revision``: late timestamps of the previous shot at a newly opened gate
+   * - S4
+     - A host write to a record between its fetch and its write-back by the update was silently
+       overwritten.
+     - high
+     - A host write to a record held by a tracking or closed gate is refused and flagged, in the same grant
+       as the sequencer's loads.
+     - ``packets``: write to a live record refused, write to a free record done
+   * - S5
+     - A core reset shorter than a stalled transmit packet released the encoder, whose next answer was then
+       deleted by the late flush or joined to the old packet.
+     - high
+     - After a core reset the decoder and encoder stay in reset, and ``host_rx_ready`` low, until the
+       transmit FIFO has been emptied in both domains.
+     - ``core_reset``: ``host_tx_ready`` held low past a short core reset, then a register read
