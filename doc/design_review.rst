@@ -78,7 +78,7 @@ reading of the plan and rows S1 to S5 from a second one.
        so the last gates missed a shot after every such burst.
      - medium
      - Two scan lanes, one per half of the gates, about 600 cycles for a full burst.
-     - ``burst``: all 32 gates closing in one shot, every report checked
+     - ``burst``: all 24 gates of a channel closing in one shot, every report checked
    * - R9
      - The registered enable armed one cycle late, and the strobe reached the generator through five
        stages, so near gates could not be armed.

@@ -185,7 +185,7 @@ A frame is eight sectors. Nothing else of the azimuth is used.
 Gates and dwells
 ----------------
 
-Each channel has 32 gates. A gate holds a start ``start`` (a timestamp), a dwell exponent ``n`` (a dwell
+Each channel has 24 gates (``GATES``). A gate holds a start ``start`` (a timestamp), a dwell exponent ``n`` (a dwell
 is 2^n shots, n from 2 to 6) and a buffer bit. With the channel's ``BIN_SHIFT`` written ``B``, the gate
 covers the timestamps
 
@@ -207,10 +207,15 @@ A dwell is open from the moment it takes effect until it closes.
   FE_LAG``, with ``k`` counted from the strobe of the last shot even after a later strobe. The count
   ``k`` is otherwise that of the latest accepted strobe. The rule for the first shot keeps late timestamps
   of the previous shot out of a dwell that has just opened.
-* **Close.** The dwell closes at count ``last_g + FE_LAG + 1`` of its last shot (counted as above, so a
-  gate at the far end of the range closes after the next strobe). The gate then has no open dwell, its
-  buffer bit flips, and ``close_valid`` pulses once with ``close_gate = g``. Several closes in one cycle
-  leave the port one per cycle, lowest gate first.
+* **Counts 0 to 2.** The partition sees the strobe at edge 2, so a timestamp arriving at count 0, 1 or 2 is
+  judged with the dwell states from before the strobe. A dwell that starts at the strobe takes none of
+  them, and a dwell whose last shot starts at the strobe takes them without the upper bound of the last
+  shot. Only gates whose first cycle, or whose ``last + FE_LAG``, is 2 or less see a difference, and the
+  front end is never armed there.
+* **Close.** The dwell closes at count ``max(last_g + FE_LAG + 1, 4)`` of its last shot (counted as above,
+  so a gate at the far end of the range closes after the next strobe). The gate then has no open dwell, its
+  buffer bit flips, and ``close_valid`` pulses once with ``close_gate = g``, three cycles after the close
+  count when no other close waits. Waiting closes leave one per cycle, lowest gate first.
 * **Counting.** Each accepted timestamp adds one to its bin, saturating at 65,535. A valid timestamp that
   no gate accepts while the channel is enabled adds one to ``UNMATCHED``. Accepted timestamps add one to
   ``EVENTS``. One timestamp per cycle per channel is taken without loss, whatever the pattern of bins.
@@ -224,8 +229,8 @@ taken as 2 and above 6 as 6.
 * A write with ``gate_enable = 1`` to a gate without an open dwell becomes the gate's pending dwell,
   replacing an earlier pending one. It takes effect in the current shot when it is sampled at the
   partition's pins in cycle ``w`` with ``w + GATE_WRITE_LEAD <= first - WIN_LEAD`` (GATE_WRITE_LEAD = 4),
-  the count is at most 1,023, and the channel is enabled. Otherwise it takes effect at the next accepted
-  strobe after which the channel is enabled. Either way the dwell then holds exactly 2^n shots.
+  the count is at most 1,023, and the channel was already enabled at the shot's strobe. Otherwise it takes
+  effect at the next accepted strobe at which the channel is enabled. Either way the dwell then holds exactly 2^n shots.
 * A write with ``gate_enable = 0`` removes the gate's pending dwell.
 * A write to a gate whose dwell is open is refused. It changes nothing and sets ``GATE_REFUSED`` in the
   channel's ``STATUS``. The top never does this in normal operation.
@@ -248,7 +253,7 @@ The enable leads the range by ``WIN_LEAD`` cycles. The nearest range that can be
 Peak finder
 -----------
 
-Each closed dwell is scanned once. Gates 0 to 15 use lane 0 and gates 16 to 31 lane 1. A lane takes its
+Each closed dwell is scanned once. Gates 0 to 15 use lane 0 and gates 16 to 23 lane 1. A lane takes its
 closed gates in closing order (lowest gate first within a cycle). With ``count[i]`` the 64 bins of the
 dwell, ``LO = SEARCH_LO`` and ``HI = SEARCH_HI``:
 
@@ -330,8 +335,10 @@ three cycles after ``cfg_valid``, in order. The answer to a write is ``cfg_rdata
      - read only, saturating
 
 A setting is written only while the channel is disabled (``STATUS.ENABLED`` = 0 and ``BUSY`` = 0).
-Otherwise the write is refused and ``REFUSED`` is set. A ``BIN_SHIFT`` of 7 is refused too. A write to a
-read-only register is refused. Other offsets answer bad address and read as zero.
+Otherwise the write is refused. A ``BIN_SHIFT`` of 7 is refused too, and so is a write to a read-only
+register. Every refused write sets ``REFUSED``. Other offsets answer bad address and read as zero.
+``EVENTS_LO`` and ``EVENTS_HI`` are read live, so a host that reads both while timestamps arrive reads
+the halves at different times.
 
 Channel states
 --------------
@@ -422,7 +429,7 @@ Addresses 0x100 to 0x4FF are the channel registers. Every other address answers 
 ``ALPHA``, ``BETA``, threshold or limit applies from the next update.
 
 The top keeps a copy of each channel's ``ENABLE`` and ``BIN_SHIFT`` from the answers of the channel. When
-a channel's ``ENABLE`` goes from 1 to 0, the top sets its 32 gates idle and drops its reports that are
+a channel's ``ENABLE`` goes from 1 to 0, the top sets its 24 gates idle and drops its reports that are
 still in flight. When it goes from 0 to 1, the sector sequencer loads the channel's idle gates with the
 current sector's tracks.
 
@@ -573,7 +580,7 @@ The bank of a record is ``sector[0]``.
 Gate state of the top
 ---------------------
 
-The top keeps, for each of the 128 gates, a state (idle, tracking or closed) and the sector of the track
+The top keeps, for each of the 96 gates, a state (idle, tracking or closed) and the sector of the track
 it holds. A gate ``(c, g)`` holds the track ``{sector, c, g}``.
 
 * **Load.** When the sector changes at an accepted strobe (and for the first accepted strobe after reset),
@@ -595,8 +602,11 @@ Filter arithmetic
 All values are integers. ``floor(x / 2^k)`` is an arithmetic shift right. ``clampU24`` limits to 0 to
 2^24 - 1 and ``clampS20`` to -2^19 to 2^19 - 1.
 
-*Elapsed shots.* ``S_close`` is the shot number of the close, rebuilt at the update from the stamp as
-``S_close = S - ((S[7:0] - stamp) mod 256)``. The centre of the reported dwell is ``t_c = S_close -
+*Elapsed shots.* ``S_close`` is the shot number current when the top samples ``close_valid``, which is
+the shot of the close count unless the close reaches the top after a later strobe (a close queued behind
+others across the strobe, or one at the very start of a shot). A gate at the far end of the range closes
+after the next strobe and so carries the next shot's number. The update rebuilds ``S_close`` from the
+stamp as ``S_close = S - ((S[7:0] - stamp) mod 256)``. The centre of the reported dwell is ``t_c = S_close -
 2^(n-1)``. The elapsed shots are ``T = (t_c - t_last) mod 2^16``, and 1 where that is 0.
 
 *Reciprocal.* With ``k = floor(log2 T)`` and ``m = T >> (k - 5)`` for ``k >= 5``, else ``T << (5 - k)``

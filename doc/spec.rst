@@ -39,7 +39,7 @@ Levels, clocks and modes
      - active low, asserted asynchronously, released through two-flop synchronizers
    * - Gates per channel
      - ``GATES``
-     - 32, set in ``hist_pkg``
+     - 24, set in ``hist_pkg`` from the first synthesis
 
 The partition has ``clk`` only. Its ``rst_n`` comes from the top's synchronizer through one top flop and
 is a synchronous release inside the partition. In ``test_mode`` the top's ``rst_n`` pin drives it
@@ -47,6 +47,10 @@ directly, so no scan flop drives a reset during shift.
 
 Shared numbers
 --------------
+
+* ``GATES`` is 24. The first synthesis of the partition gave 21,434 cells at 32 gates and 17,378 at 24
+  (about 417 cells a gate and 2,200 a scan lane), so 24, the low end of the accepted 24 to 32, comes
+  nearest the planned 14,000.
 
 * A timestamp LSB is 8.51 ns / 64 = 133 ps, or 2.0 cm of range. ``ts[15:6]`` is the core cycle after the
   shot, so the timestamp range is 1,024 cycles (8.71 us, 1,306 m).
@@ -61,7 +65,8 @@ Shared numbers
   shot numbers, so the rate update divides by the true elapsed time.
 * Histogram word address is ``{buffer, gate[4:0], bin[5:1]}``. The memory is selected by ``{buffer,
   gate[4]}``, its address is ``{gate[3:0], bin[5:1]}``, and ``bin[0]`` picks the 16-bit half by bit mask.
-  Two buffers of 32 gates of 32 words fill the four 512x32 memories exactly.
+  Two buffers of 24 gates of 32 words use 1,536 of the 2,048 words of the four 512x32 memories. The
+  memories of gates 16 to 23 are half used, which keeps the address map of the plan.
 * Track index is ``{sector[2:0], channel[1:0], gate[4:0]}``, 1,024 records of 128 bits. Bank is
   ``sector[0]``, so a track and the next sector's track sit in different banks.
 
@@ -73,7 +78,7 @@ Listed in data-flow order.
 * **Front-end port.** ``fe_ts`` and ``fe_ts_valid`` go into flops at the south pins with no logic ahead.
   Two stages copy the timestamp into two and then eight registers, one for each group of four gates. No
   register drives more than eight loads, counting its scan output. The shot count is copied the same way.
-* **Gate table.** 32 entries of start, exponent, shot count, open and pending flags, first-shot flag and
+* **Gate table.** 24 entries of start, exponent, shot count, open and pending flags, first-shot flag and
   buffer bit. Each entry loads behind its own clock gate. It is written only from ``gate_*``.
 * **Match unit.** Two comparators per gate (start and end), qualified by the dwell's acceptance window,
   then a priority encoder. The buffer bit is read at the compare and travels with the event, so a close
@@ -85,7 +90,7 @@ Listed in data-flow order.
   write in flight or landing on the same edge. The memory wrapper asserts that port A never reads the word
   that port B writes on the same edge.
 * **Window-enable generator.** The copied shot count is compared with every armed gate's first and last
-  cycle less ``WIN_LEAD``, and the OR of the 32 results is registered in the flop that drives
+  cycle less ``WIN_LEAD``, and the OR of the 24 results is registered in the flop that drives
   ``fe_win_en``. The count runs ahead by the generator's own pipeline, so the flop's output matches the
   shot cycle from cycle 6 on.
 * **Close control.** A dwell in its last shot closes at count ``last + FE_LAG + 1``. The compare is made
@@ -95,7 +100,7 @@ Listed in data-flow order.
 * **Revision.** A gate write takes effect at once when its cycle ``w`` satisfies ``w + 4 <= first -
   WIN_LEAD``, and that shot is then the first of the new dwell. Otherwise it takes effect at the next
   strobe. A new dwell accepts timestamps from count ``first`` on in its first shot.
-* **Peak finder.** Two lanes, one for gates 0 to 15 and one for gates 16 to 31, since their closed buffers
+* **Peak finder.** Two lanes, one for gates 0 to 15 and one for gates 16 to 23, since their closed buffers
   always sit in different memories. Each lane takes its closed gates in closing order and starts a gate
   once the last event matched to its closed buffer has been written. It reads one word (two bins) a cycle,
   keeps the first maximum inside the search window, its neighbours and the sum, and clears each word on
@@ -127,7 +132,7 @@ Top units
   alpha-beta filter and the dwell controller, writes the record back, writes the gate, and queues the track
   report. The arithmetic is in the interface. The prediction uses a 20 by 16 bit product and the rate update
   a product with the 32-entry reciprocal table.
-* **Gate state and sector sequencer.** 128 states of two bits, the sector of each held track, and an 8-bit
+* **Gate state and sector sequencer.** 96 states of two bits, the sector of each held track, and an 8-bit
   close stamp per gate. The sequencer loads idle gates at a sector change and when a channel is enabled.
 * **Report queue.** Four reports. When full, the update stops taking peak reports.
 
@@ -163,8 +168,8 @@ in the partition, with no contention.
      - 61
 
 The limit is 64 cycles, which leaves 3. Contention comes from the accumulator sharing a memory with a scan
-lane, from other gates queued in the same lane (32 gates closing in one shot take about 16 x 37 = 592
-cycles in each lane), from reports of other channels, and from a full report queue.
+lane, from other gates queued in the same lane (24 gates closing in one shot take about 16 x 37 = 592
+cycles in lane 0), from reports of other channels, and from a full report queue.
 
 Throughput
 ----------

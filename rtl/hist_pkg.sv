@@ -2,7 +2,7 @@
 package hist_pkg;
 
   // SIZES
-  localparam int GATES       = 32;             // gates per channel
+  localparam int GATES       = 24;             // gates per channel, set from the first synthesis
   localparam int GATE_BITS   = 5;
   localparam int CHANNELS    = 4;
   localparam int BINS        = 64;             // bins per gate
