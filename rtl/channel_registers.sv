@@ -76,11 +76,13 @@ module channel_registers
   assign setting_write = write && setting && !refused;
 
   // SETTINGS
+  // The gate also opens during reset. The partition's reset comes from a top flop that can power up
+  // low, and then the asynchronous reset sees no falling edge in simulation.
   logic settings_clk;
 
   clock_gate u_settings_gate (
     .clk       (clk),
-    .enable    (setting_write),
+    .enable    (setting_write || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (settings_clk)
   );

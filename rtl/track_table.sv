@@ -1,0 +1,179 @@
+// Track table control for two banks of 128-bit records: clear, bank arbiters and read registers.
+module track_table
+  import hist_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  output logic                  clear_busy,
+
+  // UPDATE PIPELINE READ
+  input  logic                  read_valid,
+  input  logic                  read_bank,
+  input  logic [8:0]            read_address,
+  output logic                  read_grant,
+
+  // UPDATE PIPELINE WRITE
+  input  logic                  write_valid,
+  input  logic                  write_bank,
+  input  logic [8:0]            write_address,
+  input  logic [127:0]          write_data,
+  input  logic                  write_start_only,
+
+  // HOST
+  input  logic                  host_valid,
+  input  logic                  host_write,
+  input  logic [9:0]            host_index,
+  input  logic [127:0]          host_record,
+  input  logic                  host_held,
+  output logic                  host_grant,
+  output logic                  host_refused,
+  output logic                  host_data_valid,
+
+  // READ REGISTERS
+  output logic [1:0][127:0]     bank_data,
+
+  // MEMORIES, BANK b HALF h AT INDEX 2b+h
+  output logic [3:0]            ram_read_enable,
+  output logic [3:0]            ram_write_enable,
+  output logic [3:0][8:0]       ram_address,
+  output logic [3:0][63:0]      ram_write_data,
+  output logic [3:0][63:0]      ram_write_mask,
+  input  logic [3:0][63:0]      ram_read_data
+);
+
+  localparam logic [63:0] START_MASK = 64'((64'h1 << 16) - 1) << (REC_START_LO - 64);
+
+  // CLEAR
+  logic [9:0] clear_count;
+
+  assign clear_busy = clear_count != 10'(CLEAR_CYCLES);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_count <= '0;
+    end else if (clear_busy) begin
+      clear_count <= clear_count + 1'b1;
+    end
+  end
+
+  // ARBITRATION
+  // Per bank: the clear, then the update's write-back, then its read, then the host.
+  logic       host_bank;
+  logic [8:0] host_address;
+  logic       host_blocked;
+  logic       host_access;
+
+  assign read_grant = read_valid && !clear_busy && !(write_valid && write_bank == read_bank);
+  assign host_bank = host_index[7];
+  assign host_address = {host_index[9:8], host_index[6:0]};
+  assign host_blocked = clear_busy
+                     || (write_valid && write_bank == host_bank)
+                     || (read_grant && read_bank == host_bank);
+  assign host_grant = host_valid && !host_blocked;
+  assign host_refused = host_write && host_held;
+  assign host_access = host_grant && !host_refused;
+
+  // BANKS
+  logic [1:0] bank_read;
+  logic [1:0] bank_read_done;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic        update_write;
+    logic        update_read;
+    logic        host_here;
+    logic        low_write;
+    logic        high_write;
+    logic        any_read;
+    logic [8:0]  address;
+    logic [127:0] data;
+    logic [63:0] high_mask;
+    logic [127:0] macro_data;
+    logic        capture_clk;
+    logic [127:0] captured;
+
+    assign update_write = write_valid && write_bank == 1'(bank);
+    assign update_read = read_grant && read_bank == 1'(bank);
+    assign host_here = host_access && host_bank == 1'(bank);
+
+    always_comb begin
+      if (clear_busy) begin
+        address = clear_count[8:0];
+        data = '0;
+        low_write = 1'b1;
+        high_write = 1'b1;
+        high_mask = '1;
+        any_read = 1'b0;
+      end else if (update_write) begin
+        address = write_address;
+        data = write_data;
+        low_write = !write_start_only;
+        high_write = 1'b1;
+        high_mask = write_start_only ? START_MASK : '1;
+        any_read = 1'b0;
+      end else if (update_read) begin
+        address = read_address;
+        data = write_data;
+        low_write = 1'b0;
+        high_write = 1'b0;
+        high_mask = '1;
+        any_read = 1'b1;
+      end else begin
+        address = host_address;
+        data = host_record;
+        low_write = host_here && host_write;
+        high_write = host_here && host_write;
+        high_mask = '1;
+        any_read = host_here && !host_write;
+      end
+    end
+
+    assign bank_read[bank] = any_read;
+
+    assign ram_read_enable[2*bank] = any_read;
+    assign ram_read_enable[2*bank+1] = any_read;
+    assign ram_write_enable[2*bank] = low_write;
+    assign ram_write_enable[2*bank+1] = high_write;
+    assign ram_address[2*bank] = address;
+    assign ram_address[2*bank+1] = address;
+    assign ram_write_data[2*bank] = data[63:0];
+    assign ram_write_data[2*bank+1] = data[127:64];
+    assign ram_write_mask[2*bank] = '1;
+    assign ram_write_mask[2*bank+1] = high_mask;
+    assign macro_data = {ram_read_data[2*bank+1], ram_read_data[2*bank]};
+
+    // READ REGISTERS
+    // The macro's clock-to-output is 6.6 ns at the slow corner, so its data is captured by these
+    // flops beside the pins in the cycle after the access and used one cycle later.
+    clock_gate u_capture_gate (
+      .clk       (clk),
+      .enable    (bank_read_done[bank]),
+      .scan_en   (scan_en),
+      .gated_clk (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      captured <= macro_data;
+    end
+
+    assign bank_data[bank] = captured;
+  end
+
+  logic host_read;
+  logic host_read_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_read_done <= '0;
+      host_read <= 1'b0;
+      host_read_done <= 1'b0;
+    end else begin
+      bank_read_done <= bank_read;
+      host_read <= host_access && !host_write;
+      host_read_done <= host_read;
+    end
+  end
+
+  assign host_data_valid = host_read_done;
+
+endmodule
