@@ -218,6 +218,53 @@ rounded down to 19.5 ns.
 The same numbers stand as ``[[timing.port]]`` entries in the partition's sign-off configuration, so sign-off
 holds the partition's files to them.
 
+Check against the top's placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed the top's first placement on the full RTL (``make place-wadi_hist``, with the partition's views
+written from its own placement) in OpenROAD at the slow corner, with ``estimate_parasitics -placement``,
+the ``func`` constraints and ideal clocks. The top's part of each crossing is the arrival at the partition
+pin for inputs, and the delay from the partition pin to the top register for outputs. It must stay within
+the partition's budget less Δ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Worst top's part (ns)
+     - Allowed (ns)
+   * - top pin to ``fe_ts``
+     - 0.12
+     - 0.2
+   * - ``fe_win_en`` to top pin
+     - 0.0
+     - 0.2
+   * - top register to ``cfg_*``
+     - 3.63
+     - 5.1
+   * - top register to ``shot``
+     - 2.71
+     - 5.1
+   * - top register to ``peak_ready``
+     - 2.24
+     - 5.1
+   * - top register to ``gate_*``
+     - 0.77
+     - 5.1
+   * - top register to ``rst_n``
+     - 2.19
+     - 2.7
+   * - ``peak_*``, ``close_*`` to top register, before its setup
+     - 1.82
+     - 5.2
+   * - ``cfg_rvalid``, ``cfg_rdata`` to top register, before its setup
+     - 1.46
+     - 5.2
+
+Every crossing fits. That placement had no buffers yet at the top's ports. Synthesis had merged the four
+partition reset registers into one, placed in the band above channel 1, which is why ``rst_n``
+takes 2.19 ns. The scan ports were not stitched and were not measured.
+
 Exceptions
 ----------
 

@@ -203,8 +203,8 @@ A dwell is open from the moment it takes effect until it closes.
   the dwell is in its last shot and not yet closed does not count and does not restart the dwell's count.
 * **Acceptance.** A valid timestamp ``t`` arriving at count ``k`` of the channel is accepted by the
   lowest-numbered gate ``g`` for which all of these hold: ``start_g <= t <= end_g``; the dwell of ``g`` is
-  open; in the first shot of the dwell ``k >= first_g``; in the last shot of the dwell ``k <= last_g +
-  FE_LAG``, with ``k`` counted from the strobe of the last shot even after a later strobe. The count
+  open; in the first shot of the dwell ``k >= first_g``; in the last shot of the dwell ``k <= max(last_g +
+  FE_LAG, 3)``, with ``k`` counted from the strobe of the last shot even after a later strobe. The count
   ``k`` is otherwise that of the latest accepted strobe. The rule for the first shot keeps late timestamps
   of the previous shot out of a dwell that has just opened.
 * **Counts 0 to 2.** The partition sees the strobe at edge 2, so a timestamp arriving at count 0, 1 or 2 is

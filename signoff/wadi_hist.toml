@@ -1,0 +1,123 @@
+include = "signoff/wadi_hist.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/wadi_hist/1_synth.v"
+odb = "build/wadi_hist/6_final.odb"
+gds = "build/wadi_hist/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/wadi_hist/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wadi_hist/shift.sdc"]
+
+# TIMING
+[timing]
+max_fanout = 8
+max_delay_ns = 24.0
+
+# The scan pins keep their shift budget in func, where their paths are cut
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 16.0]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "hist_channel"
+lef = "build/hist_channel/5_abstract/hist_channel.lef"
+gds = "build/hist_channel/6_final.gds"
+lib = { slow = "build/hist_channel/5_abstract/hist_channel_slow.lib", typical = "build/hist_channel/5_abstract/hist_channel_typ.lib", fast = "build/hist_channel/5_abstract/hist_channel_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "host_rst_n"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "host_rst_n"]
+modes = ["shift"]
+reason = "in test mode both pins drive every register directly, and the tester holds them while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_receive_fifo.read_pointer_gray", "u_receive_fifo.u_packet_count_sync.data_in", "u_transmit_fifo.read_pointer_gray", "u_transmit_fifo.u_packet_count_sync.data_in"]
+reason = "Gray-coded read pointers and packet counts of the link FIFOs, each into a two-flop synchronizer. Synthesis merges the packet count's Gray register, so it is named by the synchronizer's input"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_reset.core_link_run", "u_link_reset.host_ready"]
+reason = "single-bit handshakes of the link reset sequence, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_receive_fifo.g_row[*].row_word", "u_transmit_fifo.g_row[*].row_word"]
+reason = "FIFO words, read only once the synchronized packet count shows their packet"
+
+# POWER
+# Supply bumps on a 250 um grid over the die, in rows that alternate VDD and VSS, each row on
+# one TopMetal2 strap
+[power]
+mode = "func"
+sources.VDD = [
+  ["TopMetal2", 125.0, 125.0], ["TopMetal2", 375.0, 125.0], ["TopMetal2", 625.0, 125.0], ["TopMetal2", 875.0, 125.0], ["TopMetal2", 1125.0, 125.0],
+  ["TopMetal2", 1375.0, 125.0], ["TopMetal2", 1625.0, 125.0], ["TopMetal2", 1875.0, 125.0], ["TopMetal2", 2125.0, 125.0], ["TopMetal2", 2375.0, 125.0],
+  ["TopMetal2", 2625.0, 125.0], ["TopMetal2", 2875.0, 125.0], ["TopMetal2", 3125.0, 125.0], ["TopMetal2", 3375.0, 125.0], ["TopMetal2", 3625.0, 125.0],
+  ["TopMetal2", 3875.0, 125.0], ["TopMetal2", 4125.0, 125.0], ["TopMetal2", 4375.0, 125.0], ["TopMetal2", 4625.0, 125.0], ["TopMetal2", 4875.0, 125.0],
+  ["TopMetal2", 125.0, 625.0], ["TopMetal2", 375.0, 625.0], ["TopMetal2", 625.0, 625.0], ["TopMetal2", 875.0, 625.0], ["TopMetal2", 1125.0, 625.0],
+  ["TopMetal2", 1375.0, 625.0], ["TopMetal2", 1625.0, 625.0], ["TopMetal2", 1875.0, 625.0], ["TopMetal2", 2125.0, 625.0], ["TopMetal2", 2375.0, 625.0],
+  ["TopMetal2", 2625.0, 625.0], ["TopMetal2", 2875.0, 625.0], ["TopMetal2", 3125.0, 625.0], ["TopMetal2", 3375.0, 625.0], ["TopMetal2", 3625.0, 625.0],
+  ["TopMetal2", 3875.0, 625.0], ["TopMetal2", 4125.0, 625.0], ["TopMetal2", 4375.0, 625.0], ["TopMetal2", 4625.0, 625.0], ["TopMetal2", 4875.0, 625.0],
+  ["TopMetal2", 125.0, 1125.0], ["TopMetal2", 375.0, 1125.0], ["TopMetal2", 625.0, 1125.0], ["TopMetal2", 875.0, 1125.0], ["TopMetal2", 1125.0, 1125.0],
+  ["TopMetal2", 1375.0, 1125.0], ["TopMetal2", 1625.0, 1125.0], ["TopMetal2", 1875.0, 1125.0], ["TopMetal2", 2125.0, 1125.0], ["TopMetal2", 2375.0, 1125.0],
+  ["TopMetal2", 2625.0, 1125.0], ["TopMetal2", 2875.0, 1125.0], ["TopMetal2", 3125.0, 1125.0], ["TopMetal2", 3375.0, 1125.0], ["TopMetal2", 3625.0, 1125.0],
+  ["TopMetal2", 3875.0, 1125.0], ["TopMetal2", 4125.0, 1125.0], ["TopMetal2", 4375.0, 1125.0], ["TopMetal2", 4625.0, 1125.0], ["TopMetal2", 4875.0, 1125.0],
+  ["TopMetal2", 125.0, 1625.0], ["TopMetal2", 375.0, 1625.0], ["TopMetal2", 625.0, 1625.0], ["TopMetal2", 875.0, 1625.0], ["TopMetal2", 1125.0, 1625.0],
+  ["TopMetal2", 1375.0, 1625.0], ["TopMetal2", 1625.0, 1625.0], ["TopMetal2", 1875.0, 1625.0], ["TopMetal2", 2125.0, 1625.0], ["TopMetal2", 2375.0, 1625.0],
+  ["TopMetal2", 2625.0, 1625.0], ["TopMetal2", 2875.0, 1625.0], ["TopMetal2", 3125.0, 1625.0], ["TopMetal2", 3375.0, 1625.0], ["TopMetal2", 3625.0, 1625.0],
+  ["TopMetal2", 3875.0, 1625.0], ["TopMetal2", 4125.0, 1625.0], ["TopMetal2", 4375.0, 1625.0], ["TopMetal2", 4625.0, 1625.0], ["TopMetal2", 4875.0, 1625.0],
+]
+sources.VSS = [
+  ["TopMetal2", 125.0, 375.0], ["TopMetal2", 375.0, 375.0], ["TopMetal2", 625.0, 375.0], ["TopMetal2", 875.0, 375.0], ["TopMetal2", 1125.0, 375.0],
+  ["TopMetal2", 1375.0, 375.0], ["TopMetal2", 1625.0, 375.0], ["TopMetal2", 1875.0, 375.0], ["TopMetal2", 2125.0, 375.0], ["TopMetal2", 2375.0, 375.0],
+  ["TopMetal2", 2625.0, 375.0], ["TopMetal2", 2875.0, 375.0], ["TopMetal2", 3125.0, 375.0], ["TopMetal2", 3375.0, 375.0], ["TopMetal2", 3625.0, 375.0],
+  ["TopMetal2", 3875.0, 375.0], ["TopMetal2", 4125.0, 375.0], ["TopMetal2", 4375.0, 375.0], ["TopMetal2", 4625.0, 375.0], ["TopMetal2", 4875.0, 375.0],
+  ["TopMetal2", 125.0, 875.0], ["TopMetal2", 375.0, 875.0], ["TopMetal2", 625.0, 875.0], ["TopMetal2", 875.0, 875.0], ["TopMetal2", 1125.0, 875.0],
+  ["TopMetal2", 1375.0, 875.0], ["TopMetal2", 1625.0, 875.0], ["TopMetal2", 1875.0, 875.0], ["TopMetal2", 2125.0, 875.0], ["TopMetal2", 2375.0, 875.0],
+  ["TopMetal2", 2625.0, 875.0], ["TopMetal2", 2875.0, 875.0], ["TopMetal2", 3125.0, 875.0], ["TopMetal2", 3375.0, 875.0], ["TopMetal2", 3625.0, 875.0],
+  ["TopMetal2", 3875.0, 875.0], ["TopMetal2", 4125.0, 875.0], ["TopMetal2", 4375.0, 875.0], ["TopMetal2", 4625.0, 875.0], ["TopMetal2", 4875.0, 875.0],
+  ["TopMetal2", 125.0, 1375.0], ["TopMetal2", 375.0, 1375.0], ["TopMetal2", 625.0, 1375.0], ["TopMetal2", 875.0, 1375.0], ["TopMetal2", 1125.0, 1375.0],
+  ["TopMetal2", 1375.0, 1375.0], ["TopMetal2", 1625.0, 1375.0], ["TopMetal2", 1875.0, 1375.0], ["TopMetal2", 2125.0, 1375.0], ["TopMetal2", 2375.0, 1375.0],
+  ["TopMetal2", 2625.0, 1375.0], ["TopMetal2", 2875.0, 1375.0], ["TopMetal2", 3125.0, 1375.0], ["TopMetal2", 3375.0, 1375.0], ["TopMetal2", 3625.0, 1375.0],
+  ["TopMetal2", 3875.0, 1375.0], ["TopMetal2", 4125.0, 1375.0], ["TopMetal2", 4375.0, 1375.0], ["TopMetal2", 4625.0, 1375.0], ["TopMetal2", 4875.0, 1375.0],
+  ["TopMetal2", 125.0, 1875.0], ["TopMetal2", 375.0, 1875.0], ["TopMetal2", 625.0, 1875.0], ["TopMetal2", 875.0, 1875.0], ["TopMetal2", 1125.0, 1875.0],
+  ["TopMetal2", 1375.0, 1875.0], ["TopMetal2", 1625.0, 1875.0], ["TopMetal2", 1875.0, 1875.0], ["TopMetal2", 2125.0, 1875.0], ["TopMetal2", 2375.0, 1875.0],
+  ["TopMetal2", 2625.0, 1875.0], ["TopMetal2", 2875.0, 1875.0], ["TopMetal2", 3125.0, 1875.0], ["TopMetal2", 3375.0, 1875.0], ["TopMetal2", 3625.0, 1875.0],
+  ["TopMetal2", 3875.0, 1875.0], ["TopMetal2", 4125.0, 1875.0], ["TopMetal2", 4375.0, 1875.0], ["TopMetal2", 4625.0, 1875.0], ["TopMetal2", 4875.0, 1875.0],
+]
