@@ -1,0 +1,72 @@
+# SYNTHESIS
+set clock_period_ps 8510
+set synth_blackboxes {}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# FLOORPLAN
+# The core is inset by 20 sites east and west and by three rows south, so that its edges fall
+# on the site and row grid.
+set die_area {0 0 1180 1480}
+set core_area {9.6 11.34 1170.24 1470.42}
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+
+# CONSTRAINT CHECKS
+set unconstrained_allowed {}
+
+# MACROS
+# The column stands against the west and north core edges. From the north, each pair faces
+# its pin edges across a 50 um channel for the capture flops, and the pairs are 20 um apart.
+# Memory m holds buffer m[1] of gate half m[0], so the north pair takes both buffers of gates
+# 0 to 15 (memories 0 and 2) and the south pair those of gates 16 to 31. Each channel then
+# serves one peak lane, and no lane wire crosses a memory.
+set macro_halo 4.0
+set block_grid_x 0.48
+set block_grid_y 0.42
+set macro_groups [list \
+  [list RM_IHPSG13_2P_* column [lindex $core_area 0] [lindex $core_area 3] {R0 MX R0 MX} {50 20 50} {0 2 1 3}]]
+
+# CHANNEL FENCES
+# Each channel reaches 20 um east of the column. Nets of more than 16 pins, such as the clock,
+# do not make their cells members of a channel.
+set channel_extension 20
+set channel_fanout_limit 16
+
+# PINS
+# The front-end pins sit in the middle of the south edge, over the match unit. The rest face
+# the top's band on the north edge, east of the macro column.
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+set pin_length 1.0
+set pin_pitch_x 0.48
+set pin_pitch_y 0.42
+set pin_groups {
+  {south spread {fe_ts fe_ts_valid shot fe_win_en} 390 790}
+  {north spread {gate_* close_* clk rst_n peak_* cfg_* scan_* test_mode} 710 1165}
+}
+
+# SCAN
+set scan_enable_port scan_en
+set scan_flop_pattern {sg13g2_(dfrbpq?_\d)}
+set scan_twin_prefix sg13g2_s
+
+# POWER GRID
+# The TopMetal1 straps are the partition's supply pins.
+set supply_pin_layers {TopMetal1}
+set rail_width 0.44
+set top1_width 2.2
+set top1_pitch 75.6
+set top1_offset 13.6
+set top1_spacing 2.0
+set sram_pattern RM_IHPSG13_*
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+set sram_strap_offset 5.0
+set sram_strap_spacing 2.0
+
+# PLACEMENT
+# The specification's utilization for the routed partition, cells and macros over the core
+set utilization_target 52
+set place_density 0.60
+set place_padding 1
+set setup_margin 0.0
