@@ -425,8 +425,9 @@ Registers of the top
      - 0
      - read only
 
-Addresses 0x100 to 0x4FF are the channel registers. Every other address answers bad address. A new
-``ALPHA``, ``BETA``, threshold or limit applies from the next update.
+Addresses 0x100 to 0x4FF are the channel registers. Every other address answers bad address. A write to
+a read-only register answers refused. A new ``ALPHA``, ``BETA``, threshold or limit applies from the next
+update. ``REPORTS`` counts a track report when its last word has left on ``host_tx``.
 
 The top keeps a copy of each channel's ``ENABLE`` and ``BIN_SHIFT`` from the answers of the channel. When
 a channel's ``ENABLE`` goes from 1 to 0, the top sets its 24 gates idle and drops its reports that are
@@ -574,8 +575,9 @@ A record is 128 bits, at index ``{sector[2:0], channel[1:0], gate[4:0]}``.
      - ``hits``
      - detections, saturating at 4,095
 
-After a core reset every record is zero (invalid). The clear takes 512 cycles, during which requests wait.
-The bank of a record is ``sector[0]``.
+After a core reset every record is zero (invalid). The clear takes 512 cycles, during which track requests
+wait. Register requests are served during the clear. The bank of a record is ``sector[0]``. A host-written
+exponent outside 2 to 6 is used as the nearer of 2 and 6.
 
 Gate state of the top
 ---------------------
@@ -626,7 +628,7 @@ stamp as ``S_close = S - ((S[7:0] - stamp) mod 256)``. The centre of the reporte
 
 *Dwell controller.* On a miss, or a hit with ``mag > INNOV_HI``, ``n' = max(n - 1, 2)``. On a hit with
 ``mag < INNOV_LO``, ``n' = min(n + 1, 6)``. Otherwise ``n' = n``. A miss with ``misses' >=
-max(MISS_LIMIT, 1)`` drops the track.
+max(MISS_LIMIT, 1)`` drops the track. A dropped record is written with ``valid`` and ``misses`` zero.
 
 *Next gate.* The next dwell follows at once, so its centre is ``T_next = 2^(n-1) + 2^(n'-1)`` shots after
 ``t_c``. ``p_next = clampU24(r' + floor(v' * T_next / 16))``. The gate is placed on a whole bin around it,

@@ -108,7 +108,8 @@ module alpha_beta_filter
   assign start_in = record[REC_START_LO +: 16];
   assign hits_in = record[REC_HITS_LO +: 12];
 
-  // A record written by the host may hold any exponent; it is used as the partition would use it.
+  // A record written by the host may hold any exponent, which is held to 2 to 6 as the partition
+  // holds gate_shots.
   assign exponent_clamped = exponent_in < 3'(DWELL_EXP_MIN) ? 3'(DWELL_EXP_MIN)
                           : exponent_in > 3'(DWELL_EXP_MAX) ? 3'(DWELL_EXP_MAX)
                           : exponent_in;

@@ -1,4 +1,4 @@
-// State, held sector and close stamp of each of the 128 gates, with the close port registers.
+// State, held sector and close stamp of every gate of the four channels, with the close port registers.
 module gate_state
   import hist_pkg::*;
 (

@@ -1,4 +1,4 @@
-// Track table control for two banks of 128-bit records: clear, bank arbiters and read registers.
+// Track table control for two banks of 128-bit records, with its clear, bank arbiters and read registers.
 module track_table
   import hist_pkg::*;
 (

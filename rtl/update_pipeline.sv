@@ -137,8 +137,9 @@ module update_pipeline
   assign lookup_gate = peak_gate_in;
 
   // ROUND ROBIN
-  // peak_ready is registered on both sides of the crossing, so a report is seen for PEAK_HOLD more
-  // cycles after it was taken. The channel is skipped for that long, and each take is one pulse.
+  // peak_ready and peak_valid pass registers between the top and the partition, so a report stays
+  // in view for up to PEAK_HOLD cycles after it was taken. The channel is skipped for that long,
+  // and each take is a single pulse.
   logic [3:0][1:0] hold;
   logic [3:0]      update_ok;
   logic [3:0]      takeable;

@@ -55,8 +55,8 @@ module wadi_hist
     .transmit_start_enable (transmit_start_enable)
   );
 
-  // Each partition's reset leaves the core synchronizer through one flop of its own, placed under
-  // the partition's rst_n pin.
+  // Each partition's reset leaves the core synchronizer through one flop of its own, so that each
+  // flop can sit beside its partition's rst_n pin.
   logic [3:0] channel_rst_q;
   logic [3:0] channel_rst_n;
 
