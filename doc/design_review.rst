@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was read against the requirements, with concrete cases worked through it step by step. Each row is a fault that was shown with a failing case, the fix now in the specification,
-and the testbench run (``+test=NAME``) or flow run that covers it. Rows R1 to R10 come from the first
-reading of the plan and rows S1 to S5 from a second one.
+The plan was read against the requirements, with concrete cases worked through it step by step. Each
+row is a fault that was shown with a failing case, the fix now in the specification, and the testbench
+run (``+test=NAME``) or flow run that covers it. Rows R1 to R10 come from the first reading of the plan,
+rows S1 to S5 from a second one, and F1 from the first placements.
 
 .. list-table::
    :header-rows: 1
@@ -128,3 +129,12 @@ reading of the plan and rows S1 to S5 from a second one.
      - After a core reset the decoder and encoder stay in reset, and ``host_rx_ready`` low, until the
        transmit FIFO has been emptied in both domains.
      - ``core_reset``: ``host_tx_ready`` held low past a short core reset, then a register read
+   * - F1
+     - The partition at the plan's 1,180 x 1,480 um with 50 um channels placed at 56% utilization but
+       overflowed 1,787 times at the global-route estimate, at the channel mouths and on wires crossing the
+       memory column, and the top's band at 482 um held its logic at 84% of the free area.
+     - high
+     - Channels of 90 um and a partition of 1,320 x 1,552 um (trial placement 428 overflows at 46%), with the
+       top at 5,540 x 2,216 um and a band of 634 um. The final outline follows from the routed area at RTL
+       freeze.
+     - placement runs of both levels on the new outline (runs table)

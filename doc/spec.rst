@@ -207,19 +207,25 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The first outline is 1,180 x 1,480 um. The four histogram memories (685.49 x 219.77 um each, pins on one
-long edge) stand in a column on the west side at the north end, as two pairs whose pin edges face a 50 um
-channel. From the north they are R0, MX, a 20 um gap, R0, MX, so the column is 4 x 219.77 + 2 x 50 + 20 =
-999 um tall. Their data pins run along the whole 685 um edge, with address and control in the middle, so
+The outline is 1,320 x 1,552 um. The four histogram memories (685.49 x 219.77 um each, pins on one long
+edge) stand in a column on the west side at the north end, as two pairs whose pin edges face a 90 um
+channel. From the north they are R0, MX, a 20 um gap, R0, MX, so the column is 4 x 219.77 + 2 x 90 + 20 =
+1,079 um tall. Their data pins run along the whole 685 um edge, with address and control in the middle, so
 the capture flops line the two channels, each within about 300 um of its pin (the 64 fF load limit of
 ``A_DOUT``). The rest of the accumulator sits in the east strip beside the channels. The south band below
 the column, full width and about 450 um tall, holds the front-end port flops, the gate table, the match unit
-and the window-enable generator, since the timestamp and the enable have about 2.7 ns inside the block. The
-peak finder and the top interface sit at the north end of the east strip, under the north pins.
+and the window-enable generator, since the timestamp and the enable have about 2.45 ns inside the block
+(see *Constraints and budgets*). The peak finder and the top interface sit at the north end of the east
+strip, under the north pins.
 
-The memories cover 4 x 150,650 = 602,600 um2. With about 14,000 cells of 28 um2 on average (392,000 um2),
-the first outline gives (602,600 + 392,000) / 1,746,400 = 57% utilization before the tree and repairs.
-The target is 52% on the routed database, and at RTL freeze the outline follows from the routed cell area.
+The plan's outline of 1,180 x 1,480 um with 50 um channels placed at 56% utilization but overflowed at the
+global-route estimate (1,787 overflows, mostly at the mouths of the channels and on wires that must cross
+the column, since no vertical layer is free over the memories). With 90 um channels and the larger
+outline a trial placement overflowed 428 times at 46%. Utilization is standard-cell and macro area over
+the core area. The memories cover 4 x 150,650 = 602,600 um2, and the placed cells about 348,000 um2, so
+the core of about 2.0 mm2 gives 47% before the clock tree and repairs, which add about 15% of the cell
+area. The target is 52% on the routed database, and at RTL freeze the outline follows from the routed
+cell area.
 
 The partition routes on Metal1 to Metal5. Its grid is Metal1 rails, Metal5 straps across the memories
 (whose supply pins are on Metal4), and TopMetal1 straps, which are its supply pins.
@@ -227,15 +233,15 @@ The partition routes on Metal1 to Metal5. Its grid is Metal1 rails, Metal5 strap
 Top
 ~~~
 
-The first outline is 4,980 x 1,992 um (2.5:1). The partitions stand in a row at y = 30 um, 40 um apart,
-with a 120 um central channel between channels 1 and 2 for the shot, azimuth, clock and reset, so the row
-is 4 x 1,180 + 2 x 40 + 120 = 4,920 um wide with 30 um at each end. The 30 um strip under the partitions
-carries the strobe to their south ``shot`` pins. The band above them, 1,992 - 30 - 1,480 = 482 um tall,
-holds the track memories (784.48 x 191.34 um) at the north edge in a west pair and an east pair, all R0
-with their pins facing south. Their read registers line the space below them. Between the pairs sit the
-host link under its north pins and the filter, dwell controller and register file in the centre. The top
-routes up to TopMetal1 and cannot cross a partition below TopMetal1, so all east-west wiring runs in the
-band. Every crossing between the band and a partition is registered on both sides. TopMetal2 straps carry
+The outline is 5,540 x 2,216 um (2.5:1). The partitions stand in a row at y = 30 um, 40 um apart, with a
+120 um central channel between channels 1 and 2 for the shot, azimuth, clock and reset, so the row is 4 x
+1,320 + 2 x 40 + 120 = 5,480 um wide with 30 um at each end. The 30 um strip under the partitions carries
+the strobe to their south ``shot`` pins. The band above them, 2,216 - 30 - 1,552 = 634 um tall, holds the
+track memories (784.48 x 191.34 um) at the north edge in a west pair and an east pair, all R0 with their
+pins facing south. Their read registers line the space below them. Between the pairs sit the host link
+under its north pins and the filter, dwell controller and register file in the centre. The top routes up
+to TopMetal1 and cannot cross a partition below TopMetal1, so all east-west wiring runs in the band.
+Every crossing between the band and a partition is registered on both sides. TopMetal2 straps carry
 power over the whole die and join the partitions' TopMetal1 pins.
 
 Power

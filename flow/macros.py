@@ -2,7 +2,6 @@ import os
 import re
 import sys
 
-import odb
 from openroad import Design, Tech
 
 level = os.environ["LEVEL"]
@@ -71,12 +70,8 @@ for index in range(int(tcl("llength $macro_groups"))):
         height = master.getHeight()
         is_block = master.getType() == "BLOCK" and not master.getName().startswith("RM_IHPSG13_")
 
-        if direction == "column":
-            left = x
-            bottom = y - height
-        else:
-            left = x
-            bottom = y
+        left = x
+        bottom = y - height if direction == "column" else y
 
         if is_block:
             left = snap_up(left, track_pitch_x)
@@ -115,43 +110,5 @@ for first in range(len(placed)):
 
 # ROWS UNDER MACROS
 tcl(f"cut_rows -halo_width_x {halo / dbu} -halo_width_y {halo / dbu}")
-
-# CHANNEL FENCES
-# A channel between two facing pin edges holds only the cells wired straight to those pins.
-# Logic that joins both pairs is then placed east of the column, since no vertical layer
-# crosses a memory and such wires would have to go round the column.
-extension = round(float(tcl("if {[info exists channel_extension]} {set channel_extension} else {set x -1}")) * dbu)
-fanout_limit = int(tcl("if {[info exists channel_fanout_limit]} {set channel_fanout_limit} else {set x 0}"))
-channels = []
-if extension >= 0:
-    by_position = sorted(placed, key=lambda inst: -inst.getBBox().yMax())
-    for upper, lower in zip(by_position, by_position[1:]):
-        if upper.getOrient() == "R0" and lower.getOrient() == "MX" and upper.getBBox().xMin() == lower.getBBox().xMin():
-            box = odb.Rect(upper.getBBox().xMin(), lower.getBBox().yMax() + halo,
-                           upper.getBBox().xMax() + extension, upper.getBBox().yMin() - halo)
-            channels.append((box, (upper, lower)))
-
-owners = {}
-for index, (box, pair) in enumerate(channels):
-    for macro in pair:
-        for iterm in macro.getITerms():
-            net = iterm.getNet()
-            if net is None or iterm.getSigType() in ("POWER", "GROUND") or net.getITermCount() > fanout_limit:
-                continue
-            for other in net.getITerms():
-                inst = other.getInst()
-                if inst.getMaster().getType() != "BLOCK":
-                    owners.setdefault(inst.getName(), set()).add(index)
-
-for index, (box, pair) in enumerate(channels):
-    name = f"channel_{index}"
-    region = odb.dbRegion.create(block, name)
-    region.setRegionType("EXCLUSIVE")
-    odb.dbBox.create(region, box.xMin(), box.yMin(), box.xMax(), box.yMax())
-    group = odb.dbGroup.create(region, name)
-    members = [block.findInst(inst) for inst, channel in owners.items() if channel == {index}]
-    for inst in members:
-        group.addInst(inst)
-    print(f"{name}: {len(members)} cells between {pair[0].getName()} and {pair[1].getName()}")
 
 design.writeDb(f"{build}/2_2_macros.odb")

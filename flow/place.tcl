@@ -24,30 +24,14 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
-# TIES IN THE CHANNEL FENCES
-# repair_tie_fanout puts a tie beside each pin that it drives, so the ties of the SRAMs' idle
-# inputs join the fence of the channel that they stand in.
-foreach group [$block getGroups] {
-  foreach box [[$group getRegion] getBoundaries] {
-    foreach inst [$block getInsts] {
-      if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} {
-        continue
-      }
-      set location [$inst getLocation]
-      if {[$box xMin] <= [lindex $location 0] && [lindex $location 0] < [$box xMax]
-          && [$box yMin] <= [lindex $location 1] && [lindex $location 1] < [$box yMax]} {
-        $group addInst $inst
-      }
-    }
-  }
-}
-
 # DETAILED PLACEMENT
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
+# Timing repair only sizes and swaps here. With buffering allowed, it strung dozens of
+# single-drive buffers along the top's filter paths and left them slower.
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap"
 detailed_placement
 check_placement -verbose -report_file_name $build/reports/4_check_placement.rpt
 write_db $build/4_place.odb

@@ -46,11 +46,8 @@ for inst in flops:
     name = inst.getName()
     twin = twins[inst.getMaster().getName()]
     connections = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms()}
-    group = inst.getGroup()
     inst.rename(name + "_unscanned")
     scan = odb.dbInst.create(block, twin, name)
-    if group is not None:
-        group.addInst(scan)
     for pin, net in connections.items():
         if net is not None:
             scan.findITerm(pin).connect(net)

@@ -58,6 +58,8 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell sg13g2_buf_4"
 puts $handle "set_load 6.0"
 close $handle
+# The script restructures for depth (&syn2, &if -g) before it maps against the clock period,
+# because plain mapping left the top's 128-way gate pick and filter stages 2.7 ns short.
 abc -script flow/abc.script -liberty $stdcell_lib {*}$dont_use -constr $constraints -D $clock_period_ps
 splitnets
 opt_clean -purge

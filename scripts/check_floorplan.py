@@ -135,26 +135,6 @@ for inst in macros:
     if crowded:
         miss(f"{len(crowded)} cells sit within the halo of {inst.getName()}, for example {crowded[0]}")
 
-# CHANNEL FENCES
-if tcl("info exists channel_extension") == "1" and not list(block.getRegions()):
-    miss("the settings fence the macro channels, but the database has no fence")
-for region in block.getRegions():
-    boxes = list(region.getBoundaries())
-    members = {inst.getName() for group in region.getGroups() for inst in group.getInsts()}
-    if not members:
-        miss(f"fence {region.getName()} holds no cells")
-    for inst in cells:
-        if not inst.isPlaced():
-            continue
-        inside = any(overlaps(inst.getBBox(), box) for box in boxes)
-        if inst.getName() in members and not all(
-                any(box.xMin() <= corner_x <= box.xMax() and box.yMin() <= corner_y <= box.yMax() for box in boxes)
-                for corner_x, corner_y in ((inst.getBBox().xMin(), inst.getBBox().yMin()),
-                                           (inst.getBBox().xMax(), inst.getBBox().yMax()))):
-            miss(f"{inst.getName()} belongs to fence {region.getName()} but stands outside it")
-        elif inside and inst.getName() not in members and region.getRegionType() == "EXCLUSIVE":
-            miss(f"{inst.getName()} stands inside the exclusive fence {region.getName()}")
-
 # PINS
 signal_terms = [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
 supply_terms = [bterm for bterm in block.getBTerms() if bterm.getSigType() in ("POWER", "GROUND")]

@@ -46,8 +46,11 @@ set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # SCAN
 # scan_en and test_mode have no case analysis here, so that the flow repairs hold on the shift
-# paths too. Sign-off holds them in each mode.
-set_input_delay {*}$outside -max 5.5 [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode scan_in*}]
+# paths too. Sign-off holds them in each mode. Their trees are timed over the whole functional
+# period with no delay outside, as at the top, since they only change while the clock runs slowly.
+set_input_delay {*}$outside -max 0.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max 5.5 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 5.5 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

@@ -18,19 +18,13 @@ set unconstrained_allowed {}
 # The column stands against the west and north core edges. From the north, each pair faces
 # its pin edges across a 50 um channel for the capture flops, and the pairs are 20 um apart.
 # Memory m holds buffer m[1] of gate half m[0], so the north pair takes both buffers of gates
-# 0 to 15 (memories 0 and 2) and the south pair those of gates 16 to 31. Each channel then
-# serves one peak lane, and no lane wire crosses a memory.
+# 0 to 15 (memories 0 and 2) and the south pair those of gates 16 and up. Each channel then
+# serves one peak lane, and only the accumulator joins the two channels.
 set macro_halo 4.0
 set block_grid_x 0.48
 set block_grid_y 0.42
 set macro_groups [list \
   [list RM_IHPSG13_2P_* column [lindex $core_area 0] [lindex $core_area 3] {R0 MX R0 MX} {50 20 50} {0 2 1 3}]]
-
-# CHANNEL FENCES
-# Each channel reaches 20 um east of the column. Nets of more than 16 pins, such as the clock,
-# do not make their cells members of a channel.
-set channel_extension 20
-set channel_fanout_limit 16
 
 # PINS
 # The front-end pins sit in the middle of the south edge, over the match unit. The rest face
