@@ -84,11 +84,14 @@ Listed in data-flow order.
   then a priority encoder. The buffer bit is read at the compare and travels with the event, so a close
   that flips the buffer never moves an event already matched. The output is ``{buffer, gate, bin}``.
 * **Accumulator.** Reads port A, increments, and writes port B with the half-word mask, saturating at
-  65,535. Read data is captured by flops beside the memory pins, because the memory's clock-to-output is
-  6.6 ns at the slow corner. The memory has no conflict handling between its ports, so forwarding compares
-  whole word addresses and forwards the whole 32-bit word. No event uses read data of a word that has a
-  write in flight or landing on the same edge. The memory wrapper asserts that port A never reads the word
-  that port B writes on the same edge.
+  65,535. Every input pin of a memory is driven by a register of its own inside the ``hist_ram`` wrapper,
+  placed beside the memory, so the wires along the 1,000 um column run flop to flop. Read data is captured
+  by flops beside the memory pins, because the memory's clock-to-output is 6.6 ns at the slow corner. Each
+  side of the column (memories 0 and 2, 1 and 3) has its own increment, so no path joins the two channels.
+  The memory has no conflict handling between its ports, so forwarding compares whole word addresses and
+  forwards the whole 32-bit word from any of the three events ahead. A read that would meet a write of the
+  same word on the same edge is dropped and its data forwarded. The memory wrapper asserts on its
+  registered pins that port A never reads the word that port B writes on the same edge.
 * **Window-enable generator.** The copied shot count is compared with every armed gate's first and last
   cycle less ``WIN_LEAD``, and the OR of the 24 results is registered in the flop that drives
   ``fe_win_en``. The count runs ahead by the generator's own pipeline, so the flop's output matches the

@@ -96,8 +96,8 @@ module gate_table
   // The decision is made two cycles after sampling, the first cycle in which the partition knows
   // of a strobe sampled at the top's pins in the sampling cycle. The limit is the last sampling
   // count at which the write still arms its gate in the current shot, and never above 1,023.
-  logic                 write_valid;
-  logic [GATE_BITS-1:0] write_index;
+  // The gate number is decoded into one register for each gate, which stands beside its gate.
+  logic [GATES-1:0]     selected;
   logic [TS_BITS-1:0]   write_start;
   logic [2:0]           write_exponent;
   logic                 write_enable;
@@ -105,15 +105,16 @@ module gate_table
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_valid <= 1'b0;
-      write_index <= '0;
+      selected <= '0;
       write_start <= '0;
       write_exponent <= 3'(DWELL_EXP_MIN);
       write_enable <= 1'b0;
       write_limit <= '0;
     end else begin
-      write_valid <= prepared_valid;
-      write_index <= prepared_index;
+      for (int gate = 0; gate < GATES; gate++) begin
+        selected[gate] <= prepared_valid && prepared_index == GATE_BITS'(gate);
+      end
+
       write_start <= prepared_start;
       write_exponent <= prepared_exponent;
       write_enable <= prepared_enable;
@@ -125,21 +126,18 @@ module gate_table
 
   logic [GATES-1:0]      open;
   logic [COUNT_BITS-1:0] sample_count;
-  logic                  target_open;
   logic                  immediate;
-  logic                  accepted;
   logic [GATES-1:0]      load;
   logic [GATES-1:0]      remove;
 
   assign sample_count = shot_count - COUNT_BITS'(DECISION_DELAY);
-  assign target_open = open[write_index];
   assign immediate = enabled && $signed({2'b00, sample_count}) <= write_limit;
-  assign accepted = write_valid && !target_open;
 
+  // Each gate checks its own dwell, so no choice among the gates lies on the path of the load.
   always_comb begin
     for (int gate = 0; gate < GATES; gate++) begin
-      load[gate] = accepted && write_enable && write_index == GATE_BITS'(gate);
-      remove[gate] = accepted && !write_enable && write_index == GATE_BITS'(gate);
+      load[gate] = selected[gate] && !open[gate] && write_enable;
+      remove[gate] = selected[gate] && !open[gate] && !write_enable;
     end
   end
 
@@ -147,7 +145,7 @@ module gate_table
     if (!rst_n) begin
       gate_refused <= 1'b0;
     end else begin
-      gate_refused <= write_valid && target_open;
+      gate_refused <= |(selected & open);
     end
   end
 

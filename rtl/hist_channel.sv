@@ -223,14 +223,15 @@ module hist_channel
   logic             add_read;
   logic [1:0]       add_read_memory;
   logic [8:0]       add_read_address;
-  logic             add_write;
-  logic [1:0]       add_write_memory;
-  logic [8:0]       add_write_address;
-  logic [31:0]      add_write_data;
-  logic [31:0]      add_write_mask;
+  logic [1:0]       add_write;
+  logic [1:0]       add_write_buffer;
+  logic [1:0][8:0]  add_write_address;
+  logic [1:0][31:0] add_write_data;
+  logic [1:0]       add_write_half;
   logic [3:0]       memory_used;
   logic [2:0]       stage_valid;
   logic [2:0][5:0]  stage_tag;
+  logic             add_busy;
 
   accumulator u_accumulator (
     .clk           (clk),
@@ -244,13 +245,14 @@ module hist_channel
     .read_memory   (add_read_memory),
     .read_address  (add_read_address),
     .write_valid   (add_write),
-    .write_memory  (add_write_memory),
+    .write_buffer  (add_write_buffer),
     .write_address (add_write_address),
     .write_data    (add_write_data),
-    .write_mask    (add_write_mask),
+    .write_half    (add_write_half),
     .memory_used   (memory_used),
     .stage_valid   (stage_valid),
-    .stage_tag     (stage_tag)
+    .stage_tag     (stage_tag),
+    .busy          (add_busy)
   );
 
   // PEAK FINDER
@@ -291,18 +293,17 @@ module hist_channel
     .peak_ready    (peak_ready)
   );
 
-  assign drained = !peak_valid && !(|hit) && !(|stage_valid);
+  assign drained = !peak_valid && !(|hit) && !add_busy;
 
   // MEMORY PORTS
   // Memory m holds buffer m[1] of gates 16 m[0] to 16 m[0] + 15. The accumulator has priority on
   // both ports, and the lanes keep off a memory in any cycle the accumulator uses it.
   logic [3:0]       ram_read;
   logic [3:0][8:0]  ram_read_address;
-  logic [3:0][31:0] ram_read_data;
   logic [3:0]       ram_write;
   logic [3:0][8:0]  ram_write_address;
   logic [3:0][31:0] ram_write_data;
-  logic [3:0][31:0] ram_write_mask;
+  logic [3:0][1:0]  ram_write_halves;
 
   always_comb begin
     for (int memory = 0; memory < 4; memory++) begin
@@ -311,7 +312,7 @@ module hist_channel
       logic lane_here;
 
       accumulator_read = add_read && add_read_memory == 2'(memory);
-      accumulator_write = add_write && add_write_memory == 2'(memory);
+      accumulator_write = add_write[memory % 2] && add_write_buffer[memory % 2] == 1'(memory / 2);
       lane_here = lane_buffer[memory % 2] == 1'(memory / 2);
 
       ram_read[memory] = accumulator_read || (lane_here && lane_read[memory % 2]);
@@ -320,62 +321,29 @@ module hist_channel
       ram_write[memory] = clear_active || accumulator_write || (lane_here && lane_clear[memory % 2]);
       ram_write_address[memory] = lane_clear_address[memory % 2];
       ram_write_data[memory] = 32'd0;
-      ram_write_mask[memory] = 32'hFFFF_FFFF;
+      ram_write_halves[memory] = 2'b11;
 
       if (clear_active) begin
         ram_write_address[memory] = clear_address;
       end else if (accumulator_write) begin
-        ram_write_address[memory] = add_write_address;
-        ram_write_data[memory] = add_write_data;
-        ram_write_mask[memory] = add_write_mask;
+        ram_write_address[memory] = add_write_address[memory % 2];
+        ram_write_data[memory] = add_write_data[memory % 2];
+        ram_write_halves[memory] = add_write_half[memory % 2] ? 2'b10 : 2'b01;
       end
     end
   end
 
   hist_ram u_hist_ram [3:0] (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .read_enable   (ram_read),
     .read_address  (ram_read_address),
-    .read_data     (ram_read_data),
+    .read_data     (capture),
     .write_enable  (ram_write),
     .write_address (ram_write_address),
     .write_data    (ram_write_data),
-    .write_mask    (ram_write_mask)
+    .write_halves  (ram_write_halves)
   );
-
-  // READ CAPTURE
-  // Read data is registered beside each memory in the cycle after its read, since the
-  // memory's clock-to-output leaves no time for logic ahead of the register.
-  logic [3:0] read_done;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_done <= '0;
-    end else begin
-      read_done <= ram_read;
-    end
-  end
-
-  for (genvar memory = 0; memory < 4; memory++) begin : g_capture
-    logic        capture_clk;
-    logic [31:0] captured;
-
-    clock_gate u_capture_gate (
-      .clk       (clk),
-      .enable    (read_done[memory]),
-      .scan_en   (scan_en),
-      .gated_clk (capture_clk)
-    );
-
-    always_ff @(posedge capture_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        captured <= '0;
-      end else begin
-        captured <= ram_read_data[memory];
-      end
-    end
-
-    assign capture[memory] = captured;
-  end
 
 endmodule

@@ -33,32 +33,58 @@ module match_unit
   end
 
   // LOWEST HIT
-  logic [GATES-1:0]     lowest;
-  logic [GATE_BITS-1:0] gate;
-  logic [TS_BITS-1:0]   gate_start;
-  logic                 buffer;
+  // A tree of priority multiplexers takes the lowest hit gate's number, start and buffer in five
+  // levels, so the choice does not wait for a carry chain across the gates.
+  localparam int LEVELS = GATE_BITS;
+  localparam int LEAVES = 1 << LEVELS;
 
-  assign lowest = hit & (~hit + 1'b1);
+  logic [LEVELS:0][LEAVES-1:0]                node_hit;
+  logic [LEVELS:0][LEAVES-1:0][GATE_BITS-1:0] node_gate;
+  logic [LEVELS:0][LEAVES-1:0][11:0]          node_start;
+  logic [LEVELS:0][LEAVES-1:0]                node_buffer;
+  logic [GATE_BITS-1:0]                       gate;
+  logic [11:0]                                gate_start;
+  logic                                       buffer;
 
   always_comb begin
-    gate = '0;
-    gate_start = '0;
-    buffer = 1'b0;
+    node_hit = '0;
+    node_gate = '0;
+    node_start = '0;
+    node_buffer = '0;
 
-    for (int index = 0; index < GATES; index++) begin
-      if (lowest[index]) begin
-        gate = gate | GATE_BITS'(index);
-      end
-      gate_start = gate_start | (start[index] & {TS_BITS{lowest[index]}});
-      buffer = buffer | (hit_buffer[index] & lowest[index]);
+    for (int leaf = 0; leaf < GATES; leaf++) begin
+      node_hit[0][leaf] = hit[leaf];
+      node_gate[0][leaf] = GATE_BITS'(leaf);
+      node_start[0][leaf] = start[leaf][11:0];
+      node_buffer[0][leaf] = hit_buffer[leaf];
     end
+
+    for (int level = 1; level <= LEVELS; level++) begin
+      for (int node = 0; node < (LEAVES >> level); node++) begin
+        node_hit[level][node] = node_hit[level-1][2*node] || node_hit[level-1][2*node+1];
+
+        if (node_hit[level-1][2*node]) begin
+          node_gate[level][node] = node_gate[level-1][2*node];
+          node_start[level][node] = node_start[level-1][2*node];
+          node_buffer[level][node] = node_buffer[level-1][2*node];
+        end else begin
+          node_gate[level][node] = node_gate[level-1][2*node+1];
+          node_start[level][node] = node_start[level-1][2*node+1];
+          node_buffer[level][node] = node_buffer[level-1][2*node+1];
+        end
+      end
+    end
+
+    gate = node_gate[LEVELS][0];
+    gate_start = node_start[LEVELS][0];
+    buffer = node_buffer[LEVELS][0];
   end
 
   // BIN
   logic [11:0] offset;
   logic [5:0]  scaled;
 
-  assign offset = ts - gate_start[11:0];
+  assign offset = ts - gate_start;
   assign scaled = 6'(offset >> bin_shift);
 
   // EVENT REGISTER
@@ -70,7 +96,7 @@ module match_unit
       event_bin <= '0;
       unmatched <= 1'b0;
     end else begin
-      event_valid <= |hit;
+      event_valid <= node_hit[LEVELS][0];
       event_buffer <= buffer;
       event_gate <= gate;
       event_bin <= scaled;

@@ -149,35 +149,30 @@ module peak_lane
   assign clear_address = {gate, clear_word};
 
   // READ TAGS
-  // Read data returns two cycles after the request, in the capture register of the memory.
+  // Read data returns three cycles after the request, in the capture register of the memory.
   logic       tag1_valid;
   logic [4:0] tag1_word;
   logic       tag2_valid;
   logic [4:0] tag2_word;
+  logic       tag3_valid;
+  logic [4:0] tag3_word;
 
-  // CANDIDATE
-  logic [31:0] data;
-  logic [15:0] even;
-  logic [15:0] odd;
-  logic        whole_gate;
-  logic        in_window_even;
-  logic        in_window_odd;
-  logic        take_odd;
+  // SEARCH WINDOW
+  logic whole_gate;
+  logic in_window_even;
+  logic in_window_odd;
 
-  assign data = capture[buffer];
-  assign even = data[15:0];
-  assign odd = data[31:16];
   assign whole_gate = search_lo > search_hi;
-  assign in_window_even = whole_gate || ({tag2_word, 1'b0} >= search_lo && {tag2_word, 1'b0} <= search_hi);
-  assign in_window_odd = whole_gate || ({tag2_word, 1'b1} >= search_lo && {tag2_word, 1'b1} <= search_hi);
-  assign take_odd = in_window_odd && (!in_window_even || odd > even);
+  assign in_window_even = whole_gate || ({tag3_word, 1'b0} >= search_lo && {tag3_word, 1'b0} <= search_hi);
+  assign in_window_odd = whole_gate || ({tag3_word, 1'b1} >= search_lo && {tag3_word, 1'b1} <= search_hi);
 
   // WORD STAGE
+  // The word is registered straight from the capture register beside its memory and compared in
+  // the next cycle.
   logic        word_valid;
   logic [4:0]  word;
-  logic        candidate;
-  logic [15:0] candidate_count;
-  logic        candidate_odd;
+  logic        window_even;
+  logic        window_odd;
   logic [15:0] word_even;
   logic [15:0] word_odd;
 
@@ -190,12 +185,30 @@ module peak_lane
   logic                  right_pending;
   logic [15:0]           previous_odd;
   logic [TOTAL_BITS-1:0] total;
-  logic                  processed;
-  logic                  replace;
   logic [15:0]           left_of_even;
 
-  assign replace = candidate && (!have_peak || candidate_count > peak_count);
-  assign left_of_even = (word == 5'd0) ? 16'd0 : previous_odd;
+  // CANDIDATE
+  // Both bins are compared with each other and with the running peak in parallel. Word 0 is the
+  // first word of every scan, so the running values from the last scan are ignored there instead
+  // of being cleared at the start, which keeps the start off the datapath registers.
+  logic        first_word;
+  logic        peak_seen;
+  logic        right_open;
+  logic        take_odd;
+  logic        even_beats_peak;
+  logic        odd_beats_peak;
+  logic        replace;
+  logic [15:0] candidate_count;
+
+  assign first_word = word == 5'd0;
+  assign peak_seen = have_peak && !first_word;
+  assign right_open = right_pending && !first_word;
+  assign take_odd = window_odd && (!window_even || word_odd > word_even);
+  assign even_beats_peak = window_even && (!peak_seen || word_even > peak_count);
+  assign odd_beats_peak = window_odd && (!peak_seen || word_odd > peak_count);
+  assign replace = take_odd ? odd_beats_peak : even_beats_peak;
+  assign candidate_count = take_odd ? word_odd : word_even;
+  assign left_of_even = first_word ? 16'd0 : previous_odd;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -207,11 +220,12 @@ module peak_lane
       tag1_word <= '0;
       tag2_valid <= 1'b0;
       tag2_word <= '0;
+      tag3_valid <= 1'b0;
+      tag3_word <= '0;
       word_valid <= 1'b0;
       word <= '0;
-      candidate <= 1'b0;
-      candidate_count <= '0;
-      candidate_odd <= 1'b0;
+      window_even <= 1'b0;
+      window_odd <= 1'b0;
       word_even <= '0;
       word_odd <= '0;
       peak_count <= '0;
@@ -222,44 +236,45 @@ module peak_lane
       right_pending <= 1'b0;
       previous_odd <= '0;
       total <= '0;
-      processed <= 1'b0;
     end else if (abandon) begin
       state <= IDLE;
       tag1_valid <= 1'b0;
       tag2_valid <= 1'b0;
+      tag3_valid <= 1'b0;
       word_valid <= 1'b0;
     end else begin
       tag1_valid <= read_enable;
       tag1_word <= step[4:0];
       tag2_valid <= tag1_valid;
       tag2_word <= tag1_word;
+      tag3_valid <= tag2_valid;
+      tag3_word <= tag2_word;
 
-      word_valid <= tag2_valid;
-      word <= tag2_word;
-      candidate <= in_window_even || in_window_odd;
-      candidate_count <= take_odd ? odd : even;
-      candidate_odd <= take_odd;
-      word_even <= even;
-      word_odd <= odd;
+      word_valid <= tag3_valid;
+      word <= tag3_word;
+      window_even <= in_window_even;
+      window_odd <= in_window_odd;
+      word_even <= capture[buffer][15:0];
+      word_odd <= capture[buffer][31:16];
 
       if (word_valid) begin
-        total <= total + TOTAL_BITS'(word_even) + TOTAL_BITS'(word_odd);
+        total <= (first_word ? '0 : total) + TOTAL_BITS'(word_even) + TOTAL_BITS'(word_odd);
         previous_odd <= word_odd;
 
         if (replace) begin
           have_peak <= 1'b1;
           peak_count <= candidate_count;
-          peak_bin <= {word, candidate_odd};
-          peak_left <= candidate_odd ? word_even : left_of_even;
-          peak_right <= candidate_odd ? 16'd0 : word_odd;
-          right_pending <= candidate_odd;
-        end else if (right_pending) begin
-          peak_right <= word_even;
+          peak_bin <= {word, take_odd};
+          peak_left <= take_odd ? word_even : left_of_even;
+          peak_right <= take_odd ? 16'd0 : word_odd;
+          right_pending <= take_odd;
+        end else begin
+          have_peak <= peak_seen;
           right_pending <= 1'b0;
-        end
 
-        if (word == 5'd31) begin
-          processed <= 1'b1;
+          if (right_open) begin
+            peak_right <= word_even;
+          end
         end
       end
 
@@ -274,14 +289,12 @@ module peak_lane
             gate <= head_gate;
             buffer <= head_buffer;
             step <= '0;
-            have_peak <= 1'b0;
-            right_pending <= 1'b0;
-            total <= '0;
-            processed <= 1'b0;
           end
         end
+        // The read of step 31 leads step 35 by at least four cycles, so the last word and the clear
+        // of step 34 both land at the edge that ends the scan.
         SCAN: begin
-          if (processed && step == 6'd35) begin
+          if (step == 6'd35) begin
             state <= DONE;
           end
         end
