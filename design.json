@@ -86,7 +86,8 @@
       "+test=burst",
       "+test=host_reset",
       "+test=core_reset",
-      "+test=packets"
+      "+test=packets",
+      "+test=all_gates"
     ]
   },
   "spec": "doc/spec.rst",

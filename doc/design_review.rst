@@ -48,7 +48,7 @@ rows S1 to S5 from a second one, and F1 from the first placements.
      - Per-gate state (tracking, closed, idle). The sequencer loads only idle gates. A closed gate gets one
        revision, which carries the new sector's track when the sector has changed.
      - ``sector``: sector change inside the close-to-revision window, both records and a single gate load
-       checked
+       checked; ``burst``: a second dwell on the next sector's tracks
    * - R5
      - ``host_rst_n`` alone zeroed the receive write pointer while the core side still held 6, and the
        decoder replayed ten stale words. ``rst_n`` alone let the host side accept words into a core in
@@ -65,8 +65,8 @@ rows S1 to S5 from a second one, and F1 from the first placements.
      - high
      - After a core reset the partitions zero all memories in 512 cycles and the top invalidates every
        record, with gates inactive and ``fe_win_en`` low meanwhile.
-     - ``core_reset``: first dwell after a mid-traffic reset against the model; the four-state simulation
-       from unknown memories
+     - ``core_reset`` and ``all_gates``: first dwells after a reset with every gate tracking, against the
+       model; ``make fourstate``: Icarus from unknown flops and memories
    * - R7
      - Bins 2k, 2k, 2k, 2k+1 in consecutive cycles made the fourth event read word k on the edge that port B
        wrote it. The macro has no conflict handling, and its model returns the old word.
@@ -79,7 +79,8 @@ rows S1 to S5 from a second one, and F1 from the first placements.
        so the last gates missed a shot after every such burst.
      - medium
      - Two scan lanes, one per half of the gates, about 600 cycles for a full burst.
-     - ``burst``: all 24 gates of a channel closing in one shot, every report checked
+     - ``burst``: all 24 gates of a channel closing in one shot, every report checked, lane order at the
+       host; ``all_gates``: all 96 gates tracking with scans in both lanes beside timestamps
    * - R9
      - The registered enable armed one cycle late, and the strobe reached the generator through five
        stages, so near gates could not be armed.
@@ -128,7 +129,8 @@ rows S1 to S5 from a second one, and F1 from the first placements.
      - high
      - After a core reset the decoder and encoder stay in reset, and ``host_rx_ready`` low, until the
        transmit FIFO has been emptied in both domains.
-     - ``core_reset``: ``host_tx_ready`` held low past a short core reset, then a register read
+     - ``core_reset``: ``host_tx_ready`` held low past a short core reset, then a register read; six resets
+       with the last word of an answer on the wire and a whole answer behind it
    * - F1
      - The partition at the plan's 1,180 x 1,480 um with 50 um channels placed at 56% utilization but
        overflowed 1,787 times at the global-route estimate, at the channel mouths and on wires crossing the

@@ -266,7 +266,8 @@ dwell, ``LO = SEARCH_LO`` and ``HI = SEARCH_HI``:
 
 This is the strongest-line search over a commanded window of *Signal analyzer with FPGA*, section 2.4.2.
 A report waits on ``peak_valid`` until ``peak_ready``. When both lanes have a report they take the port
-in turn. After the scan every bin of the buffer is zero.
+in turn. After the scan every bin of the buffer is zero. The top keeps the order of each channel's
+reports, so the track reports of one lane reach ``host_tx`` in that lane's closing order.
 
 Channel registers
 -----------------

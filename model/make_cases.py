@@ -5,7 +5,7 @@ import sys
 from record import Record
 from stimulus import (azimuth, boot, channel_register, configure, enable, peaked, quiet, record_at,
                       reg_read, reg_write, shot, track_index, track_read, track_write)
-from wadi_model import (CH_BIN_SHIFT, CH_CTRL, CH_EVENTS_HI, CH_EVENTS_LO, CH_FE_LAG, CH_SEARCH_HI,
+from wadi_model import (BINS, CH_BIN_SHIFT, CH_CTRL, CH_EVENTS_HI, CH_EVENTS_LO, CH_FE_LAG, CH_SEARCH_HI,
                         CH_SEARCH_LO, CH_STATUS, CH_UNMATCHED, CH_WIN_LEAD, CHANNELS, GATE_WRITE_LEAD, GATES,
                         REG_ALPHA, REG_BETA, REG_DETECT, REG_ID, REG_INNOV_HI, REG_INNOV_LO, REG_MISS_LIMIT,
                         REG_REPORTS, REG_SECTOR, REG_SHOT, REG_SKIPPED, REG_STATUS, Model, ModelError)
@@ -189,8 +189,9 @@ def case_window():
 
     events = peaked(32, 3, noise=1, rng=rng)
     lengths = [1024, 1024, 1100, 1024, 2000, 1024, 1024, 1500, 1024, 1024, 1024, 1300, 1024, 1024]
+    early_strobes = {3: (500,), 9: (700, 1000)}
     for index, length in enumerate(lengths):
-        shot(m, 0, length, events, rng, strobes=(500,) if index in (3, 9) else ())
+        shot(m, 0, length, events, rng, strobes=early_strobes.get(index, ()))
     m.run(1500)
     quiet(m)
     m.send(reg_read(REG_SKIPPED))
@@ -541,14 +542,19 @@ def case_burst():
     m.send(reg_write(REG_DETECT, 1))
     quiet(m)
 
+    # Sector 0 closes the gates of each channel in number order. The last shot of the first dwell is in
+    # sector 1, so the second dwell of every gate runs on a sector 1 track, which closes channels 0, 2
+    # and 3 in reverse order and channel 1 out of order.
     cycle = 64
+    places = {0: (lambda g: 100 + g, lambda g: 100 + GATES - 1 - g),
+              1: (lambda g: 200 + 2 * g, lambda g: 200 + 2 * ((5 * g) % GATES)),
+              2: (lambda g: 600 + 8 * g, lambda g: 300 + 8 * (GATES - 1 - g)),
+              3: (lambda g: 40 + 4 * g, lambda g: 40 + 4 * (GATES - 4 - g))}
     tracks = []
-    for g in range(GATES):
-        tracks.append((0, 0, g, (100 + g) * cycle, 2, 0))
-        tracks.append((0, 1, g, (200 + 2 * g) * cycle, 2, 0))
-        tracks.append((0, 2, g, (600 + 8 * g) * cycle, 2, 0))
-    for g in range(0, GATES, 4):
-        tracks.append((0, 3, g, (40 + 4 * g) * cycle, 2, 0))
+    for sector in (0, 1):
+        for c in range(CHANNELS):
+            for g in range(0, GATES, 4 if c == 3 else 1):
+                tracks.append((sector, c, g, places[c][sector](g) * cycle, 2, 0))
     load_tracks(m, tracks, 0xFFFF)
     quiet(m)
     for c in range(CHANNELS):
@@ -556,9 +562,8 @@ def case_burst():
     quiet(m)
 
     events = peaked(32, 2, noise=1, rng=rng)
-    for _ in range(2):
-        for shot_in_dwell in range(4):
-            shot(m, 0, 1024 if shot_in_dwell < 3 else 6000, events, rng)
+    for shot_index in range(8):
+        shot(m, 0 if shot_index < 3 else 1, 1024 if shot_index % 4 < 3 else 6000, events, rng)
     m.run(500)
     quiet(m)
     for c in range(CHANNELS):
@@ -566,6 +571,127 @@ def case_burst():
         m.send(reg_read(channel_register(c, CH_UNMATCHED)))
         m.send(reg_read(channel_register(c, CH_STATUS)))
     m.send(reg_read(REG_REPORTS))
+    quiet(m)
+    m.finish()
+    return m
+
+
+# EVERY GATE OF EVERY CHANNEL
+# Gates are placed 40 cycles apart in an order that differs from their numbers, so each lane's
+# closing order is neither rising nor falling, and at BIN_SHIFT 6 neighbouring gates overlap.
+ALL_GATES_SHIFT = (6, 2, 5, 6)
+ALL_GATES_LAG = (30, 5, 10, 20)
+ALL_GATES_LEAD = (2, 0, 4, 1)
+ALL_GATES_EXPONENT = (2, 3, 3, 3)
+
+
+def all_gates_start(c, g):
+    slot = (5 * g + 3 * c) % GATES
+    cycle = 20 + 40 * slot + (slot & 1)
+    fine = {2: 4 * ((7 * slot) % 16), 5: 32 * (slot & 1)}.get(ALL_GATES_SHIFT[c], 0)
+    return cycle * 64 + fine
+
+
+def all_gates_setup(m):
+    for c in range(CHANNELS):
+        configure(m, c, bin_shift=ALL_GATES_SHIFT[c], fe_lag=ALL_GATES_LAG[c], win_lead=ALL_GATES_LEAD[c])
+    m.send(reg_write(REG_ALPHA, 0))
+    m.send(reg_write(REG_BETA, 0))
+    m.send(reg_write(REG_INNOV_LO, 0))
+    m.send(reg_write(REG_INNOV_HI, 0xFFFF))
+    m.send(reg_write(REG_MISS_LIMIT, 15))
+    m.send(reg_write(REG_DETECT, 1))
+    quiet(m)
+
+
+def all_gates_tracks():
+    return [(0, c, g, all_gates_start(c, g), ALL_GATES_EXPONENT[c], 0)
+            for c in range(CHANNELS) for g in range(GATES)]
+
+
+def dwell_edges(m):
+    """Events at counts first - 1 and first of a first shot, and last + FE_LAG - 1 to last + FE_LAG + 1
+    of a last shot, for every open gate."""
+    events = []
+    used = set()
+
+    def add(count, c, value):
+        if 0 < count < 1024 and (count, c) not in used:
+            used.add((count, c))
+            events.append((count, c, value))
+
+    for c in range(CHANNELS):
+        ch = m.channels[c]
+        for gate in ch.gates:
+            if not gate.open:
+                continue
+            first = gate.start >> 6
+            last = ch.end(gate.start) >> 6
+            top = ch.end(gate.start)
+            if gate.shot == 1:
+                add(first - 1, c, top)
+                add(first, c, top)
+            if gate.shot == (1 << gate.exponent):
+                add(last + ch.fe_lag - 1, c, top - (1 << ch.bin_shift))
+                add(last + ch.fe_lag, c, top)
+                add(last + ch.fe_lag + 1, c, top)
+    return events
+
+
+def case_all_gates():
+    m = Model("all_gates", stall_percent=0, gap_percent=5)
+    m.gap_rate(5)
+    rng = random.Random(121)
+    boot(m)
+    m.run(600)
+    all_gates_setup(m)
+    load_tracks(m, all_gates_tracks(), 0xFFFF)
+    quiet(m)
+    for c in range(CHANNELS):
+        enable(m, c)
+    quiet(m)
+
+    # three dwells of channel 0 and one of the others, with events beside the scans of both lanes
+    def events(channel, gate):
+        peak = 24 + (7 * gate.index + 11 * channel) % 40
+        noise = 14 if channel == 0 else 6
+        return [peak] * 4 + [rng.randrange(BINS) for _ in range(noise)]
+
+    lengths = {4: 2000, 8: 5000, 12: 2000}
+    for index in range(1, 13):
+        shot(m, 0, lengths.get(index, 1024), events, rng, extra=dwell_edges)
+
+    # core reset with every gate tracking and events arriving
+    shot(m, 0, 500, events, rng)
+    m.core_reset(20)
+    quiet(m)
+
+    # The channels are enabled with every record invalid, so the records written afterwards wait for
+    # the next sector change or enable, and no gate is loaded in the shots that follow.
+    all_gates_setup(m)
+    for c in range(CHANNELS):
+        enable(m, c)
+    quiet(m)
+
+    # timestamps inside the gates' ranges, which no gate takes
+    def stray(m):
+        return [(count, c, all_gates_start(c, (count + c) % GATES) + rng.randrange(64 << ALL_GATES_SHIFT[c]))
+                for c in range(CHANNELS) for count in range(10 + c, 1000, 17)]
+
+    shot(m, 0, 1024, None, rng, extra=stray)
+    load_tracks(m, all_gates_tracks(), 0xFFFF)
+    quiet(m)
+    for _ in range(3):
+        shot(m, 0, 1024, None, rng, extra=stray)
+    m.run(200)
+    quiet(m)
+    for c in range(CHANNELS):
+        m.send(reg_read(channel_register(c, CH_EVENTS_LO)))
+        m.send(reg_read(channel_register(c, CH_UNMATCHED)))
+        m.send(reg_read(channel_register(c, CH_STATUS)))
+    m.send(reg_read(REG_STATUS))
+    for c, g in ((0, 11), (1, 1), (2, 18), (3, 13)):
+        m.send(track_read(track_index(0, c, g)))
     quiet(m)
     m.finish()
     return m
@@ -746,6 +872,18 @@ def case_core_reset():
     m.run(800)
     quiet(m)
 
+    # The last word of an answer waits on host_tx_ready, with a whole answer queued behind it, and
+    # host_tx_ready rises a few cycles after the core reset, so that the first answer ends while the
+    # reset is on its way to the host side.
+    for delay in range(1, 7):
+        m.tx_hold(2)
+        m.send(reg_write(REG_ALPHA, 0x20 + delay))
+        m.send(reg_read(REG_BETA), dropped=True)
+        m.run(max(0, m.answer_free_late + 40 - m.now))
+        m.add_op(m.now + 1 + delay, 0x07, 0)
+        m.core_reset(3)
+        quiet(m)
+
     # a core reset in mid-traffic and mid-packet
     positions = ((0, 60), (5, 330), (17, 640), (23, 840))
     tracks = spread_tracks(positions)
@@ -853,9 +991,10 @@ def case_workload():
         enable(m, c)
     quiet(m)
 
-    # Every dwell is in its last shot when the window ends, and closes without another strobe.
-    for index in range(8):
-        busy_shot(m, rng, first=index == 0)
+    # Every dwell is in its last shot when the window ends, and closes without another strobe. The
+    # window holds more than 65,535 timestamps of each channel, so EVENTS_HI reads 1 at the end.
+    for index in range(64):
+        busy_shot(m, rng, length=1030, first=index == 0)
     m.window_end()
     m.run(1400)
     quiet(m)
@@ -866,13 +1005,14 @@ def case_workload():
         m.send(reg_read(channel_register(c, CH_EVENTS_LO)))
         m.send(reg_read(channel_register(c, CH_EVENTS_HI)))
         m.send(reg_read(channel_register(c, CH_UNMATCHED)))
+        m.send(reg_read(channel_register(c, 0x0C)))
     quiet(m)
     m.finish()
     return m
 
 
 CASE_LIST = [case_workload, case_latency, case_close_edge, case_revision, case_sector, case_window, case_same_word,
-             case_burst, case_host_reset, case_core_reset, case_packets]
+             case_burst, case_host_reset, case_core_reset, case_packets, case_all_gates]
 
 
 def write_case(m):

@@ -243,6 +243,12 @@ module wadi_hist_tb;
         answers_expected++;
   end
 
+  // A lane scans its closed dwells in closing order, so the reports of one lane of one channel
+  // leave in the order of the expected file.
+  function automatic logic [2:0] lane_of(input logic [15:0] track);
+    return {track[6:5], track[4]};
+  endfunction
+
   task automatic judge_report(input logic [15:0] words [$]);
     int found;
     found = -1;
@@ -255,6 +261,10 @@ module wadi_hist_tb;
       fail($sformatf("unexpected track report:%s", packet_text(words)));
       return;
     end
+    for (int i = 0; i < found; i++)
+      if (!report_done[i] && lane_of(reports[report_start[i] + 1][15:0]) == lane_of(words[1]))
+        fail($sformatf("track report of track %03h came before the report of track %03h of the same lane",
+                       words[1], reports[report_start[i] + 1][15:0]));
     report_done[found] = 1'b1;
     reports_seen++;
     if (packet_matches(words, report_start[found], 1'b1))
