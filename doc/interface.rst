@@ -114,7 +114,8 @@ Ports of hist_channel
 ---------------------
 
 The partition is reached only through the top. Its ports are listed because the budget of the dwell loop
-is stated at them. All are registered inside the partition.
+is stated at them. All are registered inside the partition except ``peak_ready``, which completes the
+handshake at the edge where ``peak_valid`` and ``peak_ready`` are both high, as on the host link.
 
 .. list-table::
    :header-rows: 1

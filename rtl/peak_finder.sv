@@ -81,26 +81,22 @@ module peak_finder
   end
 
   // ROUND ROBIN
-  // peak_ready is registered at the pin, so a report leaves one edge after the edge that samples
-  // peak_ready high, and the next report takes the output register at that same edge.
-  logic taken;
+  // peak_ready is the one north input used before a register: a report leaves at the edge where
+  // peak_valid and peak_ready are both high, and the next report takes the output register there.
   logic free;
   logic last_lane;
   logic chosen;
 
-  assign free = !peak_valid || taken;
+  assign free = !peak_valid || peak_ready;
   assign chosen = (report_valid == 2'b11) ? !last_lane : report_valid[1];
   assign grant[0] = free && report_valid[0] && !chosen;
   assign grant[1] = free && report_valid[1] && chosen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      taken <= 1'b0;
       peak_valid <= 1'b0;
       last_lane <= 1'b1;
     end else begin
-      taken <= peak_ready;
-
       if (free) begin
         peak_valid <= |report_valid;
       end

@@ -126,3 +126,9 @@ reason = "in test mode rst_n is the top's reset pin, held by the tester while th
 # The partition is fed over its TopMetal1 supply pins, where the top's TopMetal2 straps join them
 [power]
 mode = "func"
+
+# PARTITION BENCH
+[[extra_bench]]
+top = "hist_channel_tb"
+files = ["tb/hist_channel_tb.sv"]
+plusargs = ["+test=remove", "+test=reset", "+test=ready", "+test=states"]

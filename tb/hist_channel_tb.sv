@@ -1,0 +1,1255 @@
+// Self-checking testbench of the hist_channel partition, judged at its own ports.
+`timescale 1ns/1ps
+module hist_channel_tb;
+
+  localparam int GATES          = hist_pkg::GATES;
+  localparam int BINS           = hist_pkg::BINS;
+  localparam int WRITE_LEAD     = hist_pkg::GATE_WRITE_LEAD;
+  localparam int ARM_FIRST      = hist_pkg::ARM_FIRST_CYCLE;
+  localparam int CLEAR_CYCLES   = hist_pkg::CLEAR_CYCLES;
+  localparam int SHOT_CYCLES    = 1100;
+  localparam int COUNT_NONE     = 2047;
+  localparam int WATCHDOG       = 200000;
+  localparam int ERRORS_SHOWN   = 40;
+
+  // The clear is stated as 512 cycles. Its first and last few cycles are not fixed by the
+  // interface, so BUSY is judged only outside this margin.
+  localparam int CLEAR_EARLY    = CLEAR_CYCLES - 20;
+  localparam int CLEAR_LATE     = CLEAR_CYCLES + 40;
+
+  // READY MODES
+  localparam int READY_LOW      = 0;
+  localparam int READY_HIGH     = 1;
+  localparam int READY_FIRST    = 2;
+  localparam int READY_RANDOM   = 3;
+
+  // CLOCK
+  real  period_ns = 8.51;
+  logic clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // DUT
+  logic        rst_n = 1'b1;
+  logic [15:0] fe_ts = '0;
+  logic        fe_ts_valid = 1'b0;
+  logic        fe_win_en;
+  logic        shot = 1'b0;
+  logic        gate_valid = 1'b0;
+  logic [4:0]  gate_index = '0;
+  logic [15:0] gate_start = '0;
+  logic [2:0]  gate_shots = '0;
+  logic        gate_enable = 1'b0;
+  logic        close_valid;
+  logic [4:0]  close_gate;
+  logic        peak_valid;
+  logic [4:0]  peak_gate;
+  logic [5:0]  peak_bin;
+  logic [15:0] peak_count;
+  logic [15:0] peak_left;
+  logic [15:0] peak_right;
+  logic [15:0] peak_floor;
+  logic [21:0] peak_total;
+  logic        peak_ready;
+  logic        cfg_valid = 1'b0;
+  logic        cfg_write = 1'b0;
+  logic [7:0]  cfg_addr = '0;
+  logic [15:0] cfg_wdata = '0;
+  logic        cfg_rvalid;
+  logic [15:0] cfg_rdata;
+  logic [1:0]  scan_out;
+
+  hist_channel dut (
+    .fe_ts       (fe_ts),
+    .fe_ts_valid (fe_ts_valid),
+    .fe_win_en   (fe_win_en),
+    .shot        (shot),
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .gate_valid  (gate_valid),
+    .gate_index  (gate_index),
+    .gate_start  (gate_start),
+    .gate_shots  (gate_shots),
+    .gate_enable (gate_enable),
+    .close_valid (close_valid),
+    .close_gate  (close_gate),
+    .peak_valid  (peak_valid),
+    .peak_gate   (peak_gate),
+    .peak_bin    (peak_bin),
+    .peak_count  (peak_count),
+    .peak_left   (peak_left),
+    .peak_right  (peak_right),
+    .peak_floor  (peak_floor),
+    .peak_total  (peak_total),
+    .peak_ready  (peak_ready),
+    .cfg_valid   (cfg_valid),
+    .cfg_write   (cfg_write),
+    .cfg_addr    (cfg_addr),
+    .cfg_wdata   (cfg_wdata),
+    .cfg_rvalid  (cfg_rvalid),
+    .cfg_rdata   (cfg_rdata),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (2'b00),
+    .scan_out    (scan_out)
+  );
+
+  // PEAK READY
+  // In the first-cycle mode the report is taken in the very cycle in which peak_valid rises.
+  int   ready_mode = READY_HIGH;
+  logic ready_random = 1'b0;
+  logic report_held = 1'b0;
+
+  assign peak_ready = (ready_mode == READY_HIGH)
+                   || (ready_mode == READY_FIRST && peak_valid && !report_held)
+                   || (ready_mode == READY_RANDOM && ready_random);
+
+  always @(posedge clk) begin
+    report_held <= peak_valid && !peak_ready;
+    ready_random <= ($urandom_range(0, 99) < 30);
+  end
+
+  // ERRORS
+  int errors = 0;
+  int edge_number = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= ERRORS_SHOWN) begin
+      $display("ERROR at edge %0d: %s", edge_number, text);
+    end
+  endfunction
+
+  // MODEL STATE
+  typedef struct packed {
+    logic [4:0]  gate;
+    logic [5:0]  bin;
+    logic [15:0] count;
+    logic [15:0] left;
+    logic [15:0] right;
+    logic [15:0] floor;
+    logic [21:0] total;
+  } peak_report_t;
+
+  typedef struct packed {
+    logic [4:0] gate;
+    int         due;
+  } close_t;
+
+  typedef struct packed {
+    int          due;
+    logic [15:0] data;
+    logic [15:0] mask;
+  } answer_t;
+
+  // registers
+  logic        enable_bit;
+  logic        enabled;
+  logic [2:0]  bin_shift;
+  logic [6:0]  fe_lag;
+  logic [3:0]  win_lead;
+  logic [5:0]  search_lo;
+  logic [5:0]  search_hi;
+  logic        refused_flag;
+  logic        gate_refused_flag;
+  int unsigned events;
+  int unsigned unmatched;
+  logic        counters_exact;
+
+  // clear and drain
+  int  busy_from;
+  int  busy_until_early;
+  int  busy_until_late;
+  logic draining;
+
+  // shots
+  logic strobe_seen;
+  int   strobe_edge;
+  logic enabled_at_strobe;
+
+  // gates
+  logic        gate_open [GATES];
+  logic        gate_pending [GATES];
+  logic [15:0] open_start [GATES];
+  int          open_exponent [GATES];
+  int          shot_index [GATES];
+  logic [15:0] pending_start [GATES];
+  int          pending_exponent [GATES];
+  int unsigned histogram [GATES][BINS];
+
+  // outputs to come
+  close_t       close_queue [$];
+  peak_report_t lane_queue [2][$];
+  answer_t      answer_queue [$];
+  logic         report_offered;
+  peak_report_t offered;
+  int           window_free_until;
+  int           close_free_until;
+  int           reports_taken;
+  int           taken_edge = -1;
+  int           closes_seen;
+
+  // GATE GEOMETRY
+  function automatic int gate_end(logic [15:0] start);
+    int last_ts;
+    last_ts = int'(start) + (64 << bin_shift) - 1;
+    return last_ts > 65535 ? 65535 : last_ts;
+  endfunction
+
+  function automatic int first_cycle(int gate);
+    return int'(open_start[gate][15:6]);
+  endfunction
+
+  function automatic int last_cycle(int gate);
+    return gate_end(open_start[gate]) >> 6;
+  endfunction
+
+  function automatic int close_count(int gate);
+    int value;
+    value = last_cycle(gate) + int'(fe_lag) + 1;
+    return value < 4 ? 4 : value;
+  endfunction
+
+  function automatic int count_at(int at_edge);
+    int value;
+    if (!strobe_seen) begin
+      return COUNT_NONE;
+    end
+    value = at_edge - strobe_edge;
+    return value > COUNT_NONE ? COUNT_NONE : value;
+  endfunction
+
+  function automatic int clamp_exponent(logic [2:0] shots);
+    if (shots < 2) return 2;
+    if (shots > 6) return 6;
+    return int'(shots);
+  endfunction
+
+  // MODEL RESET
+  function automatic void model_reset(int at_edge);
+    enable_bit = 1'b0;
+    enabled = 1'b0;
+    bin_shift = '0;
+    fe_lag = '0;
+    win_lead = '0;
+    search_lo = '0;
+    search_hi = 6'd63;
+    refused_flag = 1'b0;
+    gate_refused_flag = 1'b0;
+    events = 0;
+    unmatched = 0;
+    counters_exact = 1'b1;
+    draining = 1'b0;
+    busy_from = at_edge;
+    busy_until_early = at_edge + CLEAR_EARLY;
+    busy_until_late = at_edge + CLEAR_LATE;
+    strobe_seen = 1'b0;
+    strobe_edge = 0;
+    enabled_at_strobe = 1'b0;
+
+    for (int gate = 0; gate < GATES; gate++) begin
+      gate_open[gate] = 1'b0;
+      gate_pending[gate] = 1'b0;
+      shot_index[gate] = 0;
+
+      for (int bin = 0; bin < BINS; bin++) begin
+        histogram[gate][bin] = 0;
+      end
+    end
+
+    close_queue.delete();
+    lane_queue[0].delete();
+    lane_queue[1].delete();
+    answer_queue.delete();
+    report_offered = 1'b0;
+  endfunction
+
+  // ABANDON EVERY DWELL
+  function automatic void abandon_all();
+    for (int gate = 0; gate < GATES; gate++) begin
+      gate_open[gate] = 1'b0;
+      gate_pending[gate] = 1'b0;
+
+      for (int bin = 0; bin < BINS; bin++) begin
+        histogram[gate][bin] = 0;
+      end
+    end
+
+    close_queue.delete();
+    lane_queue[0].delete();
+    lane_queue[1].delete();
+  endfunction
+
+  // PEAK OF A CLOSED DWELL
+  function automatic peak_report_t scan_gate(int gate);
+    peak_report_t report;
+    int low;
+    int high;
+    int best;
+    longint sum;
+
+    low = int'(search_lo);
+    high = int'(search_hi);
+
+    if (low > high) begin
+      low = 0;
+      high = BINS - 1;
+    end
+
+    best = low;
+
+    for (int bin = low; bin <= high; bin++) begin
+      if (histogram[gate][bin] > histogram[gate][best]) begin
+        best = bin;
+      end
+    end
+
+    sum = 0;
+
+    for (int bin = 0; bin < BINS; bin++) begin
+      sum += histogram[gate][bin];
+    end
+
+    report.gate = 5'(gate);
+    report.bin = 6'(best);
+    report.count = 16'(histogram[gate][best]);
+    report.left = best > 0 ? 16'(histogram[gate][best - 1]) : 16'd0;
+    report.right = best < BINS - 1 ? 16'(histogram[gate][best + 1]) : 16'd0;
+    report.total = 22'(sum);
+    report.floor = 16'((sum - report.count - report.left - report.right) >> 6);
+    return report;
+  endfunction
+
+  function automatic string report_text(peak_report_t report);
+    return $sformatf("gate %0d bin %0d count %0d left %0d right %0d floor %0d total %0d",
+                     report.gate, report.bin, report.count, report.left, report.right,
+                     report.floor, report.total);
+  endfunction
+
+  // BUSY STATE
+  // 1 busy, 0 idle, -1 inside the margin of the clear's end.
+  function automatic int busy_state(int at_edge);
+    if (at_edge < busy_until_early) return 1;
+    if (at_edge < busy_until_late) return -1;
+    return 0;
+  endfunction
+
+  // REGISTER ACCESS
+  function automatic void register_access(int at_edge);
+    logic [7:0]  offset;
+    logic [15:0] value;
+    logic [15:0] mask;
+    logic        setting_open;
+    int          busy;
+
+    offset = cfg_addr;
+    value = '0;
+    mask = 16'hFFFF;
+    busy = busy_state(at_edge);
+    setting_open = !enabled && busy == 0;
+
+    if (cfg_write) begin
+      case (offset)
+        8'h00: begin
+          enable_bit = cfg_wdata[0];
+
+          if (cfg_wdata[0] && !enabled && busy == 0) begin
+            enabled = 1'b1;
+            strobe_seen = 1'b0;
+          end else if (!cfg_wdata[0] && enabled) begin
+            enabled = 1'b0;
+            draining = 1'b1;
+            strobe_seen = 1'b0;
+            counters_exact = 1'b0;
+            abandon_all();
+            window_free_until = at_edge + 3;
+            close_free_until = at_edge + 4;
+            busy_from = at_edge;
+            busy_until_early = at_edge + CLEAR_EARLY;
+            busy_until_late = at_edge + CLEAR_LATE;
+          end
+        end
+
+        8'h01, 8'h02, 8'h03, 8'h04, 8'h05: begin
+          if (busy == -1) begin
+            fail("bench: a setting is written at the end of a clear");
+          end
+
+          if (!setting_open || (offset == 8'h01 && cfg_wdata[2:0] == 3'd7)) begin
+            refused_flag = 1'b1;
+            value = 16'h0001;
+          end else begin
+            case (offset)
+              8'h01: bin_shift = cfg_wdata[2:0];
+              8'h02: fe_lag = cfg_wdata[6:0];
+              8'h03: win_lead = cfg_wdata[3:0];
+              8'h04: search_lo = cfg_wdata[5:0];
+              default: search_hi = cfg_wdata[5:0];
+            endcase
+          end
+        end
+
+        8'h06: begin
+          if (cfg_wdata[2]) refused_flag = 1'b0;
+          if (cfg_wdata[3]) gate_refused_flag = 1'b0;
+        end
+
+        8'h07, 8'h08, 8'h09: begin
+          refused_flag = 1'b1;
+          value = 16'h0001;
+        end
+
+        default: begin
+          value = 16'h0002;
+        end
+      endcase
+    end else begin
+      case (offset)
+        8'h00: value = {15'd0, enable_bit};
+        8'h01: value = {13'd0, bin_shift};
+        8'h02: value = {9'd0, fe_lag};
+        8'h03: value = {12'd0, win_lead};
+        8'h04: value = {10'd0, search_lo};
+        8'h05: value = {10'd0, search_hi};
+        8'h06: begin
+          value = {12'd0, gate_refused_flag, refused_flag, busy == 1, enabled};
+
+          if (busy == -1) begin
+            mask[1:0] = 2'b00;
+          end else if (draining && busy == 1) begin
+            mask[0] = 1'b0;
+          end
+        end
+        8'h07: begin
+          value = events[15:0];
+          if (!counters_exact) mask = '0;
+        end
+        8'h08: begin
+          value = events[31:16];
+          if (!counters_exact) mask = '0;
+        end
+        8'h09: begin
+          value = unmatched > 65535 ? 16'hFFFF : unmatched[15:0];
+          if (!counters_exact) mask = '0;
+        end
+        default: value = '0;
+      endcase
+    end
+
+    answer_queue.push_back('{due: at_edge + 2, data: value, mask: mask});
+  endfunction
+
+  // END OF A CLEAR
+  function automatic void clear_end(int at_edge);
+    if (at_edge == busy_until_late) begin
+      draining = 1'b0;
+
+      if (enable_bit && !enabled) begin
+        enabled = 1'b1;
+        strobe_seen = 1'b0;
+      end
+    end
+  endfunction
+
+  // STROBE
+  function automatic void strobe(int at_edge);
+    strobe_seen = 1'b1;
+    strobe_edge = at_edge - 2;
+    enabled_at_strobe = enabled;
+
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (gate_open[gate]) begin
+        if (shot_index[gate] < (1 << open_exponent[gate])) begin
+          shot_index[gate]++;
+        end else begin
+          fail($sformatf("bench: gate %0d waits to close across a strobe", gate));
+        end
+      end else if (gate_pending[gate] && enabled) begin
+        gate_open[gate] = 1'b1;
+        gate_pending[gate] = 1'b0;
+        open_start[gate] = pending_start[gate];
+        open_exponent[gate] = pending_exponent[gate];
+        shot_index[gate] = 1;
+      end
+    end
+  endfunction
+
+  // GATE WRITE
+  function automatic void gate_write(int at_edge);
+    int gate;
+    int count;
+
+    gate = int'(gate_index);
+    count = count_at(at_edge);
+
+    if (gate >= GATES) begin
+      return;
+    end
+
+    if (gate_open[gate]) begin
+      gate_refused_flag = 1'b1;
+    end else if (!gate_enable) begin
+      gate_pending[gate] = 1'b0;
+    end else begin
+      gate_pending[gate] = 1'b1;
+      pending_start[gate] = gate_start;
+      pending_exponent[gate] = clamp_exponent(gate_shots);
+
+      if (enabled && enabled_at_strobe && strobe_seen && count <= 1023
+          && count + WRITE_LEAD <= int'(gate_start[15:6]) - int'(win_lead)) begin
+        gate_open[gate] = 1'b1;
+        gate_pending[gate] = 1'b0;
+        open_start[gate] = pending_start[gate];
+        open_exponent[gate] = pending_exponent[gate];
+        shot_index[gate] = 1;
+      end
+    end
+  endfunction
+
+  // TIMESTAMP
+  function automatic void timestamp(int at_edge);
+    int count;
+    int taken;
+    int bin;
+
+    count = count_at(at_edge);
+    taken = -1;
+
+    for (int gate = 0; gate < GATES && taken < 0; gate++) begin
+      if (gate_open[gate] && fe_ts >= open_start[gate] && int'(fe_ts) <= gate_end(open_start[gate])
+          && (shot_index[gate] != 1 || count >= first_cycle(gate))
+          && (shot_index[gate] != (1 << open_exponent[gate])
+              || count <= ((last_cycle(gate) + int'(fe_lag)) < 3 ? 3 : last_cycle(gate) + int'(fe_lag)))) begin
+        taken = gate;
+      end
+    end
+
+    if (taken >= 0) begin
+      bin = int'(fe_ts - open_start[taken]) >> bin_shift;
+      if (histogram[taken][bin] < 65535) histogram[taken][bin]++;
+      events++;
+    end else if (enabled) begin
+      unmatched++;
+    end
+  endfunction
+
+  // CLOSES
+  function automatic void closes(int at_edge);
+    int count;
+
+    count = count_at(at_edge);
+
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (gate_open[gate] && shot_index[gate] == (1 << open_exponent[gate]) && count == close_count(gate)) begin
+        gate_open[gate] = 1'b0;
+        close_queue.push_back('{gate: 5'(gate), due: at_edge + 3});
+        lane_queue[gate >= 16].push_back(scan_gate(gate));
+
+        for (int bin = 0; bin < BINS; bin++) begin
+          histogram[gate][bin] = 0;
+        end
+      end
+    end
+  endfunction
+
+  // WINDOW ENABLE OF A CYCLE
+  function automatic logic window_expected(int at_edge);
+    int count;
+    logic result;
+
+    count = count_at(at_edge);
+    result = 1'b0;
+
+    if (enabled && strobe_seen && count >= ARM_FIRST && count <= 1023) begin
+      for (int gate = 0; gate < GATES; gate++) begin
+        if (gate_open[gate] && count >= first_cycle(gate) - int'(win_lead)
+            && count <= last_cycle(gate) - int'(win_lead)) begin
+          result = 1'b1;
+        end
+      end
+    end
+
+    return result;
+  endfunction
+
+  // TRAFFIC
+  // Each edge may bring one timestamp, drawn from the ranges set by the test, with a peak
+  // timestamp for each range so that the reports have a clear line.
+  int traffic_rate = 0;
+  int traffic_low [$];
+  int traffic_high [$];
+  int traffic_peak [$];
+  int traffic_first = 8;
+  int traffic_last = 1000;
+  int traffic_count;
+  int traffic_pick;
+
+  // CHECK AND MODEL, ONE EDGE AT A TIME
+  // At each edge the outputs of the cycle just ended are judged against the model as it stood
+  // after the previous edge, and then the inputs sampled at this edge are applied to the model.
+  logic window_last = 1'b0;
+  int   reset_edges = 0;
+
+  always @(posedge clk) begin
+    edge_number++;
+
+    if (!rst_n) begin
+      reset_edges++;
+      model_reset(edge_number + 1);
+      window_last = 1'b0;
+    end else begin
+      check_outputs();
+      apply_inputs();
+    end
+
+    traffic_count = count_at(edge_number + 1);
+
+    if (traffic_rate > 0 && traffic_low.size() > 0 && traffic_count >= traffic_first
+        && traffic_count <= traffic_last && $urandom_range(0, 99) < traffic_rate) begin
+      traffic_pick = $urandom_range(0, traffic_low.size() - 1);
+      fe_ts_valid <= 1'b1;
+
+      if ($urandom_range(0, 2) == 0) begin
+        fe_ts <= 16'(traffic_peak[traffic_pick]);
+      end else begin
+        fe_ts <= 16'($urandom_range(traffic_low[traffic_pick], traffic_high[traffic_pick]));
+      end
+    end else begin
+      fe_ts_valid <= 1'b0;
+    end
+  end
+
+  function automatic void check_outputs();
+    int cycle;
+    peak_report_t expected;
+    answer_t answer;
+
+    cycle = edge_number - 1;
+
+    // window enable
+    if (cycle >= window_free_until && fe_win_en !== window_last) begin
+      fail($sformatf("fe_win_en is %b in cycle %0d of the shot, expected %b", fe_win_en,
+                     count_at(cycle), window_last));
+    end
+
+    // closes
+    if (cycle >= close_free_until) begin
+      if (close_queue.size() > 0 && close_queue[0].due <= cycle) begin
+        if (close_valid !== 1'b1 || close_gate !== close_queue[0].gate) begin
+          fail($sformatf("close of gate %0d expected in cycle %0d of the shot, seen close_valid %b gate %0d",
+                         close_queue[0].gate, count_at(cycle), close_valid, close_gate));
+        end else begin
+          closes_seen++;
+        end
+
+        void'(close_queue.pop_front());
+      end else if (close_valid !== 1'b0) begin
+        fail($sformatf("close_valid for gate %0d in cycle %0d of the shot, none expected", close_gate,
+                       count_at(cycle)));
+      end
+    end else if (close_valid === 1'b1 && close_queue.size() > 0 && close_queue[0].gate == close_gate) begin
+      void'(close_queue.pop_front());
+    end
+
+    // peak report
+    if (peak_valid === 1'b1) begin
+      if (report_offered) begin
+        if ({peak_gate, peak_bin, peak_count, peak_left, peak_right, peak_floor, peak_total} !== offered) begin
+          fail($sformatf("held report changed from %s to gate %0d bin %0d", report_text(offered),
+                         peak_gate, peak_bin));
+        end
+      end else if (taken_edge == cycle
+                   && {peak_gate, peak_bin, peak_count, peak_left, peak_right, peak_floor, peak_total} === offered) begin
+        fail($sformatf("report of gate %0d taken at edge %0d is offered again in the next cycle", peak_gate, cycle));
+      end else begin
+        if (lane_queue[peak_gate >= 16].size() == 0) begin
+          fail($sformatf("peak report of gate %0d with no closed dwell waiting", peak_gate));
+        end else begin
+          expected = lane_queue[peak_gate >= 16].pop_front();
+
+          if ({peak_gate, peak_bin, peak_count, peak_left, peak_right, peak_floor, peak_total} !== expected) begin
+            fail($sformatf("peak report %s, expected %s",
+                           report_text({peak_gate, peak_bin, peak_count, peak_left, peak_right,
+                                        peak_floor, peak_total}),
+                           report_text(expected)));
+          end
+        end
+
+        offered = {peak_gate, peak_bin, peak_count, peak_left, peak_right, peak_floor, peak_total};
+        report_offered = 1'b1;
+      end
+
+      if (peak_ready) begin
+        report_offered = 1'b0;
+        taken_edge = edge_number;
+        reports_taken++;
+      end
+    end else if (peak_valid !== 1'b0) begin
+      fail("peak_valid is unknown");
+    end else if (report_offered) begin
+      fail($sformatf("held report %s withdrawn before peak_ready", report_text(offered)));
+      report_offered = 1'b0;
+    end
+
+    // register answers
+    if (answer_queue.size() > 0 && answer_queue[0].due <= cycle) begin
+      answer = answer_queue.pop_front();
+
+      if (cfg_rvalid !== 1'b1 || ((cfg_rdata ^ answer.data) & answer.mask) !== 16'd0) begin
+        fail($sformatf("register answer %b %h, expected %h under mask %h", cfg_rvalid, cfg_rdata,
+                       answer.data, answer.mask));
+      end
+    end else if (cfg_rvalid !== 1'b0) begin
+      fail($sformatf("cfg_rvalid with %h, no access waiting", cfg_rdata));
+    end
+  endfunction
+
+  function automatic void apply_inputs();
+    clear_end(edge_number);
+
+    if (cfg_valid) register_access(edge_number);
+    if (shot) strobe(edge_number);
+    if (gate_valid) gate_write(edge_number);
+    if (fe_ts_valid) timestamp(edge_number);
+    closes(edge_number);
+
+    window_last = window_expected(edge_number);
+
+    // a report held across a drain keeps the clear waiting until it is taken
+    if (draining && report_offered) begin
+      busy_until_early = edge_number + CLEAR_EARLY;
+      busy_until_late = edge_number + CLEAR_LATE;
+    end
+  endfunction
+
+  function automatic void traffic_add(int low, int high, int peak);
+    traffic_low.push_back(low);
+    traffic_high.push_back(high);
+    traffic_peak.push_back(peak);
+  endfunction
+
+  function automatic void traffic_stop();
+    traffic_rate = 0;
+    traffic_low.delete();
+    traffic_high.delete();
+    traffic_peak.delete();
+  endfunction
+
+  // STIMULUS TASKS
+  // Each task starts and ends just after a rising edge and drives with nonblocking assignments,
+  // so a value set now is sampled at the next edge.
+  int stimulus_count = COUNT_NONE;
+
+  task automatic step(int cycles = 1);
+    repeat (cycles) begin
+      @(posedge clk);
+      if (stimulus_count < COUNT_NONE) stimulus_count++;
+    end
+  endtask
+
+  // The strobe edge is the next edge, and shot is sampled two edges later.
+  task automatic start_shot();
+    stimulus_count = -1;
+    step(2);
+    shot <= 1'b1;
+    step();
+    shot <= 1'b0;
+  endtask
+
+  // Returns just before the edge of count k, so that a value driven now arrives at count k.
+  task automatic until_count(int count);
+    if (stimulus_count >= count) begin
+      $display("ERROR: bench asks for count %0d at count %0d", count, stimulus_count);
+      errors++;
+    end
+
+    while (stimulus_count < count - 1) step();
+  endtask
+
+  task automatic next_shot();
+    until_count(SHOT_CYCLES);
+    start_shot();
+  endtask
+
+  task automatic cfg_access(logic write, logic [7:0] address, logic [15:0] data = '0);
+    cfg_valid <= 1'b1;
+    cfg_write <= write;
+    cfg_addr <= address;
+    cfg_wdata <= data;
+    step();
+    cfg_valid <= 1'b0;
+    cfg_write <= 1'b0;
+  endtask
+
+  task automatic cfg_write_register(logic [7:0] address, logic [15:0] data);
+    cfg_access(1'b1, address, data);
+    step(3);
+  endtask
+
+  task automatic cfg_read_register(logic [7:0] address);
+    cfg_access(1'b0, address);
+    step(3);
+  endtask
+
+  task automatic write_gate(int gate, int start, int exponent, logic enable = 1'b1);
+    gate_valid <= 1'b1;
+    gate_index <= 5'(gate);
+    gate_start <= 16'(start);
+    gate_shots <= 3'(exponent);
+    gate_enable <= enable;
+    step();
+    gate_valid <= 1'b0;
+  endtask
+
+  task automatic reset_partition(int edges);
+    rst_n <= 1'b0;
+    step(edges);
+    rst_n <= 1'b1;
+    stimulus_count = COUNT_NONE;
+  endtask
+
+  task automatic settings(int shift, int lag, int lead, int low, int high);
+    cfg_write_register(8'h01, 16'(shift));
+    cfg_write_register(8'h02, 16'(lag));
+    cfg_write_register(8'h03, 16'(lead));
+    cfg_write_register(8'h04, 16'(low));
+    cfg_write_register(8'h05, 16'(high));
+  endtask
+
+  // Expected outputs still queued are finished before a run ends.
+  task automatic drain_outputs();
+    int waited;
+    waited = 0;
+
+    while ((close_queue.size() > 0 || lane_queue[0].size() > 0 || lane_queue[1].size() > 0
+            || answer_queue.size() > 0 || report_offered) && waited < 3000) begin
+      step();
+      waited++;
+    end
+
+    if (waited >= 3000) begin
+      fail($sformatf("outputs still owed at the end: %0d closes, %0d and %0d reports, %0d answers",
+                     close_queue.size(), lane_queue[0].size(), lane_queue[1].size(), answer_queue.size()));
+    end
+  endtask
+
+  // TESTS
+  // TEST HELPERS
+  function automatic void traffic_gate(int start, int width, int peak_bin_offset);
+    traffic_add(start, start + width - 1, start + peak_bin_offset);
+  endfunction
+
+  // GATE WRITES AND REMOVAL
+  // Bins of 4 LSBs make each gate 4 cycles long.
+  task automatic test_remove();
+    settings(2, 3, 2, 10, 50);
+    cfg_write_register(8'h00, 16'd1);
+
+    // every gate gets a pending dwell that is removed before the strobe
+    for (int gate = 0; gate < GATES; gate++) begin
+      write_gate(gate, (30 + 40 * gate) * 64, 2);
+    end
+
+    for (int gate = 0; gate < GATES; gate++) begin
+      write_gate(gate, (30 + 40 * gate) * 64, 2, 1'b0);
+    end
+
+    for (int gate = 0; gate < GATES; gate++) begin
+      traffic_gate((30 + 40 * gate) * 64, 256, 4 * gate);
+    end
+
+    traffic_rate = 70;
+    start_shot();
+    until_count(1050);
+    traffic_stop();
+
+    write_gate(2, 100 * 64, 2);
+    write_gate(5, 200 * 64, 2);
+    write_gate(9, 300 * 64, 3);
+    write_gate(18, 400 * 64, 3);
+    write_gate(20, 500 * 64, 1);
+    write_gate(5, 200 * 64, 2, 1'b0);
+    write_gate(9, 0, 0, 1'b0);
+    write_gate(11, 0, 0, 1'b0);
+
+    traffic_gate(100 * 64, 256, 4 * 37 + 1);
+    traffic_gate(200 * 64, 256, 4 * 20);
+    traffic_gate(300 * 64, 256, 4 * 30);
+    traffic_gate(400 * 64, 256, 4 * 45 + 3);
+    traffic_gate(500 * 64, 256, 4 * 12);
+    traffic_gate(605 * 64, 256, 4 * 25);
+    traffic_gate(620 * 64, 256, 4 * 26);
+    traffic_gate(800 * 64, 256, 4 * 27);
+    traffic_add(0, 65535, 7);
+    traffic_rate = 70;
+
+    // shot 1: refused writes to open dwells
+    start_shot();
+    until_count(50);
+    write_gate(2, 700 * 64, 4, 1'b0);
+    write_gate(18, 0, 0, 1'b0);
+    write_gate(20, 900 * 64, 2);
+    step(4);
+    cfg_read_register(8'h06);
+    cfg_write_register(8'h06, 16'h0008);
+    cfg_read_register(8'h06);
+
+    // a write in time arms this shot, a late one waits and is then removed
+    until_count(600);
+    write_gate(7, 620 * 64, 2);
+    write_gate(10, 605 * 64, 2);
+    write_gate(12, 800 * 64, 2);
+    until_count(700);
+    write_gate(10, 605 * 64, 2, 1'b0);
+    write_gate(12, 800 * 64, 2, 1'b0);
+    step(4);
+    cfg_read_register(8'h06);
+    cfg_write_register(8'h06, 16'h0008);
+
+    // shot 2: a pending dwell written before the strobe and removed after it
+    next_shot();
+    until_count(300);
+    write_gate(5, 200 * 64, 3);
+    next_shot();
+    until_count(150);
+    write_gate(5, 0, 0, 1'b0);
+
+    // shot 4 closes gates 2, 7, 12 and 20, whose reports are taken at once
+    next_shot();
+    next_shot();
+    until_count(900);
+    write_gate(2, 100 * 64, 2);
+    write_gate(10, 605 * 64, 6);
+    until_count(950);
+    write_gate(10, 605 * 64, 6, 1'b0);
+
+    // shots 5 to 8: gate 2 on its second buffer, gate 18 closes
+    repeat (4) next_shot();
+    until_count(1050);
+    traffic_stop();
+    step(20);
+    cfg_read_register(8'h07);
+    cfg_read_register(8'h08);
+    cfg_read_register(8'h09);
+    cfg_read_register(8'h06);
+  endtask
+
+  // ONE-EDGE RESETS IN MID-TRAFFIC
+  task automatic first_access_after_reset(int gate, int start, int exponent);
+    rst_n <= 1'b0;
+    step();
+    rst_n <= 1'b1;
+    stimulus_count = COUNT_NONE;
+    cfg_valid <= 1'b1;
+    cfg_write <= 1'b0;
+    cfg_addr <= 8'h06;
+    gate_valid <= 1'b1;
+    gate_index <= 5'(gate);
+    gate_start <= 16'(start);
+    gate_shots <= 3'(exponent);
+    gate_enable <= 1'b1;
+    step();
+    cfg_valid <= 1'b0;
+    gate_valid <= 1'b0;
+    step(3);
+  endtask
+
+  task automatic clear_after_reset();
+    cfg_write_register(8'h00, 16'd1);
+    cfg_write_register(8'h01, 16'd2);
+    cfg_read_register(8'h06);
+    cfg_write_register(8'h06, 16'h0004);
+    cfg_read_register(8'h00);
+    step(380);
+    traffic_stop();
+    step(CLEAR_LATE - 380 + 10);
+    cfg_read_register(8'h06);
+    cfg_read_register(8'h07);
+    cfg_read_register(8'h09);
+  endtask
+
+  task automatic test_reset();
+    cfg_write_register(8'h00, 16'd1);
+    write_gate(1, 200 * 64, 2);
+    write_gate(17, 210 * 64, 2);
+    write_gate(3, 300 * 64, 3);
+    traffic_gate(200 * 64, 64, 33);
+    traffic_gate(210 * 64, 64, 40);
+    traffic_gate(300 * 64, 64, 20);
+    traffic_add(0, 65535, 5);
+    traffic_rate = 80;
+
+    // reset while both lanes scan
+    start_shot();
+    repeat (3) next_shot();
+    until_count(215);
+    first_access_after_reset(1, 250 * 64, 2);
+    traffic_gate(250 * 64, 64, 9);
+    traffic_gate(200 * 64, 64, 33);
+    traffic_rate = 80;
+    clear_after_reset();
+
+    // a clean first dwell on the gate written in the first cycle
+    traffic_gate(250 * 64, 64, 9);
+    traffic_gate(200 * 64, 64, 33);
+    traffic_rate = 80;
+    start_shot();
+    repeat (3) next_shot();
+    until_count(400);
+    traffic_stop();
+    step(20);
+    cfg_read_register(8'h07);
+    cfg_read_register(8'h08);
+    cfg_read_register(8'h09);
+    traffic_gate(200 * 64, 64, 33);
+    traffic_gate(206 * 64, 64, 60);
+    traffic_gate(210 * 64, 64, 50);
+    traffic_rate = 80;
+
+    // reset while a report is held and a close is on its way
+    write_gate(1, 200 * 64, 2);
+    write_gate(4, 206 * 64, 2);
+    write_gate(19, 210 * 64, 2);
+    next_shot();
+    repeat (3) next_shot();
+    ready_mode = READY_LOW;
+    until_count(209);
+    first_access_after_reset(19, 210 * 64, 2);
+    ready_mode = READY_HIGH;
+    traffic_gate(210 * 64, 64, 50);
+    traffic_rate = 60;
+    clear_after_reset();
+
+    traffic_gate(210 * 64, 64, 50);
+    traffic_rate = 60;
+    start_shot();
+    repeat (3) next_shot();
+    until_count(300);
+    traffic_stop();
+    step(20);
+    cfg_read_register(8'h07);
+    cfg_read_register(8'h09);
+  endtask
+
+  // REPORT HANDSHAKE AND LANE ORDER
+  // Gates 6, 2, 1 and 4 of lane 0 close in that order, the last two in one cycle, while gate 0
+  // keeps taking timestamps into the memory that the lane scans.
+  task automatic load_lanes();
+    write_gate(6, 6200, 2);
+    write_gate(2, 6300, 2);
+    write_gate(1, 6432, 2);
+    write_gate(4, 6464, 2);
+    write_gate(17, 6300, 2);
+    write_gate(20, 6464, 2);
+  endtask
+
+  task automatic test_ready();
+    settings(1, 0, 0, 40, 20);
+    cfg_write_register(8'h00, 16'd1);
+    load_lanes();
+    write_gate(0, 10000, 3);
+    traffic_gate(6200, 128, 17);
+    traffic_gate(6300, 128, 64);
+    traffic_gate(6432, 128, 3);
+    traffic_gate(6560, 32, 20);
+    traffic_gate(10000, 128, 99);
+    traffic_gate(10000, 128, 98);
+    traffic_gate(10000, 128, 0);
+    traffic_add(0, 65535, 12);
+    traffic_rate = 90;
+
+    ready_mode = READY_HIGH;
+    start_shot();
+    repeat (3) next_shot();
+    until_count(700);
+    load_lanes();
+
+    ready_mode = READY_FIRST;
+    repeat (4) next_shot();
+    until_count(700);
+    load_lanes();
+    write_gate(0, 10000, 2);
+
+    ready_mode = READY_RANDOM;
+    repeat (4) next_shot();
+    until_count(700);
+    load_lanes();
+
+    ready_mode = READY_LOW;
+    repeat (4) next_shot();
+    until_count(400);
+    ready_mode = READY_FIRST;
+    step(2);
+    ready_mode = READY_HIGH;
+    until_count(1050);
+    traffic_stop();
+    step(20);
+    cfg_read_register(8'h07);
+    cfg_read_register(8'h08);
+    cfg_read_register(8'h09);
+
+    // drain with a report held on the port
+    ready_mode = READY_LOW;
+    write_gate(5, 50 * 64, 2);
+    write_gate(6, 60 * 64, 2);
+    write_gate(21, 70 * 64, 2);
+    traffic_gate(50 * 64, 64, 10);
+    traffic_gate(60 * 64, 64, 11);
+    traffic_gate(70 * 64, 64, 12);
+    traffic_rate = 60;
+    next_shot();
+    repeat (3) next_shot();
+    until_count(300);
+    traffic_stop();
+    cfg_write_register(8'h00, 16'd0);
+    step(100);
+    cfg_read_register(8'h06);
+    cfg_write_register(8'h01, 16'd3);
+    step(CLEAR_LATE);
+    cfg_read_register(8'h06);
+    ready_mode = READY_HIGH;
+    step(10);
+    ready_mode = READY_LOW;
+    step(CLEAR_LATE + 10);
+    cfg_read_register(8'h06);
+    cfg_read_register(8'h00);
+    cfg_write_register(8'h01, 16'd3);
+    cfg_read_register(8'h01);
+    ready_mode = READY_HIGH;
+  endtask
+
+  // REGISTERS, CLEAR AND DRAIN
+  task automatic test_states();
+    for (int offset = 0; offset < 12; offset++) begin
+      cfg_access(1'b0, 8'(offset));
+    end
+
+    cfg_access(1'b0, 8'hFF);
+    step(4);
+
+    cfg_write_register(8'h01, 16'hFFF7);
+    cfg_read_register(8'h06);
+    cfg_write_register(8'h06, 16'h0004);
+    cfg_write_register(8'h07, 16'h1234);
+    cfg_write_register(8'h09, 16'h1234);
+    cfg_write_register(8'h0A, 16'h1234);
+    cfg_write_register(8'h80, 16'h1234);
+    cfg_read_register(8'h06);
+    cfg_write_register(8'h06, 16'h0004);
+    settings(16'hFFF3, 16'hFF85, 16'hFFF3, 16'hFFC8, 16'hFFC4);
+
+    for (int offset = 1; offset < 6; offset++) begin
+      cfg_access(1'b0, 8'(offset));
+    end
+
+    step(4);
+    settings(0, 2, 1, 0, 63);
+
+    // drain in mid-traffic, into bin 0 of gates 0 and 16
+    cfg_write_register(8'h00, 16'd1);
+    cfg_read_register(8'h00);
+    cfg_read_register(8'h06);
+    cfg_write_register(8'h02, 16'd5);
+    cfg_read_register(8'h06);
+    cfg_write_register(8'h06, 16'h0004);
+    write_gate(0, 100 * 64, 3);
+    write_gate(16, 120 * 64, 3);
+    write_gate(8, 400 * 64, 2);
+    traffic_add(100 * 64, 100 * 64 + 1, 100 * 64);
+    traffic_add(120 * 64, 120 * 64 + 1, 120 * 64);
+    traffic_add(0, 65535, 3);
+    traffic_rate = 100;
+    start_shot();
+    next_shot();
+    until_count(300);
+    cfg_access(1'b1, 8'h00, 16'd0);
+    step(20);
+    cfg_read_register(8'h06);
+    cfg_write_register(8'h03, 16'd3);
+    cfg_read_register(8'h00);
+    write_gate(0, 100 * 64, 2);
+    write_gate(16, 120 * 64, 2);
+    write_gate(8, 400 * 64, 2);
+    write_gate(8, 400 * 64, 2, 1'b0);
+    cfg_write_register(8'h00, 16'd1);
+    next_shot();
+    until_count(400);
+    cfg_read_register(8'h06);
+    traffic_stop();
+    until_count(700);
+    cfg_read_register(8'h06);
+    cfg_read_register(8'h00);
+
+    // clean dwells on both buffers of gates 0 and 16
+    traffic_add(100 * 64, 100 * 64 + 63, 100 * 64 + 1);
+    traffic_add(120 * 64, 120 * 64 + 63, 120 * 64 + 62);
+    traffic_rate = 50;
+    repeat (4) next_shot();
+    until_count(600);
+    write_gate(0, 100 * 64, 2);
+    write_gate(16, 120 * 64, 2);
+    repeat (4) next_shot();
+    until_count(600);
+    traffic_stop();
+
+    // lane order with the memory under scan also taking timestamps
+    load_lanes();
+    write_gate(0, 10000, 3);
+    traffic_gate(6200, 128, 17);
+    traffic_gate(6300, 128, 64);
+    traffic_gate(6432, 128, 3);
+    traffic_gate(6560, 32, 20);
+    traffic_gate(10000, 64, 40);
+    traffic_gate(10000, 64, 0);
+    traffic_rate = 90;
+    repeat (4) next_shot();
+    until_count(1050);
+    traffic_stop();
+  endtask
+
+  // RUN
+  string test_name;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "remove";
+
+    #1;
+    rst_n = 1'b0;
+    step(3);
+    rst_n <= 1'b1;
+    step(CLEAR_LATE + 5);
+
+    case (test_name)
+      "remove": test_remove();
+      "reset": test_reset();
+      "ready": test_ready();
+      "states": test_states();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain_outputs();
+    $display("closes %0d, reports %0d, resets %0d, edges %0d", closes_seen, reports_taken, reset_edges,
+             edge_number);
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    repeat (WATCHDOG) @(posedge clk);
+    $display("ERROR: watchdog after %0d cycles", WATCHDOG);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
