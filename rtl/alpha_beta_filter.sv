@@ -1,17 +1,16 @@
-// Seven-stage alpha-beta range and rate filter with the dwell controller, for updates and loads.
+// Nine-stage alpha-beta range and rate filter with the dwell controller, for updates and loads.
 module alpha_beta_filter
   import hist_pkg::*;
 (
   input  logic                clk,
   input  logic                scan_en,
-  input  logic [6:0]          stage_enable,    // an operation enters stage k+1, never two 1 or 3 apart
+  input  logic [8:0]          stage_enable,    // an operation enters stage k+1, at most every other cycle
 
   // STAGE 1 INPUTS
   input  logic                load,            // a track load, else an update from a peak report
   input  logic                hit,
   input  logic [127:0]        record,
-  input  logic [7:0]          stamp,           // S[7:0] at the close
-  input  logic [15:0]         shot_number,
+  input  logic [15:0]         shot_base,       // S_close of an update, S of a load
   input  logic [5:0]          peak_bin,
   input  logic [2:0]          bin_shift,
 
@@ -22,7 +21,7 @@ module alpha_beta_filter
   input  logic [15:0]         innovation_high,
   input  logic [3:0]          miss_limit,
 
-  // STAGE 7 OUTPUTS
+  // STAGE 9 OUTPUTS
   output logic                record_valid,
   output logic                hit_out,
   output logic                drop,
@@ -34,7 +33,7 @@ module alpha_beta_filter
   output logic [15:0]         start,           // gate start of the reported dwell
   output logic [23:0]         range_next,
   output logic [19:0]         rate_next,
-  output logic [15:0]         predicted_next   // whole LSBs
+  output logic [15:0]         start_next       // gate start of the next dwell
 );
 
   function automatic logic [23:0] clamp_unsigned_24(input logic signed [34:0] value);
@@ -57,10 +56,21 @@ module alpha_beta_filter
     end
   endfunction
 
-  // STAGE CLOCKS
-  logic [6:0] stage_clk;
+  // REGISTER SHARING
+  // Operations enter stage 1 an even number of cycles apart, at least two, so every operation in
+  // the pipeline stands in a stage of the same parity. A register loaded as an operation enters
+  // stage k keeps its value until that operation enters stage k + 2. Fields that pass through
+  // unchanged are therefore registered only at every other stage, and stages an odd number apart
+  // share a multiplier whose operands are registers of their own. The update pipeline asserts the
+  // parity rule.
 
-  for (genvar stage = 0; stage < 7; stage++) begin : g_stage_gate
+  // STAGE CLOCKS
+  logic [8:0] stage_clk;
+  logic       wide_clk;
+  logic       product_clk;
+  logic       gain_clk;
+
+  for (genvar stage = 0; stage < 9; stage++) begin : g_stage_gate
     clock_gate u_gate (
       .clk       (clk),
       .enable    (stage_enable[stage]),
@@ -69,19 +79,60 @@ module alpha_beta_filter
     );
   end
 
+  clock_gate u_wide_gate (
+    .clk       (clk),
+    .enable    (stage_enable[0] || stage_enable[5]),
+    .scan_en   (scan_en),
+    .gated_clk (wide_clk)
+  );
+
+  clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (stage_enable[1] || stage_enable[6]),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  clock_gate u_gain_gate (
+    .clk       (clk),
+    .enable    (stage_enable[3] || stage_enable[4]),
+    .scan_en   (scan_en),
+    .gated_clk (gain_clk)
+  );
+
   // SHARED MULTIPLIERS
-  // Operations enter at least two cycles apart and an even number of cycles apart, so stages 2
-  // and 5 never hold an operation together, nor do stages 4 and 5. Stage 5 takes the product
-  // when it holds one. The 26 by 17 bit product does not fit one cycle, so it is made as two
-  // halves split at bit 8 of the second operand and summed in the next stage.
-  logic               stage5_busy;
-  logic signed [25:0] wide_operand;
+  // The wide multiplier forms rate times elapsed shots in stage 2 and the beta term times the
+  // reciprocal in stage 7. The 26 by 17 bit product does not fit one cycle, so it is made as two
+  // halves split at bit 8 of the second operand and summed by the stage that uses it. Each half
+  // has a copy of the first operand of its own, which halves the fanout of those registers. The
+  // gain multiplier forms alpha times the innovation in stage 5, with the prediction added at
+  // 2^8 so that stage 6 only clamps, and beta times the innovation in stage 6.
+  logic signed [25:0] wide_operand_high;
+  logic signed [25:0] wide_operand_low;
   logic [16:0]        wide_multiplier;
   logic signed [35:0] wide_high;
   logic signed [34:0] wide_low;
+  logic signed [35:0] product_high;
+  logic signed [34:0] product_low;
   logic [7:0]         gain;
-  logic signed [25:0] gain_operand;
+  logic               gain_alpha;
+  logic [23:0]        s4_prediction;
+  logic signed [25:0] s4_innovation;
+  logic signed [34:0] gain_addend;
   logic signed [34:0] gain_product;
+  logic signed [25:0] gain_term;
+
+  assign wide_high = wide_operand_high * $signed({1'b0, wide_multiplier[16:8]});
+  assign wide_low = wide_operand_low * $signed({1'b0, wide_multiplier[7:0]});
+
+  always_ff @(posedge product_clk) begin
+    product_high <= wide_high;
+    product_low <= wide_low;
+  end
+
+  assign gain_addend = gain_alpha ? $signed({3'b000, s4_prediction, 8'h00}) : 35'sd0;
+  assign gain_product = $signed({1'b0, gain}) * s4_innovation + gain_addend;
+  assign gain_term = 26'(gain_product >>> 8);
 
   // STAGE 1: ELAPSED SHOTS AND MEASUREMENT
   logic        record_valid_in;
@@ -94,9 +145,10 @@ module alpha_beta_filter
   logic [15:0] start_in;
   logic [11:0] hits_in;
   logic [15:0] half_dwell;
-  logic [15:0] shot_close;
+  logic [15:0] half_step;
   logic [15:0] reference;
   logic [15:0] elapsed_raw;
+  logic [15:0] elapsed;
   logic [24:0] measurement;
 
   assign record_valid_in = record[REC_VALID];
@@ -114,9 +166,10 @@ module alpha_beta_filter
                           : exponent_in > 3'(DWELL_EXP_MAX) ? 3'(DWELL_EXP_MAX)
                           : exponent_in;
   assign half_dwell = 16'd1 << (exponent_clamped - 3'd1);
-  assign shot_close = shot_number - {8'h00, shot_number[7:0] - stamp};
-  assign reference = load ? shot_number + half_dwell : shot_close - half_dwell;
-  assign elapsed_raw = reference - last_centre;
+  assign half_step = load ? half_dwell : -half_dwell;
+  assign reference = shot_base + half_step;
+  assign elapsed_raw = shot_base + half_step - last_centre;
+  assign elapsed = !load && elapsed_raw == 16'd0 ? 16'd1 : elapsed_raw;
   assign measurement = {1'b0, start_in, 8'h00} + (25'({peak_bin, 1'b1}) << ({1'b0, bin_shift} + 4'd7));
 
   logic        s1_load;
@@ -126,11 +179,11 @@ module alpha_beta_filter
   logic [3:0]  s1_misses;
   logic [11:0] s1_hits;
   logic [15:0] s1_reference;
-  logic [15:0] s1_elapsed;
   logic [23:0] s1_range;
   logic [19:0] s1_rate;
   logic [24:0] s1_measurement;
   logic [15:0] s1_start;
+  logic [2:0]  s1_bin_shift;
 
   always_ff @(posedge stage_clk[0]) begin
     s1_load <= load;
@@ -140,83 +193,63 @@ module alpha_beta_filter
     s1_misses <= misses_in;
     s1_hits <= hits_in;
     s1_reference <= reference;
-    s1_elapsed <= !load && elapsed_raw == 16'd0 ? 16'd1 : elapsed_raw;
     s1_range <= range_in;
     s1_rate <= rate_in;
     s1_measurement <= measurement;
     s1_start <= start_in;
+    s1_bin_shift <= bin_shift;
   end
 
   // STAGE 2: RATE TIMES ELAPSED SHOTS, RECIPROCAL
-  logic [16:0]        inverse;
+  // The wide operands take the rate and the elapsed shots here, and the beta term and the
+  // reciprocal as the operation enters stage 6.
+  logic [15:0] s1_elapsed;
+  logic [16:0] inverse;
+  logic [16:0] s2_inverse;
+  logic [16:0] s4_inverse;
+
+  always_ff @(posedge wide_clk) begin
+    if (stage_enable[0]) begin
+      wide_operand_high <= 26'($signed(rate_in));
+      wide_operand_low <= 26'($signed(rate_in));
+      wide_multiplier <= {1'b0, elapsed};
+    end else begin
+      wide_operand_high <= gain_term;
+      wide_operand_low <= gain_term;
+      wide_multiplier <= s4_inverse;
+    end
+  end
+
+  // The reciprocal takes a copy of the elapsed shots of its own, away from the multiplier's fanout.
+  always_ff @(posedge stage_clk[0]) begin
+    s1_elapsed <= elapsed;
+  end
 
   reciprocal u_reciprocal (
     .elapsed (s1_elapsed),
     .value   (inverse)
   );
 
-  logic               s2_load;
-  logic               s2_hit;
-  logic               s2_record_valid;
-  logic [2:0]         s2_exponent;
-  logic [3:0]         s2_misses;
-  logic [11:0]        s2_hits;
-  logic [15:0]        s2_reference;
-  logic [23:0]        s2_range;
-  logic [19:0]        s2_rate;
-  logic [24:0]        s2_measurement;
-  logic [15:0]        s2_start;
-  logic signed [28:0] s2_motion_high;    // rate times elapsed[15:8]
-  logic signed [27:0] s2_motion_low;     // rate times elapsed[7:0]
-  logic [16:0]        s2_inverse;
-
   always_ff @(posedge stage_clk[1]) begin
-    s2_load <= s1_load;
-    s2_hit <= s1_hit;
-    s2_record_valid <= s1_record_valid;
-    s2_exponent <= s1_exponent;
-    s2_misses <= s1_misses;
-    s2_hits <= s1_hits;
-    s2_reference <= s1_reference;
-    s2_range <= s1_range;
-    s2_rate <= s1_rate;
-    s2_measurement <= s1_measurement;
-    s2_start <= s1_start;
-    s2_motion_high <= 29'(wide_high);
-    s2_motion_low <= 28'(wide_low);
     s2_inverse <= inverse;
   end
 
-  // STAGE 3: PREDICTION AND INNOVATION
-  // floor(v * T / 16) is (v * T[15:8]) * 16 + floor(v * T[7:0] / 16). The innovation of an
-  // unclamped prediction is formed beside the prediction, from the same operands, so that the
-  // stage holds one carry chain and a select.
-  logic signed [33:0] motion;
+  // STAGE 3: PREDICTION AND INNOVATION SUMS
+  // floor(v * T / 16) is (v * T[15:8]) * 16 + floor(v * T[7:0] / 16). The two halves join the
+  // range in one sum, and the innovation of an unclamped prediction is formed beside it from the
+  // same operands. The innovation of a prediction clamped high is formed here too, so that stage 4
+  // only selects.
+  logic signed [33:0] motion_high;
+  logic signed [33:0] motion_low;
   logic signed [34:0] prediction_sum;
   logic signed [25:0] innovation_sum;
-  logic               prediction_low;
-  logic               prediction_high;
-  logic [23:0]        prediction;
-  logic signed [25:0] innovation;
+  logic signed [25:0] innovation_ceiling;
 
-  assign motion = (34'(s2_motion_high) <<< 4) + 34'(s2_motion_low >>> 4);
-  assign prediction_sum = 35'($signed({1'b0, s2_range})) + 35'(motion);
-  assign innovation_sum = 26'(s2_measurement) - 26'(s2_range) - 26'(motion);
-  assign prediction_low = prediction_sum < 0;
-  assign prediction_high = prediction_sum > 35'sh0FFFFFF;
-
-  always_comb begin
-    if (prediction_low) begin
-      prediction = 24'h000000;
-      innovation = 26'($signed({1'b0, s2_measurement}));
-    end else if (prediction_high) begin
-      prediction = 24'hFFFFFF;
-      innovation = $signed({1'b0, s2_measurement}) - 26'sh0FFFFFF;
-    end else begin
-      prediction = prediction_sum[23:0];
-      innovation = innovation_sum;
-    end
-  end
+  assign motion_high = 34'(product_high) <<< 4;
+  assign motion_low = 34'(product_low >>> 4);
+  assign prediction_sum = 35'($signed({1'b0, s1_range})) + 35'(motion_high) + 35'(motion_low);
+  assign innovation_sum = 26'(s1_measurement) - 26'(s1_range) - 26'(motion_high) - 26'(motion_low);
+  assign innovation_ceiling = $signed({1'b0, s1_measurement}) - 26'sh0FFFFFF;
 
   logic               s3_load;
   logic               s3_hit;
@@ -227,203 +260,232 @@ module alpha_beta_filter
   logic [15:0]        s3_reference;
   logic [19:0]        s3_rate;
   logic [15:0]        s3_start;
-  logic [16:0]        s3_inverse;
-  logic [23:0]        s3_prediction;
-  logic signed [25:0] s3_innovation;
+  logic [2:0]         s3_bin_shift;
+  logic signed [34:0] s3_prediction_sum;
+  logic signed [25:0] s3_innovation_sum;
+  logic signed [25:0] s3_innovation_floor;
+  logic signed [25:0] s3_innovation_ceiling;
 
   always_ff @(posedge stage_clk[2]) begin
-    s3_load <= s2_load;
-    s3_hit <= s2_hit;
-    s3_record_valid <= s2_record_valid;
-    s3_exponent <= s2_exponent;
-    s3_misses <= s2_misses;
-    s3_hits <= s2_hits;
-    s3_reference <= s2_reference;
-    s3_rate <= s2_rate;
-    s3_start <= s2_start;
-    s3_inverse <= s2_inverse;
-    s3_prediction <= prediction;
-    s3_innovation <= innovation;
+    s3_load <= s1_load;
+    s3_hit <= s1_hit;
+    s3_record_valid <= s1_record_valid;
+    s3_exponent <= s1_exponent;
+    s3_misses <= s1_misses;
+    s3_hits <= s1_hits;
+    s3_reference <= s1_reference;
+    s3_rate <= s1_rate;
+    s3_start <= s1_start;
+    s3_bin_shift <= s1_bin_shift;
+    s3_prediction_sum <= prediction_sum;
+    s3_innovation_sum <= innovation_sum;
+    s3_innovation_floor <= 26'($signed({1'b0, s1_measurement}));
+    s3_innovation_ceiling <= innovation_ceiling;
   end
 
-  // STAGE 4: DWELL CONTROLLER AND GAINS
-  logic [25:0]        innovation_size;
-  logic [16:0]        magnitude;
-  logic [2:0]         dwell_exponent;
-  logic [3:0]         dwell_misses;
-  logic [11:0]        dwell_hits;
-  logic               dwell_drop;
+  // STAGE 4: CLAMPED PREDICTION, INNOVATION AND ITS SIZE
+  // floor(|e| / 256) > INNOV_HI holds exactly when e >= (INNOV_HI + 1) * 256 or e <= -(INNOV_HI + 1)
+  // * 256, and floor(|e| / 256) < INNOV_LO exactly when -INNOV_LO * 256 < e < INNOV_LO * 256. The
+  // four compares stand side by side, so the stage forms no magnitude.
+  logic [23:0]        prediction;
+  logic signed [25:0] innovation;
+  logic signed [26:0] high_bound;
+  logic signed [26:0] low_bound;
+  logic               above;
+  logic               below;
 
-  assign innovation_size = s3_innovation < 0 ? 26'(-s3_innovation) : 26'(s3_innovation);
-  assign magnitude = 17'(innovation_size >> 8);
+  always_comb begin
+    if (s3_prediction_sum < 0) begin
+      prediction = 24'h000000;
+      innovation = s3_innovation_floor;
+    end else if (s3_prediction_sum > 35'sh0FFFFFF) begin
+      prediction = 24'hFFFFFF;
+      innovation = s3_innovation_ceiling;
+    end else begin
+      prediction = s3_prediction_sum[23:0];
+      innovation = s3_innovation_sum;
+    end
+  end
 
-  dwell_controller u_dwell_controller (
-    .load            (s3_load),
-    .hit             (s3_hit),
-    .magnitude       (magnitude),
-    .exponent        (s3_exponent),
-    .misses          (s3_misses),
-    .hits            (s3_hits),
-    .innovation_low  (innovation_low),
-    .innovation_high (innovation_high),
-    .miss_limit      (miss_limit),
-    .exponent_next   (dwell_exponent),
-    .misses_next     (dwell_misses),
-    .hits_next       (dwell_hits),
-    .drop            (dwell_drop)
-  );
+  assign high_bound = $signed({3'b000, innovation_high, 8'h00}) + 27'sd256;
+  assign low_bound = $signed({3'b000, innovation_low, 8'h00});
+  assign above = 27'(innovation) >= high_bound || 27'(innovation) <= -high_bound;
+  assign below = 27'(innovation) < low_bound && 27'(innovation) > -low_bound;
 
-  logic               s4_load;
-  logic               s4_hit;
-  logic               s4_record_valid;
-  logic [2:0]         s4_exponent;
-  logic [2:0]         s4_exponent_next;
-  logic [3:0]         s4_misses_next;
-  logic [11:0]        s4_hits_next;
-  logic               s4_drop;
-  logic [15:0]        s4_reference;
-  logic [19:0]        s4_rate;
-  logic [15:0]        s4_start;
-  logic [16:0]        s4_inverse;
-  logic [23:0]        s4_prediction;
-  logic signed [25:0] s4_innovation;
-  logic signed [25:0] s4_beta_term;
+  logic s4_above;
+  logic s4_below;
 
   always_ff @(posedge stage_clk[3]) begin
-    s4_load <= s3_load;
-    s4_hit <= s3_hit;
-    s4_record_valid <= s3_record_valid;
-    s4_exponent <= s3_exponent;
-    s4_exponent_next <= dwell_exponent;
-    s4_misses_next <= dwell_misses;
-    s4_hits_next <= dwell_hits;
-    s4_drop <= dwell_drop;
-    s4_reference <= s3_reference;
-    s4_rate <= s3_rate;
-    s4_start <= s3_start;
-    s4_inverse <= s3_inverse;
-    s4_prediction <= s3_prediction;
-    s4_innovation <= s3_innovation;
-    s4_beta_term <= 26'(gain_product >>> 8);
+    s4_prediction <= prediction;
+    s4_innovation <= innovation;
+    s4_above <= above;
+    s4_below <= below;
+    s4_inverse <= s2_inverse;
   end
 
-  // STAGE 5: RATE PRODUCT IN TWO HALVES, ALPHA GAIN
-  // The multiplier operands of stages 2, 4 and 5 are chosen here, where all of them exist.
-  assign stage5_busy = stage_enable[4];
-  assign wide_operand = stage5_busy ? s4_beta_term : 26'($signed(s1_rate));
-  assign wide_multiplier = stage5_busy ? s4_inverse : {1'b0, s1_elapsed};
-  assign wide_high = wide_operand * $signed({1'b0, wide_multiplier[16:8]});
-  assign wide_low = wide_operand * $signed({1'b0, wide_multiplier[7:0]});
-  assign gain = stage5_busy ? alpha : beta;
-  assign gain_operand = stage5_busy ? s4_innovation : s3_innovation;
-  assign gain_product = $signed({1'b0, gain}) * gain_operand;
-
-  always_ff @(posedge clk) begin
-    assert (!(stage_enable[4] && (stage_enable[1] || stage_enable[3])))
-      else $error("alpha_beta_filter: two stages claim a shared multiplier");
+  // The gain is alpha while the operation is in stage 5 and beta while it is in stage 6.
+  always_ff @(posedge gain_clk) begin
+    gain <= stage_enable[3] ? alpha : beta;
+    gain_alpha <= stage_enable[3];
   end
+
+  // STAGE 5: DWELL CONTROLLER AND ALPHA TERM
+  logic [2:0]  dwell_exponent;
+  logic [3:0]  dwell_misses;
+  logic [11:0] dwell_hits;
+  logic        dwell_drop;
+
+  dwell_controller u_dwell_controller (
+    .load          (s3_load),
+    .hit           (s3_hit),
+    .above         (s4_above),
+    .below         (s4_below),
+    .exponent      (s3_exponent),
+    .misses        (s3_misses),
+    .hits          (s3_hits),
+    .miss_limit    (miss_limit),
+    .exponent_next (dwell_exponent),
+    .misses_next   (dwell_misses),
+    .hits_next     (dwell_hits),
+    .drop          (dwell_drop)
+  );
 
   logic               s5_load;
   logic               s5_hit;
   logic               s5_record_valid;
   logic [2:0]         s5_exponent;
+  logic [15:0]        s5_reference;
+  logic [19:0]        s5_rate;
+  logic [15:0]        s5_start;
+  logic [2:0]         s5_bin_shift;
   logic [2:0]         s5_exponent_next;
   logic [3:0]         s5_misses_next;
   logic [11:0]        s5_hits_next;
   logic               s5_drop;
-  logic [15:0]        s5_reference;
-  logic [19:0]        s5_rate;
-  logic [15:0]        s5_start;
-  logic [23:0]        s5_prediction;
-  logic signed [25:0] s5_alpha_term;
-  logic signed [35:0] s5_rate_high;
-  logic signed [34:0] s5_rate_low;
+  logic signed [34:0] s5_alpha_sum;
 
   always_ff @(posedge stage_clk[4]) begin
-    s5_load <= s4_load;
-    s5_hit <= s4_hit;
-    s5_record_valid <= s4_record_valid;
-    s5_exponent <= s4_exponent;
-    s5_exponent_next <= s4_exponent_next;
-    s5_misses_next <= s4_misses_next;
-    s5_hits_next <= s4_hits_next;
-    s5_drop <= s4_drop;
-    s5_reference <= s4_reference;
-    s5_rate <= s4_rate;
-    s5_start <= s4_start;
-    s5_prediction <= s4_prediction;
-    s5_alpha_term <= 26'(gain_product >>> 8);
-    s5_rate_high <= wide_high;
-    s5_rate_low <= wide_low;
+    s5_load <= s3_load;
+    s5_hit <= s3_hit;
+    s5_record_valid <= s3_record_valid;
+    s5_exponent <= s3_exponent;
+    s5_reference <= s3_reference;
+    s5_rate <= s3_rate;
+    s5_start <= s3_start;
+    s5_bin_shift <= s3_bin_shift;
+    s5_exponent_next <= dwell_exponent;
+    s5_misses_next <= dwell_misses;
+    s5_hits_next <= dwell_hits;
+    s5_drop <= dwell_drop;
+    s5_alpha_sum <= gain_product;
   end
 
-  // STAGE 6: RANGE AND RATE UPDATE
-  // The old rate joins the two halves of the product at 2^12, where the division by 4096 leaves
-  // it whole, so one three-input sum serves the step and the update.
-  logic [23:0]        range_update;
-  logic signed [45:0] rate_sum;
-  logic signed [33:0] rate_candidate;
-  logic [19:0]        rate_update;
-
-  assign range_update = s5_hit ? clamp_unsigned_24(35'($signed({1'b0, s5_prediction})) + 35'(s5_alpha_term)) : s5_prediction;
-  assign rate_sum = (46'($signed(s5_rate)) <<< 12) + (46'(s5_rate_high) <<< 8) + 46'(s5_rate_low);
-  assign rate_candidate = 34'(rate_sum >>> 12);
-  assign rate_update = s5_hit ? clamp_signed_20(rate_candidate) : s5_rate;
-
-  logic        s6_load;
-  logic        s6_hit;
-  logic        s6_record_valid;
-  logic [2:0]  s6_exponent;
-  logic [2:0]  s6_exponent_next;
-  logic [3:0]  s6_misses_next;
-  logic [11:0] s6_hits_next;
-  logic        s6_drop;
-  logic [15:0] s6_reference;
-  logic [15:0] s6_start;
+  // STAGE 6: RANGE UPDATE AND BETA TERM
+  // r' = p + floor(ALPHA * e / 256) is floor((p * 256 + ALPHA * e) / 256), which stage 5 summed.
   logic [23:0] s6_range;
-  logic [19:0] s6_rate;
 
   always_ff @(posedge stage_clk[5]) begin
-    s6_load <= s5_load;
-    s6_hit <= s5_hit;
-    s6_record_valid <= s5_record_valid;
-    s6_exponent <= s5_exponent;
-    s6_exponent_next <= s5_exponent_next;
-    s6_misses_next <= s5_misses_next;
-    s6_hits_next <= s5_hits_next;
-    s6_drop <= s5_drop;
-    s6_reference <= s5_reference;
-    s6_start <= s5_start;
-    s6_range <= range_update;
-    s6_rate <= rate_update;
+    s6_range <= s5_hit ? clamp_unsigned_24(s5_alpha_sum >>> 8) : s4_prediction;
   end
 
-  // STAGE 7: PREDICTION FOR THE NEXT DWELL
+  // STAGE 7: RATE PRODUCT IN TWO HALVES
+  logic        s7_load;
+  logic        s7_hit;
+  logic        s7_record_valid;
+  logic [2:0]  s7_exponent;
+  logic [15:0] s7_reference;
+  logic [19:0] s7_rate;
+  logic [15:0] s7_start;
+  logic [2:0]  s7_bin_shift;
+  logic [2:0]  s7_exponent_next;
+  logic [3:0]  s7_misses_next;
+  logic [11:0] s7_hits_next;
+  logic        s7_drop;
+
+  always_ff @(posedge stage_clk[6]) begin
+    s7_load <= s5_load;
+    s7_hit <= s5_hit;
+    s7_record_valid <= s5_record_valid;
+    s7_exponent <= s5_exponent;
+    s7_reference <= s5_reference;
+    s7_rate <= s5_rate;
+    s7_start <= s5_start;
+    s7_bin_shift <= s5_bin_shift;
+    s7_exponent_next <= s5_exponent_next;
+    s7_misses_next <= s5_misses_next;
+    s7_hits_next <= s5_hits_next;
+    s7_drop <= s5_drop;
+  end
+
+  // STAGE 8: RATE SUM
+  // The old rate joins the two halves of the product at 2^12, where the division by 4096 leaves
+  // it whole, so one three-input sum serves the step and the update. It is clamped in stage 9.
+  logic signed [45:0] rate_sum;
+  logic signed [33:0] s8_rate_candidate;
+  logic [23:0]        s8_range;
+
+  assign rate_sum = (46'($signed(s7_rate)) <<< 12) + (46'(product_high) <<< 8) + 46'(product_low);
+
+  always_ff @(posedge stage_clk[7]) begin
+    s8_rate_candidate <= 34'(rate_sum >>> 12);
+    s8_range <= s6_range;
+  end
+
+  // STAGE 9: RATE CLAMP, PREDICTION AND CENTRING OF THE NEXT DWELL
   // The next centre is 2^(n-1) + 2^(n'-1) shots on, so the product is two shifts, summed with the
-  // range at 2^4. A load predicts nothing further, its prediction was made in stage 3.
+  // range at 2^4. A load predicts nothing further, its prediction was made in stage 3. The half
+  // gate width is taken off beside the sum, at 2^12 where the prediction is whole LSBs, so that
+  // the stage holds one carry chain and selects.
+  logic [19:0]        rate_update;
   logic signed [30:0] next_first;
   logic signed [30:0] next_second;
   logic signed [30:0] next_sum;
-  logic [15:0]        next_prediction;
+  logic signed [30:0] next_offset_sum;
+  logic [16:0]        half_width;
+  logic [15:0]        offset;
 
-  assign next_first = s6_load ? 31'sd0 : 31'($signed(s6_rate)) <<< (s6_exponent - 3'd1);
-  assign next_second = s6_load ? 31'sd0 : 31'($signed(s6_rate)) <<< (s6_exponent_next - 3'd1);
-  assign next_sum = (31'($signed({1'b0, s6_range})) <<< 4) + next_first + next_second;
-  assign next_prediction = 16'(clamp_unsigned_24(35'(next_sum >>> 4)) >> 8);
+  assign rate_update = s7_hit ? clamp_signed_20(s8_rate_candidate) : s7_rate;
+  assign next_first = s7_load ? 31'sd0 : 31'($signed(rate_update)) <<< (s7_exponent - 3'd1);
+  assign next_second = s7_load ? 31'sd0 : 31'($signed(rate_update)) <<< (s7_exponent_next - 3'd1);
+  assign next_sum = (31'($signed({1'b0, s8_range})) <<< 4) + next_first + next_second;
+  assign half_width = 17'd32 << s7_bin_shift;
+  assign next_offset_sum = next_sum - (31'(half_width) <<< 12);
 
-  always_ff @(posedge stage_clk[6]) begin
-    record_valid <= s6_record_valid;
-    hit_out <= s6_hit;
-    drop <= s6_drop;
-    exponent <= s6_exponent;
-    exponent_next <= s6_exponent_next;
-    misses_next <= s6_misses_next;
-    hits_next <= s6_hits_next;
-    centre <= s6_reference;
-    start <= s6_start;
-    range_next <= s6_range;
-    rate_next <= s6_rate;
-    predicted_next <= next_prediction;
+  always_comb begin
+    if (next_sum < 0) begin
+      offset = 16'd0;
+    end else if (next_sum > 31'sh0FFFFFFF) begin
+      offset = 16'(17'h0FFFF - half_width);
+    end else if (next_offset_sum < 0) begin
+      offset = 16'd0;
+    end else begin
+      offset = next_offset_sum[27:12];
+    end
   end
+
+  logic [15:0] offset_held;
+  logic [2:0]  bin_shift_held;
+
+  always_ff @(posedge stage_clk[8]) begin
+    record_valid <= s7_record_valid;
+    hit_out <= s7_hit;
+    drop <= s7_drop;
+    exponent <= s7_exponent;
+    exponent_next <= s7_exponent_next;
+    misses_next <= s7_misses_next;
+    hits_next <= s7_hits_next;
+    centre <= s7_reference;
+    start <= s7_start;
+    range_next <= s8_range;
+    rate_next <= rate_update;
+    offset_held <= offset;
+    bin_shift_held <= s7_bin_shift;
+  end
+
+  gate_placement u_placement (
+    .offset    (offset_held),
+    .bin_shift (bin_shift_held),
+    .start     (start_next)
+  );
 
 endmodule

@@ -4,12 +4,11 @@ module dwell_controller
 (
   input  logic        load,              // a track load keeps the record's dwell and counts
   input  logic        hit,
-  input  logic [16:0] magnitude,         // innovation, whole LSBs
+  input  logic        above,             // innovation above INNOV_HI
+  input  logic        below,             // innovation below INNOV_LO
   input  logic [2:0]  exponent,
   input  logic [3:0]  misses,
   input  logic [11:0] hits,
-  input  logic [15:0] innovation_low,
-  input  logic [15:0] innovation_high,
   input  logic [3:0]  miss_limit,
   output logic [2:0]  exponent_next,
   output logic [3:0]  misses_next,
@@ -42,9 +41,9 @@ module dwell_controller
     end else begin
       misses_next = 4'd0;
       hits_next = hits == 12'hFFF ? hits : hits + 12'd1;
-      if (magnitude > {1'b0, innovation_high}) begin
+      if (above) begin
         exponent_next = exponent_down;
-      end else if (magnitude < {1'b0, innovation_low}) begin
+      end else if (below) begin
         exponent_next = exponent_up;
       end
     end

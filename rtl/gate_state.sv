@@ -12,7 +12,7 @@ module gate_state
   input  logic [7:0]           shot_low,
   input  logic [3:0]           channel_disabled,
 
-  // REPORT LOOKUP, ONE PER CHANNEL
+  // REPORT LOOKUP, ONE PER CHANNEL, ONE CYCLE LATER
   input  logic [3:0][4:0]      report_gate,
   output logic [3:0]           report_closed,
   output logic [3:0][2:0]      report_sector,
@@ -121,14 +121,28 @@ module gate_state
     end
   end
 
-  // LOOKUPS
+  // REPORT LOOKUPS
+  // Each lookup takes the gate from the partition's peak port and is registered beside the peak
+  // port registers, so its result stands with the report one cycle later. A closed gate changes
+  // only through its own update, which this report starts, or through a disable, which the update
+  // pipeline sees in the channel's enable.
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_lookup
     logic [6:0] entry;
 
     assign entry = {2'(channel), report_gate[channel]};
-    assign report_closed[channel] = closed[entry];
-    assign report_sector[channel] = held_sector[entry];
-    assign report_stamp[channel] = stamp[entry];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        report_closed[channel] <= 1'b0;
+      end else begin
+        report_closed[channel] <= closed[entry];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      report_sector[channel] <= held_sector[entry];
+      report_stamp[channel] <= stamp[entry];
+    end
   end
 
   assign host_held = (tracking[host_index[6:0]] || closed[host_index[6:0]]) && held_sector[host_index[6:0]] == host_index[9:7];

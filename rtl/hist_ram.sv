@@ -120,7 +120,7 @@ module hist_ram (
   // The macro has no arbitration between its ports, so a read of the word being written
   // on the same edge returns undefined data in silicon while the model returns the old word.
   always_ff @(posedge clk) begin
-    if (pin_read && pin_write) begin
+    if (rst_n && pin_read && pin_write) begin
       assert (pin_read_address != pin_write_address)
         else $error("hist_ram: port A reads word %0d while port B writes it", pin_read_address);
     end

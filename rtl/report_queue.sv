@@ -47,22 +47,27 @@ module report_queue
 );
 
   logic [1:0] tail;
+  logic [2:0] count_next;
 
   // POINTERS
+  // The full flag is a register of its own, since it gates the update pipeline's accept.
+  assign count_next = count + 3'(reserve_valid) - 3'(pop);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
       tail <= '0;
       count <= '0;
+      full <= 1'b0;
     end else begin
       head <= head + 2'(pop);
       tail <= tail + 2'(reserve_valid);
-      count <= count + 3'(reserve_valid) - 3'(pop);
+      count <= count_next;
+      full <= count_next == 3'(SLOTS);
     end
   end
 
   assign reserve_slot = tail;
-  assign full = count == 3'(SLOTS);
 
   // SLOTS
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot

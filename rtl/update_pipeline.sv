@@ -43,7 +43,6 @@ module update_pipeline
   input  logic [3:0]            lookup_closed,
   input  logic [3:0][2:0]       lookup_sector,
   input  logic [3:0][7:0]       lookup_stamp,
-  input  logic [127:0]          idle,
   output logic                  load_grant,
   output logic [6:0]            load_gate,
   output logic [2:0]            load_sector,
@@ -62,7 +61,7 @@ module update_pipeline
   output logic                  read_valid,
   output logic                  read_bank,
   output logic [8:0]            read_address,
-  input  logic                  read_grant,
+  input  logic                  clear_busy,
   output logic                  write_valid,
   output logic                  write_bank,
   output logic [8:0]            write_address,
@@ -98,7 +97,7 @@ module update_pipeline
 
   typedef struct packed {
     logic       valid;
-    logic       cancel;     // channel disabled in flight, or a load whose gate is no longer idle
+    logic       cancel;     // channel disabled in flight
     logic       load;
     logic [1:0] channel;
     logic [4:0] gate;
@@ -134,7 +133,22 @@ module update_pipeline
     peak_total_in <= peak_total;
   end
 
-  assign lookup_gate = peak_gate_in;
+  assign lookup_gate = peak_gate;
+
+  // READ SLOTS
+  // Operations are accepted only in every other cycle. Their reads then reach the memories on
+  // edges of one parity and their write-backs, thirteen edges later, on edges of the other, so a
+  // read never meets a write-back, and the filter can share registers and multipliers between
+  // stages.
+  logic read_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_slot <= 1'b0;
+    end else begin
+      read_slot <= !read_slot;
+    end
+  end
 
   // ROUND ROBIN
   // peak_ready and peak_valid pass registers between the top and the partition, so a report stays
@@ -146,14 +160,17 @@ module update_pipeline
   logic [1:0]      last_channel;
   logic [1:0]      chosen;
   logic            take;
-  logic            issue_free;
+  logic            update_free;
   logic            accept_update;
   logic            accept_load;
+  logic [1:0]      pick_channel;
+
+  assign update_free = read_slot && !clear_busy && !queue_full;
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_candidate
     assign update_ok[channel] = channel_enable[channel] && lookup_closed[channel];
     assign takeable[channel] = peak_valid_in[channel] && hold[channel] == 2'd0
-                            && (!update_ok[channel] || (issue_free && !queue_full));
+                            && (!update_ok[channel] || update_free);
   end
 
   always_comb begin
@@ -167,9 +184,11 @@ module update_pipeline
     end
   end
 
+  // A pick whose channel has been disabled since it was offered is taken and dropped.
   assign accept_update = take && update_ok[chosen];
-  assign accept_load = !accept_update && issue_free && pick_valid;
-  assign pick_taken = accept_load;
+  assign pick_channel = pick_gate[6:5];
+  assign pick_taken = !accept_update && read_slot && !clear_busy && pick_valid;
+  assign accept_load = pick_taken && channel_enable[pick_channel] && !channel_disabled[pick_channel];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -211,121 +230,116 @@ module update_pipeline
   assign reserve_peak_floor = peak_floor_in[chosen];
   assign reserve_peak_total = peak_total_in[chosen];
 
-  // ISSUE STAGE
-  // An operation waits here for its record read. A load reads the record of the sector current at
-  // its grant, and the gate becomes tracking at that grant. Operations leave only in every other
-  // cycle, so that the filter can share its multipliers between stages, and so that a read, which
-  // comes nine cycles before its own write-back, never meets another operation's write-back.
-  logic       issue_valid;
-  logic       issue_load;
-  logic [1:0] issue_channel;
-  logic [4:0] issue_gate;
-  logic [2:0] issue_held_sector;
-  logic [1:0] issue_slot;
-  logic [7:0] issue_stamp;
-  logic       issue_hit;
-  logic [5:0] issue_bin;
-  logic [6:0] issue_entry;
-  logic       issue_cancel;
-  logic [2:0] issue_sector;
-  logic       issue_advance;
-  logic       issue_phase;
+  // RECORD READ
+  // The read goes to the track table's memory registers in the cycle of the accept. A load reads
+  // the record of the sector current at its accept, and the gate becomes tracking there.
+  logic       accept;
+  logic [1:0] accept_channel;
+  logic [4:0] accept_gate;
+  logic [2:0] accept_sector;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      issue_phase <= 1'b0;
-    end else begin
-      issue_phase <= !issue_phase;
-    end
-  end
+  assign accept = accept_update || accept_load;
+  assign accept_channel = accept_update ? chosen : pick_channel;
+  assign accept_gate = accept_update ? peak_gate_in[chosen] : pick_gate[4:0];
+  assign accept_sector = accept_update ? lookup_sector[chosen] : sector;
 
-  assign issue_entry = {issue_channel, issue_gate};
-  assign issue_cancel = channel_disabled[issue_channel] || !channel_enable[issue_channel]
-                     || (issue_load && !idle[issue_entry]);
-  assign issue_sector = issue_load ? sector : issue_held_sector;
-  assign issue_advance = issue_valid && issue_phase && (issue_cancel || read_grant);
-  assign issue_free = !issue_valid || issue_advance;
+  assign read_valid = accept;
+  assign read_bank = accept_sector[0];
+  assign read_address = {accept_sector[2:1], accept_channel, accept_gate};
 
-  assign read_valid = issue_valid && issue_phase && !issue_cancel;
-  assign read_bank = issue_sector[0];
-  assign read_address = {issue_sector[2:1], issue_entry};
-
-  assign load_grant = issue_valid && issue_load && !issue_cancel && read_grant;
-  assign load_gate = issue_entry;
+  assign load_grant = accept_load;
+  assign load_gate = pick_gate;
   assign load_sector = sector;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      issue_valid <= 1'b0;
-      issue_load <= 1'b0;
-      issue_channel <= '0;
-      issue_gate <= '0;
-      issue_held_sector <= '0;
-      issue_slot <= '0;
-    end else if (accept_update) begin
-      issue_valid <= 1'b1;
-      issue_load <= 1'b0;
-      issue_channel <= chosen;
-      issue_gate <= peak_gate_in[chosen];
-      issue_held_sector <= lookup_sector[chosen];
-      issue_slot <= reserve_slot;
-    end else if (accept_load) begin
-      issue_valid <= 1'b1;
-      issue_load <= 1'b1;
-      issue_channel <= pick_gate[6:5];
-      issue_gate <= pick_gate[4:0];
-    end else if (issue_advance) begin
-      issue_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept_update) begin
-      issue_stamp <= lookup_stamp[chosen];
-      issue_hit <= channel_hit[chosen];
-      issue_bin <= peak_bin_in[chosen];
-    end
-  end
-
-  // READ AND CAPTURE STAGES
-  control_t   read_stage;
-  logic [7:0] read_stamp;
-  logic       read_hit;
-  logic [5:0] read_bin;
+  // REQUEST, ACCESS, CAPTURE AND RECORD STAGES
+  // The memory samples the request at the end of the access stage and its output is captured
+  // beside it at the end of the capture stage. The record stage carries the captured record
+  // across the band to the filter. The stamp, hit and peak bin are held for two cycles at a time,
+  // since operations come at most every other cycle.
+  control_t   request;
+  control_t   access;
   control_t   capture;
+  control_t   record_stage;
+  logic [7:0] request_stamp;
+  logic       request_hit;
+  logic [5:0] request_bin;
   logic [7:0] capture_stamp;
   logic       capture_hit;
   logic [5:0] capture_bin;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_stage <= '0;
+      request <= '0;
+      access <= '0;
       capture <= '0;
+      record_stage <= '0;
     end else begin
-      read_stage.valid <= issue_advance;
-      read_stage.cancel <= issue_cancel;
-      read_stage.load <= issue_load;
-      read_stage.channel <= issue_channel;
-      read_stage.gate <= issue_gate;
-      read_stage.sector <= issue_sector;
-      read_stage.slot <= issue_slot;
-      capture <= read_stage;
-      capture.cancel <= read_stage.cancel || channel_disabled[read_stage.channel];
+      request.valid <= accept;
+      request.cancel <= 1'b0;
+      request.load <= accept_load;
+      request.channel <= accept_channel;
+      request.gate <= accept_gate;
+      request.sector <= accept_sector;
+      request.slot <= reserve_slot;
+      access <= request;
+      access.cancel <= request.cancel || channel_disabled[request.channel];
+      capture <= access;
+      capture.cancel <= access.cancel || channel_disabled[access.channel];
+      record_stage <= capture;
+      record_stage.cancel <= capture.cancel || channel_disabled[capture.channel];
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_stamp <= issue_stamp;
-    read_hit <= issue_hit;
-    read_bin <= issue_bin;
-    capture_stamp <= read_stamp;
-    capture_hit <= read_hit;
-    capture_bin <= read_bin;
+  logic request_clk;
+  logic capture_clk;
+  logic record_clk;
+
+  clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (accept_update),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_stamp <= lookup_stamp[chosen];
+    request_hit <= channel_hit[chosen];
+    request_bin <= peak_bin_in[chosen];
+  end
+
+  clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (access.valid),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_stamp <= request_stamp;
+    capture_hit <= request_hit;
+    capture_bin <= request_bin;
+  end
+
+  // The shot number is taken as the record is captured. An update rebuilds S_close from its
+  // stamp, which holds for 255 shots after the close.
+  logic [127:0] record;
+  logic [15:0]  shot_base;
+
+  clock_gate u_record_gate (
+    .clk       (clk),
+    .enable    (capture.valid),
+    .scan_en   (scan_en),
+    .gated_clk (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record <= bank_data[capture.sector[0]];
+    shot_base <= capture.load ? shot_number : shot_number - {8'h00, shot_number[7:0] - capture_stamp};
   end
 
   // FILTER
-  control_t [7:1] control;
-  logic [6:0]     stage_enable;
+  control_t [9:1] control;
+  logic [8:0]     stage_enable;
   logic           record_valid;
   logic           hit;
   logic           drop;
@@ -337,11 +351,11 @@ module update_pipeline
   logic [15:0]    start;
   logic [23:0]    range_next;
   logic [19:0]    rate_next;
-  logic [15:0]    predicted_next;
+  logic [15:0]    start_next;
 
-  assign stage_enable[0] = capture.valid;
+  assign stage_enable[0] = record_stage.valid;
 
-  for (genvar stage = 1; stage < 7; stage++) begin : g_stage_enable
+  for (genvar stage = 1; stage < 9; stage++) begin : g_stage_enable
     assign stage_enable[stage] = control[stage].valid;
   end
 
@@ -349,9 +363,9 @@ module update_pipeline
     if (!rst_n) begin
       control <= '0;
     end else begin
-      control[1] <= capture;
-      control[1].cancel <= capture.cancel || channel_disabled[capture.channel];
-      for (int stage = 2; stage < 8; stage++) begin
+      control[1] <= record_stage;
+      control[1].cancel <= record_stage.cancel || channel_disabled[record_stage.channel];
+      for (int stage = 2; stage < 10; stage++) begin
         control[stage] <= control[stage-1];
         control[stage].cancel <= control[stage-1].cancel || channel_disabled[control[stage-1].channel];
       end
@@ -362,13 +376,12 @@ module update_pipeline
     .clk             (clk),
     .scan_en         (scan_en),
     .stage_enable    (stage_enable),
-    .load            (capture.load),
+    .load            (record_stage.load),
     .hit             (capture_hit),
-    .record          (bank_data[capture.sector[0]]),
-    .stamp           (capture_stamp),
-    .shot_number     (shot_number),
+    .record          (record),
+    .shot_base       (shot_base),
     .peak_bin        (capture_bin),
-    .bin_shift       (bin_shift[capture.channel]),
+    .bin_shift       (bin_shift[record_stage.channel]),
     .alpha           (alpha),
     .beta            (beta),
     .innovation_low  (innovation_low),
@@ -385,30 +398,31 @@ module update_pipeline
     .start           (start),
     .range_next      (range_next),
     .rate_next       (rate_next),
-    .predicted_next  (predicted_next)
+    .start_next      (start_next)
   );
 
+  // Operations must stand in filter stages of one parity, since stages two apart share registers.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((stage_enable & 9'b101010101) == 9'b000000000 || (stage_enable & 9'b010101010) == 9'b000000000)
+        else $error("update_pipeline: operations in filter stages of both parities");
+    end
+  end
+
   // FINISH
-  // The last stage drives the record write-back straight into the memories and loads the gate
-  // port registers, which are the top's side of the crossing into the partition.
+  // The last stage loads the record write-back into the track table's memory registers and the
+  // gate port registers, which are the top's side of the crossing into the partition.
   control_t    final_stage;
   logic        final_cancel;
   logic        live;
   logic        same_sector;
-  logic [15:0] start_next;
   logic        gate_write;
   logic [15:0] shot_close;
 
-  assign final_stage = control[7];
+  assign final_stage = control[9];
   assign final_cancel = final_stage.cancel || channel_disabled[final_stage.channel];
   assign live = final_stage.valid && !final_cancel;
   assign same_sector = final_stage.sector == sector;
-
-  gate_placement u_placement (
-    .predicted (predicted_next),
-    .bin_shift (bin_shift[final_stage.channel]),
-    .start     (start_next)
-  );
 
   assign gate_write = live && (final_stage.load ? record_valid : !drop && same_sector);
 

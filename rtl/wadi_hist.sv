@@ -55,20 +55,34 @@ module wadi_hist
     .transmit_start_enable (transmit_start_enable)
   );
 
-  // Each partition's reset leaves the core synchronizer through one flop of its own, so that each
-  // flop can sit beside its partition's rst_n pin.
-  logic [3:0] channel_rst_q;
-  logic [3:0] channel_rst_n;
+  // RESET COPIES
+  // The core reset leaves its synchronizer through one flop for each partition and one for each
+  // unit of the top, so that no reset net spans the band and each copy can sit among its loads.
+  // Every copy asserts with the synchronizer and releases one cycle after it. In test mode the pin
+  // drives them all, so that scan controls them.
+  localparam int RESET_SHOT      = 4;
+  localparam int RESET_REGISTERS = 5;
+  localparam int RESET_GATES     = 6;
+  localparam int RESET_SEQUENCER = 7;
+  localparam int RESET_UPDATE    = 8;
+  localparam int RESET_TABLE     = 9;
+  localparam int RESET_REPORTS   = 10;
+  localparam int RESET_COPIES    = 11;
+
+  logic [RESET_COPIES-1:0] reset_copy_q;
+  logic [RESET_COPIES-1:0] reset_copy_n;
+  logic [3:0]              channel_rst_n;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      channel_rst_q <= '0;
+      reset_copy_q <= '0;
     end else begin
-      channel_rst_q <= '1;
+      reset_copy_q <= '1;
     end
   end
 
-  assign channel_rst_n = test_mode ? {4{rst_n}} : channel_rst_q;
+  assign reset_copy_n = test_mode ? {RESET_COPIES{rst_n}} : reset_copy_q;
+  assign channel_rst_n = reset_copy_n[3:0];
 
   // RECEIVE PATH
   logic                    receive_write_valid;
@@ -190,7 +204,7 @@ module wadi_hist
 
   shot_port u_shot_port (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (reset_copy_n[RESET_SHOT]),
     .fe_shot       (fe_shot),
     .fe_azimuth    (fe_azimuth),
     .channel_shot  (channel_shot),
@@ -222,7 +236,7 @@ module wadi_hist
 
   register_file u_register_file (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (reset_copy_n[RESET_REGISTERS]),
     .register_valid      (register_valid),
     .register_write      (register_write),
     .register_address    (register_address),
@@ -278,7 +292,7 @@ module wadi_hist
 
   gate_state u_gate_state (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (reset_copy_n[RESET_GATES]),
     .scan_en          (scan_en),
     .close_valid      (close_valid),
     .close_gate       (close_gate),
@@ -301,7 +315,7 @@ module wadi_hist
 
   sector_sequencer u_sector_sequencer (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (reset_copy_n[RESET_SEQUENCER]),
     .sector_load      (sector_load),
     .channel_enable   (channel_enable),
     .channel_enabled  (channel_enabled),
@@ -331,7 +345,6 @@ module wadi_hist
   logic             table_read_valid;
   logic             table_read_bank;
   logic [8:0]       table_read_address;
-  logic             table_read_grant;
   logic             table_write_valid;
   logic             table_write_bank;
   logic [8:0]       table_write_address;
@@ -363,7 +376,7 @@ module wadi_hist
 
   update_pipeline u_update_pipeline (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (reset_copy_n[RESET_UPDATE]),
     .scan_en            (scan_en),
     .peak_valid         (peak_valid),
     .peak_gate          (peak_gate),
@@ -393,7 +406,6 @@ module wadi_hist
     .lookup_closed      (lookup_closed),
     .lookup_sector      (lookup_sector),
     .lookup_stamp       (lookup_stamp),
-    .idle               (idle),
     .load_grant         (load_grant),
     .load_gate          (load_gate),
     .load_sector        (load_sector),
@@ -408,7 +420,7 @@ module wadi_hist
     .read_valid         (table_read_valid),
     .read_bank          (table_read_bank),
     .read_address       (table_read_address),
-    .read_grant         (table_read_grant),
+    .clear_busy         (clear_busy),
     .write_valid        (table_write_valid),
     .write_bank         (table_write_bank),
     .write_address      (table_write_address),
@@ -450,13 +462,12 @@ module wadi_hist
 
   track_table u_track_table (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (reset_copy_n[RESET_TABLE]),
     .scan_en          (scan_en),
     .clear_busy       (clear_busy),
     .read_valid       (table_read_valid),
     .read_bank        (table_read_bank),
     .read_address     (table_read_address),
-    .read_grant       (table_read_grant),
     .write_valid      (table_write_valid),
     .write_bank       (table_write_bank),
     .write_address    (table_write_address),
@@ -499,7 +510,7 @@ module wadi_hist
 
   report_queue u_report_queue (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (reset_copy_n[RESET_REPORTS]),
     .scan_en            (scan_en),
     .reserve_valid      (reserve_valid),
     .reserve_track      (reserve_track),

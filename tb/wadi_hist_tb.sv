@@ -44,9 +44,17 @@ module wadi_hist_tb;
   end
 
   // DUT
-  // Both resets start high and fall before the second clock edge, so that every reset sees an edge.
+  // Both resets start high and fall 1 ns later, before the first clock edge, so that every reset sees an
+  // edge and no register or assertion is clocked from its power-up state. The timeline's first
+  // operations keep them low and set the release.
   logic        rst_n = 1'b1;
   logic        host_rst_n = 1'b1;
+
+  initial begin
+    #1.0;
+    rst_n = 1'b0;
+    host_rst_n = 1'b0;
+  end
   logic [63:0] fe_ts;
   logic [3:0]  fe_ts_valid;
   logic [3:0]  fe_win_en;
