@@ -28,23 +28,38 @@ abstract_views := $(abstract_dir)/$(PARTITION).lef $(foreach corner,$(CORNERS),$
 views_$(PARTITION) :=
 views_$(TOP) := $(abstract_views)
 
+blocks_$(PARTITION) :=
+blocks_$(TOP) := $(PARTITION)
+block_gds_$(PARTITION) :=
+block_gds_$(TOP) := build/$(PARTITION)/6_final.gds
+
 run_env = LEVEL=$* THREADS=$(THREADS) SDC_FILE=$(CONSTRAINTS)/$*/flow.sdc
+
+# One line a stage in the run list, with the stage's summary figures
+record = echo "$$(date '+%F %T') $(1) rtl=$(json_$(1)) sdc=$(CONSTRAINTS) make $(2)-$(1) seconds=$$(( $$(date +%s) - start )) \
+  $$(tr '\n' ' ' < $(3))" >> $(RUNS)
+
 openroad_tcl = $(run_env) $(OPENROAD) -no_init -exit
 openroad_python = $(run_env) $(OPENROAD) -python -exit
-common_tcl := flow/load.tcl flow/checks.tcl
+common_tcl := flow/load.tcl flow/checks.tcl flow/rc.tcl
 
-.PHONY: FORCE place abstract check-floorplan check-floorplan-bad clean-flow
+.PHONY: FORCE place final abstract handoff check-floorplan check-floorplan-bad clean-flow
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
 
 # LEVEL TARGETS
 place: place-$(PARTITION) place-$(TOP)
+final: final-$(PARTITION) final-$(TOP)
 
 synth-%: build/%/1_synth.v ;
 floorplan-%: build/%/2_floorplan.odb ;
 pdn-%: build/%/3_pdn.odb ;
 place-%: build/%/4_place.odb build/%/reports/4_place.png ;
+cts-%: build/%/5_cts.odb ;
+groute-%: build/%/6_1_groute.odb ;
+route-%: build/%/6_2_route.odb ;
+final-%: build/%/6_final.odb build/%/6_final.gds ;
 abstract: $(abstract_views)
 
 # SYNTHESIS
@@ -93,31 +108,121 @@ build/%/3_pdn.odb: build/%/3_pdn.stamp
 	$(openroad_tcl) -log build/$*/logs/3_pdn.log flow/pdn.tcl
 
 # PLACEMENT
-build/%/4_place.stamp: build/%/3_pdn.odb $$(views_$$*) FORCE
+build/%/4_1_global.stamp: build/%/3_pdn.odb $$(views_$$*) FORCE
+	@$(STAMP) $@ $< $(views_$*) $(CONSTRAINTS)/$*/flow.sdc flow/global_place.tcl $(common_tcl) flow/settings/$*.tcl
+
+build/%/4_1_global.odb: build/%/4_1_global.stamp
+	$(openroad_tcl) -log build/$*/logs/4_1_global.log flow/global_place.tcl
+
+build/%/4_2_scan.stamp: build/%/4_1_global.odb FORCE
+	@$(STAMP) $@ $< flow/scan_stitch.py flow/settings/$*.tcl
+
+build/%/4_2_scan.odb: build/%/4_2_scan.stamp
+	$(openroad_python) flow/scan_stitch.py 2>&1 | tee build/$*/logs/4_2_scan.log
+	@test -f $@
+
+build/%/4_place.stamp: build/%/4_2_scan.odb $$(views_$$*) FORCE
 	@$(STAMP) $@ $< $(views_$*) $(CONSTRAINTS)/$*/flow.sdc flow/place.tcl $(common_tcl) flow/settings/$*.tcl
 
 build/%/4_place.odb: build/%/4_place.stamp
 	@mkdir -p build/flow
 	@start=$$(date +%s); \
 	$(openroad_tcl) -log build/$*/logs/4_place.log flow/place.tcl || exit 1; \
-	echo "$$(date '+%F %T') $* rtl=$(json_$*) sdc=$(CONSTRAINTS) make place-$* seconds=$$(( $$(date +%s) - start )) \
-	  $$(tr '\n' ' ' < build/$*/reports/4_place_summary.txt)" >> $(RUNS)
+	$(call record,$*,place,build/$*/reports/4_place_summary.txt)
 	@cat build/$*/reports/4_place_summary.txt
 
 build/%/reports/4_place.png: build/%/4_place.odb flow/picture.tcl
 	LEVEL=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > build/$*/logs/4_picture.log 2>&1
 
-# PARTITION ABSTRACT
-# Each corner's timing view is written in a session of its own, since with several corners
-# loaded every view takes the slow corner's clock-to-output delays.
-$(abstract_dir)/views.stamp: build/$(PARTITION)/4_place.odb FORCE
-	@$(STAMP) $@ $< $(CONSTRAINTS)/$(PARTITION)/flow.sdc flow/abstract.tcl $(common_tcl) flow/settings/$(PARTITION).tcl
+# CLOCK TREE
+build/%/5_cts.stamp: build/%/4_place.odb FORCE
+	@$(STAMP) $@ $< $(views_$*) $(CONSTRAINTS)/$*/flow.sdc flow/cts.tcl flow/summary.tcl $(common_tcl) flow/settings/$*.tcl
 
-$(abstract_dir)/$(PARTITION)_%.lib: $(abstract_dir)/views.stamp
-	LEVEL=$(PARTITION) THREADS=$(THREADS) CORNER=$* SDC_FILE=$(CONSTRAINTS)/$(PARTITION)/flow.sdc \
-	  $(OPENROAD) -no_init -exit -log build/$(PARTITION)/logs/5_abstract_$*.log flow/abstract.tcl
+build/%/5_cts.odb: build/%/5_cts.stamp
+	@start=$$(date +%s); \
+	$(openroad_tcl) -log build/$*/logs/5_cts.log flow/cts.tcl || exit 1; \
+	$(call record,$*,cts,build/$*/reports/5_cts_summary.txt)
+	@cat build/$*/reports/5_cts_summary.txt
 
-$(abstract_dir)/$(PARTITION).lef: $(abstract_dir)/$(PARTITION)_slow.lib ;
+# ROUTING
+# Detailed routing starts only from a global route without overflow.
+build/%/6_1_groute.stamp: build/%/5_cts.odb FORCE
+	@$(STAMP) $@ $< $(CONSTRAINTS)/$*/flow.sdc flow/global_route.tcl flow/edge_antennas.tcl flow/summary.tcl $(common_tcl) flow/settings/$*.tcl
+
+build/%/6_1_groute.odb: build/%/6_1_groute.stamp
+	@start=$$(date +%s); \
+	$(openroad_tcl) -log build/$*/logs/6_1_groute.log flow/global_route.tcl || exit 1; \
+	$(call record,$*,groute,build/$*/reports/6_1_groute_summary.txt)
+	@cat build/$*/reports/6_1_groute_summary.txt
+	@if ! grep -q '^overflow 0$$' build/$*/reports/6_1_groute_summary.txt; then \
+	  mv $@ build/$*/6_1_groute_overflow.odb; echo "FLOW FAIL: global route left overflow"; exit 1; \
+	fi
+
+build/%/6_2_route.stamp: build/%/6_1_groute.odb FORCE
+	@$(STAMP) $@ $< $(CONSTRAINTS)/$*/flow.sdc flow/detail_route.tcl flow/summary.tcl $(common_tcl) flow/settings/$*.tcl
+
+build/%/6_2_route.odb: build/%/6_2_route.stamp
+	@start=$$(date +%s); \
+	$(openroad_tcl) -log build/$*/logs/6_2_route.log flow/detail_route.tcl || exit 1; \
+	$(call record,$*,route,build/$*/reports/6_2_route_summary.txt)
+	@cat build/$*/reports/6_2_route_summary.txt
+
+# FINAL DATABASE, PARASITICS AND STREAM
+build/%/6_final.stamp: build/%/6_2_route.odb FORCE
+	@$(STAMP) $@ $< $(CONSTRAINTS)/$*/flow.sdc flow/final.tcl flow/summary.tcl $(common_tcl) flow/settings/$*.tcl
+
+build/%/6_final.odb: build/%/6_final.stamp
+	@start=$$(date +%s); \
+	$(openroad_tcl) -log build/$*/logs/6_final.log flow/final.tcl || exit 1; \
+	$(call record,$*,final,build/$*/reports/6_final_summary.txt)
+	@cat build/$*/reports/6_final_summary.txt
+
+build/%/6_final.gds: build/%/6_final.odb flow/gds.py $$(block_gds_$$*)
+	LEVEL=$* BLOCKS="$(blocks_$*)" $(PYTHON) flow/gds.py 2>&1 | tee build/$*/logs/6_gds.log
+	@test -f $@
+
+# ABSTRACTS
+# The top is built on views of the routed partition. While the partition is still open, the
+# views can come from an earlier stage (ABSTRACT_SOURCE=5_cts). Each corner's timing view is
+# written in a session of its own, since with several corners loaded every view takes the slow
+# corner's clock-to-output delays.
+ABSTRACT_SOURCE ?= 6_final
+
+define views_rules
+build/$(1)/5_abstract/views.stamp: build/$(1)/$(2).odb FORCE
+	@$$(STAMP) $$@ $$< $$(CONSTRAINTS)/$(1)/flow.sdc flow/abstract.tcl $$(common_tcl) flow/settings/$(1).tcl
+
+build/$(1)/5_abstract/$(1)_%.lib: build/$(1)/5_abstract/views.stamp
+	LEVEL=$(1) THREADS=$$(THREADS) CORNER=$$* SOURCE=$(2) SDC_FILE=$$(CONSTRAINTS)/$(1)/flow.sdc \
+	  $$(OPENROAD) -no_init -exit -log build/$(1)/logs/5_abstract_$$*.log flow/abstract.tcl
+
+build/$(1)/5_abstract/$(1).lef: build/$(1)/5_abstract/$(1)_slow.lib ;
+endef
+
+$(eval $(call views_rules,$(PARTITION),$(ABSTRACT_SOURCE)))
+$(eval $(call views_rules,$(TOP),6_final))
+
+# HAND-OFF VIEWS
+handoff_dir := build/handoff
+handoff_views = build/$(1)/6_final.gds build/$(1)/5_abstract/$(1).lef \
+  $(foreach corner,$(CORNERS),build/$(1)/5_abstract/$(1)_$(corner).lib)
+
+handoff: $(foreach level,$(LEVELS),$(call handoff_views,$(level)))
+	rm -rf $(handoff_dir)
+	@for level in $(LEVELS); do \
+	  mkdir -p $(handoff_dir)/$$level; \
+	  cp build/$$level/6_final.gds $(handoff_dir)/$$level/$$level.gds; \
+	  cp build/$$level/5_abstract/$$level.lef $(handoff_dir)/$$level/$$level.lef; \
+	  cp build/$$level/6_final.v $(handoff_dir)/$$level/$$level.v; \
+	  for corner in $(CORNERS); do \
+	    cp build/$$level/5_abstract/$${level}_$$corner.lib $(handoff_dir)/$$level/$${level}_$$corner.lib; \
+	    cp build/$$level/6_final_$$corner.spef $(handoff_dir)/$$level/$${level}_$$corner.spef; \
+	  done; \
+	  for mode in func shift; do \
+	    cp $(CONSTRAINTS)/$$level/$$mode.sdc $(handoff_dir)/$$level/$${level}_$$mode.sdc; \
+	  done; \
+	done
+	@ls -l $(handoff_dir)/*
 
 # FLOORPLAN CHECKS
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))

@@ -2,7 +2,8 @@ set corner $::env(CORNER)
 set corners [list $corner]
 source flow/load.tcl
 
-read_db $build/4_place.odb
+set source $::env(SOURCE)
+read_db $build/$source.odb
 file mkdir $build/5_abstract
 
 # CONSTRAINTS FOR THE VIEWS
@@ -18,15 +19,22 @@ foreach line [split $text "\n"] {
   }
 }
 close $handle
+# After the tree, the views carry its propagated latency.
+set ::clock_tree_built [expr {$source ne "4_place"}]
 read_checked_sdc $build/5_abstract/views.sdc $build/logs/5_abstract_sdc_$corner.log
 
-source $platform/setRC.tcl
-estimate_parasitics -placement
+source flow/rc.tcl
+if {$source eq "6_final"} {
+  read_spef $build/6_final_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/5_abstract/${level}_$corner.lib
+
 # PHYSICAL VIEW
-# The supply straps are the only TopMetal1 shapes, so the obstruction on that layer is dropped
-# and the parent level keeps TopMetal1 between the straps.
+# In a partition the supply straps are the only TopMetal1 shapes, so the obstruction on that
+# layer is dropped and the parent level keeps TopMetal1 between the straps.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/5_abstract/$level.full.lef
   set handle [open $build/5_abstract/$level.full.lef]
@@ -39,7 +47,7 @@ if {$corner eq "slow"} {
     if {[string trim $line] eq "OBS"} {
       set in_obstruction 1
     } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-      set skip [expr {$layer eq "TopMetal1"}]
+      set skip [expr {$layer eq "TopMetal1" && $max_routing_layer ne "TopMetal1"}]
     } elseif {$in_obstruction && [string trim $line] eq "END"} {
       set in_obstruction 0
       set skip 0

@@ -1,12 +1,12 @@
 source flow/load.tcl
 
-read_db $build/3_pdn.odb
+read_db $build/4_2_scan.odb
 set block [ord::get_db_block]
 read_checked_sdc $sdc_file $build/logs/4_sdc.log
 check_constrained $build/reports/4_check_setup.txt $unconstrained_allowed
 
 # TIMING SETUP
-source $platform/setRC.tcl
+source flow/rc.tcl
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -14,9 +14,9 @@ set_timing_derate -late -net_delay 1.05
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# GLOBAL PLACEMENT
-global_placement -density $place_density -timing_driven -routability_driven -pad_left $place_padding -pad_right $place_padding
-write_db $build/4_1_global.odb
+# PORT BUFFERS
+# Every port that switches meets a buffer first, the scan ports of the new chains too.
+buffer_ports -inputs -outputs
 
 # DESIGN REPAIR
 estimate_parasitics -placement
@@ -29,9 +29,7 @@ set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
-# Timing repair only sizes and swaps here. With buffering allowed, it strung dozens of
-# single-drive buffers along the top's filter paths and left them slower.
-repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap"
+repair_timing -setup -setup_margin $setup_margin -sequence $setup_repair_sequence
 detailed_placement
 check_placement -verbose -report_file_name $build/reports/4_check_placement.rpt
 write_db $build/4_place.odb
@@ -58,6 +56,8 @@ set tns [sta::total_negative_slack -max]
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
+# The router writes its report only when it leaves overflow, so an old one is removed first.
+file delete -force $reports/4_place_congestion.rpt
 global_route -allow_congestion -congestion_report_file $reports/4_place_congestion.rpt
 set overflow 0
 set overflow_gcells 0

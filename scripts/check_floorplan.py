@@ -4,6 +4,7 @@ import re
 import sys
 import tomllib
 
+import odb
 from openroad import Design, Tech
 
 database, settings = sys.argv[1], sys.argv[2]
@@ -179,9 +180,17 @@ for index in range(int(tcl("llength $pin_groups"))):
             if not start - dbu <= along <= end + dbu:
                 miss(f"port {name} stands at {um(along):.2f} um, outside {um(start):.0f} to {um(end):.0f} um")
         else:
-            net = bterm.getNet()
-            targets = [iterm.getBBox() for iterm in (net.getITerms() if net else [])
-                       if iterm.getInst().getMaster().getType() == "BLOCK"]
+            # The port buffer stands between the port and the block pin.
+            nets, targets = [bterm.getNet()] if bterm.getNet() else [], []
+            for net in nets:
+                for iterm in net.getITerms():
+                    inst = iterm.getInst()
+                    if inst.getMaster().getType() == "BLOCK":
+                        targets.append(iterm.getBBox())
+                    elif inst.getMaster().getName().startswith("sg13g2_buf_") and len(nets) < 8:
+                        nets += [other.getNet() for other in inst.getITerms()
+                                 if other.getNet() is not None and other.getNet() not in nets
+                                 and other.getNet().getSigType() not in ("POWER", "GROUND")]
             if not any(abs((target.xMin() + target.xMax()) // 2 - along) <= dbu for target in targets):
                 miss(f"port {name} is not aligned with the block pin that it feeds")
 
@@ -248,6 +257,107 @@ else:
              if inst.findITerm("SCE").getNet() is None or inst.findITerm("SCE").getNet().getName() not in enable_nets]
     if loose:
         miss(f"{len(loose)} scan flops are not enabled by {enable.getName()}, for example {loose[0]}")
+
+# SCAN CHAINS
+# Each chain runs from its input port to its output port through scan flops of one clock, and
+# buffers or delay cells that the repairs put between them.
+def driver_of(net):
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "INPUT":
+            return bterm
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def clock_of(flop):
+    net = flop.findITerm("CLK").getNet()
+    for _ in range(64):
+        driver = driver_of(net) if net is not None else None
+        if driver is None:
+            return None
+        if isinstance(driver, odb.dbBTerm):
+            return driver.getName()
+        inst = driver.getInst()
+        clock_input = inst.findITerm("CLK")
+        inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None]
+        if clock_input is not None and clock_input.getNet() is not None:
+            net = clock_input.getNet()
+        elif len(inputs) == 1:
+            net = inputs[0].getNet()
+        else:
+            return None
+    return None
+
+
+def shift_loads(net):
+    # The scan inputs and output ports that a net reaches through single-input buffers
+    flops_found, ports_found, pending, seen = [], [], [net], set()
+    while pending:
+        current = pending.pop()
+        if current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        ports_found += [bterm for bterm in current.getBTerms() if bterm.getName() in chain_outputs]
+        for iterm in current.getITerms():
+            inst = iterm.getInst()
+            name = iterm.getMTerm().getName()
+            if name == "SCD" and inst in scan_set:
+                flops_found.append(inst)
+            elif iterm.isInputSignal() and re.match(r"sg13g2_(buf|dlygate)", inst.getMaster().getName()):
+                for output in inst.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        pending.append(output.getNet())
+    return flops_found, ports_found
+
+
+scan_set = set(scan_flops)
+chain_outputs = {tcl(f"lindex $scan_chains {index} 1") for index in range(int(tcl("llength $scan_chains")))}
+first_stage = tcl("set scan_first_stage_pattern")
+on_chain = set()
+lengths = {}
+for index in range(int(tcl("llength $scan_chains"))):
+    scan_in_name, scan_out_name, clock = (tcl(f"lindex $scan_chains {index} {field}") for field in range(3))
+    scan_in = block.findBTerm(scan_in_name)
+    if scan_in is None or scan_in.getNet() is None:
+        miss(f"chain {index} has no input port {scan_in_name}")
+        continue
+    net, chain, ending = scan_in.getNet(), [], None
+    while True:
+        next_flops, next_ports = shift_loads(net)
+        if len(next_flops) + len(next_ports) != 1:
+            miss(f"chain {scan_in_name} forks or stops after {len(chain)} flops")
+            break
+        if next_ports:
+            ending = next_ports[0].getName()
+            break
+        flop = next_flops[0]
+        if flop in on_chain:
+            miss(f"{flop.getName()} is on two chains or twice on one")
+            break
+        on_chain.add(flop)
+        chain.append(flop)
+        net = flop.findITerm("Q").getNet()
+        if net is None:
+            miss(f"chain {scan_in_name} stops at {flop.getName()}, whose output is open")
+            break
+    if ending is not None and ending != scan_out_name:
+        miss(f"chain {scan_in_name} ends at {ending}, the settings want {scan_out_name}")
+    foreign = [flop.getName() for flop in chain if clock_of(flop) != clock]
+    if foreign:
+        miss(f"chain {scan_in_name} of {clock} holds {len(foreign)} flops of another clock, for example {foreign[0]}")
+    if chain and fnmatch.fnmatchcase(chain[-1].getName(), first_stage):
+        miss(f"chain {scan_in_name} ends on the synchronizer stage {chain[-1].getName()}")
+    lengths.setdefault(clock, []).append(len(chain))
+    print(f"chain {scan_in_name} -> {ending}: {len(chain)} flops of {clock}")
+
+off_chain = [inst.getName() for inst in scan_flops if inst not in on_chain]
+if off_chain:
+    miss(f"{len(off_chain)} scan flops are on no chain, for example {off_chain[0]}")
+for clock, counts in lengths.items():
+    if max(counts) - min(counts) > 2:
+        miss(f"the chains of {clock} hold {' '.join(map(str, counts))} flops, more than two apart")
 
 print(f"{level}: {len(macros)} macros, {len(cells)} cells, {len(scan_flops)} scan flops, "
       f"{len(signal_terms)} signal ports checked against {settings}")

@@ -6,8 +6,8 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # FLOORPLAN
 # The core is inset by 20 sites east and west and by three rows south, so that its edges fall
 # on the site and row grid.
-set die_area {0 0 1180 1480}
-set core_area {9.6 11.34 1170.24 1470.42}
+set die_area {0 0 1320 1552}
+set core_area {9.6 11.34 1310.4 1542.24}
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 
@@ -16,7 +16,7 @@ set unconstrained_allowed {}
 
 # MACROS
 # The column stands against the west and north core edges. From the north, each pair faces
-# its pin edges across a 50 um channel for the capture flops, and the pairs are 20 um apart.
+# its pin edges across a 90 um channel for the capture flops, and the pairs are 20 um apart.
 # Memory m holds buffer m[1] of gate half m[0], so the north pair takes both buffers of gates
 # 0 to 15 (memories 0 and 2) and the south pair those of gates 16 and up. Each channel then
 # serves one peak lane, and only the accumulator joins the two channels.
@@ -24,7 +24,7 @@ set macro_halo 4.0
 set block_grid_x 0.48
 set block_grid_y 0.42
 set macro_groups [list \
-  [list RM_IHPSG13_2P_* column [lindex $core_area 0] [lindex $core_area 3] {R0 MX R0 MX} {50 20 50} {0 2 1 3}]]
+  [list RM_IHPSG13_2P_* column [lindex $core_area 0] [lindex $core_area 3] {R0 MX R0 MX} {90 20 90} {0 2 1 3}]]
 
 # PINS
 # The front-end pins sit in the middle of the south edge, over the match unit. The rest face
@@ -35,14 +35,22 @@ set pin_length 1.0
 set pin_pitch_x 0.48
 set pin_pitch_y 0.42
 set pin_groups {
-  {south spread {fe_ts fe_ts_valid shot fe_win_en} 390 790}
-  {north spread {gate_* close_* clk rst_n peak_* cfg_* scan_* test_mode} 710 1165}
+  {south spread {fe_ts fe_ts_valid shot fe_win_en} 460 860}
+  {north spread {gate_* close_* clk rst_n peak_* cfg_* scan_* test_mode} 710 1300}
 }
 
 # SCAN
 set scan_enable_port scan_en
 set scan_flop_pattern {sg13g2_(dfrbpq?_\d)}
 set scan_twin_prefix sg13g2_s
+# Two chains of clk flops split at the median x, each starting and ending at the north pins
+set scan_chains {
+  {scan_in[0] scan_out[0] clk}
+  {scan_in[1] scan_out[1] clk}
+}
+set scan_split_axis x
+set scan_strip_width 60
+set scan_first_stage_pattern {*.stage1*}
 
 # POWER GRID
 # The TopMetal1 straps are the partition's supply pins.
@@ -63,4 +71,25 @@ set sram_strap_spacing 2.0
 set utilization_target 52
 set place_density 0.60
 set place_padding 1
-set setup_margin 0.0
+# Setup is repaired with room for the kit update's 12% more wire capacitance
+set setup_margin 0.3
+set setup_repair_sequence "unbuffer,sizeup,swap,buffer"
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold eight sinks at most
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+# Hold is repaired with a margin, since the extracted wires of sign-off differ from the estimate
+set hold_margin 0.08
+# Memory clock pins that take the clock ahead of the registers, as master pattern and pin
+set early_clock_pins {}
+
+# ROUTING
+set repair_max_slew 1.5
+# Routed nets came out up to a third above their global-route estimate, which broke the
+# 0.3 pF limit of drive-1 buffers, so the repairs on global routes buffer with drive 2 and up.
+set repair_dont_use {sg13g2_buf_1}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -5,15 +5,16 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # FLOORPLAN
 # The core is inset by ten sites east and west and by one row south, on the site grid.
-set die_area {0 0 4980 1992}
-set core_area {4.8 3.78 4975.2 1988.28}
+set die_area {0 0 5540 2216}
+set core_area {4.8 3.78 5534.88 2211.3}
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 
 # CONSTRAINT CHECKS
-# The partitions tie their scan outputs low until their chains are stitched, so their timing
-# views have no arcs to those pins.
-set unconstrained_allowed {scan_out?[0-7]?}
+# The flow's constraints cut the scan inputs' paths at the functional period, and the
+# partitions' scan inputs and the scan data pin of each top chain's first flop are reached by
+# those paths alone. Sign-off times them in shift.
+set unconstrained_allowed {u_channel?/scan_in?[01]? */SCD}
 
 # MACROS
 # The partitions stand in channel order at y = 30 um, 40 um apart, with a 120 um central
@@ -43,16 +44,26 @@ set pin_pitch_x 0.48
 set pin_pitch_y 0.42
 set pin_groups {
   {south align {fe_ts fe_ts_valid fe_win_en}}
-  {south spread {fe_azimuth fe_shot clk rst_n} 2445 2535}
-  {north spread {host_clk host_rst_n host_rx_* host_tx_*} 2190 2790}
-  {west spread {scan_en test_mode scan_in} 1560 1740}
-  {east spread {scan_out} 1560 1740}
+  {south spread {fe_azimuth fe_shot clk rst_n} 2725 2815}
+  {north spread {host_rx_* host_clk host_rst_n host_tx_*} 2470 3070}
+  {west spread {scan_en test_mode scan_in} 1640 1820}
+  {east spread {scan_out} 1640 1820}
 }
 
 # SCAN
 set scan_enable_port scan_en
 set scan_flop_pattern {sg13g2_(dfrbpq?_\d)}
 set scan_twin_prefix sg13g2_s
+# Chains 0 to 7 run through the partitions. The clk flops are split at the median y into
+# chains 8 and 9, and chain 10 takes the host_clk flops, each from the west pins to the east.
+set scan_chains {
+  {scan_in[8] scan_out[8] clk}
+  {scan_in[9] scan_out[9] clk}
+  {scan_in[10] scan_out[10] host_clk}
+}
+set scan_split_axis y
+set scan_strip_width 120
+set scan_first_stage_pattern {*.stage1*}
 
 # POWER GRID
 # TopMetal2 straps come in VDD and VSS pairs every 125 um, so that each row of supply bumps on
@@ -79,3 +90,25 @@ set utilization_target 85
 set place_density 0.60
 set place_padding 1
 set setup_margin 0.0
+# Setup repair only sizes and swaps. With buffering allowed, it strung dozens of single-drive
+# buffers along the filter paths and left them slower.
+set setup_repair_sequence "unbuffer,sizeup,swap"
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold eight sinks at most
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+# Hold is repaired with a margin, since the extracted wires of sign-off differ from the estimate
+set hold_margin 0.08
+# Memory clock pins that take the clock ahead of the registers, as master pattern and pin
+set early_clock_pins {RM_IHPSG13_1P_* A_CLK}
+
+# ROUTING
+set repair_max_slew 1.5
+# Routed nets came out up to a third above their global-route estimate, which broke the
+# 0.3 pF limit of drive-1 buffers, so the repairs on global routes buffer with drive 2 and up.
+set repair_dont_use {sg13g2_buf_1}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

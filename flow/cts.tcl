@@ -1,0 +1,111 @@
+source flow/load.tcl
+source flow/summary.tcl
+
+read_db $build/4_place.odb
+set block [ord::get_db_block]
+read_checked_sdc $sdc_file $build/logs/5_sdc.log
+
+# TIMING SETUP
+source flow/rc.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take eight sinks at most
+# and the root is buffered at a fixed distance. Non-default rules are left off, because timing
+# repair on a tree with them stopped with ODB-0445.
+repair_clock_inverters
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance -balance_levels -apply_ndr none -repair_clock_nets
+
+# EARLY MEMORY CLOCKS
+# The tree pads the memories' clock pins with delay buffers to the latency of the registers.
+# Their read paths bind, with a clock-to-output of over 6 ns at the slow corner, while their
+# inputs have time to spare, so each listed pin is taken back above the highest delay buffer
+# on its path, the buffers left without load are removed and the new wires are buffered.
+set early_pins {}
+foreach inst [$block getInsts] {
+  foreach {pattern pin} $early_clock_pins {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend early_pins [$inst findITerm $pin]
+    }
+  }
+}
+foreach iterm $early_pins {
+  set net [$iterm getNet]
+  set target $net
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {[string match delaybuf_* [[$driver getInst] getName]]} {
+      set target $net
+    }
+  }
+  if {$target ne [$iterm getNet]} {
+    $iterm disconnect
+    $iterm connect $target
+  }
+}
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      set removed 1
+    }
+  }
+}
+puts "[llength $early_pins] memory clock pins taken above their delay buffers"
+if {[llength $early_pins]} {
+  repair_clock_nets
+}
+
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement
+
+# CONSTRAINTS WITH THE TREE
+# The port budgets count from the mean arrival of the built tree, so the SDC is read again.
+set ::clock_tree_built 1
+read_checked_sdc $sdc_file $build/logs/5_sdc_propagated.log
+estimate_parasitics -placement
+report_clock_skew -digits 3 > $build/reports/5_cts_skew_before_repair.txt
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin $setup_margin -sequence $setup_repair_sequence
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $build/reports/5_check_placement.rpt
+
+# CHECKS
+global_connect
+check_supply_connections $block
+check_constrained $build/reports/5_check_setup.txt $unconstrained_allowed
+write_db $build/5_cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+set reports $build/reports
+report_clock_skew -digits 3 > $reports/5_cts_skew.txt
+report_clock_min_period > $reports/5_cts_min_period.txt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 3 > $reports/5_cts_paths.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $reports/5_cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts_electrical.txt
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+    incr clock_buffers
+  }
+}
+write_summary $reports/5_cts_summary.txt [list clock_buffers $clock_buffers]
