@@ -1,0 +1,132 @@
+Runs
+====
+
+Each row is one run of the flow (``make <stage>-<level>``) or a trial in a scratch copy, with the figures
+from its summary report. WNS and TNS are setup at the slow corner with 5% derates and 0.26 ns
+uncertainty; "GR" is the timing estimate after global routing. Hold is at the fast corner. DRC is the
+detailed router's violation count. Area is standard-cell area. Dates are 2026-12-22. A record in this
+folder covers the runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 00:31
+     - ``hist_channel``
+     - placement, GR estimate -8.848
+     - -0.199
+     - -18.854
+     -
+     - 6,146
+     -
+     - 391,395
+     - 02
+   * - 00:51
+     - ``wadi_hist``
+     - placement, GR estimate -7.705
+     - -5.874
+     - -1,723
+     -
+     - 0
+     -
+     - 746,624
+     - 03
+   * - 00:56
+     - ``hist_channel``
+     - placement (``GATES`` 24), GR estimate -2.932
+     - +0.014
+     - 0
+     -
+     - 2,669
+     -
+     - 312,997
+     - 01, 02
+   * - 01:20 trial
+     - ``hist_channel``
+     - placement on 1,320 x 1,552 um, GR estimate -2.104
+     - -0.002
+     - -0.006
+     -
+     - 428
+     -
+     -
+     - 02
+   * - 01:48
+     - ``hist_channel``
+     - placement, GR estimate -3.417
+     - -0.014
+     - -0.105
+     -
+     - 1,787
+     -
+     - 347,817
+     - 02
+   * - 01:59
+     - ``wadi_hist``
+     - placement, GR estimate -12.083
+     - -1.613
+     - -91.310
+     -
+     - 0
+     -
+     - 677,379
+     - 03
+   * - 02:24
+     - ``wadi_hist``
+     - placement on 5,540 x 2,216 um, GR estimate -1.315
+     - -0.458
+     - -6.382
+     -
+     - 0
+     -
+     - 633,982
+     - 03
+   * - 02:34
+     - ``hist_channel``
+     - detailed route, nominal RC
+     - +0.871
+     - 0
+     - -0.159
+     - 0
+     - 0
+     - 401,501
+     - 04
+   * - 02:38
+     - ``hist_channel``
+     - final, sign-off RC spread
+     - -1.236
+     - -4.912
+     - +0.008
+     - 0
+     - 0
+     - 401,501
+     - 04
+   * - 02:52
+     - ``hist_channel``
+     - final, estimates per corner
+     - +0.382
+     - 0
+     - -0.006
+     - 0
+     - 0
+     - 401,311
+     - 04
+   * - 03:08
+     - ``hist_channel``
+     - final, slew held at global route
+     - +0.654
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 403,399
+     - 04
