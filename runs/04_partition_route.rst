@@ -49,5 +49,18 @@ slew to 1.5 ns with a hold margin of 0.08 ns, and the 03:08 run met both:
      - 0
      - 50.5%
 
-These are the flow's own figures. The sign-off command has not yet been run on the routed partition, so
+The picture of the 03:36 database (``hist_channel_route.png``, supply nets hidden) shows that the placer
+put the front-end port flops, the gate table and the match unit in the east strip beside the channels,
+not in the south band that the floorplan reserves for them. The south band holds only fill, and the
+``fe_ts`` wires run about 600 um north from their pins. The input and output budgets are met all the
+same, so at RTL freeze the outline can lose most of the south band, or the front-end logic can be fenced
+into it.
+
+The sign-off command ran once on the 03:07 database (at 03:26). It passed 23 checks, among them drc, lvs,
+routing, antenna, slack (setup +0.656 ns, hold +0.004 ns), clocks, ir, power, equiv and crossings, and
+failed structure (ten unread inputs not yet listed), electrical (one buffer at 319 fF against 300 fF at
+the slow corner), gatesim (an RTL assertion of the top fired at the first clock edge from a random
+power-up state), rtl (the RTL had changed since that layout) and record.
+
+These are the flow's own figures, apart from the sign-off run named. The sign-off command has not yet been run on the routed partition, so
 DRC, LVS, IR drop and the command's timing are not known here.

@@ -130,3 +130,43 @@ folder covers the runs that decided something.
      - 0
      - 403,399
      - 04
+   * - 03:24
+     - ``wadi_hist``
+     - placement on 5,540 x 2,216 um, GR estimate -0.965
+     - -0.417
+     - -5.414
+     -
+     - 0
+     -
+     - 657,620
+     - 03
+   * - 03:27
+     - ``hist_channel``
+     - placement, GR estimate +0.435
+     - +0.445
+     - 0
+     -
+     - 0
+     -
+     - 349,769
+     - 04
+   * - 03:33 trial
+     - ``wadi_hist``
+     - clock tree on the 03:24 placement
+     - -1.089
+     - -80.2
+     - +0.067
+     -
+     -
+     -
+     - 03
+   * - 03:36
+     - ``hist_channel``
+     - final, sign-off RC spread
+     - +0.400
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 401,289
+     - 04

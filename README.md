@@ -13,7 +13,45 @@ out.
 
 ## Targets and results
 
-STATUS_TABLE
+Figures come from the commits of 2026-12-22 up to `c02f8f1` and the runs named, which are listed in
+`runs/runs.rst`. Flow figures are the flow's own (OpenSTA at the slow corner with 5% derates and the
+sign-off uncertainty); "sign-off" marks a figure from the `signoff` command.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner | 8.51 ns (117.5 MHz) | partition routed: WNS +0.400 ns, hold +0.056 ns; top placed: WNS -0.417 ns, TNS -5.41 ns | flow 03:36 (partition final), 03:24 (top placement) |
+| Partition timing by sign-off | slack >= 0 | setup +0.656 ns, hold +0.004 ns, every mode and corner | sign-off 03:26 on the 03:07 route |
+| Uncertainty, budgets | 0.26 / 0.6 ns setup, 50 ps hold; `fe_*` 5.5 ns, host 9 ns | in the SDCs of both levels; early sign-off passes on both | CI |
+| Throughput | 4 timestamps a cycle | 4.0 | bench, `+test=workload` |
+| Dwell loop | at most 64 cycles | 59 cycles | bench, `+test=latency` |
+| Partition utilization | 52% | 50.4% routed (1,320 x 1,552 um) | flow 03:36 |
+| Top outline | about 2.5:1 | 5,540 x 2,216 um | flow 03:24 |
+| Static IR drop | 1.5% per level | partition passes its 1.5% limit | sign-off 03:26 |
+| Size (estimate) | partition 14,000, top 15,000 cells | partition 18,455, top 27,204 cells after synthesis, without buffers and ties (`GATES` = 24) | synthesis of 03:24 and 03:26 |
+| DRC, LVS (partition) | clean | clean | sign-off 03:26 |
+| Mutants | 26 of 30, 14 of 20 | top 27 and 17; partition passes with its bench at its own ports (24 of 30 by the top's bench alone) | CI run of commit `c02f8f1` |
+| Coverage (partition) | 90% lines and branches | 98.1% lines, 96.3% branches | coverage run of 03:05 |
+
+## Status
+
+Closed:
+- Specification, interface and review table; reference model and generated cases; RTL of both levels at
+  full size; the self-checking bench (twelve runs) and a partition bench at its own ports; constraints
+  by level and mode; the flow through placement of both levels on the designed floorplan, with both within
+  the 0.43 ns placement target; CI.
+- The partition routes with no router or antenna violation and meets setup and hold in the flow.
+
+Open:
+- The partition's sign-off run (03:26) failed on: `structure` (ten unread `cfg_wdata` bits and scan
+  inputs, not yet listed), `electrical` (one buffer at 319 fF against 300 fF at the slow corner),
+  `gatesim` (an RTL assertion fires at the first clock edge from a random power-up state, before the
+  reset copies have seen an edge), `rtl` (the RTL changed after that layout), and `record`.
+- The top has not been routed, and neither level has passed a whole sign-off run. The top's clock tree
+  (trial at 03:33) missed setup by 1.09 ns.
+- Both levels are larger than the plan's estimates (see `runs/01_sizing.rst`).
+- Partition mutants pass only with the partition's own bench, which a release does not count (24 of 30
+  by the top's bench alone).
+- No ECO yet, and no hand-off views.
 
 ## Build and test
 
