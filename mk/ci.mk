@@ -41,8 +41,9 @@ ci-place-hist_channel:
 	$(MAKE) --no-print-directory place-hist_channel
 
 # The top's early run needs the placed partition's timing views for the paths through it
+# CI stops the partition at placement, so the top's early run reads views of the placed partition.
 ci-abstract-hist_channel:
-	$(MAKE) --no-print-directory abstract
+	$(MAKE) --no-print-directory abstract ABSTRACT_SOURCE=4_place
 
 ci-synth-wadi_hist:
 	$(MAKE) --no-print-directory synth-wadi_hist

@@ -29,7 +29,7 @@ sign-off uncertainty); "sign-off" marks a figure from the `signoff` command.
 | Static IR drop | 1.5% per level | partition passes its 1.5% limit | sign-off 03:26 |
 | Size (estimate) | partition 14,000, top 15,000 cells | partition 18,455, top 27,204 cells after synthesis, without buffers and ties (`GATES` = 24) | synthesis of 03:24 and 03:26 |
 | DRC, LVS (partition) | clean | clean | sign-off 03:26 |
-| Mutants | 26 of 30, 14 of 20 | top 27 and 17; partition passes with its bench at its own ports (24 of 30 by the top's bench alone) | CI run of commit `c02f8f1` |
+| Mutants | 26 of 30, 14 of 20 | top 27 and 17; partition passes with its bench at its own ports (24 of 30 by the top's bench alone) | CI run of commit `5e6d0bd` |
 | Coverage (partition) | 90% lines and branches | 98.1% lines, 96.3% branches | coverage run of 03:05 |
 
 ## Status
