@@ -170,3 +170,36 @@ folder covers the runs that decided something.
      - 0
      - 401,289
      - 04
+   * - 04:01
+     - ``wadi_hist``
+     - placement on views of the routed partition, GR estimate -0.903
+     - -0.271
+     - -2.734
+     -
+     - 0
+     -
+     - 660,687
+     - 03
+   * - 04:03
+     - ``wadi_hist``
+     - clock tree
+     - +0.007
+     - 0
+     - +0.064
+     -
+     -
+     - 775,413
+     - 03
+   * - 04:06
+     - ``wadi_hist``
+     - global route
+     - -0.237
+     - -1.337
+     - -0.003
+     - 0
+     -
+     - 786,444
+     - 03
+
+The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's
+reciprocal stage; every other row ran the committed RTL of its time.

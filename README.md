@@ -42,12 +42,15 @@ Closed:
 - The partition routes with no router or antenna violation and meets setup and hold in the flow.
 
 Open:
-- The partition's sign-off run (03:26) failed on: `structure` (ten unread `cfg_wdata` bits and scan
-  inputs, not yet listed), `electrical` (one buffer at 319 fF against 300 fF at the slow corner),
-  `gatesim` (an RTL assertion fires at the first clock edge from a random power-up state, before the
-  reset copies have seen an edge), `rtl` (the RTL changed after that layout), and `record`.
-- The top has not been routed, and neither level has passed a whole sign-off run. The top's clock tree
-  (trial at 03:33) missed setup by 1.09 ns.
+- The partition's second sign-off run (03:59, on the 03:36 route) passed 26 checks, among them drc, lvs,
+  routing, antenna, electrical, slack, clocks, ir, power, equiv, rtl, crossings, bench, coverage and
+  mutants, and failed `structure` (ten unread `cfg_wdata` bits and scan inputs, not yet listed), `gatesim`
+  (an RTL assertion of the top fired at the first clock edge from a random power-up state; the assertions
+  now check only out of reset and the bench asserts both resets before the first edge, which a random
+  start can still defeat where a reset copy powers up released) and `record`.
+- The top has not been routed in detail, and neither level has passed a whole sign-off run. On views of
+  the routed partition the top reached global route with no overflow at WNS -0.237 ns and hold -0.003 ns
+  (run 04:06, on an uncommitted change to the filter).
 - Both levels are larger than the plan's estimates (see `runs/01_sizing.rst`).
 - Partition mutants pass only with the partition's own bench, which a release does not count (24 of 30
   by the top's bench alone).
