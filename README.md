@@ -20,15 +20,15 @@ sign-off uncertainty); "sign-off" marks a figure from the `signoff` command.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner | 8.51 ns (117.5 MHz) | partition routed: WNS +0.400 ns, hold +0.056 ns; top placed: WNS -0.417 ns, TNS -5.41 ns | flow 03:36 (partition final), 03:24 (top placement) |
-| Partition timing by sign-off | slack >= 0 | setup +0.656 ns, hold +0.004 ns, every mode and corner | sign-off 03:26 on the 03:07 route |
+| Partition timing by sign-off | slack >= 0 | setup +0.398 ns, hold +0.056 ns, both modes, three corners | sign-off 03:59 on the 03:36 route |
 | Uncertainty, budgets | 0.26 / 0.6 ns setup, 50 ps hold; `fe_*` 5.5 ns, host 9 ns | in the SDCs of both levels; early sign-off passes on both | CI |
 | Throughput | 4 timestamps a cycle | 4.0 | bench, `+test=workload` |
 | Dwell loop | at most 64 cycles | 59 cycles | bench, `+test=latency` |
 | Partition utilization | 52% | 50.4% routed (1,320 x 1,552 um) | flow 03:36 |
 | Top outline | about 2.5:1 | 5,540 x 2,216 um | flow 03:24 |
-| Static IR drop | 1.5% per level | partition passes its 1.5% limit | sign-off 03:26 |
+| Static IR drop | 1.5% per level | partition 0.10% (1.2 mV) at 33.9 mW on the workload | sign-off 03:59 |
 | Size (estimate) | partition 14,000, top 15,000 cells | partition 18,455, top 27,204 cells after synthesis, without buffers and ties (`GATES` = 24) | synthesis of 03:24 and 03:26 |
-| DRC, LVS (partition) | clean | clean | sign-off 03:26 |
+| DRC, LVS (partition) | clean | clean | sign-off 03:59 |
 | Mutants | 26 of 30, 14 of 20 | top 27 and 17; partition passes with its bench at its own ports (24 of 30 by the top's bench alone) | CI run of commit `5e6d0bd` |
 | Coverage (partition) | 90% lines and branches | 98.1% lines, 96.3% branches | coverage run of 03:05 |
 
