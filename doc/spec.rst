@@ -128,15 +128,23 @@ Top units
   emptied after a core reset.
 * **Register file.** Top settings and status, and forwarding of channel registers over ``cfg_*``, with a
   copy of each channel's ``ENABLE`` and ``BIN_SHIFT``.
-* **Track table.** Four 512x64 memories as two banks of 128-bit records. Read data is registered beside the
-  memories. The arbiter of each bank serves the update first, then the sequencer, then the host. After a
+* **Track table.** Four 512x64 memories as two banks of 128-bit records. Every memory input comes from a
+  register (address, enables and mask per bank, one write-data register for both), so a host access waits
+  during a write-back. Read data is registered beside the memories. The arbiter of each bank serves the update first, then the sequencer, then the host. After a
   core reset every record is written invalid in 512 cycles.
 * **Update pipeline.** Takes peak reports from the four channels in round robin, reads the record, runs the
   alpha-beta filter and the dwell controller, writes the record back, writes the gate, and queues the track
-  report. The arithmetic is in the interface. The prediction uses a 20 by 16 bit product and the rate update
-  a product with the 32-entry reciprocal table.
+  report. The arithmetic is in the interface. A report or load is accepted only in a read slot and goes
+  straight into the memory's input registers, and one register carries the captured record across the
+  band. The filter has nine stages and takes an operation at most every other cycle, so stages two apart
+  share registers and two multipliers serve its four products. The prediction uses a 20 by 16 bit product
+  and the rate update a product with the 32-entry reciprocal table, which is looked up over two stages.
 * **Gate state and sector sequencer.** 96 states of two bits, the sector of each held track, and an 8-bit
-  close stamp per gate. The sequencer loads idle gates at a sector change and when a channel is enabled.
+  close stamp per gate. The lookups for peak reports are taken from the partitions' pins and registered.
+  The sequencer loads idle gates at a sector change and when a channel is enabled, holds the gate on offer
+  until it is taken, and finds the next one with a shallow tree.
+* **Reset copies.** The core reset leaves its synchronizer through one flop for each partition and one for
+  each top unit, so no reset net spans the band. In test mode the pin drives them all.
 * **Report queue.** Four reports. When full, the update stops taking peak reports.
 
 Dwell loop budget
@@ -163,14 +171,15 @@ in the partition, with no contention.
    * - Partition output register, top input register, round robin
      - 3
      - 49
-   * - Record read and capture, filter, dwell controller
-     - 9
-     - 58
+   * - Record read and capture, record register across the band, nine-stage filter and dwell controller
+     - 12
+     - 61
    * - Top output register, partition input register, gate table write
      - 3
-     - 61
+     - 64
 
-The limit is 64 cycles, which leaves 3. Contention comes from the accumulator sharing a memory with a scan
+The limit is 64 cycles, which leaves none. The testbench measures 59 cycles from the pins, since the
+scan's tail and the top's first registers overlap by a few cycles. Contention comes from the accumulator sharing a memory with a scan
 lane, from other gates queued in the same lane (24 gates closing in one shot take about 16 x 37 = 592
 cycles in lane 0), from reports of other channels, and from a full report queue.
 

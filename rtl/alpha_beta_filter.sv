@@ -205,8 +205,8 @@ module alpha_beta_filter
   // reciprocal as the operation enters stage 6.
   logic [15:0] s1_elapsed;
   logic [16:0] inverse;
-  logic [16:0] s2_inverse;
-  logic [16:0] s4_inverse;
+  logic [16:0] s3_inverse;
+  logic [16:0] s5_inverse;
 
   always_ff @(posedge wide_clk) begin
     if (stage_enable[0]) begin
@@ -216,7 +216,7 @@ module alpha_beta_filter
     end else begin
       wide_operand_high <= gain_term;
       wide_operand_low <= gain_term;
-      wide_multiplier <= s4_inverse;
+      wide_multiplier <= s5_inverse;
     end
   end
 
@@ -225,14 +225,12 @@ module alpha_beta_filter
     s1_elapsed <= elapsed;
   end
 
+  // The reciprocal normalizes in stage 2 and looks up in stage 3.
   reciprocal u_reciprocal (
+    .clk     (stage_clk[1]),
     .elapsed (s1_elapsed),
     .value   (inverse)
   );
-
-  always_ff @(posedge stage_clk[1]) begin
-    s2_inverse <= inverse;
-  end
 
   // STAGE 3: PREDICTION AND INNOVATION SUMS
   // floor(v * T / 16) is (v * T[15:8]) * 16 + floor(v * T[7:0] / 16). The two halves join the
@@ -281,6 +279,7 @@ module alpha_beta_filter
     s3_innovation_sum <= innovation_sum;
     s3_innovation_floor <= 26'($signed({1'b0, s1_measurement}));
     s3_innovation_ceiling <= innovation_ceiling;
+    s3_inverse <= inverse;
   end
 
   // STAGE 4: CLAMPED PREDICTION, INNOVATION AND ITS SIZE
@@ -320,7 +319,6 @@ module alpha_beta_filter
     s4_innovation <= innovation;
     s4_above <= above;
     s4_below <= below;
-    s4_inverse <= s2_inverse;
   end
 
   // The gain is alpha while the operation is in stage 5 and beta while it is in stage 6.
@@ -378,6 +376,7 @@ module alpha_beta_filter
     s5_hits_next <= dwell_hits;
     s5_drop <= dwell_drop;
     s5_alpha_sum <= gain_product;
+    s5_inverse <= s3_inverse;
   end
 
   // STAGE 6: RANGE UPDATE AND BETA TERM

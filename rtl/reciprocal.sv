@@ -1,7 +1,8 @@
 // Reciprocal of the elapsed shots from a 32-entry table, close to 2^16 / T and exact for powers of two.
 module reciprocal (
+  input  logic        clk,               // loads the normalized elapsed shots
   input  logic [15:0] elapsed,
-  output logic [16:0] value
+  output logic [16:0] value              // from the elapsed shots of the last load
 );
 
   // TABLE
@@ -40,8 +41,18 @@ module reciprocal (
     end
   end
 
-  assign entry = TABLE[fraction];
+  // LOOKUP AND SCALE
+  // The table and the final shift take the cycle after the normalization.
+  logic [3:0] exponent_held;
+  logic [4:0] fraction_held;
 
-  assign value = entry >> exponent;
+  always_ff @(posedge clk) begin
+    exponent_held <= exponent;
+    fraction_held <= fraction;
+  end
+
+  assign entry = TABLE[fraction_held];
+
+  assign value = entry >> exponent_held;
 
 endmodule
