@@ -48,9 +48,12 @@ Open:
   (an RTL assertion of the top fired at the first clock edge from a random power-up state; the assertions
   now check only out of reset and the bench asserts both resets before the first edge, which a random
   start can still defeat where a reset copy powers up released) and `record`.
-- The top has not been routed in detail, and neither level has passed a whole sign-off run. On views of
-  the routed partition the top reached global route with no overflow at WNS -0.237 ns and hold -0.003 ns
-  (run 04:06, on an uncommitted change to the filter).
+- Neither level has passed a whole sign-off run. The top was routed once on views of the routed
+  partition, before the last filter commit: 0 router violations, 2 antenna nets (ratios 204.6 and 212.5
+  against 200), WNS -0.043 ns and hold -0.050 ns at the sign-off corner spread, 78.5% utilization. Its
+  partial sign-off run also found track-memory `A_DOUT` loads of 75 and 69 fF against 64 fF, one clock
+  pin at 193.5 ps slew, unlisted scan crossings into the partitions, unread `fe_azimuth[8:0]`, and power
+  sources that miss the TopMetal2 straps (the `[power]` rows and the strap offsets disagree).
 - Both levels are larger than the plan's estimates (see `runs/01_sizing.rst`).
 - Partition mutants pass only with the partition's own bench, which a release does not count (24 of 30
   by the top's bench alone).
