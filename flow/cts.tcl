@@ -12,8 +12,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take eight sinks at most
-# and the root is buffered at a fixed distance. Non-default rules are left off, because timing
-# repair on a tree with them stopped with ODB-0445.
+# and the root is buffered at a fixed distance. Non-default rules are left off, since timing
+# repair on a tree that has them can stop with ODB-0445.
 repair_clock_inverters
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
@@ -22,8 +22,8 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 
 # EARLY MEMORY CLOCKS
 # The tree pads the memories' clock pins with delay buffers to the latency of the registers.
-# Their read paths bind, with a clock-to-output of over 6 ns at the slow corner, while their
-# inputs have time to spare, so each listed pin is taken back above the highest delay buffer
+# Their read paths bind, with a clock-to-output of several nanoseconds at the slow corner, while
+# their inputs have time to spare, so each listed pin is taken back above the highest delay buffer
 # on its path, the buffers left without load are removed and the new wires are buffered.
 set early_pins {}
 foreach inst [$block getInsts] {

@@ -37,7 +37,7 @@ write_db $build/6_2_route.odb
 
 # REPORTS
 # Extraction drops the router's patches, so it follows the database write.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_by_corner $build/6_2_route
 set markers 0
 if {[file exists $reports/6_2_route_drc.rpt]} {
   set handle [open $reports/6_2_route_drc.rpt]

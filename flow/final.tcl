@@ -16,19 +16,7 @@ write_sdc $build/6_final.sdc
 # PARASITICS BY CORNER
 # The platform's rules hold one nominal model, which each corner scales as its estimates do.
 source flow/rc.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-set handle [open $build/6_final.spef]
-set nominal [read $handle]
-close $handle
-foreach corner {slow typ fast} {
-  set handle [open $build/6_final_$corner.spef w]
-  puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $capacitance_scale($corner) PF"]
-  close $handle
-}
-foreach corner $corners {
-  read_spef -corner $corner $build/6_final_$corner.spef
-}
+extract_by_corner $build/6_final
 
 # REPORTS
 report_worst_slack -max -digits 3 > $reports/6_final_wns.txt

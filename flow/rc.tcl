@@ -16,3 +16,23 @@ foreach corner $corners {
     }
   }
 }
+
+# EXTRACTION BY CORNER
+# The nominal SPEF goes to PREFIX.spef and each corner's scaled copy to PREFIX_CORNER.spef,
+# which the timer then reads for that corner.
+proc extract_by_corner {prefix} {
+  global corners capacitance_scale platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $prefix.spef
+  set handle [open $prefix.spef]
+  set nominal [read $handle]
+  close $handle
+  foreach corner {slow typ fast} {
+    set handle [open ${prefix}_$corner.spef w]
+    puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $capacitance_scale($corner) PF"]
+    close $handle
+  }
+  foreach corner $corners {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
