@@ -11,4 +11,62 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # GLOBAL PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven -pad_left $place_padding -pad_right $place_padding
+# MEMORY READ REGISTERS
+# Each memory output's register stands right below its pin, so that the memory drives a short
+# wire. Buffers that timing-driven placement put on these nets go first.
+if {[info exists read_register_macros]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set memories {}
+  foreach inst [$block getInsts] {
+    if {[string match $read_register_macros [[$inst getMaster] getName]]} {
+      lappend memories $inst
+    }
+  }
+  foreach round {1 2 3} {
+    set buffers {}
+    foreach memory $memories {
+      foreach iterm [$memory getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+          continue
+        }
+        foreach load [$net getITerms] {
+          if {[[[$load getInst] getMaster] isSequential] || [$load getInst] eq $memory} {
+            continue
+          }
+          if {[string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+            lappend buffers [[$load getInst] getName]
+          }
+        }
+      }
+    }
+    if {![llength $buffers]} {
+      break
+    }
+    remove_buffers {*}$buffers
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set moved 0
+  foreach memory $memories {
+    set register_y [expr {[[$memory getBBox] yMin] - round($macro_halo * $dbu) - $row_height}]
+    foreach iterm [$memory getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      foreach load [$net getITerms] {
+        set register [$load getInst]
+        if {$register ne $memory && [[$register getMaster] isSequential]} {
+          $register setLocation $pin_x $register_y
+          incr moved
+        }
+      }
+    }
+  }
+  puts "placed $moved memory read registers below their pins"
+}
+
 write_db $build/4_1_global.odb

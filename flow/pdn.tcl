@@ -40,8 +40,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top1_width -pitch $top1_pitch -offset $top1_offset -spacing $top1_spacing -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-if {[info exists top2_pitch]} {
-  add_pdn_stripe -grid core -layer TopMetal2 -width $top2_width -pitch $top2_pitch -offset $top2_offset -spacing $top2_spacing -extend_to_boundary
+if {[info exists bump_pitch]} {
+  set core_bottom [lindex $core_area 1]
+  set first_offset [expr {$bump_first_row - $core_bottom - $top2_width / 2}]
+  add_pdn_stripe -grid core -layer TopMetal2 -nets VDD -width $top2_width -pitch [expr {2 * $bump_pitch}] -offset $first_offset -extend_to_boundary
+  add_pdn_stripe -grid core -layer TopMetal2 -nets VSS -width $top2_width -pitch [expr {2 * $bump_pitch}] -offset [expr {$first_offset + $bump_pitch}] -extend_to_boundary
   add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 }
 

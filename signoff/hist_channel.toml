@@ -115,6 +115,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "the widest channel register, FE_LAG, takes bits [6:0] of a write, and the upper bits are ignored (Interface, Channel registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's registers take their reset from its rst_n pin, which the top drives from its own reset pin in test mode, and its clock gates take scan_en, so the partition reads no test_mode of its own"
+
 # CROSSINGS
 [[crossing]]
 scheme = "other"

@@ -52,7 +52,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["fe_azimuth[0]", "fe_azimuth[1]", "fe_azimuth[2]", "fe_azimuth[3]", "fe_azimuth[4]", "fe_azimuth[5]", "fe_azimuth[6]", "fe_azimuth[7]", "fe_azimuth[8]"]
+reason = "a frame is eight sectors, and the top takes only the sector, fe_azimuth[11:9], of the azimuth index (Interface, Shots)"
+
 # CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_channel*.scan_in"]
+modes = ["func"]
+reason = "the top's scan inputs of chains 0 to 7 run straight to the partitions' scan inputs, which only the scan flops' test inputs read; in func scan_en = 0 holds every scan mux on its functional input, and the tester drives scan_in only while the chains shift"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "host_rst_n"]
@@ -81,43 +94,47 @@ from = ["u_receive_fifo.g_row[*].row_word", "u_transmit_fifo.g_row[*].row_word"]
 reason = "FIFO words, read only once the synchronized packet count shows their packet"
 
 # POWER
-# Supply bumps on a 250 um grid over the die, in rows that alternate VDD and VSS, each row on
-# one TopMetal2 strap
+# Supply bumps on a 250 um grid over the die, in rows that alternate VDD and VSS from 125 um, each
+# row on one TopMetal2 strap of its net
 [power]
 mode = "func"
 sources.VDD = [
-  ["TopMetal2", 125.0, 125.0], ["TopMetal2", 375.0, 125.0], ["TopMetal2", 625.0, 125.0], ["TopMetal2", 875.0, 125.0], ["TopMetal2", 1125.0, 125.0],
-  ["TopMetal2", 1375.0, 125.0], ["TopMetal2", 1625.0, 125.0], ["TopMetal2", 1875.0, 125.0], ["TopMetal2", 2125.0, 125.0], ["TopMetal2", 2375.0, 125.0],
-  ["TopMetal2", 2625.0, 125.0], ["TopMetal2", 2875.0, 125.0], ["TopMetal2", 3125.0, 125.0], ["TopMetal2", 3375.0, 125.0], ["TopMetal2", 3625.0, 125.0],
-  ["TopMetal2", 3875.0, 125.0], ["TopMetal2", 4125.0, 125.0], ["TopMetal2", 4375.0, 125.0], ["TopMetal2", 4625.0, 125.0], ["TopMetal2", 4875.0, 125.0],
-  ["TopMetal2", 125.0, 625.0], ["TopMetal2", 375.0, 625.0], ["TopMetal2", 625.0, 625.0], ["TopMetal2", 875.0, 625.0], ["TopMetal2", 1125.0, 625.0],
-  ["TopMetal2", 1375.0, 625.0], ["TopMetal2", 1625.0, 625.0], ["TopMetal2", 1875.0, 625.0], ["TopMetal2", 2125.0, 625.0], ["TopMetal2", 2375.0, 625.0],
-  ["TopMetal2", 2625.0, 625.0], ["TopMetal2", 2875.0, 625.0], ["TopMetal2", 3125.0, 625.0], ["TopMetal2", 3375.0, 625.0], ["TopMetal2", 3625.0, 625.0],
-  ["TopMetal2", 3875.0, 625.0], ["TopMetal2", 4125.0, 625.0], ["TopMetal2", 4375.0, 625.0], ["TopMetal2", 4625.0, 625.0], ["TopMetal2", 4875.0, 625.0],
-  ["TopMetal2", 125.0, 1125.0], ["TopMetal2", 375.0, 1125.0], ["TopMetal2", 625.0, 1125.0], ["TopMetal2", 875.0, 1125.0], ["TopMetal2", 1125.0, 1125.0],
-  ["TopMetal2", 1375.0, 1125.0], ["TopMetal2", 1625.0, 1125.0], ["TopMetal2", 1875.0, 1125.0], ["TopMetal2", 2125.0, 1125.0], ["TopMetal2", 2375.0, 1125.0],
-  ["TopMetal2", 2625.0, 1125.0], ["TopMetal2", 2875.0, 1125.0], ["TopMetal2", 3125.0, 1125.0], ["TopMetal2", 3375.0, 1125.0], ["TopMetal2", 3625.0, 1125.0],
-  ["TopMetal2", 3875.0, 1125.0], ["TopMetal2", 4125.0, 1125.0], ["TopMetal2", 4375.0, 1125.0], ["TopMetal2", 4625.0, 1125.0], ["TopMetal2", 4875.0, 1125.0],
-  ["TopMetal2", 125.0, 1625.0], ["TopMetal2", 375.0, 1625.0], ["TopMetal2", 625.0, 1625.0], ["TopMetal2", 875.0, 1625.0], ["TopMetal2", 1125.0, 1625.0],
-  ["TopMetal2", 1375.0, 1625.0], ["TopMetal2", 1625.0, 1625.0], ["TopMetal2", 1875.0, 1625.0], ["TopMetal2", 2125.0, 1625.0], ["TopMetal2", 2375.0, 1625.0],
-  ["TopMetal2", 2625.0, 1625.0], ["TopMetal2", 2875.0, 1625.0], ["TopMetal2", 3125.0, 1625.0], ["TopMetal2", 3375.0, 1625.0], ["TopMetal2", 3625.0, 1625.0],
-  ["TopMetal2", 3875.0, 1625.0], ["TopMetal2", 4125.0, 1625.0], ["TopMetal2", 4375.0, 1625.0], ["TopMetal2", 4625.0, 1625.0], ["TopMetal2", 4875.0, 1625.0],
+  ["TopMetal2", 125.0, 125.0], ["TopMetal2", 375.0, 125.0], ["TopMetal2", 625.0, 125.0], ["TopMetal2", 875.0, 125.0], ["TopMetal2", 1125.0, 125.0], ["TopMetal2", 1375.0, 125.0],
+  ["TopMetal2", 1625.0, 125.0], ["TopMetal2", 1875.0, 125.0], ["TopMetal2", 2125.0, 125.0], ["TopMetal2", 2375.0, 125.0], ["TopMetal2", 2625.0, 125.0], ["TopMetal2", 2875.0, 125.0],
+  ["TopMetal2", 3125.0, 125.0], ["TopMetal2", 3375.0, 125.0], ["TopMetal2", 3625.0, 125.0], ["TopMetal2", 3875.0, 125.0], ["TopMetal2", 4125.0, 125.0], ["TopMetal2", 4375.0, 125.0],
+  ["TopMetal2", 4625.0, 125.0], ["TopMetal2", 4875.0, 125.0], ["TopMetal2", 5125.0, 125.0], ["TopMetal2", 5375.0, 125.0],
+  ["TopMetal2", 125.0, 625.0], ["TopMetal2", 375.0, 625.0], ["TopMetal2", 625.0, 625.0], ["TopMetal2", 875.0, 625.0], ["TopMetal2", 1125.0, 625.0], ["TopMetal2", 1375.0, 625.0],
+  ["TopMetal2", 1625.0, 625.0], ["TopMetal2", 1875.0, 625.0], ["TopMetal2", 2125.0, 625.0], ["TopMetal2", 2375.0, 625.0], ["TopMetal2", 2625.0, 625.0], ["TopMetal2", 2875.0, 625.0],
+  ["TopMetal2", 3125.0, 625.0], ["TopMetal2", 3375.0, 625.0], ["TopMetal2", 3625.0, 625.0], ["TopMetal2", 3875.0, 625.0], ["TopMetal2", 4125.0, 625.0], ["TopMetal2", 4375.0, 625.0],
+  ["TopMetal2", 4625.0, 625.0], ["TopMetal2", 4875.0, 625.0], ["TopMetal2", 5125.0, 625.0], ["TopMetal2", 5375.0, 625.0],
+  ["TopMetal2", 125.0, 1125.0], ["TopMetal2", 375.0, 1125.0], ["TopMetal2", 625.0, 1125.0], ["TopMetal2", 875.0, 1125.0], ["TopMetal2", 1125.0, 1125.0], ["TopMetal2", 1375.0, 1125.0],
+  ["TopMetal2", 1625.0, 1125.0], ["TopMetal2", 1875.0, 1125.0], ["TopMetal2", 2125.0, 1125.0], ["TopMetal2", 2375.0, 1125.0], ["TopMetal2", 2625.0, 1125.0], ["TopMetal2", 2875.0, 1125.0],
+  ["TopMetal2", 3125.0, 1125.0], ["TopMetal2", 3375.0, 1125.0], ["TopMetal2", 3625.0, 1125.0], ["TopMetal2", 3875.0, 1125.0], ["TopMetal2", 4125.0, 1125.0], ["TopMetal2", 4375.0, 1125.0],
+  ["TopMetal2", 4625.0, 1125.0], ["TopMetal2", 4875.0, 1125.0], ["TopMetal2", 5125.0, 1125.0], ["TopMetal2", 5375.0, 1125.0],
+  ["TopMetal2", 125.0, 1625.0], ["TopMetal2", 375.0, 1625.0], ["TopMetal2", 625.0, 1625.0], ["TopMetal2", 875.0, 1625.0], ["TopMetal2", 1125.0, 1625.0], ["TopMetal2", 1375.0, 1625.0],
+  ["TopMetal2", 1625.0, 1625.0], ["TopMetal2", 1875.0, 1625.0], ["TopMetal2", 2125.0, 1625.0], ["TopMetal2", 2375.0, 1625.0], ["TopMetal2", 2625.0, 1625.0], ["TopMetal2", 2875.0, 1625.0],
+  ["TopMetal2", 3125.0, 1625.0], ["TopMetal2", 3375.0, 1625.0], ["TopMetal2", 3625.0, 1625.0], ["TopMetal2", 3875.0, 1625.0], ["TopMetal2", 4125.0, 1625.0], ["TopMetal2", 4375.0, 1625.0],
+  ["TopMetal2", 4625.0, 1625.0], ["TopMetal2", 4875.0, 1625.0], ["TopMetal2", 5125.0, 1625.0], ["TopMetal2", 5375.0, 1625.0],
+  ["TopMetal2", 125.0, 2125.0], ["TopMetal2", 375.0, 2125.0], ["TopMetal2", 625.0, 2125.0], ["TopMetal2", 875.0, 2125.0], ["TopMetal2", 1125.0, 2125.0], ["TopMetal2", 1375.0, 2125.0],
+  ["TopMetal2", 1625.0, 2125.0], ["TopMetal2", 1875.0, 2125.0], ["TopMetal2", 2125.0, 2125.0], ["TopMetal2", 2375.0, 2125.0], ["TopMetal2", 2625.0, 2125.0], ["TopMetal2", 2875.0, 2125.0],
+  ["TopMetal2", 3125.0, 2125.0], ["TopMetal2", 3375.0, 2125.0], ["TopMetal2", 3625.0, 2125.0], ["TopMetal2", 3875.0, 2125.0], ["TopMetal2", 4125.0, 2125.0], ["TopMetal2", 4375.0, 2125.0],
+  ["TopMetal2", 4625.0, 2125.0], ["TopMetal2", 4875.0, 2125.0], ["TopMetal2", 5125.0, 2125.0], ["TopMetal2", 5375.0, 2125.0],
 ]
 sources.VSS = [
-  ["TopMetal2", 125.0, 375.0], ["TopMetal2", 375.0, 375.0], ["TopMetal2", 625.0, 375.0], ["TopMetal2", 875.0, 375.0], ["TopMetal2", 1125.0, 375.0],
-  ["TopMetal2", 1375.0, 375.0], ["TopMetal2", 1625.0, 375.0], ["TopMetal2", 1875.0, 375.0], ["TopMetal2", 2125.0, 375.0], ["TopMetal2", 2375.0, 375.0],
-  ["TopMetal2", 2625.0, 375.0], ["TopMetal2", 2875.0, 375.0], ["TopMetal2", 3125.0, 375.0], ["TopMetal2", 3375.0, 375.0], ["TopMetal2", 3625.0, 375.0],
-  ["TopMetal2", 3875.0, 375.0], ["TopMetal2", 4125.0, 375.0], ["TopMetal2", 4375.0, 375.0], ["TopMetal2", 4625.0, 375.0], ["TopMetal2", 4875.0, 375.0],
-  ["TopMetal2", 125.0, 875.0], ["TopMetal2", 375.0, 875.0], ["TopMetal2", 625.0, 875.0], ["TopMetal2", 875.0, 875.0], ["TopMetal2", 1125.0, 875.0],
-  ["TopMetal2", 1375.0, 875.0], ["TopMetal2", 1625.0, 875.0], ["TopMetal2", 1875.0, 875.0], ["TopMetal2", 2125.0, 875.0], ["TopMetal2", 2375.0, 875.0],
-  ["TopMetal2", 2625.0, 875.0], ["TopMetal2", 2875.0, 875.0], ["TopMetal2", 3125.0, 875.0], ["TopMetal2", 3375.0, 875.0], ["TopMetal2", 3625.0, 875.0],
-  ["TopMetal2", 3875.0, 875.0], ["TopMetal2", 4125.0, 875.0], ["TopMetal2", 4375.0, 875.0], ["TopMetal2", 4625.0, 875.0], ["TopMetal2", 4875.0, 875.0],
-  ["TopMetal2", 125.0, 1375.0], ["TopMetal2", 375.0, 1375.0], ["TopMetal2", 625.0, 1375.0], ["TopMetal2", 875.0, 1375.0], ["TopMetal2", 1125.0, 1375.0],
-  ["TopMetal2", 1375.0, 1375.0], ["TopMetal2", 1625.0, 1375.0], ["TopMetal2", 1875.0, 1375.0], ["TopMetal2", 2125.0, 1375.0], ["TopMetal2", 2375.0, 1375.0],
-  ["TopMetal2", 2625.0, 1375.0], ["TopMetal2", 2875.0, 1375.0], ["TopMetal2", 3125.0, 1375.0], ["TopMetal2", 3375.0, 1375.0], ["TopMetal2", 3625.0, 1375.0],
-  ["TopMetal2", 3875.0, 1375.0], ["TopMetal2", 4125.0, 1375.0], ["TopMetal2", 4375.0, 1375.0], ["TopMetal2", 4625.0, 1375.0], ["TopMetal2", 4875.0, 1375.0],
-  ["TopMetal2", 125.0, 1875.0], ["TopMetal2", 375.0, 1875.0], ["TopMetal2", 625.0, 1875.0], ["TopMetal2", 875.0, 1875.0], ["TopMetal2", 1125.0, 1875.0],
-  ["TopMetal2", 1375.0, 1875.0], ["TopMetal2", 1625.0, 1875.0], ["TopMetal2", 1875.0, 1875.0], ["TopMetal2", 2125.0, 1875.0], ["TopMetal2", 2375.0, 1875.0],
-  ["TopMetal2", 2625.0, 1875.0], ["TopMetal2", 2875.0, 1875.0], ["TopMetal2", 3125.0, 1875.0], ["TopMetal2", 3375.0, 1875.0], ["TopMetal2", 3625.0, 1875.0],
-  ["TopMetal2", 3875.0, 1875.0], ["TopMetal2", 4125.0, 1875.0], ["TopMetal2", 4375.0, 1875.0], ["TopMetal2", 4625.0, 1875.0], ["TopMetal2", 4875.0, 1875.0],
+  ["TopMetal2", 125.0, 375.0], ["TopMetal2", 375.0, 375.0], ["TopMetal2", 625.0, 375.0], ["TopMetal2", 875.0, 375.0], ["TopMetal2", 1125.0, 375.0], ["TopMetal2", 1375.0, 375.0],
+  ["TopMetal2", 1625.0, 375.0], ["TopMetal2", 1875.0, 375.0], ["TopMetal2", 2125.0, 375.0], ["TopMetal2", 2375.0, 375.0], ["TopMetal2", 2625.0, 375.0], ["TopMetal2", 2875.0, 375.0],
+  ["TopMetal2", 3125.0, 375.0], ["TopMetal2", 3375.0, 375.0], ["TopMetal2", 3625.0, 375.0], ["TopMetal2", 3875.0, 375.0], ["TopMetal2", 4125.0, 375.0], ["TopMetal2", 4375.0, 375.0],
+  ["TopMetal2", 4625.0, 375.0], ["TopMetal2", 4875.0, 375.0], ["TopMetal2", 5125.0, 375.0], ["TopMetal2", 5375.0, 375.0],
+  ["TopMetal2", 125.0, 875.0], ["TopMetal2", 375.0, 875.0], ["TopMetal2", 625.0, 875.0], ["TopMetal2", 875.0, 875.0], ["TopMetal2", 1125.0, 875.0], ["TopMetal2", 1375.0, 875.0],
+  ["TopMetal2", 1625.0, 875.0], ["TopMetal2", 1875.0, 875.0], ["TopMetal2", 2125.0, 875.0], ["TopMetal2", 2375.0, 875.0], ["TopMetal2", 2625.0, 875.0], ["TopMetal2", 2875.0, 875.0],
+  ["TopMetal2", 3125.0, 875.0], ["TopMetal2", 3375.0, 875.0], ["TopMetal2", 3625.0, 875.0], ["TopMetal2", 3875.0, 875.0], ["TopMetal2", 4125.0, 875.0], ["TopMetal2", 4375.0, 875.0],
+  ["TopMetal2", 4625.0, 875.0], ["TopMetal2", 4875.0, 875.0], ["TopMetal2", 5125.0, 875.0], ["TopMetal2", 5375.0, 875.0],
+  ["TopMetal2", 125.0, 1375.0], ["TopMetal2", 375.0, 1375.0], ["TopMetal2", 625.0, 1375.0], ["TopMetal2", 875.0, 1375.0], ["TopMetal2", 1125.0, 1375.0], ["TopMetal2", 1375.0, 1375.0],
+  ["TopMetal2", 1625.0, 1375.0], ["TopMetal2", 1875.0, 1375.0], ["TopMetal2", 2125.0, 1375.0], ["TopMetal2", 2375.0, 1375.0], ["TopMetal2", 2625.0, 1375.0], ["TopMetal2", 2875.0, 1375.0],
+  ["TopMetal2", 3125.0, 1375.0], ["TopMetal2", 3375.0, 1375.0], ["TopMetal2", 3625.0, 1375.0], ["TopMetal2", 3875.0, 1375.0], ["TopMetal2", 4125.0, 1375.0], ["TopMetal2", 4375.0, 1375.0],
+  ["TopMetal2", 4625.0, 1375.0], ["TopMetal2", 4875.0, 1375.0], ["TopMetal2", 5125.0, 1375.0], ["TopMetal2", 5375.0, 1375.0],
+  ["TopMetal2", 125.0, 1875.0], ["TopMetal2", 375.0, 1875.0], ["TopMetal2", 625.0, 1875.0], ["TopMetal2", 875.0, 1875.0], ["TopMetal2", 1125.0, 1875.0], ["TopMetal2", 1375.0, 1875.0],
+  ["TopMetal2", 1625.0, 1875.0], ["TopMetal2", 1875.0, 1875.0], ["TopMetal2", 2125.0, 1875.0], ["TopMetal2", 2375.0, 1875.0], ["TopMetal2", 2625.0, 1875.0], ["TopMetal2", 2875.0, 1875.0],
+  ["TopMetal2", 3125.0, 1875.0], ["TopMetal2", 3375.0, 1875.0], ["TopMetal2", 3625.0, 1875.0], ["TopMetal2", 3875.0, 1875.0], ["TopMetal2", 4125.0, 1875.0], ["TopMetal2", 4375.0, 1875.0],
+  ["TopMetal2", 4625.0, 1875.0], ["TopMetal2", 4875.0, 1875.0], ["TopMetal2", 5125.0, 1875.0], ["TopMetal2", 5375.0, 1875.0],
 ]

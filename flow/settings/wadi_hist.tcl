@@ -66,18 +66,17 @@ set scan_strip_width 120
 set scan_first_stage_pattern {*.stage1*}
 
 # POWER GRID
-# TopMetal2 straps come in VDD and VSS pairs every 125 um, so that each row of supply bumps on
-# the 250 um grid lands on a strap of its own net.
+# Supply bumps stand on a 250 um grid in rows that alternate VDD and VSS, from 125 um. Each row
+# has one TopMetal2 strap of its net under it, so each net's straps repeat every 500 um.
 set supply_pin_layers {}
 set rail_width 0.44
 set top1_width 2.2
 set top1_pitch 75.6
 set top1_offset 13.6
 set top1_spacing 2.0
-set top2_width 10.0
-set top2_pitch 125.0
-set top2_offset 20.0
-set top2_spacing 10.0
+set bump_pitch 250.0
+set bump_first_row 125.0
+set top2_width 20.0
 set sram_pattern RM_IHPSG13_*
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
@@ -90,6 +89,8 @@ set utilization_target 85
 set place_density 0.60
 set place_padding 1
 set setup_margin 0.0
+# The track memories' read registers are placed below their pins
+set read_register_macros RM_IHPSG13_1P_*
 # Setup repair only sizes and swaps. With buffering allowed, it strung dozens of single-drive
 # buffers along the filter paths and left them slower.
 set setup_repair_sequence "unbuffer,sizeup,swap"
