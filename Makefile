@@ -59,6 +59,7 @@ place-%: build/%/4_place.odb build/%/reports/4_place.png ;
 cts-%: build/%/5_cts.odb ;
 groute-%: build/%/6_1_groute.odb ;
 route-%: build/%/6_2_route.odb ;
+eco-%: build/%/6_3_eco.odb ;
 final-%: build/%/6_final.odb build/%/6_final.gds ;
 abstract: $(abstract_views)
 
@@ -167,8 +168,20 @@ build/%/6_2_route.odb: build/%/6_2_route.stamp
 	$(call record,$*,route,build/$*/reports/6_2_route_summary.txt)
 	@cat build/$*/reports/6_2_route_summary.txt
 
+# ECO ON THE ROUTED DATABASE
+# The last setup, hold and electrical misses on the extracted routes are repaired in place, and
+# only the nets that changed are routed again.
+build/%/6_3_eco.stamp: build/%/6_2_route.odb FORCE
+	@$(STAMP) $@ $< $(CONSTRAINTS)/$*/flow.sdc flow/eco.tcl flow/summary.tcl $(common_tcl) flow/settings/$*.tcl
+
+build/%/6_3_eco.odb: build/%/6_3_eco.stamp
+	@start=$$(date +%s); \
+	$(openroad_tcl) -log build/$*/logs/6_3_eco.log flow/eco.tcl || exit 1; \
+	$(call record,$*,eco,build/$*/reports/6_3_eco_summary.txt)
+	@cat build/$*/reports/6_3_eco_summary.txt
+
 # FINAL DATABASE, PARASITICS AND STREAM
-build/%/6_final.stamp: build/%/6_2_route.odb FORCE
+build/%/6_final.stamp: build/%/6_3_eco.odb FORCE
 	@$(STAMP) $@ $< $(CONSTRAINTS)/$*/flow.sdc flow/final.tcl flow/summary.tcl $(common_tcl) flow/settings/$*.tcl
 
 build/%/6_final.odb: build/%/6_final.stamp

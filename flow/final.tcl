@@ -1,7 +1,7 @@
 source flow/load.tcl
 source flow/summary.tcl
 
-read_db $build/6_2_route.odb
+read_db $build/6_3_eco.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_checked_sdc $sdc_file $build/logs/6_sdc.log
