@@ -71,6 +71,47 @@ if {[llength $early_pins]} {
   repair_clock_nets
 }
 
+# DISTANT CLOCK SINKS
+# The tree can leave a register on an upper net, far from that net's driver, and the long wire
+# then slows the edges at every pin of the net. Such a register gets a buffer of its own beside
+# the driver. Clock gates and memories are left where the tree put them.
+set sink_reach [expr {400 * [$block getDbUnitsPerMicron]}]
+set reach_master [[ord::get_db] findMaster sg13g2_buf_8]
+set far_sinks {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  foreach sink [$net getITerms] {
+    set master [[$sink getInst] getMaster]
+    if {$sink eq $driver || ![$master isSequential] || [$master getType] eq "BLOCK" || [string match *lgcp* [$master getName]]} {
+      continue
+    }
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    if {abs($sink_x - $driver_x) + abs($sink_y - $driver_y) > $sink_reach} {
+      lappend far_sinks [list $sink $net $driver_x $driver_y]
+    }
+  }
+}
+set reach_index 0
+foreach far $far_sinks {
+  lassign $far sink net driver_x driver_y
+  set buffer [odb::dbInst_create $block $reach_master clkbuf_reach_$reach_index]
+  set reach_net [odb::dbNet_create $block clknet_reach_$reach_index]
+  $reach_net setSigType CLOCK
+  $sink disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $reach_net
+  $sink connect $reach_net
+  $buffer setLocation $driver_x $driver_y
+  $buffer setPlacementStatus PLACED
+  incr reach_index
+}
+puts "$reach_index distant clock sinks given a buffer of their own"
+global_connect
+
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
 
