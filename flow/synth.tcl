@@ -17,7 +17,8 @@ foreach lib [glob $sram_views/lib/RM_IHPSG13_*_slow_1p08V_125C.lib] {
 
 # RTL
 # The RTL's register arrays stay registers, since the only memories are the SRAM macros.
-set slang_args [list --top $level --no-implicit-memories]
+# SYNTHESIS leaves out the simulation checks, whose logic would otherwise be mapped.
+set slang_args [list --top $level --no-implicit-memories -D SYNTHESIS]
 foreach dir [split [string trim $::env(RTL_INC)]] {
   lappend slang_args -I $dir
 }

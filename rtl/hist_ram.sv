@@ -119,11 +119,20 @@ module hist_ram (
   // PORT CONFLICT
   // The macro has no arbitration between its ports, so a read of the word being written
   // on the same edge returns undefined data in silicon while the model returns the old word.
+  // The check starts once the reset has been seen at an edge, since a simulation that starts with
+  // the reset already low sees no reset edge and judges the first edge from a random state.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && pin_read && pin_write) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (rst_n && checks_armed && pin_read && pin_write) begin
       assert (pin_read_address != pin_write_address)
         else $error("hist_ram: port A reads word %0d while port B writes it", pin_read_address);
     end
   end
+`endif
 
 endmodule

@@ -114,11 +114,21 @@ module sector_sequencer
     end
   end
 
+  // CHECKS
+  // A check starts once the reset has been seen at an edge, since a simulation that starts with
+  // the reset already low sees no reset edge and judges the first edge from a random state.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (rst_n && checks_armed) begin
       assert (!pick_valid || idle[pick_gate])
         else $error("sector_sequencer: the gate on offer is no longer idle");
     end
   end
+`endif
 
 endmodule

@@ -43,12 +43,22 @@ module track_table
 
   localparam logic [63:0] START_MASK = 64'((64'h1 << 16) - 1) << (REC_START_LO - 64);
 
+  // CHECKS
+  // A check starts once the reset has been seen at an edge, since a simulation that starts with
+  // the reset already low sees no reset edge and judges the first edge from a random state.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (rst_n && checks_armed) begin
       assert (!(read_valid && (write_valid || clear_busy)))
         else $error("track_table: a read meets a write-back or the clear");
     end
   end
+`endif
 
   // CLEAR
   logic [8:0] clear_count;

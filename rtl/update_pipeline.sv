@@ -401,13 +401,23 @@ module update_pipeline
     .start_next      (start_next)
   );
 
+  // CHECKS
   // Operations must stand in filter stages of one parity, since stages two apart share registers.
+  // The check starts once the reset has been seen at an edge, since a simulation that starts with
+  // the reset already low sees no reset edge and judges the first edge from a random state.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (rst_n && checks_armed) begin
       assert ((stage_enable & 9'b101010101) == 9'b000000000 || (stage_enable & 9'b010101010) == 9'b000000000)
         else $error("update_pipeline: operations in filter stages of both parities");
     end
   end
+`endif
 
   // FINISH
   // The last stage loads the record write-back into the track table's memory registers and the
