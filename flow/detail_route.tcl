@@ -19,9 +19,10 @@ check_placement -verbose -report_file_name $reports/6_2_check_placement.rpt
 detailed_route -output_drc $reports/6_2_route_drc.rpt -save_guide_updates -verbose 1
 
 # ANTENNAS AFTER ROUTING
-# Diodes need free sites, so the fill gives way for one more round of repair and routing.
+# Diodes need free sites, so the fill gives way for each round of repair and routing. Rerouted
+# long nets can break the rule again, so up to three rounds are run.
 set violations [check_antennas -report_file $reports/6_2_antennas.rpt]
-if {$violations} {
+for {set round 1} {$violations && $round <= 3} {incr round} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
   filler_placement $fill_cells

@@ -28,8 +28,9 @@ puts "before the ECO: $before"
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 3 > $reports/6_3_eco_setup_before.txt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $reports/6_3_eco_hold_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_3_eco_electrical_before.txt
+set antennas_before [check_antennas -report_file $reports/6_3_eco_antennas_before.rpt]
 set needed [expr {[dict get $before setup] < $eco_setup_margin || [dict get $before hold] < $eco_hold_margin
-  || [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
+  || [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] + $antennas_before > 0}]
 
 if {$needed} {
   # PINS BEFORE THE REPAIRS
@@ -82,7 +83,7 @@ if {$needed} {
   global_connect
   detailed_route -output_drc $reports/6_3_eco_drc.rpt -save_guide_updates -verbose 1
   set violations [check_antennas -report_file $reports/6_3_eco_antennas.rpt]
-  if {$violations} {
+  for {set round 1} {$violations && $round <= 3} {incr round} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
     filler_placement $fill_cells
