@@ -24,7 +24,8 @@ rtl_files = $(shell $(PYTHON) flow/files.py $(json_$(1)) files)
 rtl_inc = $(shell $(PYTHON) flow/files.py $(json_$(1)) inc)
 
 abstract_dir := build/$(PARTITION)/5_abstract
-abstract_views := $(abstract_dir)/$(PARTITION).lef $(foreach corner,$(CORNERS),$(abstract_dir)/$(PARTITION)_$(corner).lib)
+abstract_views := $(abstract_dir)/$(PARTITION).lef $(foreach corner,$(CORNERS),$(abstract_dir)/$(PARTITION)_$(corner).lib \
+  $(abstract_dir)/$(PARTITION)_$(corner).insertion)
 views_$(PARTITION) :=
 views_$(TOP) := $(abstract_views)
 
@@ -210,6 +211,8 @@ build/$(1)/5_abstract/$(1)_%.lib: build/$(1)/5_abstract/views.stamp
 	  $$(OPENROAD) -no_init -exit -log build/$(1)/logs/5_abstract_$$*.log flow/abstract.tcl
 
 build/$(1)/5_abstract/$(1).lef: build/$(1)/5_abstract/$(1)_slow.lib ;
+
+build/$(1)/5_abstract/$(1)_%.insertion: build/$(1)/5_abstract/$(1)_%.lib ;
 endef
 
 $(eval $(call views_rules,$(PARTITION),$(ABSTRACT_SOURCE)))

@@ -32,6 +32,12 @@ if {$source eq "6_final"} {
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/5_abstract/${level}_$corner.lib
 
+# CLOCK INSERTION
+# The mean clock arrival at the registers from the clk pin, which the parent's tree allows for
+set handle [open $build/5_abstract/${level}_$corner.insertion w]
+puts $handle [format %.4f [mean_clock_arrival clk]]
+close $handle
+
 # PHYSICAL VIEW
 # In a partition the supply straps are the only TopMetal1 shapes, so the obstruction on that
 # layer is dropped and the parent level keeps TopMetal1 between the straps.

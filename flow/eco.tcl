@@ -29,8 +29,45 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 3 > $re
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $reports/6_3_eco_hold_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_3_eco_electrical_before.txt
 set antennas_before [check_antennas -report_file $reports/6_3_eco_antennas_before.rpt]
+
+# PARTITION CLOCK PINS
+# A partition's registers take the clock with the top's when its clk pin gets the clock earlier by
+# the partition's own mean insertion delay, which its abstract gives. The offsets are read on the
+# extracted routes at the slow corner, and a pin more than 50 ps early gets buffers in front of it.
+set pin_tolerance 0.05
+proc partition_clock_offsets {} {
+  global blocks block
+  set offsets {}
+  if {![llength $blocks]} {
+    return $offsets
+  }
+  sta::worst_slack -max
+  set top_mean [mean_clock_arrival clk slow]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $blocks} {
+      continue
+    }
+    set handle [open build/$master/5_abstract/${master}_slow.insertion]
+    set insertion [string trim [read $handle]]
+    close $handle
+    set pin [get_pins [$inst getName]/clk]
+    set arrival [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow] * 1e9}]
+    dict set offsets [$inst getName] [expr {$top_mean - $insertion - $arrival}]
+  }
+  return $offsets
+}
+set offsets_before [partition_clock_offsets]
+set early_pins 0
+dict for {name early} $offsets_before {
+  puts "$name: clk pin [format %.3f $early] ns early"
+  if {$early > $pin_tolerance} {
+    incr early_pins
+  }
+}
 set needed [expr {[dict get $before setup] < $eco_setup_margin || [dict get $before hold] < $eco_hold_margin
-  || [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] + $antennas_before > 0}]
+  || [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] + $antennas_before
+  + $early_pins > 0}]
 
 if {$needed} {
   # PINS BEFORE THE REPAIRS
@@ -53,6 +90,35 @@ if {$needed} {
   # REPAIRS
   remove_fillers
   global_route -start_incremental
+
+  # Each buffer is kept only if it leaves the pin closer to its target than before.
+  set pin_buffers 0
+  dict for {name early} $offsets_before {
+    set clock_iterm [[$block findInst $name] findITerm clk]
+    set pin_box [$clock_iterm getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+    while {$early > $pin_tolerance} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name/clk] -location $location \
+        -buffer_name clkbuf_pin_$pin_buffers -net_name clknet_pin_$pin_buffers
+      [$clock_iterm getNet] setSigType CLOCK
+      # The tool appends a number to the names, so the buffer is found as the pin's driver.
+      set buffer [[[$clock_iterm getNet] getFirstOutput] getInst]
+      incr pin_buffers
+      set later [dict get [partition_clock_offsets] $name]
+      if {abs($later) >= abs($early)} {
+        set output [[$buffer findITerm X] getNet]
+        $clock_iterm disconnect
+        $clock_iterm connect [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        incr pin_buffers -1
+        break
+      }
+      set early $later
+    }
+    puts "$name: clk pin [format %.3f $early] ns early after the buffers"
+  }
   repair_design -slew_margin 10 -cap_margin 10
   if {[dict get $before setup] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -sequence $setup_repair_sequence
