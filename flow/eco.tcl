@@ -18,10 +18,12 @@ foreach corner $corners {
 # The database is repaired when its extracted slack falls below these margins.
 set eco_setup_margin 0.03
 set eco_hold_margin 0.04
+# The violation counters of the timer crash here, so the electrical misses are counted in its report.
 proc misses {} {
-  list setup [sta::worst_slack -max] hold [sta::worst_slack -min] \
-    slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
-    fanout [sta::max_fanout_violation_count]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set electrical [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+  list setup [sta::worst_slack -max] hold [sta::worst_slack -min] electrical $electrical
 }
 set before [misses]
 puts "before the ECO: $before"
@@ -66,7 +68,7 @@ dict for {name early} $offsets_before {
   }
 }
 set needed [expr {[dict get $before setup] < $eco_setup_margin || [dict get $before hold] < $eco_hold_margin
-  || [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] + $antennas_before
+  || [dict get $before electrical] + $antennas_before
   + $early_pins > 0}]
 
 if {$needed} {
