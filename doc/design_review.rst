@@ -4,7 +4,8 @@ Design review
 The plan was read against the requirements, with concrete cases worked through it step by step. Each
 row is a fault that was shown with a failing case, the fix now in the specification, and the testbench
 run (``+test=NAME``) or flow run that covers it. Rows R1 to R10 come from the first reading of the plan,
-rows S1 to S5 from a second one, and F1 from the first placements.
+rows S1 to S5 from a second one, F1 from the first placements, and F2 to F5 from the first routed runs of
+both levels and their sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +141,33 @@ rows S1 to S5 from a second one, and F1 from the first placements.
        top at 5,540 x 2,216 um and a band of 634 um. The final outline follows from the routed area at RTL
        freeze.
      - placement runs of both levels on the new outline (runs table)
+   * - F2
+     - The top's TopMetal2 straps came in VDD and VSS pairs every 125 um, so the supply bumps of the 250 um
+       grid (rows at y = 125 + 250 j) fell between straps and sign-off could not feed the grid from them.
+     - medium
+     - One 20 um TopMetal2 strap under each row of bumps, of that row's net, so each net has a strap every
+       500 um. The ``[power]`` sources are the bumps of the 5,540 x 2,216 um die.
+     - the top's sign-off ``ir`` check
+   * - F3
+     - The track memories' ``A_DOUT`` pins drove 70 to 80 fF against the 64 fF limit, since the placer
+       put their read registers up to 280 um away, behind buffers.
+     - medium
+     - After global placement the flow removes the buffers on those nets and places each read register
+       right below its pin, as the floorplan intends.
+     - the top's sign-off ``electrical`` check
+   * - F4
+     - Read flat, the partitions' registers took the clock up to 0.53 ns before the top's, against the
+       0.1 ns allowed for the top tree's imbalance. The tree builder balanced the partition clock pins on
+       estimated wires only.
+     - medium
+     - The top's ECO stage reads each partition pin's arrival on the extracted routes and buffers a pin
+       that is more than 50 ps earlier than the top's mean arrival less the partition's own insertion
+       delay, which the partition's abstract gives.
+     - ``make targets`` on the flat timing of the routed levels
+   * - F5
+     - Gate-level simulation from a random start tripped a check of the update pipeline at the first
+       edge: a reset copy that started low saw no reset edge, so the check ran on random state.
+     - low
+     - The checks start once the reset has been seen at an edge, and synthesis leaves them out.
+     - sign-off ``gatesim`` of both levels
+

@@ -286,3 +286,45 @@ The reference model (``model/``) implements this specification and the interface
 self-checking testbench (``tb/``) drives the top, compares every track report, answer and ``fe_win_en``
 cycle with the model, and prints the throughput and dwell-latency figures. Its runs are listed in the
 design review table beside the findings they cover.
+
+Four-state reset simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make fourstate`` elaborates the RTL of the top with yosys, without optimization, and simulates it in
+Icarus from unknown flops and memories. Both resets are asserted, and after their release no control
+output of the top may be unknown. ``make fourstate-bad`` runs it on a copy of the RTL whose channel
+``ENABLE`` register has lost its reset, and passes only when that run fails.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off does not trace the scan chains, so ``make scan-shift`` flushes every chain of both levels'
+routed netlists in simulation. ``scripts/scan_shift.py`` compiles the netlist with Verilator. yosys
+writes the cell models from the kit's Liberty functions, and the clock gate ``sg13g2_slgcp_1``, whose
+Liberty gives no function, has a model of its own. The memories are stand-ins with their outputs tied
+low. The top's run also reads the partition's netlist for its four instances.
+
+The bench holds the shift mode as the tester does. ``scan_en`` and ``test_mode`` are 1, ``rst_n`` and
+``host_rst_n`` are released, every other input is 0, and ``clk`` and ``host_clk`` run in phase at 40 ns.
+Flops start from random values. Random bits enter every ``scan_in`` for twice the longest chain plus 128
+cycles. For each chain we take the delay at which ``scan_out`` repeats ``scan_in`` without a wrong bit and
+compare it with the chain's flop count in the flow's chain list. Top chains 2c and 2c+1 pass through
+``u_channelc``. A chain fails when it is stuck, when it inverts, or when its length differs. Each level's
+count of scan flops must also equal the sum of its chain lengths. The simulation has no delays, so it
+checks the chains' connections, clocks and resets, and shift timing is left to the sign-off mode
+``shift``. The order of the flops is not compared with the chain list.
+
+``make scan-shift-bad`` swaps the scan inputs of the flops at positions 100 and 900 of the partition's
+first chain in a copy of its netlist. That chain then measures 800 flops short, and the target passes
+only when the check fails.
+
+Simulation checks in the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four units assert conditions that the design relies on: the filter stages hold operations of one parity,
+the sector sequencer offers only idle gates, the track table never reads while it writes back or clears,
+and a histogram memory is never read and written at one word on one edge. A check starts once its unit's
+reset has been seen at a clock edge, since a simulation that starts with the reset already low sees no
+reset edge and would judge the first edge from a random state. Synthesis defines ``SYNTHESIS`` and leaves
+the checks out.
+

@@ -1,0 +1,107 @@
+Integration notes
+=================
+
+These notes are for the team that places ``wadi_hist`` in the receiver chip. They say what the hand-off
+holds, how the block is joined to power, clocks, resets and test, and what is still open. Ports, timing
+at the ports and registers are in the interface note, and the floorplan and clocking in the
+specification.
+
+Hand-off views
+--------------
+
+``make handoff`` rebuilds both levels when their inputs have changed and copies the views into
+``build/handoff/LEVEL/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Notes
+   * - Layout
+     - ``LEVEL.gds``
+     - the top's GDS holds the partition's four times, merged by name
+   * - Abstract
+     - ``LEVEL.lef``
+     - pins on Metal3 (east and west edges) and Metal4 (north and south edges); the partition's supply
+       pins are its TopMetal1 straps, the top's its TopMetal2 straps
+   * - Timing
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - written from the routed database with extracted parasitics, one corner a session
+   * - Netlist
+     - ``LEVEL.v``
+     - routed netlist with the scan chains, the partition as a cell of the top
+   * - Parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - the nominal extraction with capacitance scaled by 1.12 and 0.88 at the slow and fast corners
+   * - Constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the sign-off constraints of the two modes, with port budgets against the mean clock arrival
+
+The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C). Derates of 5%,
+early and late, on cells and nets, and the uncertainties of the constraints stand for on-chip variation.
+
+Placement
+---------
+
+The block is 5,540 x 2,216 um. The front-end pins take the south edge, in channel order from the west,
+each channel's 16 timestamp bits, valid and window enable right below its partition. ``fe_shot``,
+``fe_azimuth``, ``clk`` and ``rst_n`` enter in the central 120 um channel of the south edge. The host
+link and ``host_clk`` take the north centre, and the scan ports the west and east edges of the band above
+the partitions. The block routes on Metal2 to TopMetal1 and uses TopMetal2 for power only, so the chip
+may route over it on no layer.
+
+Power
+-----
+
+The block takes one core supply, ``VDD`` and ``VSS``, at 1.2 V. We assumed supply bumps on a 250 um grid
+starting at 125 um from the block's south-west corner, in rows that alternate VDD and VSS. Each row lies on
+one 20 um TopMetal2 strap of its net. The chip's bumps, or its own TopMetal2 grid, must land on those
+straps. The memories' periphery and array supplies are joined to ``VDD`` inside the block.
+
+The static drop limit of 3% is split as 1.5% from the bumps to the partition pins and top cells, and 1.5%
+inside a partition. The figures of the last sign-off run are in the README.
+
+Clocks and resets
+-----------------
+
+``clk`` (117.5 MHz) and ``host_clk`` (50 MHz) are asynchronous. Each has its own tree, ``clk`` from the
+south-centre pin and ``host_clk`` from the north-centre pin. The timing views carry the trees' latency,
+so the chip's tree sees each clock pin as one sink with that insertion delay.
+
+``rst_n`` and ``host_rst_n`` are active low, asserted asynchronously and released through a synchronizer
+in each domain. They need no relation to each other or to the clocks. After a core reset the host link
+stays in reset until its transmit queue is empty in both domains (interface note, section Resets).
+
+Test
+----
+
+Scan is full, with ``scan_en`` and ``test_mode`` at the top. In test mode the two reset pins drive every
+register's reset directly, and the clock gates open on ``scan_en``. The tester holds both resets high
+while the chains shift at 25 MHz, in mode ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Path
+   * - ``scan_in[2c]`` to ``scan_out[2c]`` and ``scan_in[2c+1]`` to ``scan_out[2c+1]``, c = 0 to 3
+     - ``clk``
+     - through partition c, its chains 0 and 1
+   * - ``scan_in[8]``, ``scan_in[9]``
+     - ``clk``
+     - the top's core registers, split at the median height
+   * - ``scan_in[10]``
+     - ``host_clk``
+     - the host link's registers
+
+Chain lengths come with each run in ``build/LEVEL/reports/scan_chains.txt``, and ``make scan-shift``
+flushes every chain of the routed netlists in simulation.
+
+Kit update
+----------
+
+The block was closed on the kit as installed. A later kit release bans the delay cells, ``sg13g2_buf_1``,
+``sg13g2_inv_1``, ``sg13g2_xor2_1`` and ``sg13g2_xnor2_1``, and raises wire capacitance on Metal1 to
+Metal5 by 12%. That update is applied by an ECO on the frozen database, which is not yet done.
