@@ -23,7 +23,11 @@ if {[info exists read_register_macros]} {
       lappend memories $inst
     }
   }
-  foreach round {1 2 3} {
+  # The buffers are taken out in the database, since remove_buffers strips every buffer of the
+  # design when one of its names does not match.
+  set removed 0
+  set buffers {{}}
+  for {set round 0} {[llength $buffers] && $round < 10} {incr round} {
     set buffers {}
     foreach memory $memories {
       foreach iterm [$memory getITerms] {
@@ -32,20 +36,31 @@ if {[info exists read_register_macros]} {
           continue
         }
         foreach load [$net getITerms] {
-          if {[[[$load getInst] getMaster] isSequential] || [$load getInst] eq $memory} {
-            continue
-          }
-          if {[string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
-            lappend buffers [[$load getInst] getName]
+          set cell [$load getInst]
+          if {$cell ne $memory && [string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+            lappend buffers [list $cell $net]
           }
         }
       }
     }
-    if {![llength $buffers]} {
-      break
+    foreach pair $buffers {
+      lassign $pair buffer input
+      set output [[$buffer findITerm X] getNet]
+      if {[llength [$output getBTerms]]} {
+        continue
+      }
+      foreach load [$output getITerms] {
+        if {[$load getInst] ne $buffer} {
+          $load disconnect
+          $load connect $input
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr removed
     }
-    remove_buffers {*}$buffers
   }
+  puts "removed $removed buffers on memory outputs"
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set moved 0
   foreach memory $memories {
