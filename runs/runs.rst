@@ -200,6 +200,46 @@ folder covers the runs that decided something.
      -
      - 786,444
      - 03
+   * - 04:18
+     - ``wadi_hist``
+     - final on views of the 03:36 partition, sign-off RC spread
+     - -0.043
+     - -0.043
+     - -0.050
+     - 0
+     - 0 (2 antenna)
+     - 786,488
+     - 03
+   * - 05:19
+     - ``hist_channel``
+     - final, RTL of ``a885ba9``
+     - +0.596
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 401,523
+     - 04
+   * - 05:48
+     - ``hist_channel``
+     - ECO and final, RTL of ``ce38c45`` (signed off, 06:04)
+     - +0.749
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 400,578
+     - 06
+   * - 06:00
+     - ``wadi_hist``
+     - placement, every buffer stripped (failed), GR estimate -1.415
+     - -0.693
+     - -10.314
+     -
+     - 0
+     -
+     - 657,753
+     - 05
 
 The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's
 reciprocal stage; every other row ran the committed RTL of its time.
