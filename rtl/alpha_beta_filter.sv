@@ -422,19 +422,21 @@ module alpha_beta_filter
   logic signed [45:0] rate_sum;
   logic signed [33:0] s8_rate_candidate;
   logic [23:0]        s8_range;
+  logic signed [30:0] s8_range_less_half;
 
   assign rate_sum = (46'($signed(s7_rate)) <<< 12) + (46'(product_high) <<< 8) + 46'(product_low);
 
   always_ff @(posedge stage_clk[7]) begin
     s8_rate_candidate <= 34'(rate_sum >>> 12);
     s8_range <= s6_range;
+    s8_range_less_half <= (31'($signed({1'b0, s6_range})) <<< 4) - (31'(17'd32 << s7_bin_shift) <<< 12);
   end
 
   // STAGE 9: RATE CLAMP, PREDICTION AND CENTRING OF THE NEXT DWELL
   // The next centre is 2^(n-1) + 2^(n'-1) shots on, so the product is two shifts, summed with the
   // range at 2^4. A load predicts nothing further, its prediction was made in stage 3. The half
-  // gate width is taken off beside the sum, at 2^12 where the prediction is whole LSBs, so that
-  // the stage holds one carry chain and selects.
+  // gate width comes off at 2^12, where the prediction is whole LSBs. Stage 8 forms the range less
+  // the half width, so that this stage forms both sums side by side and selects.
   logic [19:0]        rate_update;
   logic signed [30:0] next_first;
   logic signed [30:0] next_second;
@@ -448,7 +450,7 @@ module alpha_beta_filter
   assign next_second = s7_load ? 31'sd0 : 31'($signed(rate_update)) <<< (s7_exponent_next - 3'd1);
   assign next_sum = (31'($signed({1'b0, s8_range})) <<< 4) + next_first + next_second;
   assign half_width = 17'd32 << s7_bin_shift;
-  assign next_offset_sum = next_sum - (31'(half_width) <<< 12);
+  assign next_offset_sum = s8_range_less_half + next_first + next_second;
 
   always_comb begin
     if (next_sum < 0) begin
