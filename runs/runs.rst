@@ -232,7 +232,7 @@ folder covers the runs that decided something.
      - 06
    * - 06:00
      - ``wadi_hist``
-     - placement, every buffer stripped (failed), GR estimate -1.415
+     - placement, RTL of ``ce38c45``, GR estimate -1.415 (stopped)
      - -0.693
      - -10.314
      -
