@@ -239,6 +239,18 @@ the core of about 2.0 mm2 gives 47% before the clock tree and repairs, which add
 area. The target is 52% on the routed database, and at RTL freeze the outline follows from the routed
 cell area.
 
+Outline goal
+^^^^^^^^^^^^
+
+The routed partition of the 05:48 flow run holds 400,578 um2 of standard cells and 602,601 um2 of memories
+in a core of 1,991,395 um2, which is 50.4% against the target of 52%. The same area at 52% needs a core of
+1,003,179 / 0.52 = 1,929,190 um2. At the present aspect ratio, on the 0.48 um site and 3.78 um row grid,
+that is a core of 1,280.64 x 1,508.22 um (51.9%), and with the present insets a die of 1,300 x 1,530 um.
+The row of partitions at the top is then 4 x 1,300 + 2 x 40 + 120 = 5,400 um wide, and with 30 um at each
+end the top is 5,460 um wide and, at 2.5:1, 2,184 um tall. The band above the partitions is 2,184 - 30 -
+1,530 = 624 um, 10 um less than now. These outlines, 1,300 x 1,530 um and 5,460 x 2,184 um, are the goal
+at RTL freeze. The design of this release keeps the outlines above.
+
 The partition routes on Metal1 to Metal5. Its grid is Metal1 rails, Metal5 straps across the memories
 (whose supply pins are on Metal4), and TopMetal1 straps, which are its supply pins.
 

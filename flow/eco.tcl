@@ -93,7 +93,8 @@ if {$needed} {
   remove_fillers
   global_route -start_incremental
 
-  # Each buffer is kept only if it leaves the pin closer to its target than before.
+  # Each buffer is kept only if it leaves the pin closer to its target than before. The pin takes
+  # 0.15 pF, so a drive-8 buffer adds about 90 ps at the slow corner.
   set pin_buffers 0
   dict for {name early} $offsets_before {
     set clock_iterm [[$block findInst $name] findITerm clk]
@@ -101,7 +102,7 @@ if {$needed} {
     set dbu [$block getDbUnitsPerMicron]
     set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
     while {$early > $pin_tolerance} {
-      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name/clk] -location $location \
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name/clk] -location $location \
         -buffer_name clkbuf_pin_$pin_buffers -net_name clknet_pin_$pin_buffers
       [$clock_iterm getNet] setSigType CLOCK
       # The tool appends a number to the names, so the buffer is found as the pin's driver.
