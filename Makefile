@@ -62,6 +62,7 @@ groute-%: build/%/6_1_groute.odb ;
 route-%: build/%/6_2_route.odb ;
 eco-%: build/%/6_3_eco.odb ;
 final-%: build/%/6_final.odb build/%/6_final.gds ;
+picture-%: build/%/reports/6_final.png ;
 abstract: $(abstract_views)
 
 # SYNTHESIS
@@ -134,7 +135,10 @@ build/%/4_place.odb: build/%/4_place.stamp
 	@cat build/$*/reports/4_place_summary.txt
 
 build/%/reports/4_place.png: build/%/4_place.odb flow/picture.tcl
-	LEVEL=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > build/$*/logs/4_picture.log 2>&1
+	LEVEL=$* STAGE=4_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > build/$*/logs/4_picture.log 2>&1
+
+build/%/reports/6_final.png: build/%/6_final.odb flow/picture.tcl
+	LEVEL=$* STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > build/$*/logs/6_picture.log 2>&1
 
 # CLOCK TREE
 build/%/5_cts.stamp: build/%/4_place.odb FORCE
