@@ -8,7 +8,9 @@ SIGNOFF_LOGS := build/signoff/logs
 own_checks := fourstate fourstate-bad scan-shift scan-shift-bad flat-timing flat-timing-bad \
   targets targets-bad check-floorplan check-floorplan-bad
 
-.PHONY: signoff own-checks $(foreach level,$(LEVELS),signoff-level-$(level))
+# The level targets are not declared phony, since make skips pattern rules for phony targets; no
+# file of their name is ever made.
+.PHONY: signoff own-checks
 
 signoff:
 	@levels=0; own=0; \
