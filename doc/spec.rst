@@ -340,3 +340,11 @@ reset has been seen at a clock edge, since a simulation that starts with the res
 reset edge and would judge the first edge from a random state. Synthesis defines ``SYNTHESIS`` and leaves
 the checks out.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``ab1eaf2``. Its last changes were the simulation checks above and the split of
+the filter's stage 9 sums. Coverage over all bench runs is 99.4% of lines and 98.2% of branches in the
+partition and 99.0% and 97.0% in the top (sign-off runs of 06:04 and 07:10), with no exclusion. Later
+changes go by ECO.
+
