@@ -43,7 +43,7 @@ tree is built that is the ideal clock edge. The flow sources its file again afte
 with ``::clock_tree_built`` set, and the clocks are then propagated and the budgets refer to a register
 near the mean.
 
-The top's mean arrival and each partition's differ only by what the top tree fails to balance. We allow
+The top's mean arrival and each partition's differ only by what the top tree fails to balance. The budgets allow
 0.1 ns for it (Δ below). That is less than the 2% of the period (0.17 ns) within which sign-off holds
 the port registers of a level to its own mean.
 
@@ -95,7 +95,7 @@ the shift budget, since sign-off wants a budget on every clocked port.
 Wire delay
 ----------
 
-The partition budgets need the delay of the top's wires. We estimated it from a chain of buffers placed in
+The partition budgets need the delay of the top's wires. It was estimated from a chain of buffers placed in
 a straight line, with OpenROAD's ``estimate_parasitics -placement`` on the platform's layer RC at the slow
 corner and no derate, launched and captured by ``sg13g2_dfrbp_1``.
 
@@ -115,7 +115,7 @@ corner and no derate, launched and captured by ``sg13g2_dfrbp_1``.
      - 2.29
      - 0.71
 
-We take 1.0 ns per mm, since repair mixes drive strengths, plus 0.15 ns for a port buffer. From the same
+The budgets take 1.0 ns per mm, since repair mixes drive strengths, plus 0.15 ns for a port buffer. From the same
 run, a flop's clock-to-output into such a wire is about 0.45 ns and its setup time 0.55 ns at the slews
 that the wire gives. These are estimates, not measurements of the design's own wires.
 
@@ -124,7 +124,7 @@ Partition budgets
 
 For a port that the top joins straight to one of its own pins, the partition's budget is the top's
 budget, plus the top's wire and buffering between the two pins, plus Δ. For a port that the top joins to a
-register in the band or the strip, the crossing is registered on both sides, and we split the period
+register in the band or the strip, the crossing is registered on both sides, and the period is split
 between the top's part (clock-to-output and wire) and the partition's (pin to register).
 
 South ports
@@ -172,9 +172,9 @@ The same budgets hold in ``shift``, since the top's wires do not slow with the c
 ``rst_n`` is split the other way. Its top register is one of four, each placed under its partition's
 ``rst_n`` pin, so the top's part is 0.45 + 0.1 + Δ = 0.65 ns. Inside, the reset reaches every register of
 the partition. The partition's first placement (``make place-hist_channel`` on the full RTL, before timing
-repair) took 2.83 ns from the pin to the farthest reset pin, with a recovery time of 0.33 ns, so we count
+repair) took 2.83 ns from the pin to the farthest reset pin, with a recovery time of 0.33 ns, so the budget counts
 3.2 ns. Half of the
-remaining 4.4 ns gives 2.85 ns, which we round down to 2.8 ns. The partition keeps 5.45 ns for its reset
+remaining 4.4 ns gives 2.85 ns, rounded down to 2.8 ns. The partition keeps 5.45 ns for its reset
 tree.
 
 Scan and test controls
@@ -221,7 +221,7 @@ holds the partition's files to them.
 Check against the top's placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We timed the top's first placement on the full RTL (``make place-wadi_hist``, with the partition's views
+The top's first placement was timed on the full RTL (``make place-wadi_hist``, with the partition's views
 written from its own placement) in OpenROAD at the slow corner, with ``estimate_parasitics -placement``,
 the ``func`` constraints and ideal clocks. The top's part of each crossing is the arrival at the partition
 pin for inputs, and the delay from the partition pin to the top register for outputs. It must stay within

@@ -54,7 +54,7 @@ may route over it on no layer.
 Power
 -----
 
-The block takes one core supply, ``VDD`` and ``VSS``, at 1.2 V. We assumed supply bumps on a 250 um grid
+The block takes one core supply, ``VDD`` and ``VSS``, at 1.2 V. The sign-off assumes supply bumps on a 250 um grid
 starting at 125 um from the block's south-west corner, in rows that alternate VDD and VSS. Each row lies on
 one 20 um TopMetal2 strap of its net. The chip's bumps, or its own TopMetal2 grid, must land on those
 straps. The memories' periphery and array supplies are joined to ``VDD`` inside the block.

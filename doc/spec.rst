@@ -319,7 +319,7 @@ low. The top's run also reads the partition's netlist for its four instances.
 The bench holds the shift mode as the tester does. ``scan_en`` and ``test_mode`` are 1, ``rst_n`` and
 ``host_rst_n`` are released, every other input is 0, and ``clk`` and ``host_clk`` run in phase at 40 ns.
 Flops start from random values. Random bits enter every ``scan_in`` for twice the longest chain plus 128
-cycles. For each chain we take the delay at which ``scan_out`` repeats ``scan_in`` without a wrong bit and
+cycles. For each chain the check takes the delay at which ``scan_out`` repeats ``scan_in`` without a wrong bit and
 compare it with the chain's flop count in the flow's chain list. Top chains 2c and 2c+1 pass through
 ``u_channelc``. A chain fails when it is stuck, when it inverts, or when its length differs. Each level's
 count of scan flops must also equal the sum of its chain lengths. The simulation has no delays, so it

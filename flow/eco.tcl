@@ -15,9 +15,14 @@ foreach corner $corners {
 }
 
 # MISSES ON THE EXTRACTED ROUTES
-# The database is repaired when its extracted slack falls below these margins.
-set eco_setup_margin 0.03
-set eco_hold_margin 0.04
+# The database is repaired when its extracted slack falls below these margins, which a level's
+# settings may raise.
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 0.03
+}
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 0.04
+}
 # The violation counters of the timer crash here, so the electrical misses are counted in its report.
 proc misses {} {
   sta::redirect_string_begin
@@ -37,6 +42,32 @@ set antennas_before [check_antennas -report_file $reports/6_3_eco_antennas_befor
 # the partition's own mean insertion delay, which its abstract gives. The offsets are read on the
 # extracted routes at the slow corner, and a pin more than 50 ps early gets buffers in front of it.
 set pin_tolerance 0.05
+# The abstract gives the insertion delay for a range of transitions at the pin, and the pin's own
+# transition picks it by linear interpolation.
+proc partition_insertion {path transition} {
+  set handle [open $path]
+  set table {}
+  foreach line [split [string trim [read $handle]] "\n"] {
+    lappend table [lindex $line 0] [lindex $line 1]
+  }
+  close $handle
+  if {[llength $table] < 4} {
+    error "$path holds no table of transitions and insertion delays"
+  }
+  set transition [expr {max($transition, [lindex $table 0])}]
+  foreach {slew_a delay_a} [lrange $table 0 end-2] {slew_b delay_b} [lrange $table 2 end] {
+    if {$slew_b eq ""} {
+      break
+    }
+    if {$transition <= $slew_b} {
+      break
+    }
+  }
+  if {$transition > $slew_b} {
+    error "the clock transition $transition ns at a partition pin lies beyond its table in $path"
+  }
+  expr {$delay_a + ($delay_b - $delay_a) * ($transition - $slew_a) / ($slew_b - $slew_a)}
+}
 proc partition_clock_offsets {} {
   global blocks block
   set offsets {}
@@ -50,10 +81,9 @@ proc partition_clock_offsets {} {
     if {$master ni $blocks} {
       continue
     }
-    set handle [open build/$master/5_abstract/${master}_slow.insertion]
-    set insertion [string trim [read $handle]]
-    close $handle
     set pin [get_pins [$inst getName]/clk]
+    set insertion [partition_insertion build/$master/5_abstract/${master}_slow.insertion \
+      [get_property $pin slew_max_rise]]
     set arrival [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow] * 1e9}]
     dict set offsets [$inst getName] [expr {$top_mean - $insertion - $arrival}]
   }

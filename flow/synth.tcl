@@ -30,12 +30,17 @@ hierarchy -check -top $level
 
 # COARSE SYNTHESIS
 # Registers are kept as written, because the RTL copies registers on purpose to hold the fanout,
-# and opt_merge would fold copies that share their inputs back into one.
+# and the final netlist is compared with the RTL register by register. Each register is split into
+# single-bit flops that are kept: on multi-bit registers, width reduction folded the bits of a copy
+# into one flop (all eleven reset copies of the top into one) and opt_merge would fold copies that
+# share their inputs. State machines keep the RTL's encoding (-nofsm), and no register is moved
+# into a table's read port (-nordff), so every flop has the RTL register's name.
 synth -top $level -flatten -run :coarse
 yosys proc
 flatten
-setattr -set keep 1 {t:$*dff*}
-synth -top $level -flatten -run coarse:fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+simplemap t:$*dff*
+setattr -set keep 1 {t:$_*DFF*}
+synth -top $level -flatten -nofsm -nordff -run coarse:fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $level -run fine:
 chformal -remove
 delete {t:$print} {t:$check}

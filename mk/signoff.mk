@@ -33,6 +33,10 @@ signoff-level-%: final-%
 	  *) exit 1 ;; \
 	esac
 
+# The top's levels check reads the partition's whole run, so the partition signs off first while
+# the top is built.
+signoff-level-$(TOP): signoff-level-$(PARTITION)
+
 own-checks:
 	@mkdir -p $(SIGNOFF_LOGS); \
 	failed=0; \

@@ -26,8 +26,8 @@ with ``flow/abc.script`` at 8.51 ns) on ``hist_channel`` at two values of ``GATE
 
 Each gate slot costs about 417 cells (start, exponent and shot count, two range comparators, the
 close compare, the window compares and its clock gate), and each scan lane about 2,200. At 32 gates
-the slots alone are about 13,300 cells, so no value in the accepted range reaches 14,000. We set
-``GATES`` to 24 in ``hist_pkg``, the value nearest the estimate.
+the slots alone are about 13,300 cells, so no value in the accepted range reaches 14,000. ``GATES`` is set
+to 24 in ``hist_pkg``, the value nearest the estimate.
 
 The average cell is 13.5 um2, half the 28 um2 that the first floorplan estimate assumed, so the
 partition's cell area stays below that estimate even at 32 gates.

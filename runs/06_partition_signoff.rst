@@ -39,7 +39,7 @@ levels, goals, faults and record had nothing to judge. The record check wrote it
 The two earlier runs failed. The run of 03:59 failed ``structure`` (ten unread inputs not listed),
 ``gatesim`` and ``record``. The run of 05:20, on the RTL before ``ce38c45``, failed ``gatesim`` in all 24
 runs: the update pipeline's check fired at the first clock edge from a random start (review row F5),
-and we stopped it during ``drc``.
+and was stopped during ``drc``.
 
 The ECO stage of 05:48 found two fanout misses in the flow's own count, which takes antenna diodes as
 loads, and added two buffers; sign-off counts diodes as capacitance only and passed them before.

@@ -88,7 +88,9 @@ set sram_strap_spacing 2.0
 set utilization_target 85
 set place_density 0.60
 set place_padding 1
-set setup_margin 0.0
+# Setup is repaired to a margin, since sign-off read one filter path 1.2 ps short where the
+# flow's extracted timing had met it
+set setup_margin 0.05
 # The track memories' read registers are placed below their pins
 set read_register_macros RM_IHPSG13_1P_*
 # Setup repair only sizes and swaps. With buffering allowed, it strung dozens of single-drive
@@ -113,3 +115,10 @@ set repair_max_slew 1.5
 # 0.3 pF limit of drive-1 buffers, so the repairs on global routes buffer with drive 2 and up.
 set repair_dont_use {sg13g2_buf_1}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+# The routed top is repaired to wider margins than the partition. On the 07:09 top, whose ECO
+# repaired to 30 ps of setup and 40 ps of hold, sign-off read setup at -1.2 ps and its worst hold
+# at +12 ps, and flat timing read hold into the partitions at -0.4 ps.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.06
