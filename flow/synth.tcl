@@ -42,6 +42,11 @@ simplemap t:$*dff*
 setattr -set keep 1 {t:$_*DFF*}
 synth -top $level -flatten -nofsm -nordff -run coarse:fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $level -run fine:
+# The flops that drive nothing are taken out, as the RTL's unused register bits are; the kept
+# attribute returns for the rest.
+setattr -unset keep {t:$_*DFF*}
+opt_clean
+setattr -set keep 1 {t:$_*DFF*}
 chformal -remove
 delete {t:$print} {t:$check}
 opt -purge
