@@ -101,17 +101,93 @@ set needed [expr {[dict get $before setup] < $eco_setup_margin || [dict get $bef
   || [dict get $before electrical] + $antennas_before
   + $early_pins > 0}]
 
-if {$needed} {
+# DRIVERS OVER THEIR LIMITS
+# repair_design sees the wires of a routed net only as estimates, and left a repair buffer of the
+# partition at 336 fF on its extracted net against its 300 fF limit. The driver of each net that the
+# extracted timing finds over a capacitance or slew limit is given the next drive of its kind.
+proc size_up_drivers {} {
+  global block dont_use_cells repair_dont_use
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set section ""
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+      set section $kind
+      continue
+    }
+    if {[regexp {^max } $line]} {
+      set section ""
+      continue
+    }
+    if {$section eq "" || ![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set slash [string last / $pin_name]
+    if {$slash < 0} {
+      continue
+    }
+    set inst [$block findInst [string map {\\ ""} [string range $pin_name 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} {
+      puts "ECO: no instance for the pin $pin_name over its $section limit"
+      continue
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {[lsearch -exact $drivers $driver] < 0} {
+      lappend drivers $driver
+    }
+  }
+  set sized 0
+  foreach driver $drivers {
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $master -> stem drive]} {
+      continue
+    }
+    foreach larger {2 4 8 16} {
+      set candidate $stem$larger
+      if {$larger <= $drive || $candidate in $dont_use_cells || $candidate in $repair_dont_use
+          || [[ord::get_db] findMaster $candidate] eq "NULL"} {
+        continue
+      }
+      puts "ECO: [$driver getName] from $master to $candidate"
+      replace_cell [$driver getName] $candidate
+      incr sized
+      break
+    }
+  }
+  return $sized
+}
+
+# ROUNDS
+# A round repairs, routes the changed nets again and extracts. Its repairs see the wires of new and
+# changed nets only as estimates, so the next round starts from the fresh extraction while any
+# margin is still missed, up to the level's number of rounds.
+if {![info exists eco_rounds]} {
+  set eco_rounds 2
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  lsort $pins
+}
+set changed 0
+set markers 0
+set violations 0
+set round 0
+set round_misses $before
+while {$needed && $round < $eco_rounds} {
+  incr round
+  puts "ECO round $round from: $round_misses"
   # PINS BEFORE THE REPAIRS
   # A net keeps its wires only if its pins, their cells and their places are unchanged.
-  proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    lsort $pins
-  }
   set pins_before [dict create]
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -124,36 +200,40 @@ if {$needed} {
   global_route -start_incremental
 
   # Each buffer is kept only if it leaves the pin closer to its target than before. The pin takes
-  # 0.15 pF, so a drive-8 buffer adds about 90 ps at the slow corner.
+  # 0.15 pF, so a drive-8 buffer adds about 90 ps at the slow corner. Pins are set in the first
+  # round only.
   set pin_buffers 0
-  dict for {name early} $offsets_before {
-    set clock_iterm [[$block findInst $name] findITerm clk]
-    set pin_box [$clock_iterm getBBox]
-    set dbu [$block getDbUnitsPerMicron]
-    set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
-    while {$early > $pin_tolerance} {
-      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name/clk] -location $location \
-        -buffer_name clkbuf_pin_$pin_buffers -net_name clknet_pin_$pin_buffers
-      [$clock_iterm getNet] setSigType CLOCK
-      # The tool appends a number to the names, so the buffer is found as the pin's driver.
-      set buffer [[[$clock_iterm getNet] getFirstOutput] getInst]
-      incr pin_buffers
-      set later [dict get [partition_clock_offsets] $name]
-      if {abs($later) >= abs($early)} {
-        set output [[$buffer findITerm X] getNet]
-        $clock_iterm disconnect
-        $clock_iterm connect [[$buffer findITerm A] getNet]
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $output
-        incr pin_buffers -1
-        break
+  if {$round == 1} {
+    dict for {name early} $offsets_before {
+      set clock_iterm [[$block findInst $name] findITerm clk]
+      set pin_box [$clock_iterm getBBox]
+      set dbu [$block getDbUnitsPerMicron]
+      set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+      while {$early > $pin_tolerance} {
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name/clk] -location $location \
+          -buffer_name clkbuf_pin_$pin_buffers -net_name clknet_pin_$pin_buffers
+        [$clock_iterm getNet] setSigType CLOCK
+        # The tool appends a number to the names, so the buffer is found as the pin's driver.
+        set buffer [[[$clock_iterm getNet] getFirstOutput] getInst]
+        incr pin_buffers
+        set later [dict get [partition_clock_offsets] $name]
+        if {abs($later) >= abs($early)} {
+          set output [[$buffer findITerm X] getNet]
+          $clock_iterm disconnect
+          $clock_iterm connect [[$buffer findITerm A] getNet]
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $output
+          incr pin_buffers -1
+          break
+        }
+        set early $later
       }
-      set early $later
+      puts "$name: clk pin [format %.3f $early] ns early after the buffers"
     }
-    puts "$name: clk pin [format %.3f $early] ns early after the buffers"
   }
   repair_design -slew_margin 10 -cap_margin 10
-  if {[dict get $before setup] < $eco_setup_margin} {
+  puts "drivers sized up: [size_up_drivers]"
+  if {[dict get $round_misses setup] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -sequence $setup_repair_sequence
   }
   repair_timing -hold -hold_margin $eco_hold_margin
@@ -161,7 +241,7 @@ if {$needed} {
   check_placement -verbose -report_file_name $reports/6_3_check_placement.rpt
 
   # WIRES OF CHANGED NETS
-  set changed 0
+  set round_changed 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
@@ -171,10 +251,11 @@ if {$needed} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      incr changed
+      incr round_changed
     }
   }
-  puts "nets rerouted: $changed"
+  puts "nets rerouted in round $round: $round_changed"
+  incr changed $round_changed
   global_route -end_incremental
 
   # DETAILED ROUTE
@@ -182,7 +263,7 @@ if {$needed} {
   global_connect
   detailed_route -output_drc $reports/6_3_eco_drc.rpt -save_guide_updates -verbose 1
   set violations [check_antennas -report_file $reports/6_3_eco_antennas.rpt]
-  for {set round 1} {$violations && $round <= 3} {incr round} {
+  for {set antenna_round 1} {$violations && $antenna_round <= 3} {incr antenna_round} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
     filler_placement $fill_cells
@@ -200,11 +281,13 @@ if {$needed} {
     set markers [regexp -all {violation type:} [read $handle]]
     close $handle
   }
-} else {
+  set round_misses [misses]
+  set needed [expr {[dict get $round_misses setup] < $eco_setup_margin
+    || [dict get $round_misses hold] < $eco_hold_margin
+    || [dict get $round_misses electrical] + $violations + $markers > 0}]
+}
+if {!$round} {
   file copy -force $build/6_2_route.odb $build/6_3_eco.odb
-  set changed 0
-  set markers 0
-  set violations 0
 }
 
 # REPORTS
@@ -212,4 +295,4 @@ set after [misses]
 puts "after the ECO: $after"
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 3 > $reports/6_3_eco_setup_after.txt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $reports/6_3_eco_hold_after.txt
-write_summary $reports/6_3_eco_summary.txt [list eco_nets_rerouted $changed router_violations $markers antenna_violations $violations]
+write_summary $reports/6_3_eco_summary.txt [list eco_rounds $round eco_nets_rerouted $changed router_violations $markers antenna_violations $violations]

@@ -122,3 +122,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # at +12 ps, and flat timing read hold into the partitions at -0.4 ps.
 set eco_setup_margin 0.05
 set eco_hold_margin 0.06
+# The first round of the 17:20 top repaired setup on estimates of the changed nets and read +0.054 ns,
+# and the extraction after it read -0.138 ns, so the top runs up to three rounds.
+set eco_rounds 3
