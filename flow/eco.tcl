@@ -105,8 +105,8 @@ set needed [expr {[dict get $before setup] < $eco_setup_margin || [dict get $bef
 # repair_design sees the wires of a routed net only as estimates, and left a repair buffer of the
 # partition at 336 fF on its extracted net against its 300 fF limit. The driver of each net that the
 # extracted timing finds over a capacitance or slew limit is given the next drive of its kind.
-proc size_up_drivers {} {
-  global block dont_use_cells repair_dont_use
+proc over_limit_drivers {} {
+  global block
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
@@ -142,8 +142,12 @@ proc size_up_drivers {} {
       lappend drivers $driver
     }
   }
+  return $drivers
+}
+proc size_up_drivers {} {
+  global dont_use_cells repair_dont_use
   set sized 0
-  foreach driver $drivers {
+  foreach driver [over_limit_drivers] {
     set master [[$driver getMaster] getName]
     if {![regexp {^(.*_)(\d+)$} $master -> stem drive]} {
       continue
@@ -161,6 +165,35 @@ proc size_up_drivers {} {
     }
   }
   return $sized
+}
+
+# DISTANT CLOCK SINKS
+# The tree step gives a register far from its clock net's driver a buffer of its own beside that
+# driver, which leaves the long wire at the register's clock pin: one such pin of the top read a
+# 181 ps edge against sign-off's 150 ps. Each such register now also gets a drive-4 buffer beside
+# itself.
+proc reach_sink_buffers {} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  foreach net [$block getNets] {
+    if {![string match clknet_reach_* [$net getName]] || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      if {![[[$sink getInst] getMaster] isSequential]} {
+        continue
+      }
+      set box [$sink getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      insert_buffer -buffer_cell sg13g2_buf_4 \
+        -load_pins [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] -location $location \
+        -buffer_name clkbuf_reach_sink_$index -net_name clknet_reach_sink_$index
+      [$sink getNet] setSigType CLOCK
+      incr index
+    }
+  }
+  puts "distant clock sinks given a buffer beside them: $index"
 }
 
 # ROUNDS
@@ -183,9 +216,12 @@ set markers 0
 set violations 0
 set round 0
 set round_misses $before
-while {$needed && $round < $eco_rounds} {
+# A last round only sizes drivers, when the rounds leave a driver over its limit.
+set closing 0
+set closed 0
+while {($needed && $round < $eco_rounds) || $closing} {
   incr round
-  puts "ECO round $round from: $round_misses"
+  puts "ECO round $round from: $round_misses[expr {$closing ? ", sizing drivers only" : ""}]"
   # PINS BEFORE THE REPAIRS
   # A net keeps its wires only if its pins, their cells and their places are unchanged.
   set pins_before [dict create]
@@ -203,6 +239,9 @@ while {$needed && $round < $eco_rounds} {
   # 0.15 pF, so a drive-8 buffer adds about 90 ps at the slow corner. Pins are set in the first
   # round only.
   set pin_buffers 0
+  if {$round == 1} {
+    reach_sink_buffers
+  }
   if {$round == 1} {
     dict for {name early} $offsets_before {
       set clock_iterm [[$block findInst $name] findITerm clk]
@@ -231,12 +270,16 @@ while {$needed && $round < $eco_rounds} {
       puts "$name: clk pin [format %.3f $early] ns early after the buffers"
     }
   }
-  repair_design -slew_margin 10 -cap_margin 10
-  puts "drivers sized up: [size_up_drivers]"
-  if {[dict get $round_misses setup] < $eco_setup_margin} {
-    repair_timing -setup -setup_margin $eco_setup_margin -sequence $setup_repair_sequence
+  if {!$closing} {
+    repair_design -slew_margin 10 -cap_margin 10
   }
-  repair_timing -hold -hold_margin $eco_hold_margin
+  puts "drivers sized up: [size_up_drivers]"
+  if {!$closing} {
+    if {[dict get $round_misses setup] < $eco_setup_margin} {
+      repair_timing -setup -setup_margin $eco_setup_margin -sequence $setup_repair_sequence
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
   detailed_placement
   check_placement -verbose -report_file_name $reports/6_3_check_placement.rpt
 
@@ -285,6 +328,11 @@ while {$needed && $round < $eco_rounds} {
   set needed [expr {[dict get $round_misses setup] < $eco_setup_margin
     || [dict get $round_misses hold] < $eco_hold_margin
     || [dict get $round_misses electrical] + $violations + $markers > 0}]
+  set closing 0
+  if {!$closed && (!$needed || $round >= $eco_rounds) && [llength [over_limit_drivers]]} {
+    set closing 1
+    set closed 1
+  }
 }
 if {!$round} {
   file copy -force $build/6_2_route.odb $build/6_3_eco.odb

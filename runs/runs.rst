@@ -240,6 +240,107 @@ folder covers the runs that decided something.
      -
      - 657,753
      - 05
+   * - 07:09
+     - ``wadi_hist``
+     - ECO and final, RTL of ``ab1eaf2`` (sign-off 07:10: figures of the sign-off)
+     - -0.001
+     - -0.001
+     - +0.012
+     - 0
+     - 0
+     - -
+     - -
+   * - 15:46
+     - ``hist_channel``
+     - final, flow of ``33c9f50`` on a new machine (equal to 05:48; signed off 16:04)
+     - +0.749
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 400,578
+     - 06
+   * - 16:37
+     - ``hist_channel``
+     - final, synthesis keeping every register (``2a28fa9``); sign-off failed ``structure``
+     - +0.682
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 403,455
+     - 07
+   * - 17:20
+     - ``wadi_hist``
+     - detailed route (``2a28fa9``)
+     - -0.331
+     - -1.813
+     - -0.037
+     - 0
+     - 0
+     - 795,313
+     - 08
+   * - 17:37
+     - ``wadi_hist``
+     - ECO in one round and final (``2a28fa9``)
+     - -0.138
+     - -0.213
+     - +0.061
+     - 0
+     - 0
+     - 796,814
+     - 08
+   * - 17:27
+     - ``hist_channel``
+     - final, dead flops taken out (``d62ce8e``); sign-off failed ``electrical``
+     - +0.797
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 401,773
+     - 08
+   * - 18:20
+     - ``hist_channel``
+     - final, ECO sizes drivers (``33d498c``, clean checkout; signed off)
+     - +0.797
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 401,775
+     - 08
+   * - 18:35
+     - ``wadi_hist``
+     - global route (``33d498c``)
+     - -0.648
+     - -11.313
+     - +0.069
+     - 0
+     - -
+     - 789,064
+     - 08
+   * - 18:51
+     - ``wadi_hist``
+     - detailed route (``33d498c``)
+     - -0.012
+     - -0.013
+     - -0.023
+     - 0
+     - 0
+     - 789,168
+     - 08
+   * - 19:18
+     - ``wadi_hist``
+     - ECO in three rounds and final (``33d498c``)
+     - +0.029
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 791,011
+     - 08
 
 The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's
-reciprocal stage; every other row ran the committed RTL of its time.
+reciprocal stage; every other row ran the committed RTL of its time. From 15:46 on, runs ran on a new
+machine; the rows name the commit of the flow, and the RTL is that of ``ab1eaf2`` throughout.
