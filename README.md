@@ -13,51 +13,65 @@ out.
 
 ## Targets and results
 
-Figures come from commit `0fa76bf` (RTL of `ab1eaf2` for the top, `ce38c45` for the partition) and the
-runs named, listed in `runs/runs.rst`. "Sign-off" marks a figure of the `signoff` command; the top's
-sign-off run of 07:10 left out `drc` and `mutants`. A clean rebuild of both levels from commit `0fa76bf`
-in a fresh checkout gave the same databases as these runs (partition and top final figures equal, the
-partition database byte for byte).
+Figures come from two runs of `make signoff` on 2026-12-22, listed in `runs/runs.rst` (records 07 and 08);
+the RTL is that of the freeze, `ab1eaf2`, in both.
+
+- Run A, commit `33d498c`, from a clean checkout with an empty `build/` (started 18:04): both levels from
+  synthesis to GDS and both sign-offs. The partition signed off (SIGNOFF PASS, 28 checks, 18:19 layout).
+  The top's sign-off failed `electrical` and `clocks` (one pin each) and two pending rows that no longer
+  had a miss; its `drc` had not ended at the time of this commit.
+- Run B, flow of commit `3589c53` (ECO with sink buffers and a closing sizing round), in a checkout that
+  took run A's databases and reran each level from its ECO stage: the partition came out the same, and
+  the top's sign-off (from 20:08) failed only `electrical`, on one pin; its `drc` and `mutants` had not
+  ended at the time of this commit. Top figures below are run B's; `signoff run --only` on its layout gave
+  the timing, power and IR figures (`build/signoff/top_figures`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 8.51 ns (117.5 MHz) | partition setup +0.740 ns; top setup -0.0012 ns on 1 of 12,471 endpoints | sign-off 06:04 (partition), 07:10 (top) |
-| Hold, all corners and modes | >= 0 | partition +0.063 ns, top +0.012 ns (fast) | sign-off 06:04, 07:10 |
+| Core clock, slow corner | 8.51 ns (117.5 MHz) | setup slack partition +0.797 ns, top +0.050 ns (`func`) | sign-off A (partition), B (top) |
+| Setup, typical / fast | >= 0 | partition +1.844 / +2.075 ns, top +1.529 / +1.972 ns | sign-off A, B |
+| Hold, slow / typical / fast | >= 0 | partition +0.158 / +0.114 / +0.063 ns, top +0.131 / +0.098 / +0.060 ns (`func`); `shift` fast +0.063 and +0.041 ns | sign-off A, B |
+| Flat timing across both levels | >= 0 | setup +0.031 / +1.491 / +1.939 ns, hold +0.148 / +0.113 / +0.056 ns (`func`), `shift` all positive, TNS 0 | `make flat-timing`, run B (20:09) |
 | Uncertainty, budgets | 0.26 / 0.6 ns setup, 50 ps hold; `fe_*` 5.5 ns, host 9 ns | in the SDCs of both levels | sign-off `sdc` of both levels |
 | Throughput | 4 timestamps a cycle | 4.0 | bench, `+test=workload` |
 | Dwell loop | at most 64 cycles | 59 cycles | bench, `+test=latency` |
-| Partition utilization | 52% | 50.4% routed (1,320 x 1,552 um); outline goal 1,300 x 1,530 um | sign-off 06:04 |
-| Top outline | about 2.5:1 | 5,540 x 2,216 um; goal 5,460 x 2,184 um | flow 07:09 |
-| Static IR drop | 1.5% per level (3% in all) | partition 0.13%, top 0.12% | sign-off 06:04, 07:10 |
-| DRC, LVS | clean | partition 0 and clean; top LVS clean, DRC not run | sign-off 06:04, 07:10 |
-| Power on the workload | | partition 33.9 mW, top 161.6 mW (135 mW in the memories) | sign-off 06:04, 07:10 |
-| Size (estimate) | partition 14,000, top 15,000 cells | 18,212 and 27,066 logic cells after synthesis; 23,073 and 43,291 placed | sign-off 06:04, 07:10 |
-| Coverage | 90% lines and branches | partition 99.4% / 98.2%, top 99.0% / 97.0% | sign-off 06:04, 07:10 |
-| Mutants | 26 of 30, 14 of 20 | partition 86.7% (80.0% by the top's bench alone) | sign-off 06:04 |
-| Scan | every chain flushes | 2 partition chains of 1,553, 11 top chains | `make scan-shift`, 07:10 |
+| Partition utilization | 52% | 50.44% routed (1,320 x 1,552 um); outline goal 1,300 x 1,530 um | sign-off A |
+| Partition clock against the top's | within 0.1 ns | registers +0.048 to +0.080 ns after the top's mean | `make targets`, run B |
+| Top outline | about 2.5:1 | 5,540 x 2,216 um; goal 5,460 x 2,184 um | run B |
+| Static IR drop | 1.5% per level (3% in all) | partition 0.116%, top 0.162% | sign-off A, B |
+| DRC, LVS | clean | partition 0 and clean; top LVS clean, DRC not ended | sign-off A, B |
+| Electrical | Liberty's limits | partition clean; top one register output at 308.9 fF against 300 fF | sign-off A, B |
+| Power on the workload | | partition 33.9 mW, top 164.3 mW (135.8 mW in the memories) | sign-off A, B |
+| Size (estimate) | partition 14,000, top 15,000 cells | 18,365 and 26,762 logic cells after synthesis; 23,177 and 43,717 placed | sign-off A, B |
+| Coverage | 90% lines and branches | partition 99.4% / 98.2%, top 99.0% / 97.0% | sign-off A (partition), CI run of `33d498c` (top) |
+| Mutants | 26 of 30, 14 of 20 | partition 86.7% (control 90%); top 90.0% (control 85%) | sign-off A (partition), CI run of `33d498c` (top); the top's `mutants` also passed in sign-off A |
+| Scan | every chain flushes | 2 partition chains, 11 top chains | `make scan-shift`, run B |
 
 ## Status
 
-RTL freeze: the RTL of commit `ab1eaf2` is frozen (doc/spec.rst, section Verification).
+RTL freeze: the RTL of commit `ab1eaf2` is frozen (doc/spec.rst, section Verification). The synthesis
+change of `2a28fa9` and `d62ce8e` keeps every RTL register as written; the RTL itself did not change.
 
 Closed:
 - Specification, interface, review table (R1 to R10, S1 to S5, F1 to F5), integration notes; reference model
   and generated cases; RTL of both levels; the self-checking bench and the partition bench.
 - The flow of both levels from synthesis to GDS: scan, clock trees, routing, antenna repair, fill, an ECO
-  stage on the routed database, GDS, abstracts and hand-off views (`make handoff`).
-- The partition signs off: SIGNOFF PASS, 28 checks, recorded in `runs/signoff.csv` (run of 06:04).
-- Own checks: four-state simulation, scan shift simulation, flat timing, targets, floorplan check, each with
-  a bad input that must fail.
+  stage on the routed database in rounds, GDS, abstracts and hand-off views (`make handoff`).
+- The partition signs off from a clean checkout: SIGNOFF PASS, 28 checks, recorded in `runs/signoff.csv`.
+- Top: `rtl` passes (every register paired, runs/07_rtl_pairing.rst), setup and hold pass at every corner
+  in both modes, `clocks`, `lvs`, `ir`, `power`, `routing`, `antenna`, `crossings`, `equiv`, `gatesim`,
+  `coverage` pass (run B).
+- Own checks on run B: flat timing, scan shift, four-state simulation pass; each own check has a bad input
+  that must fail.
 
 Open (rows in `signoff/pending`):
-- Top setup misses by 1.2 ps on one filter path; the ECO's sizing did not close it.
-- Top `rtl` check fails: 1,713 registers are not paired between the netlist and the RTL, so most next
-  states and resets are not proved. `equiv` (final against synthesized netlist) and `gatesim` on both
-  netlists pass. The cause is not found yet.
-- Top `drc` and `mutants` were not run on this layout, and no whole `make signoff` has finished: the clean
-  rebuild reached GDS and hand-off views, and its sign-off runs were stopped.
-- Partition utilization 50.4% against 52%; the placer leaves the south band of the partition to fill.
-- Partition mutants reach 80% by the top's bench alone, which a release counts.
+- Top `electrical`: `u_update_pipeline.peak_count_in[26]` drives 308.9 fF against 300 fF at the slow
+  corner. The ECO sizes drivers that its own extraction puts over a limit, and read this one below it.
+- Top `drc` has not ended in either run at the time of this commit, so the top is not signed off and
+  no top line stands in `runs/signoff.csv`.
+- Partition utilization 50.44% against 52% (`own:targets`); the placer leaves the south band of the
+  partition to fill.
+- Partition mutants reach 80% by the top's bench alone (run of 06:04), which a release counts.
 - The kit update ECO is not done.
 
 ## Build and test
