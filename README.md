@@ -11,6 +11,9 @@ out.
 
 ![Routed wadi_hist](runs/wadi_hist_final.png)
 
+The routed top and partition of run B (below), drawn by `make picture-wadi_hist` and
+`make picture-hist_channel` into `runs/wadi_hist_final.png` and `runs/hist_channel_final.png`.
+
 ## Targets and results
 
 Figures come from two runs of `make signoff` on 2026-12-22, listed in `runs/runs.rst` (records 07 and 08);
