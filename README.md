@@ -21,8 +21,9 @@ the RTL is that of the freeze, `ab1eaf2`, in both.
 
 - Run A, commit `33d498c`, from a clean checkout with an empty `build/` (started 18:04): both levels from
   synthesis to GDS and both sign-offs. The partition signed off (SIGNOFF PASS, 28 checks, 18:19 layout).
-  The top's sign-off failed `electrical` and `clocks` (one pin each) and two pending rows that no longer
-  had a miss; its `drc` had not ended at the time of this commit.
+  The top's sign-off (19:18 layout) failed `electrical` and `clocks` (one pin each) and two pending rows
+  that no longer had a miss (`rtl` and setup now pass); its `drc` passed with 0 violations (72 minutes),
+  and `mutants` passed.
 - Run B, flow of commit `3589c53` (ECO with sink buffers and a closing sizing round), in a checkout that
   took run A's databases and reran each level from its ECO stage: the partition came out the same, and
   the top's sign-off (from 20:08) failed only `electrical`, on one pin; its `drc` and `mutants` had not
@@ -42,7 +43,7 @@ the RTL is that of the freeze, `ab1eaf2`, in both.
 | Partition clock against the top's | within 0.1 ns | registers +0.048 to +0.080 ns after the top's mean | `make targets`, run B |
 | Top outline | about 2.5:1 | 5,540 x 2,216 um; goal 5,460 x 2,184 um | run B |
 | Static IR drop | 1.5% per level (3% in all) | partition 0.116%, top 0.162% | sign-off A, B |
-| DRC, LVS | clean | partition 0 and clean; top LVS clean, DRC not ended | sign-off A, B |
+| DRC, LVS | clean | partition 0 and clean; top 0 and clean | sign-off A (DRC), A and B (LVS) |
 | Electrical | Liberty's limits | partition clean; top one register output at 308.9 fF against 300 fF | sign-off A, B |
 | Power on the workload | | partition 33.9 mW, top 164.3 mW (135.8 mW in the memories) | sign-off A, B |
 | Size (estimate) | partition 14,000, top 15,000 cells | 18,365 and 26,762 logic cells after synthesis; 23,177 and 43,717 placed | sign-off A, B |
@@ -70,8 +71,9 @@ Closed:
 Open (rows in `signoff/pending`):
 - Top `electrical`: `u_update_pipeline.peak_count_in[26]` drives 308.9 fF against 300 fF at the slow
   corner. The ECO sizes drivers that its own extraction puts over a limit, and read this one below it.
-- Top `drc` has not ended in either run at the time of this commit, so the top is not signed off and
-  no top line stands in `runs/signoff.csv`.
+- The top is not signed off: run A failed `electrical` and `clocks`, and run B, which mends `clocks`,
+  fails `electrical` on one pin; run B's `drc` had not ended at the time of this commit (run A's layout
+  passed it), and no top line stands in `runs/signoff.csv`.
 - Partition utilization 50.44% against 52% (`own:targets`); the placer leaves the south band of the
   partition to fill.
 - Partition mutants reach 80% by the top's bench alone (run of 06:04), which a release counts.
