@@ -65,8 +65,10 @@ Closed:
 - Top: `rtl` passes (every register paired, runs/07_rtl_pairing.rst), setup and hold pass at every corner
   in both modes, `clocks`, `lvs`, `ir`, `power`, `routing`, `antenna`, `crossings`, `equiv`, `gatesim`,
   `coverage` pass (run B).
-- Own checks on run B: flat timing, scan shift, four-state simulation pass; each own check has a bad input
-  that must fail.
+- Own checks: in run A's `make signoff`, four-state, scan shift (13 chains), flat timing (six sessions,
+  func slow setup +0.029 ns, fast hold +0.056 ns) and the floorplan check pass, `targets` fails only on
+  utilization (listed), and each bad-input run fails as it must; on run B's top, flat timing, scan shift
+  and four-state pass as well.
 
 Open (rows in `signoff/pending`):
 - Top `electrical`: `u_update_pipeline.peak_count_in[26]` drives 308.9 fF against 300 fF at the slow
