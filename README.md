@@ -75,7 +75,7 @@ Open (rows in `signoff/pending`):
   corner. The ECO sizes drivers that its own extraction puts over a limit, and read this one below it.
 - The top is not signed off: run A failed `electrical` and `clocks`, and run B, which mends `clocks`,
   fails `electrical` on one pin; run B's `drc` had not ended at the time of this commit (run A's layout
-  passed it), and no top line stands in `runs/signoff.csv`.
+  passed it). `runs/signoff.csv` holds the figures that run A recorded for both levels.
 - Partition utilization 50.44% against 52% (`own:targets`); the placer leaves the south band of the
   partition to fill.
 - Partition mutants reach 80% by the top's bench alone (run of 06:04), which a release counts.
