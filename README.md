@@ -26,8 +26,8 @@ the RTL is that of the freeze, `ab1eaf2`, in both.
   and `mutants` passed.
 - Run B, flow of commit `3589c53` (ECO with sink buffers and a closing sizing round), in a checkout that
   took run A's databases and reran each level from its ECO stage: the partition came out the same, and
-  the top's sign-off (from 20:08) failed only `electrical`, on one pin; its `drc` and `mutants` had not
-  ended at the time of this commit. Top figures below are run B's; `signoff run --only` on its layout gave
+  the top's sign-off (20:08 to 21:24) failed only `electrical`, on one pin: 29 checks passed, `drc`
+  (0 violations) and `mutants` among them. Top figures below are run B's; `signoff run --only` on its layout gave
   the timing, power and IR figures (`build/signoff/top_figures`).
 
 | Target | Specification | Measured | Run |
@@ -74,8 +74,7 @@ Open (rows in `signoff/pending`):
 - Top `electrical`: `u_update_pipeline.peak_count_in[26]` drives 308.9 fF against 300 fF at the slow
   corner. The ECO sizes drivers that its own extraction puts over a limit, and read this one below it.
 - The top is not signed off: run A failed `electrical` and `clocks`, and run B, which mends `clocks`,
-  fails `electrical` on one pin; run B's `drc` had not ended at the time of this commit (run A's layout
-  passed it). `runs/signoff.csv` holds the figures that run A recorded for both levels.
+  fails only `electrical`, on one pin (29 checks passed, `drc` among them). `runs/signoff.csv` holds the figures that run A recorded for both levels.
 - Partition utilization 50.44% against 52% (`own:targets`); the placer leaves the south band of the
   partition to fill.
 - Partition mutants reach 80% by the top's bench alone (run of 06:04), which a release counts.
