@@ -128,10 +128,15 @@ proc over_limit_drivers {} {
     if {$slash < 0} {
       continue
     }
-    set inst [$block findInst [string map {\\ ""} [string range $pin_name 0 [expr {$slash - 1}]]]]
+    # The timer prints a name without the escapes that the database keeps before brackets that are
+    # not a bus index, as in u_update_pipeline.peak_count_in\[26\]$_DFF_P_: both spellings are tried.
+    set name [string map {\\ ""} [string range $pin_name 0 [expr {$slash - 1}]]]
+    set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-      puts "ECO: no instance for the pin $pin_name over its $section limit"
-      continue
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO: no instance for the pin $pin_name over its $section limit"
     }
     set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} {
