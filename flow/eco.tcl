@@ -13,6 +13,11 @@ set_placement_padding -global -left $place_padding -right $place_padding
 foreach corner $corners {
   read_spef -corner $corner $build/6_2_route_$corner.spef
 }
+# Without a source of estimates the repairs gave the nets that they made or changed no wires at all
+# (EST-0027, wire load models): a fanout buffer of the top's second round drove 0.275 pF with a
+# 0.87 ns edge that the repair never saw, and setup fell from +0.052 to -0.341 ns. Those nets are
+# now estimated from the placement; every other net keeps its extracted parasitics.
+est::set_parasitics_src placement
 
 # MISSES ON THE EXTRACTED ROUTES
 # The database is repaired when its extracted slack falls below these margins, which a level's
@@ -201,10 +206,18 @@ proc reach_sink_buffers {} {
   puts "distant clock sinks given a buffer beside them: $index"
 }
 
+# MOVES
+# A pin swap is valued on the wires that its net had before: on the top, a swap valued at +0.078 ns
+# read -0.048 ns once extracted, and the next round's swap left the path at -0.060 ns, as before
+# the first. The ECO's setup repair sizes and removes buffers but swaps no pins, and its hold
+# repair keeps the setup margin.
+set eco_setup_sequence [join [lsearch -all -inline -not -exact [split $setup_repair_sequence ,] swap] ,]
+
 # ROUNDS
 # A round repairs, routes the changed nets again and extracts. Its repairs see the wires of new and
 # changed nets only as estimates, so the next round starts from the fresh extraction while any
-# margin is still missed, up to the level's number of rounds.
+# margin is still missed, up to the level's number of rounds, and up to two rounds more while the
+# extracted setup or hold slack is below zero.
 if {![info exists eco_rounds]} {
   set eco_rounds 2
 }
@@ -224,7 +237,8 @@ set round_misses $before
 # A last round only sizes drivers, when the rounds leave a driver over its limit.
 set closing 0
 set closed 0
-while {($needed && $round < $eco_rounds) || $closing} {
+set more $needed
+while {$more || $closing} {
   incr round
   puts "ECO round $round from: $round_misses[expr {$closing ? ", sizing drivers only" : ""}]"
   # PINS BEFORE THE REPAIRS
@@ -281,9 +295,9 @@ while {($needed && $round < $eco_rounds) || $closing} {
   puts "drivers sized up: [size_up_drivers]"
   if {!$closing} {
     if {[dict get $round_misses setup] < $eco_setup_margin} {
-      repair_timing -setup -setup_margin $eco_setup_margin -sequence $setup_repair_sequence
+      repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_sequence
     }
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
   }
   detailed_placement
   check_placement -verbose -report_file_name $reports/6_3_check_placement.rpt
@@ -330,11 +344,15 @@ while {($needed && $round < $eco_rounds) || $closing} {
     close $handle
   }
   set round_misses [misses]
+  report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 3 -fields {slew cap fanout} > $reports/6_3_eco_round${round}_setup.txt
+  report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $reports/6_3_eco_round${round}_hold.txt
   set needed [expr {[dict get $round_misses setup] < $eco_setup_margin
     || [dict get $round_misses hold] < $eco_hold_margin
     || [dict get $round_misses electrical] + $violations + $markers > 0}]
+  set missed [expr {[dict get $round_misses setup] < 0 || [dict get $round_misses hold] < 0}]
+  set more [expr {!$closing && $needed && ($round < $eco_rounds || ($missed && $round < $eco_rounds + 2))}]
   set closing 0
-  if {!$closed && (!$needed || $round >= $eco_rounds) && [llength [over_limit_drivers]]} {
+  if {!$closed && !$more && [llength [over_limit_drivers]]} {
     set closing 1
     set closed 1
   }
