@@ -46,5 +46,6 @@ Run B: the flow of commit ``3589c53`` (ECO with a buffer beside each such regist
 round), rerun from each level's ECO stage on run A's databases. The partition came out as in run A. The
 ECO put 8 registers' buffers beside them; the top's sign-off from 20:08 passed ``clocks``, ``slack``
 (setup +0.050 / +1.529 / +1.972 ns, hold +0.131 / +0.098 / +0.060 ns), ``rtl``, ``lvs`` and ``ir``,
-and failed ``electrical`` on the same pin at 308.9 fF: the ECO's own extraction read that net below its
-limit, so the sizing step did not take it.
+and failed ``electrical`` on the same pin at 308.9 fF. The sizing step did not take it: it found no
+instance under the name that the timer prints (record 10; this record first put the miss down to the
+extraction, which was wrong).
