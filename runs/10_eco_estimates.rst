@@ -75,3 +75,50 @@ Antennas across the partition edge
 The kit's antenna deck, made stricter so that a diode counts only on its own net (the change that the
 sign-off command's guide gives for IHP), ran on run B's top GDS in 20 minutes: no violation in any of its
 rules (Ant.a to Ant.i). This is a probe, not one of the project's checks; it was not run on a bad input.
+
+Run C: ``make signoff`` from a clean checkout of ``17049bc``
+-------------------------------------------------------------
+
+A fresh clone with an empty ``build/``, 23:39 to 02:07, four threads. The partition came out as in run A
+(the same figures throughout). The top's ECO took the two rounds of the last trial above (round 1 from
+setup -0.012 / hold -0.023 ns with 13 electrical misses in the flow's count; after round 2 +0.125 /
++0.061 ns, none).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup slow / typ / fast (ns, ``func``)
+     - Hold slow / typ / fast (ns, ``func``)
+     - ``shift`` setup / hold, slow / typ / fast (ns)
+   * - ``hist_channel``
+     - SIGNOFF PASS, 28 checks
+     - +0.797 / +1.844 / +2.075
+     - +0.158 / +0.114 / +0.063
+     - +15.482 / +17.061 / +17.683; +0.158 / +0.114 / +0.063
+   * - ``wadi_hist``
+     - SIGNOFF PASS, 30 checks
+     - +0.125 / +1.471 / +1.919
+     - +0.132 / +0.098 / +0.061
+     - +5.019 / +6.479 / +7.260; +0.132 / +0.098 / +0.042
+
+TNS is 0 in every mode and corner at both levels. The top's ``drc`` found 0 violations in 4,538 s, ``lvs``
+was clean, ``electrical`` and ``clocks`` passed, ``mutants`` reached 90% (control 85%), coverage 99.0% of
+lines and 97.0% of branches, IR drop 0.162% (partition 0.116%), power 164.3 mW (partition 33.9 mW).
+``--record`` wrote both levels' figures to ``runs/signoff.csv``.
+
+Own checks: four-state, scan shift (13 chains), flat timing (six sessions; ``func`` setup +0.125 /
++1.425 / +1.881 ns, hold +0.149 / +0.114 / +0.057 ns; ``shift`` setup +5.019 / +6.479 / +7.260 ns, hold
++0.149 / +0.096 / +0.043 ns; TNS 0), the floorplan check and every bad-input run pass. ``targets`` failed
+3 of 12 checks: partition utilization 50.44% against 52%, and ``u_channel3``'s registers took the clock
+0.227 ns before the top's mean (its port registers 0.230 ns), against the 0.1 ns allowance; channels 0 to
+2 were at -0.026, +0.079 and +0.049 ns. IR split 0.116% + 0.162% = 0.278%, within 3%.
+
+The ECO had put one ``sg13g2_buf_8`` in front of ``u_channel3/clk`` (0.318 ns early before it) and judged
+the pin 0.038 ns late after it. That judgement ran on estimated wires: the buffer's input net runs from
+its clock-tree leaf about 970 um away (855 um across, 117 um up). The flow's own extraction of the final
+top reads the pins at -0.000, -0.087, -0.060 and +0.201 ns early, close to the flat timing. In runs A and
+B (``33d498c``, ``3589c53``), whose repairs had no estimates, the same step left all four channels +0.047
+to +0.080 ns late. The pins are set in the ECO's first round only; setting them again in each round from
+its fresh extraction is the next change, and is not yet run through ``make signoff``.

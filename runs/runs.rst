@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow (``make <stage>-<level>``) or a trial in a scratch copy, with the figures
 from its summary report. WNS and TNS are setup at the slow corner with 5% derates and 0.26 ns
 uncertainty; "GR" is the timing estimate after global routing. Hold is at the fast corner. DRC is the
-detailed router's violation count. Area is standard-cell area. Dates are 2026-12-22. A record in this
+detailed router's violation count. Area is standard-cell area. Dates are 2026-12-22, and 2026-12-23 for the rows of run C from 00:22. A record in this
 folder covers the runs that decided something.
 
 .. list-table::
@@ -340,6 +340,76 @@ folder covers the runs that decided something.
      - 0
      - 791,011
      - 08
+   * - 20:06
+     - ``wadi_hist``
+     - ECO rerun on the route of 18:51, sink buffers and a closing sizing round (``3589c53``)
+     - +0.050
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 791,236
+     - 09
+   * - 22:14
+     - ``wadi_hist``
+     - ECO rerun on the route of 18:51 and final, instance names found (``e43497c``)
+     - -0.001
+     - -0.001
+     - +0.061
+     - 0
+     - 0
+     - 791,289
+     - 10
+   * - 23:20 trial
+     - ``wadi_hist``
+     - ECO on the route of 18:51, placement estimates
+     - -0.060
+     - -0.060
+     - +0.061
+     - 0
+     - 0
+     - 791,913
+     - 10
+   * - 23:37 trial
+     - ``wadi_hist``
+     - ECO on the route of 18:51, placement estimates, no pin swaps
+     - +0.125
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 791,799
+     - 10
+   * - 23:52 (run C)
+     - ``hist_channel``
+     - final (``17049bc``, clean checkout; signed off)
+     - +0.797
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 401,775
+     - 10
+   * - 00:22 (run C)
+     - ``wadi_hist``
+     - detailed route (``17049bc``, clean checkout)
+     - -0.012
+     - -0.013
+     - -0.023
+     - 0
+     - 0
+     - 789,168
+     - 10
+   * - 00:42 (run C)
+     - ``wadi_hist``
+     - ECO in two rounds and final (``17049bc``, clean checkout; signed off)
+     - +0.125
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 791,799
+     - 10
 
 The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's
 reciprocal stage; every other row ran the committed RTL of its time. From 15:46 on, runs ran on a new

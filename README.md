@@ -11,45 +11,43 @@ out.
 
 ![Routed wadi_hist](runs/wadi_hist_final.png)
 
-The routed top and partition of run B (below), drawn by `make picture-wadi_hist` and
+The routed top and partition of run C (below), drawn by `make picture-wadi_hist` and
 `make picture-hist_channel` into `runs/wadi_hist_final.png` and `runs/hist_channel_final.png`.
 
 ## Targets and results
 
-Figures come from two runs of `make signoff` on 2026-12-22, listed in `runs/runs.rst` (records 07 and 08);
-the RTL is that of the freeze, `ab1eaf2`, in both.
+Figures come from run C: one `make signoff` from a clean checkout of commit `17049bc` with an empty
+`build/`, from 2026-12-22 23:39 to 2026-12-23 02:07 (records `runs/10_eco_estimates.rst` and
+`runs/runs.rst`). It rebuilt both levels from synthesis to GDS, ran `signoff run` on each in both modes
+at the slow, typical and fast corners, wrote the hand-off views and ran the project's own checks. The
+RTL is that of the freeze, `ab1eaf2`. `runs/signoff.csv` holds the figures that run C recorded.
 
-- Run A, commit `33d498c`, from a clean checkout with an empty `build/` (started 18:04): both levels from
-  synthesis to GDS and both sign-offs. The partition signed off (SIGNOFF PASS, 28 checks, 18:19 layout).
-  The top's sign-off (19:18 layout) failed `electrical` and `clocks` (one pin each) and two pending rows
-  that no longer had a miss (`rtl` and setup now pass); its `drc` passed with 0 violations (72 minutes),
-  and `mutants` passed.
-- Run B, flow of commit `3589c53` (ECO with sink buffers and a closing sizing round), in a checkout that
-  took run A's databases and reran each level from its ECO stage: the partition came out the same, and
-  the top's sign-off (20:08 to 21:24) failed only `electrical`, on one pin: 29 checks passed, `drc`
-  (0 violations) and `mutants` among them. Top figures below are run B's; `signoff run --only` on its layout gave
-  the timing, power and IR figures (`build/signoff/top_figures`).
+- `hist_channel`: SIGNOFF PASS, 28 checks.
+- `wadi_hist`: SIGNOFF PASS, 30 checks, `drc` among them (0 violations in 4,538 s).
+- Own checks: four-state, scan shift, flat timing, the floorplan check and every bad-input run pass;
+  `targets` fails on partition utilization and on the clock arrival of one partition copy (both listed
+  in `signoff/pending`).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured (run C) | Check |
 |---|---|---|---|
-| Core clock, slow corner | 8.51 ns (117.5 MHz) | setup slack partition +0.797 ns, top +0.050 ns (`func`) | sign-off A (partition), B (top) |
-| Setup, typical / fast | >= 0 | partition +1.844 / +2.075 ns, top +1.529 / +1.972 ns | sign-off A, B |
-| Hold, slow / typical / fast | >= 0 | partition +0.158 / +0.114 / +0.063 ns, top +0.131 / +0.098 / +0.060 ns (`func`); `shift` fast +0.063 and +0.041 ns | sign-off A, B |
-| Flat timing across both levels | >= 0 | setup +0.031 / +1.491 / +1.939 ns, hold +0.148 / +0.113 / +0.056 ns (`func`), `shift` all positive, TNS 0 | `make flat-timing`, run B (20:09) |
-| Uncertainty, budgets | 0.26 / 0.6 ns setup, 50 ps hold; `fe_*` 5.5 ns, host 9 ns | in the SDCs of both levels | sign-off `sdc` of both levels |
+| Core clock, slow corner | 8.51 ns (117.5 MHz) | setup slack partition +0.797 ns, top +0.125 ns (`func`) | `signoff` slack |
+| Setup, typical / fast | >= 0 | partition +1.844 / +2.075 ns, top +1.471 / +1.919 ns | `signoff` slack |
+| Hold, slow / typical / fast | >= 0 | partition +0.158 / +0.114 / +0.063 ns, top +0.132 / +0.098 / +0.061 ns (`func`); `shift` fast +0.063 and +0.042 ns; TNS 0 everywhere | `signoff` slack |
+| Flat timing across both levels | >= 0 | setup +0.125 / +1.425 / +1.881 ns, hold +0.149 / +0.114 / +0.057 ns (`func`), `shift` all positive, TNS 0 | `make flat-timing` |
+| Uncertainty, budgets | 0.26 / 0.6 ns setup, 50 ps hold; `fe_*` 5.5 ns, host 9 ns | in the SDCs of both levels | `signoff` sdc |
 | Throughput | 4 timestamps a cycle | 4.0 | bench, `+test=workload` |
 | Dwell loop | at most 64 cycles | 59 cycles | bench, `+test=latency` |
-| Partition utilization | 52% | 50.44% routed (1,320 x 1,552 um); outline goal 1,300 x 1,530 um | sign-off A |
-| Partition clock against the top's | within 0.1 ns | registers +0.048 to +0.080 ns after the top's mean | `make targets`, run B |
-| Top outline | about 2.5:1 | 5,540 x 2,216 um; goal 5,460 x 2,184 um | run B |
-| Static IR drop | 1.5% per level (3% in all) | partition 0.116%, top 0.162% | sign-off A, B |
-| DRC, LVS | clean | partition 0 and clean; top 0 and clean | sign-off A (DRC), A and B (LVS) |
-| Electrical | Liberty's limits | partition clean; top one register output at 308.9 fF against 300 fF | sign-off A, B |
-| Power on the workload | | partition 33.9 mW, top 164.3 mW (135.8 mW in the memories) | sign-off A, B |
-| Size (estimate) | partition 14,000, top 15,000 cells | 18,365 and 26,762 logic cells after synthesis; 23,177 and 43,717 placed | sign-off A, B |
-| Coverage | 90% lines and branches | partition 99.4% / 98.2%, top 99.0% / 97.0% | sign-off A (partition), CI run of `33d498c` (top) |
-| Mutants | 26 of 30, 14 of 20 | partition 86.7% (control 90%); top 90.0% (control 85%) | sign-off A (partition), CI run of `33d498c` (top); the top's `mutants` also passed in sign-off A |
-| Scan | every chain flushes | 2 partition chains, 11 top chains | `make scan-shift`, run B |
+| Partition utilization | 52% | 50.44% routed (1,320 x 1,552 um); outline goal 1,300 x 1,530 um | `make targets` (miss) |
+| Partition clock against the top's | within 0.1 ns | channels 0 to 2 at -0.026, +0.079, +0.049 ns; channel 3 at -0.227 ns | `make targets` (miss) |
+| Top outline | about 2.5:1 | 5,540 x 2,216 um; goal 5,460 x 2,184 um | `make targets` |
+| Static IR drop | 1.5% per level (3% in all) | partition 0.116%, top 0.162%, 0.278% in all | `signoff` ir, `make targets` |
+| DRC, LVS | clean | partition 0 and clean; top 0 and clean | `signoff` drc, lvs |
+| Electrical | Liberty's limits | clean at both levels | `signoff` electrical |
+| Power on the workload | | partition 33.9 mW, top 164.3 mW (135.8 mW in the memories) | `signoff` power |
+| Size (estimate) | partition 14,000, top 15,000 cells | 18,365 and 26,762 logic cells after synthesis; 23,177 and 43,730 placed | `signoff` size |
+| Coverage | 90% lines and branches | partition 99.4% / 98.2%, top 99.0% / 97.0% | `signoff` coverage; in CI |
+| Mutants | 26 of 30, 14 of 20 | partition 86.7% (control 90%); top 90.0% (control 85%) | `signoff` mutants; in CI |
+| Scan | every chain flushes | 2 partition chains, 11 top chains | `make scan-shift` |
 
 ## Status
 
@@ -61,22 +59,19 @@ Closed:
   and generated cases; RTL of both levels; the self-checking bench and the partition bench.
 - The flow of both levels from synthesis to GDS: scan, clock trees, routing, antenna repair, fill, an ECO
   stage on the routed database in rounds, GDS, abstracts and hand-off views (`make handoff`).
-- The partition signs off from a clean checkout: SIGNOFF PASS, 28 checks, recorded in `runs/signoff.csv`.
-- Top: `rtl` passes (every register paired, runs/07_rtl_pairing.rst), setup and hold pass at every corner
-  in both modes, `clocks`, `lvs`, `ir`, `power`, `routing`, `antenna`, `crossings`, `equiv`, `gatesim`,
-  `coverage` pass (run B).
-- Own checks: in run A's `make signoff`, four-state, scan shift (13 chains), flat timing (six sessions,
-  func slow setup +0.029 ns, fast hold +0.056 ns) and the floorplan check pass, `targets` fails only on
-  utilization (listed), and each bad-input run fails as it must; on run B's top, flat timing, scan shift
-  and four-state pass as well.
+- Both levels sign off from a clean checkout (run C): SIGNOFF PASS for `hist_channel` (28 checks) and
+  `wadi_hist` (30 checks), recorded in `runs/signoff.csv`.
+- Own checks of run C: four-state, scan shift (13 chains), flat timing (six sessions) and the floorplan
+  check pass, and each bad-input run fails as it must.
 
-Open (rows in `signoff/pending`):
-- Top `electrical`: `u_update_pipeline.peak_count_in[26]` drives 308.9 fF against 300 fF at the slow
-  corner. The ECO sizes drivers that its own extraction puts over a limit, and read this one below it.
-- The top is not signed off: run A failed `electrical` and `clocks`, and run B, which mends `clocks`,
-  fails only `electrical`, on one pin (29 checks passed, `drc` among them). `runs/signoff.csv` holds the figures that run A recorded for both levels.
-- Partition utilization 50.44% against 52% (`own:targets`); the placer leaves the south band of the
-  partition to fill.
+Open:
+- The design as a whole is not signed off: `targets` fails (row `own:targets` in `signoff/pending`).
+  - Partition utilization 50.44% against 52%; the outline goal of doc/spec.rst (1,300 x 1,530 um) gives
+    51.9% and is not yet applied.
+  - `u_channel3`'s registers take the clock 0.227 ns before the top's registers (allowance 0.1 ns). The
+    top's ECO sets the partitions' clock pins in its first round, on estimated wires, and read that pin
+    0.038 ns late where its extraction reads it 0.201 ns early; the pins are to be set again in each
+    round from the fresh extraction (runs/10_eco_estimates.rst). Flat timing passes with it.
 - Partition mutants reach 80% by the top's bench alone (run of 06:04), which a release counts.
 - The kit update ECO is not done.
 
