@@ -238,6 +238,7 @@ set round_misses $before
 set closing 0
 set closed 0
 set more $needed
+set round_offsets $offsets_before
 while {$more || $closing} {
   incr round
   puts "ECO round $round from: $round_misses[expr {$closing ? ", sizing drivers only" : ""}]"
@@ -255,21 +256,22 @@ while {$more || $closing} {
   global_route -start_incremental
 
   # Each buffer is kept only if it leaves the pin closer to its target than before. The pin takes
-  # 0.15 pF, so a drive-8 buffer adds about 90 ps at the slow corner. Pins are set in the first
-  # round only.
+  # 0.15 pF, so a drive-8 buffer adds about 90 ps at the slow corner. A buffer is judged on estimated
+  # wires, which put a pin of the top 0.24 ns later than its extraction did, so every round sets the
+  # pins again from its fresh extraction.
   set pin_buffers 0
   if {$round == 1} {
     reach_sink_buffers
   }
-  if {$round == 1} {
-    dict for {name early} $offsets_before {
+  if {!$closing} {
+    dict for {name early} $round_offsets {
       set clock_iterm [[$block findInst $name] findITerm clk]
       set pin_box [$clock_iterm getBBox]
       set dbu [$block getDbUnitsPerMicron]
       set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
       while {$early > $pin_tolerance} {
         insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name/clk] -location $location \
-          -buffer_name clkbuf_pin_$pin_buffers -net_name clknet_pin_$pin_buffers
+          -buffer_name clkbuf_pin_${round}_$pin_buffers -net_name clknet_pin_${round}_$pin_buffers
         [$clock_iterm getNet] setSigType CLOCK
         # The tool appends a number to the names, so the buffer is found as the pin's driver.
         set buffer [[[$clock_iterm getNet] getFirstOutput] getInst]
@@ -346,9 +348,17 @@ while {$more || $closing} {
   set round_misses [misses]
   report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 3 -fields {slew cap fanout} > $reports/6_3_eco_round${round}_setup.txt
   report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $reports/6_3_eco_round${round}_hold.txt
+  set round_offsets [partition_clock_offsets]
+  set early_pins 0
+  dict for {name early} $round_offsets {
+    puts "$name: clk pin [format %.3f $early] ns early after round $round"
+    if {$early > $pin_tolerance} {
+      incr early_pins
+    }
+  }
   set needed [expr {[dict get $round_misses setup] < $eco_setup_margin
     || [dict get $round_misses hold] < $eco_hold_margin
-    || [dict get $round_misses electrical] + $violations + $markers > 0}]
+    || [dict get $round_misses electrical] + $violations + $markers + $early_pins > 0}]
   set missed [expr {[dict get $round_misses setup] < 0 || [dict get $round_misses hold] < 0}]
   set more [expr {!$closing && $needed && ($round < $eco_rounds || ($missed && $round < $eco_rounds + 2))}]
   set closing 0
