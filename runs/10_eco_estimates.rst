@@ -120,5 +120,14 @@ the pin 0.038 ns late after it. That judgement ran on estimated wires: the buffe
 its clock-tree leaf about 970 um away (855 um across, 117 um up). The flow's own extraction of the final
 top reads the pins at -0.000, -0.087, -0.060 and +0.201 ns early, close to the flat timing. In runs A and
 B (``33d498c``, ``3589c53``), whose repairs had no estimates, the same step left all four channels +0.047
-to +0.080 ns late. The pins are set in the ECO's first round only; setting them again in each round from
-its fresh extraction is the next change, and is not yet run through ``make signoff``.
+to +0.080 ns late. The pins were set in the ECO's first round only.
+
+Pins set in every round (trial, 02:12 to 02:31)
+-----------------------------------------------
+
+Commit ``648292d`` reads the partitions' clock pins on each round's fresh extraction, buffers a pin still
+more than 50 ps early, and counts such a pin as a reason for another round. Its ECO on run C's routed top
+(``6_2_route.odb`` of 00:22) read ``u_channel3`` 0.201 ns early after round 1, put a second buffer in
+front of it, and ended after round 2 with the pins at -0.000, -0.087, -0.060 and +0.012 ns early on the
+flow's extraction, setup +0.122 ns, hold +0.061 ns and no electrical miss. Neither ``signoff run`` nor
+the flat timing has been run on it.

@@ -410,6 +410,16 @@ folder covers the runs that decided something.
      - 0
      - 791,799
      - 10
+   * - 02:31 trial
+     - ``wadi_hist``
+     - ECO on run C's route of 00:22, clock pins set in every round (``648292d``)
+     - +0.122
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 791,846
+     - 10
 
 The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's
 reciprocal stage; every other row ran the committed RTL of its time. From 15:46 on, runs ran on a new

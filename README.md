@@ -20,7 +20,9 @@ Figures come from run C: one `make signoff` from a clean checkout of commit `170
 `build/`, from 2026-12-22 23:39 to 2026-12-23 02:07 (records `runs/10_eco_estimates.rst` and
 `runs/runs.rst`). It rebuilt both levels from synthesis to GDS, ran `signoff run` on each in both modes
 at the slow, typical and fast corners, wrote the hand-off views and ran the project's own checks. The
-RTL is that of the freeze, `ab1eaf2`. `runs/signoff.csv` holds the figures that run C recorded.
+RTL is that of the freeze, `ab1eaf2`. `runs/signoff.csv` holds the figures that run C recorded. The
+flow has changed once since, in the top's ECO (`648292d`, below); that change has been tried only on run
+C's routed top.
 
 - `hist_channel`: SIGNOFF PASS, 28 checks.
 - `wadi_hist`: SIGNOFF PASS, 30 checks, `drc` among them (0 violations in 4,538 s).
@@ -69,9 +71,12 @@ Open:
   - Partition utilization 50.44% against 52%; the outline goal of doc/spec.rst (1,300 x 1,530 um) gives
     51.9% and is not yet applied.
   - `u_channel3`'s registers take the clock 0.227 ns before the top's registers (allowance 0.1 ns). The
-    top's ECO sets the partitions' clock pins in its first round, on estimated wires, and read that pin
-    0.038 ns late where its extraction reads it 0.201 ns early; the pins are to be set again in each
-    round from the fresh extraction (runs/10_eco_estimates.rst). Flat timing passes with it.
+    top's ECO of run C set the partitions' clock pins in its first round only, on estimated wires, and
+    read that pin 0.038 ns late where its extraction reads it 0.201 ns early. Flat timing passes with it.
+    Commit `648292d` sets the pins again in every round from the fresh extraction: a trial of it on run
+    C's routed top left the pins -0.000, -0.087, -0.060 and +0.012 ns early on the flow's extraction,
+    with setup +0.122 ns and hold +0.061 ns. It has not yet been through `make signoff`, so the miss
+    stays listed (runs/10_eco_estimates.rst).
 - Partition mutants reach 80% by the top's bench alone (run of 06:04), which a release counts.
 - The kit update ECO is not done.
 
