@@ -129,5 +129,14 @@ Commit ``648292d`` reads the partitions' clock pins on each round's fresh extrac
 more than 50 ps early, and counts such a pin as a reason for another round. Its ECO on run C's routed top
 (``6_2_route.odb`` of 00:22) read ``u_channel3`` 0.201 ns early after round 1, put a second buffer in
 front of it, and ended after round 2 with the pins at -0.000, -0.087, -0.060 and +0.012 ns early on the
-flow's extraction, setup +0.122 ns, hold +0.061 ns and no electrical miss. Neither ``signoff run`` nor
-the flat timing has been run on it.
+flow's extraction, setup +0.122 ns, hold +0.061 ns and no electrical miss.
+
+The same ECO then ran in the working checkout (``make final-wadi_hist`` on the same route, 02:31 to
+02:52) and gave the same figures. On its final top:
+
+- ``signoff run --only slack,electrical,clocks`` (own ``--out``): all three pass, setup +0.122 ns and hold
+  +0.042 ns at worst. The other checks, ``drc`` and ``lvs`` among them, were not run on this layout.
+- ``make flat-timing``: PASS in all six sessions; ``func`` setup +0.122 / +1.514 / +1.944 ns, hold +0.149 /
+  +0.114 / +0.057 ns; ``shift`` setup +5.019 / +6.479 / +7.260 ns, hold +0.149 / +0.114 / +0.057 ns.
+- ``make targets`` (IR figures from run C's reports): channels at -0.026, +0.079, +0.049 and -0.038 ns
+  from the top's mean, all within 0.1 ns; it fails only on partition utilization (1 of 12 checks).

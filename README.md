@@ -75,8 +75,10 @@ Open:
     read that pin 0.038 ns late where its extraction reads it 0.201 ns early. Flat timing passes with it.
     Commit `648292d` sets the pins again in every round from the fresh extraction: a trial of it on run
     C's routed top left the pins -0.000, -0.087, -0.060 and +0.012 ns early on the flow's extraction,
-    with setup +0.122 ns and hold +0.061 ns. It has not yet been through `make signoff`, so the miss
-    stays listed (runs/10_eco_estimates.rst).
+    with setup +0.122 ns and hold +0.061 ns. On that trial's final top, `signoff run --only
+    slack,electrical,clocks` passed (setup +0.122 ns, hold +0.042 ns), flat timing passed, and `make
+    targets` put channel 3 at -0.038 ns, failing only on utilization. It has not yet been through a whole
+    `make signoff`, so the miss stays listed (runs/10_eco_estimates.rst).
 - Partition mutants reach 80% by the top's bench alone (run of 06:04), which a release counts.
 - The kit update ECO is not done.
 
