@@ -73,3 +73,7 @@ min = 4.0
 [[goal]]
 figure = "bench_dwell_latency_cycles"
 max = 64
+
+[[goal]]
+figure = "die_area_um2"
+max = 11930000
