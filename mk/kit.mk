@@ -19,7 +19,7 @@ kit_settings := $(foreach level,$(LEVELS),flow/settings/$(level).tcl)
 # Arguments: banned patterns, rules, setRC.tcl, output folder.
 kit_update_run = $(PYTHON) scripts/kit_update.py --liberty $(kit_liberty) --lef $(kit_lef) --tech-lef $(kit_tech_lef) \
   --set-rc $(3) --rules $(2) --settings $(kit_settings) --banned $(foreach pattern,$(1),'$(pattern)') \
-  --layers $(KIT_LAYERS) --scale $(KIT_CAPACITANCE_SCALE) --out $(4)
+  --layers $(KIT_LAYERS) --scale $(KIT_CAPACITANCE_SCALE) --corner-scales flow/rc.tcl --out $(4)
 
 .PHONY: kit-update kit-update-bad
 
@@ -29,13 +29,14 @@ kit-update: $(KIT_OUT)/cells.tcl
 # the update like a change of the kit's files.
 $(KIT_OUT)/kit_update.stamp: FORCE
 	@$(STAMP) $@ scripts/kit_update.py $(kit_liberty) $(kit_lef) $(kit_tech_lef) $(KIT_RULES) $(KIT_SET_RC) \
-	  $(kit_settings) $(foreach pattern,$(KIT_BANNED),'banned=$(pattern)') 'layers=$(KIT_LAYERS)' \
+	  $(kit_settings) flow/rc.tcl $(foreach pattern,$(KIT_BANNED),'banned=$(pattern)') 'layers=$(KIT_LAYERS)' \
 	  'scale=$(KIT_CAPACITANCE_SCALE)'
 
 $(KIT_OUT)/cells.tcl: $(KIT_OUT)/kit_update.stamp
 	$(call kit_update_run,$(KIT_BANNED),$(KIT_RULES),$(KIT_SET_RC),$(KIT_OUT)) | tee $(KIT_OUT)/kit_update.log
 
-$(KIT_OUT)/banned_cells.txt $(KIT_OUT)/setRC.tcl $(KIT_OUT)/rcx_patterns.rules: $(KIT_OUT)/cells.tcl ;
+$(KIT_OUT)/banned_cells.txt $(KIT_OUT)/setRC.tcl $(KIT_OUT)/rcx_patterns.rules \
+  $(foreach corner,$(CORNERS),$(KIT_OUT)/rcx_patterns_$(corner).rules): $(KIT_OUT)/cells.tcl ;
 
 # Three bad inputs must each fail: a pattern that matches no cell, extraction rules without
 # Metal5's tables, and a setRC.tcl without Metal3.

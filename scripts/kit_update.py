@@ -17,6 +17,7 @@ parser.add_argument("--settings", nargs="+", required=True)
 parser.add_argument("--banned", nargs="+", required=True)
 parser.add_argument("--layers", nargs="+", required=True)
 parser.add_argument("--scale", type=float, required=True)
+parser.add_argument("--corner-scales", required=True)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -33,8 +34,8 @@ def read(path):
         return handle.read()
 
 
-def scaled(value):
-    return f"{float(value) * args.scale:.6E}"
+def scaled(value, scale=None):
+    return f"{float(value) * (args.scale if scale is None else scale):.6E}"
 
 
 # CELLS OF THE KIT
@@ -189,6 +190,38 @@ for layer in args.layers:
     if not rows_scaled[layer]:
         fail(f"{args.rules} has no capacitance table of {layer} (Metal {layer_numbers[layer]})")
 
+# RULES BY CORNER
+# Sign-off takes a corner's own rules as given, so each corner gets the updated rules with every
+# capacitance scaled as the flow scales its corners' parasitics.
+corner_text = re.search(r"^array set capacitance_scale \{([^}]*)\}", read(args.corner_scales), re.M)
+if not corner_text:
+    fail(f"{args.corner_scales} sets no capacitance_scale by corner")
+corner_words = corner_text.group(1).split()
+corner_scales = dict(zip(corner_words[0::2], [float(word) for word in corner_words[1::2]]))
+if len(corner_words) % 2 or not corner_scales:
+    fail(f"{args.corner_scales} gives capacitance_scale as {corner_text.group(1)}")
+
+corner_rules = {corner: [] for corner in corner_scales}
+in_table = False
+resistance_table = False
+for line in rules_lines:
+    header = re.match(r"^Metal \d+ (RESOVER|OVERUNDER|OVER|UNDER|DIAGUNDER)\b", line)
+    if header:
+        resistance_table = header.group(1) == "RESOVER"
+    elif line.startswith("DIST count"):
+        in_table = True
+    elif line.startswith("END DIST"):
+        in_table = False
+    elif in_table and not resistance_table:
+        fields = line.split()
+        if len(fields) != 4:
+            fail(f"{args.rules} has a row of {len(fields)} fields, not 4: {line.strip()}")
+        for corner, scale in corner_scales.items():
+            corner_rules[corner].append(f"{fields[0]} {scaled(fields[1], scale)} {scaled(fields[2], scale)} {fields[3]}\n")
+        continue
+    for corner in corner_scales:
+        corner_rules[corner].append(line)
+
 # OUTPUT
 # Every file is written to a scratch folder first, so a failed run leaves the last good set.
 def tcl_list(cells):
@@ -224,6 +257,8 @@ outputs = {
     "setRC.tcl": "\n".join(rc_header + rc_lines) + "\n",
     "rcx_patterns.rules": "".join(rules_lines),
 }
+for corner in corner_scales:
+    outputs[f"rcx_patterns_{corner}.rules"] = "".join(corner_rules[corner])
 for name, text in outputs.items():
     with open(os.path.join(scratch, name), "w") as handle:
         handle.write(text)

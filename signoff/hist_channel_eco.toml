@@ -16,25 +16,26 @@ start = "build/hist_channel/6_final.odb"
 keep = ["outline", "pins", "pin_order", "ports"]
 
 # CORNERS ON THE UPDATED KIT
-# Every corner is extracted with the kit update's rules, Metal1 to Metal5 at 1.12 times the
-# platform's capacitance.
+# Each corner is extracted with its own rules from the kit update: Metal1 to Metal5 at 1.12 times
+# the platform's capacitance, then scaled by the flow's capacitance scale of that corner, because
+# sign-off takes a corner's own rules as given and scales them no further.
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"
 rc = "max"
-rcx = "build/kit_update/rcx_patterns.rules"
+rcx = "build/kit_update/rcx_patterns_slow.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
 role = "typical"
 rc = "nom"
-rcx = "build/kit_update/rcx_patterns.rules"
+rcx = "build/kit_update/rcx_patterns_typ.rules"
 
 [[corner]]
 name = "fast_1p32V_m40C"
 role = "fast"
 rc = "min"
-rcx = "build/kit_update/rcx_patterns.rules"
+rcx = "build/kit_update/rcx_patterns_fast.rules"
 
 # MODES
 [[mode]]
