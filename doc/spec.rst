@@ -291,6 +291,32 @@ A later kit release bans the delay cells, ``sg13g2_buf_1``, ``sg13g2_inv_1``, ``
 the current kit with setup slack held for the capacitance rise and room left in the rows for the
 replacement cells.
 
+``make kit-update`` applies the release to the installed kit. It finds the banned masters in the kit's
+Liberty and LEF by pattern, adds them to every don't-use list of the ECO, and writes the platform's
+estimation RC and extraction rules with the capacitance of Metal1 to Metal5 raised by 12%. Each
+corner's extraction rules are then scaled by the flow's corner scale, so the slow corner is extracted
+at 1.12 x 1.12 times the old nominal capacitance on Metal1 to Metal5, as sign-off took the frozen design
+at 1.12 times. Since the kit has XOR2 and XNOR2 only at drive 1, the updated library has no XOR cell.
+
+The ECO is held to its targets by ``make eco-targets``, which compares each level's ECO database with the
+frozen one:
+
+- no instance of a banned master;
+- the same die and core;
+- every macro (the memories, and at the top the four partitions) with the same name, master, origin and
+  orientation;
+- every pin with the same layer and shapes, at the partition and in the partition view that the top reads;
+- at least 85% of the frozen standard cells of unbanned masters with the same name, master, origin and
+  orientation.
+
+The 85% count takes every standard cell of the frozen database whose master is not banned, tie cells and
+antenna diodes included. Fill and decap are left out, because the flow removes fill and places it again
+around every change, so counting it would measure the filler step and not the layout. Diodes belong to the
+routed netlist like any other cell, and a diode that the ECO removes counts as changed. Cells that the ECO
+adds do not enter the count, and a replacement is a new instance even where it stands in the old one's
+place. The kit has no tap cells, and macros are held by their own target. In run C the partition has
+17,411 such cells and the top 33,581, so the ECO may change at most 2,611 and 5,037 of them.
+
 Verification
 ------------
 

@@ -420,6 +420,26 @@ folder covers the runs that decided something.
      - 0
      - 791,846
      - 10
+   * - 03:43 count
+     - ``hist_channel``
+     - run C's final database timed with the kit update's extraction (``fcba01a``)
+     - +0.787
+     - 0
+     - +0.061
+     -
+     -
+     - 401,775
+     - 12
+   * - 03:43 count
+     - ``wadi_hist``
+     - run C's final database timed with the kit update's extraction, partition views of run C (``fcba01a``)
+     - -0.403
+     - -13.571
+     - +0.062
+     -
+     -
+     - 791,799
+     - 12
 
 The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's
 reciprocal stage; every other row ran the committed RTL of its time. From 15:46 on, runs ran on a new
