@@ -182,6 +182,11 @@ def case_window():
     for g in range(8):
         tracks.append((0, 3, g, (200 + 8 * g) * cycle, 2 + g % 2, 0))
     tracks += [(0, 3, 20, 7 * cycle + 8, 2, 0), (0, 3, 21, 900 * cycle, 3, 0), (0, 3, 23, 1015 * cycle, 2, 0)]
+
+    # Two closes queue behind the scan of an earlier one, the lower gate first in lane 0 of channel 1
+    # and the higher gate first in lane 1 of channel 0, with no other gate of the lane waiting.
+    tracks += [(0, 1, 4, 505 * cycle, 3, 0), (0, 1, 12, 510 * cycle, 3, 0),
+               (0, 0, 22, 400 * cycle, 2, 0), (0, 0, 21, 405 * cycle, 2, 0), (0, 0, 16, 410 * cycle, 2, 0)]
     load_tracks(m, tracks, 0xFFFF)
     for c in range(CHANNELS):
         enable(m, c)
