@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 YOSYS ?= yosys
 OPENROAD ?= openroad
-THREADS ?= 4
+THREADS ?= 8
 
 DESIGN_JSON ?= design.json
 PARTITION_JSON ?= designs/hist_channel.json

@@ -4,10 +4,14 @@ set synth_blackboxes {}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # FLOORPLAN
-# The core is inset by 20 sites east and west and by three rows south, so that its edges fall
-# on the site and row grid.
-set die_area {0 0 1320 1552}
-set core_area {9.6 11.34 1310.4 1542.24}
+# The core is inset by 20 sites east and west, by three rows south and by at least 9.7 um north,
+# so that its edges fall on the site and row grid.
+set die_width 1300
+set die_height 1530
+set die_area [list 0 0 $die_width $die_height]
+set core_sites [expr {int(($die_width - 19.2) / 0.48 + 1e-6)}]
+set core_rows [expr {int(($die_height - 11.34 - 9.7) / 3.78 + 1e-6)}]
+set core_area [list 9.6 11.34 [format %.2f [expr {9.6 + $core_sites * 0.48}]] [format %.2f [expr {11.34 + $core_rows * 3.78}]]]
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 
@@ -21,6 +25,7 @@ set unconstrained_allowed {}
 # 0 to 15 (memories 0 and 2) and the south pair those of gates 16 and up. Each channel then
 # serves one peak lane, and only the accumulator joins the two channels.
 set macro_halo 4.0
+set hist_ram_width 685.49
 set block_grid_x 0.48
 set block_grid_y 0.42
 set macro_groups [list \
@@ -34,10 +39,10 @@ set pin_layer_horizontal Metal3
 set pin_length 1.0
 set pin_pitch_x 0.48
 set pin_pitch_y 0.42
-set pin_groups {
-  {south spread {fe_ts fe_ts_valid shot fe_win_en} 460 860}
-  {north spread {gate_* close_* clk rst_n peak_* cfg_* scan_* test_mode} 710 1300}
-}
+set pin_groups [list \
+  [list south spread {fe_ts fe_ts_valid shot fe_win_en} [expr {$die_width / 2 - 200}] [expr {$die_width / 2 + 200}]] \
+  [list north spread {gate_* close_* clk rst_n peak_* cfg_* scan_* test_mode} \
+    [expr {[lindex $core_area 0] + $hist_ram_width + 15}] [expr {$die_width - 20}]]]
 
 # SCAN
 set scan_enable_port scan_en
@@ -69,8 +74,16 @@ set sram_strap_spacing 2.0
 # PLACEMENT
 # The specification's utilization for the routed partition, cells and macros over the core
 set utilization_target 52
-set place_density 0.60
 set place_padding 1
+# Global placement spreads the cells at their share of the free core and this margin above it
+set place_density_margin 0.10
+# The front-end ports' registers are placed beside their pins in the south band
+set port_register_ports {fe_ts* fe_ts_valid fe_win_en}
+# Global placement fences the front end, the gate table and the match unit into the band below
+# the memories, and the registers on each memory's pins into the channel that the pins face.
+# Flattening names the registers of a module's outputs after the top's wires (group_*, start).
+set south_band_registers {u_frontend.* u_match.* fe_win_en* group_* match_ts*}
+set channel_macros RM_IHPSG13_2P_*
 # Setup is repaired with room for the kit update's 12% more wire capacitance
 set setup_margin 0.3
 set setup_repair_sequence "unbuffer,sizeup,swap,buffer"

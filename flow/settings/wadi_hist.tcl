@@ -4,9 +4,14 @@ set synth_blackboxes {hist_channel}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # FLOORPLAN
-# The core is inset by ten sites east and west and by one row south, on the site grid.
-set die_area {0 0 5540 2216}
-set core_area {4.8 3.78 5534.88 2211.3}
+# The core is inset by ten sites east and west, by one row south and by at least 4.7 um north,
+# on the site and row grid.
+set die_width 5460
+set die_height 2184
+set die_area [list 0 0 $die_width $die_height]
+set core_sites [expr {int(($die_width - 9.6) / 0.48 + 1e-6)}]
+set core_rows [expr {int(($die_height - 3.78 - 4.7) / 3.78 + 1e-6)}]
+set core_area [list 4.8 3.78 [format %.2f [expr {4.8 + $core_sites * 0.48}]] [format %.2f [expr {3.78 + $core_rows * 3.78}]]]
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 
@@ -42,13 +47,13 @@ set pin_layer_horizontal Metal3
 set pin_length 1.0
 set pin_pitch_x 0.48
 set pin_pitch_y 0.42
-set pin_groups {
-  {south align {fe_ts fe_ts_valid fe_win_en}}
-  {south spread {fe_azimuth fe_shot clk rst_n} 2725 2815}
-  {north spread {host_rx_* host_clk host_rst_n host_tx_*} 2470 3070}
-  {west spread {scan_en test_mode scan_in} 1640 1820}
-  {east spread {scan_out} 1640 1820}
-}
+set track_south [expr {[lindex $core_area 3] - $track_height}]
+set pin_groups [list \
+  {south align {fe_ts fe_ts_valid fe_win_en}} \
+  [list south spread {fe_azimuth fe_shot clk rst_n} [expr {$die_width / 2 - 45}] [expr {$die_width / 2 + 45}]] \
+  [list north spread {host_rx_* host_clk host_rst_n host_tx_*} [expr {$die_width / 2 - 300}] [expr {$die_width / 2 + 300}]] \
+  [list west spread {scan_en test_mode scan_in} [expr {$track_south - 380}] [expr {$track_south - 200}]] \
+  [list east spread {scan_out} [expr {$track_south - 380}] [expr {$track_south - 200}]]]
 
 # SCAN
 set scan_enable_port scan_en
