@@ -4,8 +4,8 @@ Design review
 The plan was read against the requirements, with concrete cases worked through it step by step. Each
 row is a fault that was shown with a failing case, the fix now in the specification, and the testbench
 run (``+test=NAME``) or flow run that covers it. Rows R1 to R10 come from the first reading of the plan,
-rows S1 to S5 from a second one, F1 from the first placements, and F2 to F5 from the first routed runs of
-both levels and their sign-off.
+rows S1 to S5 from a second one, F1 from the first placements, F2 to F5 from the first routed runs of
+both levels and their sign-off, and F6 to F9 from the closure at the outline goal.
 
 .. list-table::
    :header-rows: 1
@@ -170,4 +170,36 @@ both levels and their sign-off.
      - low
      - The checks start once the reset has been seen at an edge, and synthesis leaves them out.
      - sign-off ``gatesim`` of both levels
-
+   * - F6
+     - In run C global placement at a density of 0.60 packed every cell into the partition's east strip.
+       The south band was empty, and the ``fe_ts`` pins were wired up to 741 um to their port registers.
+     - medium
+     - Placement density from the cells' share of the free core. The port registers are held beside
+       their pins, and for global placement the front end is fenced into the band and each memory's pin
+       registers into the channel they face. The gate table stays in the east strip, since in the band it
+       overflowed the band's edge and left its reset 1.1 mm from the pin.
+     - partition flow runs and ``scripts/front_end_ports.tcl`` (record 15)
+   * - F7
+     - The top had 26,762 logic cells after synthesis and 43,730 placed. Of the 16,968 added, 1,792 are
+       hold cells (about 1,150 not needed on the final routes), 5,394 are ties (4,636 of them one to
+       each reset pin of a flop without a reset, where about 580 would meet the fanout limit) and 5,744 are global-placement buffers
+       (3,901 of drive 1).
+     - low
+     - None in the frozen design, whose timing and area targets are met. The kit-update ECO replaces
+       every banned hold cell and drive-1 buffer.
+     - cell account of run C (record 11)
+   * - F8
+     - In run C, ``u_channel3``'s registers took the clock 0.227 ns before the top's mean, against 0.1 ns.
+       The top's ECO set the partitions' clock pins once, on estimated wires, and its extraction then
+       read that pin 0.201 ns early.
+     - medium
+     - The ECO sets the partitions' clock pins again in every round from its fresh extraction
+       (``648292d``).
+     - ``make targets`` on the flat timing of each ``make signoff``
+   * - F9
+     - A release counts the partition's mutants by the top's bench alone, which killed 24 of 30 (bar 26).
+     - medium
+     - The ``window`` run queues two closes behind a scan in each lane, which kills the control mutant
+       of a lane's ``head`` bit (control logic 18 of 20). The six other survivors change nothing at the
+       top's ports (record 14), so the release bar stays unmet on this draw.
+     - sign-off ``mutants`` at a release

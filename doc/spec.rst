@@ -219,16 +219,25 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The outline is 1,320 x 1,552 um. The four histogram memories (685.49 x 219.77 um each, pins on one long
+The outline is 1,300 x 1,530 um. The four histogram memories (685.49 x 219.77 um each, pins on one long
 edge) stand in a column on the west side at the north end, as two pairs whose pin edges face a 90 um
 channel. From the north they are R0, MX, a 20 um gap, R0, MX, so the column is 4 x 219.77 + 2 x 90 + 20 =
 1,079 um tall. Their data pins run along the whole 685 um edge, with address and control in the middle, so
 the capture flops line the two channels, each within about 300 um of its pin (the 64 fF load limit of
-``A_DOUT``). The rest of the accumulator sits in the east strip beside the channels. The south band below
-the column, full width and about 450 um tall, holds the front-end port flops, the gate table, the match unit
-and the window-enable generator, since the timestamp and the enable have about 2.45 ns inside the block
-(see *Constraints and budgets*). The peak finder and the top interface sit at the north end of the east
-strip, under the north pins.
+``A_DOUT``). The rest of the accumulator, the gate table and the peak finder sit in the east strip beside
+the column, with the top interface at its north end under the north pins. The band below the column, full
+width and about 420 um tall, holds the front-end port flops, each beside its pin in the middle of the south
+edge, the front-end pipeline, the match unit and the window-enable flop, since the timestamp and the enable
+have about 2.45 ns inside the block (see *Constraints and budgets*).
+
+Global placement spreads the cells at their share of the free core plus 0.10. For that step only, it
+fences the front end into the band and each memory's pin registers into the channel that the pins face,
+and holds the port flops beside their pins. The plan put the gate table in the band as well. Its 1,028
+registers talk to the peak finder, the close control and the north pins, and fenced into the band they
+overflowed its north edge 490 times at the placement's route estimate, with the reset recovery of the gate
+registers, 1.1 mm from ``rst_n``, at -2.3 ns. Without any fence, cells spread under the column and reached
+the channels round its east end. The run record *The outline goal and the partition's placement* gives
+the trials. The band's west part, under the column, is left free.
 
 The plan's outline of 1,180 x 1,480 um with 50 um channels placed at 56% utilization but overflowed at the
 global-route estimate (1,787 overflows, mostly at the mouths of the channels and on wires that must cross
@@ -248,8 +257,9 @@ in a core of 1,991,395 um2, which is 50.4% against the target of 52%. The same a
 that is a core of 1,280.64 x 1,508.22 um (51.9%), and with the present insets a die of 1,300 x 1,530 um.
 The row of partitions at the top is then 4 x 1,300 + 2 x 40 + 120 = 5,400 um wide, and with 30 um at each
 end the top is 5,460 um wide and, at 2.5:1, 2,184 um tall. The band above the partitions is 2,184 - 30 -
-1,530 = 624 um, 10 um less than now. These outlines, 1,300 x 1,530 um and 5,460 x 2,184 um, are the goal
-at RTL freeze. The design of this release keeps the outlines above.
+1,530 = 624 um, 10 um less than now. These outlines, 1,300 x 1,530 um and 5,460 x 2,184 um, were the goal
+at RTL freeze and are the outlines of the design from commit ``7a3d414``. The settings give only the
+die's width and height; the core, the macro places and the pin spans follow from them.
 
 The partition routes on Metal1 to Metal5. Its grid is Metal1 rails, Metal5 straps across the memories
 (whose supply pins are on Metal4), and TopMetal1 straps, which are its supply pins.
@@ -257,10 +267,10 @@ The partition routes on Metal1 to Metal5. Its grid is Metal1 rails, Metal5 strap
 Top
 ~~~
 
-The outline is 5,540 x 2,216 um (2.5:1). The partitions stand in a row at y = 30 um, 40 um apart, with a
+The outline is 5,460 x 2,184 um (2.5:1). The partitions stand in a row at y = 30 um, 40 um apart, with a
 120 um central channel between channels 1 and 2 for the shot, azimuth, clock and reset, so the row is 4 x
-1,320 + 2 x 40 + 120 = 5,480 um wide with 30 um at each end. The 30 um strip under the partitions carries
-the strobe to their south ``shot`` pins. The band above them, 2,216 - 30 - 1,552 = 634 um tall, holds the
+1,300 + 2 x 40 + 120 = 5,400 um wide with 30 um at each end. The 30 um strip under the partitions carries
+the strobe to their south ``shot`` pins. The band above them, 2,184 - 30 - 1,530 = 624 um tall, holds the
 track memories (784.48 x 191.34 um) at the north edge in a west pair and an east pair, all R0 with their
 pins facing south. Their read registers line the space below them. Between the pairs sit the host link
 under its north pins and the filter, dwell controller and register file in the centre. The top routes up
@@ -288,8 +298,7 @@ Kit update readiness
 
 A later kit release bans the delay cells, ``sg13g2_buf_1``, ``sg13g2_inv_1``, ``sg13g2_xor2_1`` and
 ``sg13g2_xnor2_1``, and raises wire capacitance on Metal1 to Metal5 by 12%. The frozen design is closed on
-the current kit with setup slack held for the capacitance rise and room left in the rows for the
-replacement cells.
+the current kit with room left in the rows for the replacement cells.
 
 ``make kit-update`` applies the release to the installed kit. It finds the banned masters in the kit's
 Liberty and LEF by pattern, adds them to every don't-use list of the ECO, and writes the platform's
@@ -297,6 +306,12 @@ estimation RC and extraction rules with the capacitance of Metal1 to Metal5 rais
 corner's extraction rules are then scaled by the flow's corner scale, so the slow corner is extracted
 at 1.12 x 1.12 times the old nominal capacitance on Metal1 to Metal5, as sign-off took the frozen design
 at 1.12 times. Since the kit has XOR2 and XNOR2 only at drive 1, the updated library has no XOR cell.
+
+The partition's setup repair keeps 0.3 ns for the rise. The top's keeps 0.05 ns and repairs only by
+sizing, so it holds no such margin. Timed flat on run C with 12% more wire capacitance, the partition's
+paths still met setup and the top's read -0.403 ns at the slow corner, mostly through ``sg13g2_buf_1``
+on long nets, which the ECO replaces in any case (run records *Cell account of run C* and *Kit update: count on
+the frozen database*). The ECO's own repair closes that setup.
 
 The ECO is held to its targets by ``make eco-targets``, which compares each level's ECO database with the
 frozen one:

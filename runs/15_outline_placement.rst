@@ -1,0 +1,119 @@
+The outline goal and the partition's placement
+===============================================
+
+Dates are 2026-12-23. Every run below is a flow run at eight threads in the working checkout, from
+synthesis of the frozen RTL, with the outline of the specification (section Outline goal): a partition of
+1,300 x 1,530 um with a core of 1,280.64 x 1,508.22 um, and a top of 5,460 x 2,184 um. The settings now
+give only the die's width and height. The core follows on the site and row grid, the partition's pin
+spans follow from the die and the memory column, and the top's pin spans from the die and the track
+memories.
+
+The south band of run C
+-----------------------
+
+In run C (``runs/hist_channel_run_c.png``) global placement at a density of 0.60 packed every standard
+cell into the east strip. The band below the memory column, which the specification gave to the front end,
+was empty, and the front-end pins in the middle of the south edge were wired up to 741 um north to their
+port registers. ``scripts/front_end_ports.tcl`` reads each front-end port's register, its distance from
+the pin and the worst slack through the port, on the routed database with its slow SPEF and the
+partition's ``func`` constraints.
+
+Placement trials
+----------------
+
+The five trials ran between 03:33 and 04:04. Each changed global placement only
+(``flow/global_place.tcl``). "GR" is the setup estimate on
+the congestion route that the placement stage runs, and "overflow" is that route's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Global placement
+     - WNS (ns)
+     - GR (ns)
+     - Overflow
+   * - run C
+     - density 0.60, 1,320 x 1,552 um
+     - +0.842
+     - +0.513
+     - 0
+   * - 1
+     - density from the cells' share of the free core (30.4% + 0.10; the placer raised it to 0.45), port
+       registers held beside their pins
+     - +0.325
+     - -3.734
+     - 0
+   * - 2
+     - as 1, with the front end, gate table and match unit fenced into the band
+     - +0.429
+     - -1.355
+     - 906
+   * - 3
+     - as 2, with every memory register fenced into the three gaps of the column
+     - +0.645
+     - -4.664
+     - 1,898
+   * - 4
+     - as 2, with each memory's pin registers fenced into the channel that its pins face
+     - +0.122
+     - -2.308
+     - 490
+   * - 5
+     - as 4, with the gate table left out of the band
+     - +0.620
+     - +0.243
+     - see below
+
+Trial 1 spread the cells over the whole free core, and accumulator logic went under the column. A path
+from ``u_accumulator.side_forward3[1]`` to ``u_hist_ram[3].pin_write_data[15]`` ran from the lower
+channel (y = 700 um) to a cell at y = 423 um under the column and back, and read 2.3 ns a stage at the
+estimate, since no vertical layer crosses a memory and the route goes round the column's east end.
+Fencing the band (trial 2) moved the overflow onto 35 nets, each between a band cell under the column
+and channel logic above the lowest memory. Trial 3 let each memory's registers into any gap, and address
+registers such as ``u_hist_ram[1].pin_read_address[2]`` went to the channel of the other pair. Trial 4
+cured the channels, but the gate table's 1,028 registers in the band talk to the peak finder, the close
+control and the north pins. Their nets overflowed along the band's north edge, and the reset recovery of
+``u_gates.prepared_start[4]``, 1.1 mm from the ``rst_n`` pin behind a chain of drive-1 buffers, read
+-2.3 ns.
+
+Trial 5 is the flow now. The band holds the front-end port registers beside their pins, the front-end
+pipeline (``u_frontend``, with the group registers that flattening names ``group_*``), the match unit
+and the window-enable register, 2,364 cells and 57,130 um2. Each channel holds its memories' pin
+registers, 186 registers and about 365 cells. The gate table sits in the east strip with the rest.
+Its congestion route reported 2,162,044 overflows, all in 34 gcells of the east strip, each with a usage
+of 65,535 against a capacity of 22 or 33. That count is the router's usage wrapping below zero, not
+demand. The flow's own global route after the tree, in the same run, had no overflow.
+
+The band's west part, under the column, stays free. The specification's floorplan is changed to match
+(section Floorplan), with this record as its reason.
+
+Front-end ports before and after
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run C
+     - Trial 5 (flow of 04:01 to 04:18)
+   * - Longest pin-to-register distance
+     - 741.0 um (``fe_ts[0]``)
+     - 16.8 um
+   * - Worst ``fe_ts`` slack, slow, ``func``
+     - +1.401 ns (``fe_ts[4]``)
+     - +1.191 ns (``fe_ts[5]``)
+   * - ``fe_win_en`` slack, slow, ``func``
+     - +1.670 ns
+     - +1.762 ns
+   * - Global-route overflow after the tree
+     - 0
+     - 0
+   * - Utilization, routed
+     - 50.44%
+     - 52.3%
+
+The ``fe_ts`` slack fell although the wire is gone. With the register beside the pin, the port's
+minimum path was too short for hold, and hold repair put an ``sg13g2_dlygate4sd3_1`` of 0.61 ns on each
+``fe_ts`` input. The slack that remains is the port budget's. ``runs/hist_channel_final.png`` is the
+routed partition of trial 5.
