@@ -34,6 +34,67 @@ foreach inst [$block getInsts] {
 set sram_masters [lsort -unique $sram_masters]
 set block_masters [lsort -unique $block_masters]
 
+# STRAP OFFSET
+# Rows in a gap between two SRAMs side by side reach no other strap, so the TopMetal1 offset is
+# moved, by the least amount from the setting, until a VDD and VSS pair stands in every such gap
+# with a strap spacing clear of each halo, since pdngen drops a strap that touches a halo.
+set dbu [$block getDbUnitsPerMicron]
+set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set gaps {}
+foreach left [$block getInsts] {
+  if {![string match $sram_pattern [[$left getMaster] getName]]} {
+    continue
+  }
+  set left_box [$left getBBox]
+  foreach right [$block getInsts] {
+    set right_box [$right getBBox]
+    if {![[$right getMaster] isBlock] || [$right_box xMin] <= [$left_box xMax]
+        || [$right_box yMin] >= [$left_box yMax] || [$left_box yMin] >= [$right_box yMax]} {
+      continue
+    }
+    set between 0
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[[$other getMaster] isBlock] && [$other_box xMin] >= [$left_box xMax] && [$other_box xMax] <= [$right_box xMin]
+          && [$other_box yMin] < [$left_box yMax] && [$left_box yMin] < [$other_box yMax]} {
+        set between 1
+      }
+    }
+    if {!$between && [$right_box xMin] - [$left_box xMax] < $top1_pitch * $dbu} {
+      lappend gaps [list [expr {double([$left_box xMax]) / $dbu + $macro_halo - $core_x}] \
+        [expr {double([$right_box xMin]) / $dbu - $macro_halo - $core_x}]]
+    }
+  }
+}
+set pair_width [expr {2 * $top1_width + $top1_spacing}]
+proc pair_in_gaps {offset} {
+  global gaps top1_pitch top1_spacing pair_width
+  foreach gap $gaps {
+    lassign $gap low high
+    set first [expr {$offset + ceil(($low + $top1_spacing - $offset) / $top1_pitch) * $top1_pitch}]
+    if {$first + $pair_width + $top1_spacing > $high} {
+      return 0
+    }
+  }
+  return 1
+}
+if {[llength $gaps]} {
+  set found 0
+  for {set step 0} {$step * 0.04 < $top1_pitch && !$found} {incr step} {
+    foreach offset [list [expr {$top1_offset + $step * 0.04}] [expr {$top1_offset - $step * 0.04}]] {
+      if {$offset >= 0 && [pair_in_gaps $offset]} {
+        set top1_offset [format %.2f $offset]
+        set found 1
+        break
+      }
+    }
+  }
+  if {!$found} {
+    fail "no TopMetal1 offset puts a strap pair into every gap between SRAMs"
+  }
+  puts "TopMetal1 offset $top1_offset serves [llength $gaps] gaps between SRAMs"
+}
+
 # CORE GRID
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
