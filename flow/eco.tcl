@@ -48,7 +48,10 @@ set antennas_before [check_antennas -report_file $reports/6_3_eco_antennas_befor
 # extracted routes at the slow corner, and a pin more than 50 ps early gets buffers in front of it.
 set pin_tolerance 0.05
 # The abstract gives the insertion delay for a range of transitions at the pin, and the pin's own
-# transition picks it by linear interpolation.
+# transition picks it by linear interpolation. Beyond the table the last step's slope carries on:
+# once the first partition pin of a leaf shared by two was buffered, the placement estimate of the
+# leaf's changed net put the other pin at 0.526 ns, past the table's 0.4 ns, where its extracted
+# transition had been 0.334 ns.
 proc partition_insertion {path transition} {
   set handle [open $path]
   set table {}
@@ -67,9 +70,6 @@ proc partition_insertion {path transition} {
     if {$transition <= $slew_b} {
       break
     }
-  }
-  if {$transition > $slew_b} {
-    error "the clock transition $transition ns at a partition pin lies beyond its table in $path"
   }
   expr {$delay_a + ($delay_b - $delay_a) * ($transition - $slew_a) / ($slew_b - $slew_a)}
 }
