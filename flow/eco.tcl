@@ -209,9 +209,11 @@ proc reach_sink_buffers {} {
 # MOVES
 # A pin swap is valued on the wires that its net had before: on the top, a swap valued at +0.078 ns
 # read -0.048 ns once extracted, and the next round's swap left the path at -0.060 ns, as before
-# the first. The ECO's setup repair sizes and removes buffers but swaps no pins, and its hold
-# repair keeps the setup margin.
-set eco_setup_sequence [join [lsearch -all -inline -not -exact [split $setup_repair_sequence ,] swap] ,]
+# the first. The ECO's setup repair also removes no buffers: in the second round at the new outline
+# a removal left a merged net whose global route missed a pin, and repair_timing stopped with
+# GRT-0703. It sizes cells, and buffers where the level's sequence allows it, and its hold repair
+# keeps the setup margin.
+set eco_setup_sequence [join [lsearch -all -inline -not -regexp [split $setup_repair_sequence ,] {^(swap|unbuffer)$}] ,]
 
 # ROUNDS
 # A round repairs, routes the changed nets again and extracts. Its repairs see the wires of new and

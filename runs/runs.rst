@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow (``make <stage>-<level>``) or a trial in a scratch copy, with the figures
 from its summary report. WNS and TNS are setup at the slow corner with 5% derates and 0.26 ns
 uncertainty; "GR" is the timing estimate after global routing. Hold is at the fast corner. DRC is the
-detailed router's violation count. Area is standard-cell area. Dates are 2026-12-22, and 2026-12-23 for the rows of run C from 00:22. A record in this
+detailed router's violation count. Area is standard-cell area. Dates are 2026-12-22, and 2026-12-23 for the rows of run C from 00:22 and every row after them. A record in this
 folder covers the runs that decided something.
 
 .. list-table::
@@ -440,6 +440,26 @@ folder covers the runs that decided something.
      -
      - 791,799
      - 12
+   * - 04:01 outline
+     - ``hist_channel``
+     - flow to GDS at 1,300 x 1,530 um, placement trial 5 (``7a3d414``)
+     - +0.342
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 407,750
+     - 15
+   * - 04:58 outline
+     - ``wadi_hist``
+     - flow to detailed route at 5,460 x 2,184 um on the partition of 04:01 (``be3951c``)
+     - -0.589
+     - -11.865
+     - -0.096
+     - 0
+     - 0
+     - 797,590
+     - 15
 
 The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's
 reciprocal stage; every other row ran the committed RTL of its time. From 15:46 on, runs ran on a new
