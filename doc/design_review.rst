@@ -5,7 +5,7 @@ The plan was read against the requirements, with concrete cases worked through i
 row is a fault that was shown with a failing case, the fix now in the specification, and the testbench
 run (``+test=NAME``) or flow run that covers it. Rows R1 to R10 come from the first reading of the plan,
 rows S1 to S5 from a second one, F1 from the first placements, F2 to F5 from the first routed runs of
-both levels and their sign-off, and F6 to F9 from the closure at the outline goal.
+both levels and their sign-off, and F6 to F11 from the closure at the outline goal.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +203,16 @@ both levels and their sign-off, and F6 to F9 from the closure at the outline goa
        of a lane's ``head`` bit (control logic 18 of 20). The six other survivors change nothing at the
        top's ports (record 14), so the release bar stays unmet on this draw.
      - sign-off ``mutants`` at a release
+   * - F10
+     - At 5,460 um the gap between the east pair of track memories held no TopMetal1 strap, so 26 Metal1
+       rails in it floated (PSM-0069).
+     - medium
+     - The power grid moves the TopMetal1 offset by the least amount that puts a strap pair into every
+       gap between SRAMs side by side.
+     - the flow's own grid check, and sign-off ``grid`` and ``ir``
+   * - F11
+     - The top's ECO at the new outline stopped twice: a partition clock pin's estimated transition fell
+       beyond the insertion table, and repair_timing stopped with GRT-0703 after a buffer removal.
+     - medium
+     - The insertion table extends by its last slope, and the ECO's setup repair removes no buffers.
+     - the top's ECO stage in each ``make signoff`` (record 15)

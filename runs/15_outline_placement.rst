@@ -117,3 +117,33 @@ The ``fe_ts`` slack fell although the wire is gone. With the register beside the
 minimum path was too short for hold, and hold repair put an ``sg13g2_dlygate4sd3_1`` of 0.61 ns on each
 ``fe_ts`` input. The slack that remains is the port budget's. ``runs/hist_channel_final.png`` is the
 routed partition of trial 5.
+
+The top at 5,460 x 2,184 um
+---------------------------
+
+The top's first run at the new outline stopped in the power grid (PSM-0069): 26 Metal1 rails in the
+gap between the east pair of track memories reached no TopMetal1 strap. At a pitch of 75.6 um and an
+offset of 13.6 um no strap pair fell into that 32 um gap, which at 5,540 um had held one by chance.
+``flow/pdn.tcl`` (``be3951c``) now moves the TopMetal1 offset by the least amount that puts a VDD and
+VSS pair, a strap spacing clear of each halo, into every gap between SRAMs side by side. The top took
+34.48 um; the partition, whose memories stand in a column, keeps 13.6 um.
+
+The routed top of that run (04:58, ``be3951c``) read -0.589 ns of setup and -0.096 ns of hold before
+its ECO. The worst path ran from ``channel_enable[3]`` to a clock gate of ``u_gate_state``, whose clock
+came 0.78 ns before the launching register's. The flow's own SDC also times ``scan_en`` at the
+functional period, and the partition's ``scan_en`` setup grew from 3.10 ns to 4.27 ns now that its
+flops reach the south band, so that path read -0.43 ns. Sign-off holds ``scan_en`` by case analysis in
+``func`` and times it at 40 ns in ``shift``, so only the flow sees it.
+
+Its ECO stopped twice:
+
+- ``u_channel0`` and ``u_channel1`` took the clock from one leaf buffer, 700 um from each pin, at
+  0.320 and 0.334 ns transitions on the extracted routes. Once the first pin had its buffer, the
+  placement estimate of the leaf's changed net put the other pin at 0.526 ns, beyond the 0.4 ns of
+  the partition's insertion table, and the ECO stopped. Commit ``3155a7b`` extends the table by its
+  last slope. In the next trial the ECO's first round left the pins 0.102, -0.024, 0.021 and 0.132 ns
+  early, and its second set them to 0.010, -0.024, 0.021 and 0.040 ns.
+- In the second round's setup repair, and in run D's first, repair_timing stopped with GRT-0703 (no
+  segment of a net's global route reaches a pin) at its first move. The moves were buffer removals
+  and sizing, and a removal merges two nets whose routes then miss a pin. Commit ``c552bce`` takes
+  buffer removal out of the ECO's setup repair, as pin swaps were taken out before.
