@@ -1,0 +1,442 @@
+set corners {slow typ fast}
+source flow/kit_load.tcl
+source flow/summary.tcl
+
+# ROUND
+# Every round runs in a session of its own. The extractor reorders the wires that it reads, and the
+# detailed router stopped on some reordered tie-cell wires of the partition (DRT-1010, non-orthogonal
+# wire), so no session routes after it has extracted. Round 0 extracts the frozen database, and each
+# later round starts from the database and extraction of the one before.
+set round $::env(KIT_ROUND)
+if {![info exists kit_rounds]} {
+  set kit_rounds 3
+}
+if {$round == 0 || $round == 1} {
+  read_db $build/6_final.odb
+} else {
+  read_db $build/7_kit_[expr {$round - 1}].odb
+}
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_checked_sdc $sdc_file $build/logs/7_kit_sdc.log
+set reports $build/reports
+
+# UPDATED RC
+# rc.tcl takes the wire RC and the extraction rules from $platform, which here is the kit
+# update's folder, and scales each corner from them as the frozen flow does.
+set platform $kit_update
+source flow/rc.tcl
+set kit_dont_use [lsort -unique [concat $dont_use_cells $repair_dont_use $kit_banned_cells]]
+set_dont_use $kit_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 0.03
+}
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 0.04
+}
+
+# FIGURES AND REPORTS
+# The violation counters of the timer crash here, so the electrical misses are counted in its report.
+proc electrical_count {corner} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $corner
+  regexp -all {\(VIOLATED\)} [sta::redirect_string_end]
+}
+proc figures {} {
+  global corners block kit_banned_cells
+  set result {}
+  foreach corner $corners {
+    dict set result setup_$corner [format %.3f [sta::worst_slack -max -corner $corner]]
+    dict set result hold_$corner [format %.3f [sta::worst_slack -min -corner $corner]]
+    dict set result electrical_$corner [electrical_count $corner]
+  }
+  set banned 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $kit_banned_cells} {
+      incr banned
+    }
+  }
+  dict set result banned $banned
+  return $result
+}
+proc worst {figures kind} {
+  global corners
+  set values {}
+  foreach corner $corners {
+    lappend values [dict get $figures ${kind}_$corner]
+  }
+  expr {$kind eq "electrical" ? [tcl::mathfunc::max {*}$values] : [tcl::mathfunc::min {*}$values]}
+}
+proc write_reports {tag figures} {
+  global corners reports
+  set handle [open $reports/7_kit_${tag}_figures.txt w]
+  dict for {name value} $figures {
+    puts $handle "$name $value"
+  }
+  close $handle
+  foreach kind {setup hold electrical} {
+    file delete $reports/7_kit_${tag}_$kind.txt
+  }
+  foreach corner $corners {
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -sort_by_slack -digits 3 \
+      -fields {slew cap fanout} >> $reports/7_kit_${tag}_setup.txt
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -sort_by_slack -digits 3 \
+      >> $reports/7_kit_${tag}_hold.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $corner \
+      >> $reports/7_kit_${tag}_electrical.txt
+  }
+}
+
+# HOLD AT THE DELAY CELLS
+# Each delay cell's worst hold slack through its output, over the corners, is added to a table as
+# a column for each step.
+set delay_table $reports/7_kit_delay_cells.txt
+proc add_delay_column {title} {
+  global delay_table
+  set handle [open $delay_table]
+  set rows [split [string trim [read $handle]] "\n"]
+  close $handle
+  set lines [list "[lindex $rows 0] $title"]
+  foreach row [lrange $rows 1 end] {
+    set pins [get_pins -quiet [lindex $row 0]/X]
+    lappend lines "$row [expr {[llength $pins] ? [format %.3f [get_property $pins slack_min]] : "-"}]"
+  }
+  set handle [open $delay_table w]
+  puts $handle [join $lines "\n"]
+  close $handle
+}
+
+# ROUND 0: THE FROZEN DATABASE ON THE UPDATED RC
+if {$round == 0} {
+  set handle [open $delay_table w]
+  puts $handle "cell"
+  set counts [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $kit_banned_cells} {
+      dict incr counts $master
+    }
+    if {[string match sg13g2_dlygate4sd* $master]} {
+      puts $handle [$inst getName]
+    }
+  }
+  close $handle
+  puts "banned instances in the frozen database: $counts"
+  extract_by_corner $build/7_kit_0
+  set frozen [figures]
+  dict set frozen antenna_violations [check_antennas -report_file $reports/7_kit_frozen_antennas.rpt]
+  write_reports frozen $frozen
+  add_delay_column frozen
+  puts "frozen database on the updated RC: $frozen"
+  exit
+}
+
+# PARASITICS
+# The repairs estimate every net that they or the replacements change from the placement, and the
+# other nets keep the extraction of the round before.
+foreach corner $corners {
+  read_spef -corner $corner $build/7_kit_[expr {$round - 1}]_$corner.spef
+}
+est::set_parasitics_src placement
+set start [figures]
+puts "kit ECO round $round from: $start"
+
+# EQUIVALENT GROUPS
+source flow/kit_groups.tcl
+check_groups $group_cells
+proc split_gate {inst index} {
+  global block group_cells
+  set banned [[$inst getMaster] getName]
+  lassign [dict get $group_cells $banned] output first first_output second mapping second_output
+  set db [ord::get_db]
+  set nets [dict create]
+  foreach pin {A B} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  set output_net [[$inst findITerm $output] getNet]
+  set stem kit_[string range $banned 7 end-2]_$index
+  set inner [odb::dbNet_create $block ${stem}_net]
+  set first_inst [odb::dbInst_create $block [$db findMaster $first] ${stem}_a]
+  set second_inst [odb::dbInst_create $block [$db findMaster $second] ${stem}_b]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  $first_inst setOrient $orient
+  $first_inst setLocation $x $y
+  $second_inst setOrient $orient
+  $second_inst setLocation [expr {$x + [[$first_inst getMaster] getWidth]}] $y
+  foreach new [list $first_inst $second_inst] {
+    $new setPlacementStatus PLACED
+  }
+  odb::dbInst_destroy $inst
+  [$first_inst findITerm A] connect [dict get $nets A]
+  [$first_inst findITerm B] connect [dict get $nets B]
+  [$first_inst findITerm $first_output] connect $inner
+  foreach {pin source} $mapping {
+    [$second_inst findITerm $pin] connect [expr {$source eq "first" ? $inner : [dict get $nets $source]}]
+  }
+  if {$output_net ne "NULL"} {
+    [$second_inst findITerm $second_output] connect $output_net
+  }
+}
+
+# SWAPS
+# Drive-1 buffers and inverters take the drive-2 master, which is one site wider. Delay cells
+# become a drive-2 buffer, and the hold repair then adds what their endpoints still need.
+set swaps {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2}
+foreach cell $kit_banned_cells {
+  if {[string match sg13g2_dlygate4sd* $cell]} {
+    lappend swaps $cell sg13g2_buf_2
+  }
+}
+dict for {cell substitute} $swaps {
+  if {$substitute in $kit_dont_use} {
+    fail "the substitute $substitute of $cell is banned or not to be used"
+  }
+}
+foreach cell [dict keys $group_cells] {
+  foreach substitute [lrange [dict get $group_cells $cell] 1 3] {
+    if {$substitute in $kit_dont_use} {
+      fail "the substitute $substitute of $cell is banned or not to be used"
+    }
+  }
+}
+
+# PINS OF A NET
+# A net keeps its wires only if its pins, their cells and their places are unchanged.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  lsort $pins
+}
+
+# DRIVERS OVER THEIR LIMITS
+# repair_design sees the wires of a routed net only as estimates, so the driver of each net that
+# the extracted timing finds over a capacitance or slew limit is given the next drive of its kind.
+proc over_limit_drivers {} {
+  global block
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set section ""
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+      set section $kind
+      continue
+    }
+    if {[regexp {^max } $line]} {
+      set section ""
+      continue
+    }
+    if {$section eq "" || ![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set slash [string last / $pin_name]
+    if {$slash < 0} {
+      continue
+    }
+    # The timer prints a name without the escapes that the database keeps before brackets that
+    # are not a bus index, so both spellings are tried.
+    set name [string map {\\ ""} [string range $pin_name 0 [expr {$slash - 1}]]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      fail "no instance for the pin $pin_name over its $section limit"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {[lsearch -exact $drivers $driver] < 0} {
+      lappend drivers $driver
+    }
+  }
+  return $drivers
+}
+proc size_up_drivers {} {
+  global kit_dont_use
+  set sized 0
+  foreach driver [over_limit_drivers] {
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $master -> stem drive]} {
+      continue
+    }
+    foreach larger {2 4 8 16} {
+      set candidate $stem$larger
+      if {$larger <= $drive || $candidate in $kit_dont_use || [[ord::get_db] findMaster $candidate] eq "NULL"} {
+        continue
+      }
+      puts "kit ECO: [$driver getName] from $master to $candidate"
+      replace_cell [$driver getName] $candidate
+      incr sized
+      break
+    }
+  }
+  return $sized
+}
+
+# PINS BEFORE THE CHANGES
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+set frozen_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set frozen_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# REPLACEMENTS
+if {$round == 1} {
+  set swapped 0
+  set split 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $kit_banned_cells} {
+      continue
+    }
+    if {[dict exists $swaps $master]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $swaps $master]]
+      incr swapped
+    } else {
+      split_gate $inst $split
+      incr split
+    }
+  }
+  puts "banned instances swapped: $swapped, split into groups: $split"
+  add_delay_column swapped
+}
+
+# REPAIRS
+repair_design -slew_margin 10 -cap_margin 10
+puts "drivers sized up: [size_up_drivers]"
+if {[worst $start setup] < $eco_setup_margin || $round == 1} {
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence \
+    [join [lsearch -all -inline -not -exact [split $setup_repair_sequence ,] swap] ,]
+}
+# One hold repair can stop with endpoints left (RSZ-0064), and a second pass has closed them.
+for {set pass 1} {$pass <= 3 && [sta::worst_slack -min] < $eco_hold_margin} {incr pass} {
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+}
+if {$round == 1} {
+  add_delay_column repaired
+}
+
+# LEGALIZATION
+# Only new and resized cells may move, so every unchanged cell is locked while the placer runs.
+# The frozen placement padded every cell by a site on each side, which leaves gaps of two free
+# sites, so the ECO legalizes without padding: a drive-2 swap then fits in its old place and a
+# new buffer finds a gap nearby.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $frozen_masters $name] && [dict get $frozen_masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose -report_file_name $reports/7_kit_check_placement.rpt
+
+# WIRES OF CHANGED NETS
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+puts "nets rerouted in round $round: $changed"
+global_route -end_incremental
+
+# DETAILED ROUTE
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $reports/7_kit_drc.rpt -save_guide_updates -verbose 1
+set violations [check_antennas -report_file $reports/7_kit_antennas.rpt]
+for {set antenna_round 1} {$violations && $antenna_round <= 3} {incr antenna_round} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $reports/7_kit_drc.rpt -save_guide_updates -verbose 1
+  set violations [check_antennas -report_file $reports/7_kit_antennas.rpt]
+}
+global_connect
+check_supply_connections $block
+set markers 0
+if {[file exists $reports/7_kit_drc.rpt]} {
+  set handle [open $reports/7_kit_drc.rpt]
+  set markers [regexp -all {violation type:} [read $handle]]
+  close $handle
+}
+
+# DATABASE, NETLIST AND CONSTRAINTS
+write_db $build/7_kit_$round.odb
+write_def $build/7_kit_$round.def
+write_verilog $build/7_kit_$round.v
+write_sdc $build/7_kit_$round.sdc
+
+# EXTRACTION
+extract_by_corner $build/7_kit_$round
+set after [figures]
+dict set after nets_rerouted $changed
+dict set after router_violations $markers
+dict set after antenna_violations $violations
+write_reports round$round $after
+puts "kit ECO round $round: $after"
+
+# LAST ROUND
+# The round is the last when its extraction meets every margin, or at the level's number of rounds.
+# Its files then take the stage's names, and the summary is written.
+set needed [expr {[worst $after setup] < $eco_setup_margin || [worst $after hold] < $eco_hold_margin
+  || [worst $after electrical] + $violations + $markers + [dict get $after banned] > 0}]
+if {$needed && $round < $kit_rounds} {
+  exit
+}
+add_delay_column final
+foreach extension {odb def v sdc spef} {
+  file rename -force $build/7_kit_$round.$extension $build/7_kit.$extension
+}
+foreach corner {slow typ fast} {
+  file rename -force $build/7_kit_${round}_$corner.spef $build/7_kit_$corner.spef
+}
+set rerouted 0
+for {set previous 1} {$previous <= $round} {incr previous} {
+  set handle [open $reports/7_kit_round${previous}_figures.txt]
+  regexp -line {^nets_rerouted (\d+)} [read $handle] -> count
+  close $handle
+  incr rerouted $count
+}
+set summary [list kit_rounds $round kit_nets_rerouted $rerouted]
+dict for {name value} $after {
+  if {$name ne "nets_rerouted"} {
+    lappend summary $name $value
+  }
+}
+write_summary $reports/7_kit_summary.txt $summary
+if {[dict get $after banned]} {
+  fail "[dict get $after banned] banned instances are left"
+}
