@@ -283,6 +283,48 @@ proc size_up_drivers {} {
   return $sized
 }
 
+# LOADS OFF THE WORST PATHS
+# On the routed top, repair_timing cannot buffer (RSZ-0074, no global route for the net), and the split
+# gates load each of their inputs twice: the top's last miss ran from a register that drove 0.117 pF in
+# 0.644 ns. A driver on one of the worst paths with four loads or more therefore gets a drive-8 buffer
+# in front of those of its loads whose setup slack exceeds the path's by 0.3 ns.
+proc isolate_loads {margin} {
+  global round
+  # The paths are read out first, since an inserted buffer invalidates the timer's paths.
+  set drivers [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+      -sort_by_slack -slack_max $margin] {
+    set path_slack [expr {[$path_end slack] * 1e9}]
+    foreach pin [[$path_end path] pins] {
+      set pin_name [get_full_name $pin]
+      if {[$pin is_driver] && ![$pin is_top_level_port] && ![dict exists $drivers $pin_name]} {
+        dict set drivers $pin_name $path_slack
+      }
+    }
+  }
+  set buffered 0
+  dict for {pin_name path_slack} $drivers {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] < 4} {
+      continue
+    }
+    set far {}
+    foreach load $loads {
+      if {[get_property $load slack_max] > $path_slack + 0.3} {
+        lappend far $load
+      }
+    }
+    if {[llength $far] < 2 || [llength $far] == [llength $loads]} {
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $far \
+      -buffer_name kit_isolate_${round}_$buffered -net_name kit_isolate_net_${round}_$buffered
+    incr buffered
+  }
+  puts "drivers given a buffer for their loads off the worst paths: $buffered, setup [format %.3f [sta::worst_slack -max]]"
+}
+
 # PINS BEFORE THE CHANGES
 set pins_before [dict create]
 foreach net [$block getNets] {
@@ -325,6 +367,9 @@ puts "drivers sized up: [size_up_drivers]"
 if {[worst $start setup] < $eco_setup_margin || $round == 1} {
   repair_timing -setup -setup_margin $eco_setup_margin -sequence \
     [join [lsearch -all -inline -not -exact [split $setup_repair_sequence ,] swap] ,]
+}
+if {[sta::worst_slack -max] < $eco_setup_margin} {
+  isolate_loads $eco_setup_margin
 }
 # One hold repair can stop with endpoints left (RSZ-0064), and a second pass has closed them.
 for {set pass 1} {$pass <= 3 && [sta::worst_slack -min] < $eco_hold_margin} {incr pass} {
