@@ -440,6 +440,36 @@ folder covers the runs that decided something.
      -
      - 791,799
      - 12
+   * - 04:29 kit ECO
+     - ``hist_channel``
+     - kit ECO on run C's final database, two rounds (``be0e6d0``)
+     - +0.790
+     - 0
+     - +0.045
+     -
+     - 0
+     - 423,189
+     - 13
+   * - 05:50 kit ECO
+     - ``wadi_hist``
+     - kit ECO on run C's final database and the partition's ``7_abstract``, three rounds (``be0e6d0``)
+     - -0.136
+     - -0.789
+     - +0.022
+     -
+     - 0
+     - 806,397
+     - 13
+   * - 06:16 trial
+     - ``wadi_hist``
+     - a fourth round on the 05:50 database with loads buffered off the worst paths
+     - -0.114
+     -
+     - +0.022
+     -
+     - 0
+     -
+     - 13
 
 The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's
 reciprocal stage; every other row ran the committed RTL of its time. From 15:46 on, runs ran on a new
