@@ -24,8 +24,8 @@ The replacements
   ``sg13g2_xnor2_1`` becomes ``sg13g2_nand2_1`` into the B1 input of ``sg13g2_o21ai_1``, both with A1 = A
   and A2 = B. The stage evaluates each group from the Liberty functions on all four input pairs before
   it changes the netlist (``XOR2`` is ``!((A * B) + !(A + B))``, ``XNOR2`` is ``!((A + B) * !(A * B))``).
-  Note that the pairing is the other way round from a first guess of NOR2 and A21OI for XNOR: that group
-  gives XOR. ``make kit-groups-bad`` swaps the two groups and passes only when the check fails, which it
+  Note that NOR2 with A21OI gives XOR and NAND2 with O21AI gives XNOR, not the other way round.
+  ``make kit-groups-bad`` swaps the two groups and passes only when the check fails, which it
   does at A = 0, B = 0.
 
 Partition
@@ -34,7 +34,8 @@ Partition
 Failed attempts
 ~~~~~~~~~~~~~~~
 
-Trial at 03:53, with the flow's placement padding of one site. The legalization moved the new and
+Trial at 03:53, on a draft of ``build/kit_update`` written in the build folder before ``make kit-update``
+had landed, with the flow's placement padding of one site. The legalization moved the new and
 swapped cells far, since the frozen cells, padded on both sides, leave gaps of two sites, and a padded
 drive-2 buffer needs seven::
 
@@ -109,10 +110,10 @@ The worst hold is at the memories' data inputs at the slow corner, where the SRA
 ns); after the repair every one had at least 0.045 ns (``reports/7_kit_delay_cells.txt`` gives each
 cell's slack frozen, swapped, repaired and final).
 
-``make eco-targets`` counted 17,411 of 17,411 standard cells of unbanned masters unchanged, the same die,
-core, four macros and 203 pins. ``signoff run signoff/hist_channel_eco.toml --only
-timing,frozen,equiv,structure,placement,routing,antenna`` passed all 14 checks (setup 0.78957 ns, hold
-0.021187 ns).
+``scripts/eco_targets.py``, as ``make eco-targets`` runs it, counted 17,411 of 17,411 standard cells of
+unbanned masters unchanged, the same die, core, four macros and 203 pins. ``signoff run
+signoff/hist_channel_eco.toml --only timing,frozen,equiv,structure,placement,routing,antenna`` passed
+all 14 checks (setup 0.78957 ns, hold 0.021187 ns).
 
 Top
 ---
@@ -180,7 +181,7 @@ antenna rule, which took two rounds of diodes (23, then 2) and two more detailed
      - 46,214, 806,397, 78.6%
 
 The frozen hold at the fast corner reads -0.036 ns here because the top is timed on the ECO partition's
-views, whose clock-to-output delays were written with the updated RC. ``make eco-targets`` counted
+views, whose clock-to-output delays were written with the updated RC. ``scripts/eco_targets.py`` counted
 33,551 of 33,581 standard cells of unbanned masters unchanged (99.91%), the same die, core, eight macros
 and 153 pins, and the partition view's size and pins unchanged.
 
@@ -255,6 +256,53 @@ flop that is already at its largest drive (``sg13g2_sdfrbpq_2``) and that the fl
 just under 300 fF, so the stage's sizing step never saw it. Sign-off read no fanout miss on the buffer
 that the flow counts over 8. The levels check fails on the partition's outline goal and record, and the
 goals check here also lacks the bench figures of the checks that were left out.
+
+Rerun of ``9654361``
+--------------------
+
+``make kit-eco THREADS=8`` from the stamps of run C's databases, 06:17 to 07:05: the partition at 06:29
+(740 s, the same figures and views as with ``be0e6d0``, since its setup never falls below the margin),
+the views at 06:31, and the top at 07:04 (2,039 s, three rounds). The new step buffered three drivers in
+round 1 and four in round 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``wadi_hist``, ``9654361``
+     - Round 1
+     - Round 2
+     - Round 3 (``7_kit``)
+   * - Setup slow / typ / fast (ns)
+     - -0.193 / 1.854 / 2.156
+     - -0.108 / 1.850 / 2.151
+     - -0.140 / 1.852 / 2.153 (TNS -0.748)
+   * - Hold slow / typ / fast (ns)
+     - 0.104 / 0.094 / 0.019
+     - 0.105 / 0.095 / 0.024
+     - 0.105 / 0.095 / 0.060
+   * - Electrical misses at each corner
+     - 1
+     - 0
+     - 0
+   * - Nets rerouted, router violations, antenna violations
+     - 19,284, 0, 0
+     - 67, 0, 0
+     - 36, 0, 0
+
+The fanout miss is gone and hold now meets its margin, but setup is no better than with ``be0e6d0``: the
+last round's repairs, judged on estimates, undid round 2's gain, and the stage keeps the last round
+rather than the best. 46,220 standard cells, 806,584 um2, 78.7%. ``scripts/eco_targets.py`` again counted
+33,551 of 33,581 unbanned cells unchanged at the top and 17,411 of 17,411 in the partition, with outline,
+macros, pins and the partition view unchanged.
+
+``signoff run signoff/wadi_hist_eco.toml --only timing,frozen,routing,antenna,placement -j 8 --out
+build/signoff/eco_try_top2`` (07:08 to 07:11) passed 11 checks, electrical among them (the flop at
+300.3 fF of the earlier trial is now under its limit), and failed slack alone::
+
+    fail setup/func/slow_1p08V_125C: -0.13978 ns (at least 0), u_update_pipeline.u_filter.gain[4]$_DFF_P_/Q to u_update_pipeline.u_filter.wide_operand_low[25]$_DFF_P_/D; 8 of 12347 endpoints miss, by 0.7481 ns in all
+
+Hold read 0.02305 ns. The top's ECO is therefore not closed: eight filter endpoints miss setup at the
+slow corner by up to 0.140 ns, and the whole configuration was not run on these outputs.
 
 Not run or not checked
 ----------------------

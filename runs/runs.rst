@@ -470,6 +470,16 @@ folder covers the runs that decided something.
      - 0
      -
      - 13
+   * - 07:04 kit ECO
+     - ``wadi_hist``
+     - kit ECO on run C's final database, three rounds, loads buffered off the worst paths (``9654361``)
+     - -0.140
+     - -0.748
+     - +0.060
+     -
+     - 0
+     - 806,584
+     - 13
 
 The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's
 reciprocal stage; every other row ran the committed RTL of its time. From 15:46 on, runs ran on a new
