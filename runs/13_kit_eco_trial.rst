@@ -309,7 +309,11 @@ Not run or not checked
 
 - The top's drc, mutants, coverage and bench were not run on the ECO, and no ECO run was recorded in
   ``runs/signoff.csv``.
-- Flat timing (``make flat-timing``) was not run on the ECO's netlists and SPEF, so the partitions'
-  clock arrival against the top's registers (the pending row ``own:targets``) is not measured for the
-  ECO. The top's ECO does not set the partitions' clock pins again, as the frozen ECO does.
+- The top's ECO does not set the partitions' clock pins again, as the frozen ECO does. Flat timing on the
+  ``9654361`` outputs (``make flat-timing`` with ``FLAT_TOP_DIR`` and ``FLAT_PARTITION_DIR`` on links to
+  the ``7_kit`` netlists and SPEF, 07:13 to 07:17) failed only ``func`` at the slow corner on the top's
+  own setup (-0.140 ns, TNS -0.748); setup into and out of the partitions read 1.255 and 1.713 ns, and
+  hold 0.027 ns at the fast corner. From its arrivals, the registers of ``u_channel3`` take the clock
+  0.217 ns before the top's mean (port registers 0.226 ns), against the allowance of 0.1 ns, as in run C
+  (0.227 ns), and channels 0 to 2 lie within 0.091 ns.
 - The hand-off views were not written from the ECO's files.
