@@ -251,9 +251,9 @@ It failed four::
     fail hist_channel: build/signoff/hist_channel_eco/report.json says FAIL
     fail die_area_um2: 1.2277e+07 (at most 1.193e+07)
 
-Sign-off's setup equals the flow's (-0.136 ns). Its hold read 0.022694 ns. The capacitance miss is a
-flop that is already at its largest drive (``sg13g2_sdfrbpq_2``) and that the flow's own extraction kept
-just under 300 fF, so the stage's sizing step never saw it. Sign-off read no fanout miss on the buffer
+Sign-off's setup equals the flow's (-0.136 ns). Its hold read 0.022694 ns. The capacitance miss is an
+``sg13g2_sdfrbpq_1`` that the flow's own extraction kept within its limit, so the stage's sizing step,
+which takes only drivers over a limit, never saw it. Sign-off read no fanout miss on the buffer
 that the flow counts over 8. The levels check fails on the partition's outline goal and record, and the
 goals check here also lacks the bench figures of the checks that were left out.
 
