@@ -9,78 +9,83 @@ each closed dwell's peak, neighbours and noise floor. The top level, `wadi_hist`
 next dwell, the dwell controller, and a 50 MHz host link that carries configuration in and track reports
 out.
 
-![Routed wadi_hist](runs/wadi_hist_final.png)
+![Routed hist_channel](runs/hist_channel_final.png)
 
-The routed top and partition of run C (below), drawn by `make picture-wadi_hist` and
-`make picture-hist_channel` into `runs/wadi_hist_final.png` and `runs/hist_channel_final.png`.
+The routed partition at the outline of the specification, 1,300 x 1,530 um, from run D (below), drawn by
+`make picture-hist_channel` into `runs/hist_channel_final.png`. `runs/wadi_hist_final.png` is still
+the routed top of run C at the old outline of 5,540 x 2,216 um, and `runs/hist_channel_run_c.png` the
+partition of run C.
 
 ## Targets and results
 
-Figures come from run C: one `make signoff` from a clean checkout of commit `17049bc` with an empty
-`build/`, from 2026-12-22 23:39 to 2026-12-23 02:07 (records `runs/10_eco_estimates.rst` and
-`runs/runs.rst`). It rebuilt both levels from synthesis to GDS, ran `signoff run` on each in both modes
-at the slow, typical and fast corners, wrote the hand-off views and ran the project's own checks. The
-RTL is that of the freeze, `ab1eaf2`. `runs/signoff.csv` holds the figures that run C recorded. The
-flow has changed once since, in the top's ECO (`648292d`, below); that change has been tried only on run
-C's routed top.
+The design now has the outlines of the specification: a partition of 1,300 x 1,530 um and a top of
+5,460 x 2,184 um (commit `7a3d414`). Run D is `make signoff` from a clean checkout of `3155a7b` with an
+empty `build/`, started 2026-12-23 05:45. It rebuilt both levels and signed off the partition (SIGNOFF
+PASS, 29 checks, 05:45 to 06:43); the top's ECO then stopped (GRT-0703). Commit `c552bce` changes only
+the ECO's setup repair, and run D was resumed on that commit in the same build at 06:58; the partition's
+ECO came out with the same slack, and the top's ECO reran from its routed database. The partition
+figures below are run D's; the top's are run C's at the old outline (clean checkout of `17049bc`,
+2026-12-22 23:39 to 2026-12-23 02:07), where marked. `runs/signoff.csv` holds the recorded figures.
 
-- `hist_channel`: SIGNOFF PASS, 28 checks.
-- `wadi_hist`: SIGNOFF PASS, 30 checks, `drc` among them (0 violations in 4,538 s).
-- Own checks: four-state, scan shift, flat timing, the floorplan check and every bad-input run pass;
-  `targets` fails on partition utilization and on the clock arrival of one partition copy (both listed
-  in `signoff/pending`).
-
-| Target | Specification | Measured (run C) | Check |
+| Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core clock, slow corner | 8.51 ns (117.5 MHz) | setup slack partition +0.797 ns, top +0.125 ns (`func`) | `signoff` slack |
-| Setup, typical / fast | >= 0 | partition +1.844 / +2.075 ns, top +1.471 / +1.919 ns | `signoff` slack |
-| Hold, slow / typical / fast | >= 0 | partition +0.158 / +0.114 / +0.063 ns, top +0.132 / +0.098 / +0.061 ns (`func`); `shift` fast +0.063 and +0.042 ns; TNS 0 everywhere | `signoff` slack |
-| Flat timing across both levels | >= 0 | setup +0.125 / +1.425 / +1.881 ns, hold +0.149 / +0.114 / +0.057 ns (`func`), `shift` all positive, TNS 0 | `make flat-timing` |
+| Core clock, slow corner | 8.51 ns (117.5 MHz) | setup slack partition +0.321 ns (run D); top +0.125 ns (run C) (`func`) | `signoff` slack |
+| Setup, typical / fast | >= 0 | partition +1.636 / +1.925 ns (run D); top +1.471 / +1.919 ns (run C) | `signoff` slack |
+| Hold, slow / typical / fast | >= 0 | partition +0.041 / +0.046 / +0.041 ns (run D, `func` and `shift`); top +0.132 / +0.098 / +0.061 ns (run C); TNS 0 | `signoff` slack |
+| Flat timing across both levels | >= 0 | run C: setup +0.125 / +1.425 / +1.881 ns, hold +0.149 / +0.114 / +0.057 ns; not yet run at the new outline | `make flat-timing` |
 | Uncertainty, budgets | 0.26 / 0.6 ns setup, 50 ps hold; `fe_*` 5.5 ns, host 9 ns | in the SDCs of both levels | `signoff` sdc |
 | Throughput | 4 timestamps a cycle | 4.0 | bench, `+test=workload` |
 | Dwell loop | at most 64 cycles | 59 cycles | bench, `+test=latency` |
-| Partition utilization | 52% | 50.44% routed (1,320 x 1,552 um); outline goal 1,300 x 1,530 um | `make targets` (miss) |
-| Partition clock against the top's | within 0.1 ns | channels 0 to 2 at -0.026, +0.079, +0.049 ns; channel 3 at -0.227 ns | `make targets` (miss) |
-| Top outline | about 2.5:1 | 5,540 x 2,216 um; goal 5,460 x 2,184 um | `make targets` |
-| Static IR drop | 1.5% per level (3% in all) | partition 0.116%, top 0.162%, 0.278% in all | `signoff` ir, `make targets` |
-| DRC, LVS | clean | partition 0 and clean; top 0 and clean | `signoff` drc, lvs |
-| Electrical | Liberty's limits | clean at both levels | `signoff` electrical |
-| Power on the workload | | partition 33.9 mW, top 164.3 mW (135.8 mW in the memories) | `signoff` power |
-| Size (estimate) | partition 14,000, top 15,000 cells | 18,365 and 26,762 logic cells after synthesis; 23,177 and 43,730 placed | `signoff` size |
-| Coverage | 90% lines and branches | partition 99.4% / 98.2%, top 99.0% / 97.0% | `signoff` coverage; in CI |
-| Mutants | 26 of 30, 14 of 20 | partition 86.7% (control 90%); top 90.0% (control 85%) | `signoff` mutants; in CI |
-| Scan | every chain flushes | 2 partition chains, 11 top chains | `make scan-shift` |
+| Partition outline | 1,300 x 1,530 um (goal 1,990,000 um2) | 1,989,000 um2 (run D) | `signoff` goals |
+| Partition utilization | 52% +- 1 | 52.32% routed (run D) | `signoff` placement, `make targets` |
+| Partition clock against the top's | within 0.1 ns | run C: channel 3 at -0.227 ns (miss); not yet measured at the new outline | `make targets` |
+| Top outline | 5,460 x 2,184 um (goal 11,930,000 um2), about 2.5:1 | built by the flow; not yet signed off | `signoff` goals |
+| Static IR drop | 1.5% per level (3% in all) | partition 0.129% (run D), top 0.162% (run C) | `signoff` ir, `make targets` |
+| DRC, LVS | clean | partition 0 and clean (run D); top 0 and clean (run C) | `signoff` drc, lvs |
+| Electrical | Liberty's limits | partition clean (run D); top clean (run C) | `signoff` electrical |
+| Power on the workload | | partition 34.5 mW (run D), top 164.3 mW (run C) | `signoff` power |
+| Size (estimate) | partition 14,000, top 15,000 cells | 18,365 and 26,762 logic cells after synthesis; 23,638 placed (run D) and 43,730 (run C) | `signoff` size |
+| Coverage | 90% lines and branches | partition 99.4% / 98.2% (run D), top 99.0% / 97.0% (run C) | `signoff` coverage; in CI |
+| Mutants | 26 of 30, 14 of 20 | partition 86.7% (control 95%) with both benches, 80% by the top's bench alone; top 93.3% | `signoff` mutants; in CI |
+| Scan | every chain flushes | run C: 2 partition chains, 11 top chains | `make scan-shift` |
 
 ## Status
 
-RTL freeze: the RTL of commit `ab1eaf2` is frozen (doc/spec.rst, section Verification). The synthesis
-change of `2a28fa9` and `d62ce8e` keeps every RTL register as written; the RTL itself did not change.
+RTL freeze: the RTL of commit `ab1eaf2` is frozen (doc/spec.rst, section Verification). No RTL has
+changed since.
 
 Closed:
-- Specification, interface, review table (R1 to R10, S1 to S5, F1 to F5), integration notes; reference model
+- Specification, interface, review table (R1 to R10, S1 to S5, F1 to F9), integration notes; reference model
   and generated cases; RTL of both levels; the self-checking bench and the partition bench.
-- The flow of both levels from synthesis to GDS: scan, clock trees, routing, antenna repair, fill, an ECO
-  stage on the routed database in rounds, GDS, abstracts and hand-off views (`make handoff`).
-- Both levels sign off from a clean checkout (run C): SIGNOFF PASS for `hist_channel` (28 checks) and
-  `wadi_hist` (30 checks), recorded in `runs/signoff.csv`.
-- Own checks of run C: four-state, scan shift (13 chains), flat timing (six sessions) and the floorplan
-  check pass, and each bad-input run fails as it must.
+- The flow of both levels from synthesis to GDS at the outline of the specification, with the settings
+  giving only each die's width and height. The partition's placement holds the front-end port registers
+  beside their pins (741 um to 16.8 um) and fences the front end into the south band and each memory's
+  pin registers into its channel for global placement (runs/15_outline_placement.rst).
+- `hist_channel` at 1,300 x 1,530 um: SIGNOFF PASS, 29 checks, in run D from a clean checkout, with the
+  outline goal met and utilization at 52.32%.
+- Cell account of the top (runs/11_cell_account.rst) and the banned masters of the kit update at both
+  levels in run C: 10,149 at the top and 5,766 in each partition.
+- The kit update's inputs (`make kit-update`), its count on the frozen database of run C
+  (runs/12_kit_count.rst), the ECO's sign-off configurations `signoff/hist_channel_eco.toml` and
+  `signoff/wadi_hist_eco.toml`, and the ECO's own targets (`make eco-targets`, with `eco-targets-bad`).
 
 Open:
-- The design as a whole is not signed off: `targets` fails (row `own:targets` in `signoff/pending`).
-  - Partition utilization 50.44% against 52%; the outline goal of doc/spec.rst (1,300 x 1,530 um) gives
-    51.9% and is not yet applied.
-  - `u_channel3`'s registers take the clock 0.227 ns before the top's registers (allowance 0.1 ns). The
-    top's ECO of run C set the partitions' clock pins in its first round only, on estimated wires, and
-    read that pin 0.038 ns late where its extraction reads it 0.201 ns early. Flat timing passes with it.
-    Commit `648292d` sets the pins again in every round from the fresh extraction: a trial of it on run
-    C's routed top left the pins -0.000, -0.087, -0.060 and +0.012 ns early on the flow's extraction,
-    with setup +0.122 ns and hold +0.061 ns. On that trial's final top, `signoff run --only
-    slack,electrical,clocks` passed (setup +0.122 ns, hold +0.042 ns), flat timing passed, and `make
-    targets` put channel 3 at -0.038 ns, failing only on utilization. It has not yet been through a whole
-    `make signoff`, so the miss stays listed (runs/10_eco_estimates.rst).
-- Partition mutants reach 80% by the top's bench alone (run of 06:04), which a release counts.
-- The kit update ECO is not done.
+- The design as a whole is not signed off at the new outline. The top `wadi_hist` at 5,460 x 2,184 um
+  has not yet passed sign-off: run D's top ECO is running on `c552bce`. Flat timing, scan shift and
+  `make targets` have not run on the new top. The frozen database from which the kit-update ECO starts
+  is therefore not yet named.
+- The own check `targets` stays listed in `signoff/pending` until it passes on the new top.
+- Partition mutants by the top's bench alone: 24 of 30 (80%), below the release bar of 26. One new test
+  in the `window` run kills a lane's `head` mutant (control 18 of 20). The six other survivors change
+  nothing at the top's ports (runs/14_release_mutants.rst), so `signoff run --release` of the partition
+  fails `mutants` on this draw.
+- The kit update leaves the top 0.403 ns short of setup at the slow corner when timed flat with run C's
+  routes and the raised capacitance; the partition meets it. The ECO's repair must close it.
+- The kit-update ECO (`make kit-eco`, runs/13_kit_eco_trial.rst) has only been tried on run C's frozen
+  database at the old outline. There it left no banned instance at either level, kept 100% of the
+  partition's and 99.91% of the top's unbanned cells unchanged, closed the partition (setup +0.790 ns,
+  hold +0.045 ns on the updated RC) and left the top 0.140 ns short of setup at the slow corner on 8
+  filter endpoints. `make signoff` does not yet run it, and no hand-off views come from it yet.
 
 ## Build and test
 
@@ -96,6 +101,9 @@ through `.ci/run` on a clean checkout.
 | `make check-floorplan` | holds both placed levels to the floorplan and scan settings |
 | `make final`, `make handoff` | both levels to GDS, and the hand-off views in `build/handoff/` |
 | `make signoff` | rebuilds both levels, runs `signoff run` on each and the project's own checks |
+| `make kit-update`, `make kit-count` | the kit update's cell lists and RC in `build/kit_update/`, and its count on a frozen build |
+| `make kit-eco` | the kit-update ECO of both levels on their frozen databases (`build/<level>/7_kit.*`) |
+| `make eco-targets` | holds each level's kit-update ECO database to the ECO targets; `eco-targets-bad` must fail |
 | `make scan-shift`, `make flat-timing`, `make targets`, `make fourstate` | the project's own checks; each has a `-bad` run |
 
 `build/` is where every result goes; nothing in it is committed.
