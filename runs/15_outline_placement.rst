@@ -147,3 +147,92 @@ Its ECO stopped twice:
   segment of a net's global route reaches a pin) at its first move. The moves were buffer removals
   and sizing, and a removal merges two nets whose routes then miss a pin. Commit ``c552bce`` takes
   buffer removal out of the ECO's setup repair, as pin swaps were taken out before.
+
+Run D
+-----
+
+Run D is ``make signoff THREADS=8`` from a clean checkout of ``3155a7b`` with an empty ``build/``,
+started at 05:45. Its partition is byte-identical to the working checkout's flow of 04:01
+(``6_final.odb``, md5 ``4c88e92f``). ``signoff run`` on it gave SIGNOFF PASS, 29 checks, at 06:20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``hist_channel``, run D
+     - Slow
+     - Typical
+     - Fast
+   * - ``func`` setup (ns)
+     - +0.321
+     - +1.636
+     - +1.925
+   * - ``func`` hold (ns)
+     - +0.041
+     - +0.046
+     - +0.041
+   * - ``shift`` setup (ns)
+     - +16.073
+     - +17.392
+     - +17.695
+   * - ``shift`` hold (ns)
+     - +0.041
+     - +0.046
+     - +0.041
+
+DRC 0, LVS clean, IR drop 0.129%, utilization 52.32%, 23,638 placed cells, 34.5 mW, coverage 99.4% of
+lines and 98.2% of branches, mutants 86.7% (control 95%), die 1,989,000 um2 against the goal of
+1,990,000. The worst setup path at the slow corner is a memory read, ``u_hist_ram[2].u_macro`` to
+``capture[79]``, where run C's was +0.797 ns.
+
+The top's ECO of run D stopped with GRT-0703 in its first round. Run D was resumed at 06:58 in the same
+build on ``c552bce``, whose only change is to the ECO's setup repair. The partition's ECO reran and
+ended at the same setup and hold, and its sign-off passed again at 07:08. The top's ECO rounds on the
+extracted routes, each starting from the previous round's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round starts from
+     - Setup (ns)
+     - Hold (ns)
+     - Electrical misses
+     - Partition clock pins early (ns)
+   * - routed top
+     - -0.318
+     - -0.140
+     - 13
+     - 0.315, 0.300, 0.242, 0.315 (estimate)
+   * - round 1
+     - -0.521
+     - +0.024
+     - 8
+     - 0.111, -0.043, 0.095, 0.148
+   * - round 2
+     - -0.139
+     - +0.026
+     - 2
+     - 0.016, -0.045, 0.024, -0.050
+   * - round 3
+     - -0.044
+     - +0.026
+     - 0
+     - 0.016, -0.040, 0.024, -0.050
+   * - round 4
+     - -0.049
+     - +0.061
+     - 0
+     - 0.016, -0.040, 0.024, -0.050
+
+Round 5 stopped in repair_timing with RSZ-0074 (no tree from the global routes of
+``u_update_pipeline.u_filter.gain_product[32]``, which reached one of its two pins), so the top has no
+final database at the new outline and its sign-off, the flat timing, scan shift and ``make targets``
+did not run. The run was stopped at 07:34, when the own checks began to rebuild the ECO. The worst
+paths of rounds 1 to 4 end at ``report_entry`` and at the track table's clock gate, from
+``clear_busy`` and ``channel_disabled``, with two ``sg13g2_dlygate4sd3_1`` hold cells each and a
+capture clock 0.3 to 0.6 ns before the launch clock. The cell account of run C found about 1,150 of
+the top's 1,792 hold cells not needed on its final routes, so removing hold cells that the extracted
+routes do not need, ahead of the ECO's setup repair, is the next step.
+
+``signoff run signoff/hist_channel.toml --release`` on run D's build (07:24 to 07:45) failed only
+``mutants``: 24 of 30 (80%, at least 85%) by the top's bench alone, with survivors 2, 5, 7, 10, 13 and
+24, and control 18 of 20 (survivors 93 and 109). The top's release run did not take place.

@@ -500,6 +500,26 @@ folder covers the runs that decided something.
      - 0
      - 806,584
      - 13
+   * - 05:45 (run D)
+     - ``hist_channel``
+     - flow to GDS, clean checkout of ``3155a7b``; signed off
+     - +0.342
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 407,750
+     - 15
+   * - 06:58 (run D)
+     - ``wadi_hist``
+     - ECO in four rounds from the route of 06:38, resumed on ``c552bce``; round 5 stopped (RSZ-0074)
+     - -0.049
+     -
+     - +0.061
+     - 0
+     -
+     -
+     - 15
 
 The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's
 reciprocal stage; every other row ran the committed RTL of its time. From 15:46 on, runs ran on a new

@@ -19,13 +19,15 @@ partition of run C.
 ## Targets and results
 
 The design now has the outlines of the specification: a partition of 1,300 x 1,530 um and a top of
-5,460 x 2,184 um (commit `7a3d414`). Run D is `make signoff` from a clean checkout of `3155a7b` with an
-empty `build/`, started 2026-12-23 05:45. It rebuilt both levels and signed off the partition (SIGNOFF
-PASS, 29 checks, 05:45 to 06:43); the top's ECO then stopped (GRT-0703). Commit `c552bce` changes only
-the ECO's setup repair, and run D was resumed on that commit in the same build at 06:58; the partition's
-ECO came out with the same slack, and the top's ECO reran from its routed database. The partition
-figures below are run D's; the top's are run C's at the old outline (clean checkout of `17049bc`,
-2026-12-22 23:39 to 2026-12-23 02:07), where marked. `runs/signoff.csv` holds the recorded figures.
+5,460 x 2,184 um (commit `7a3d414`). Run D is `make signoff THREADS=8` from a clean checkout of
+`3155a7b` with an empty `build/`, started 2026-12-23 05:45. It rebuilt both levels and signed off the
+partition (SIGNOFF PASS, 29 checks, at 06:20). The top's ECO then stopped (GRT-0703). Commit `c552bce`
+changes only the ECO's setup repair, and run D was resumed on it in the same build at 06:58. The
+partition's ECO ended at the same slack and passed sign-off again at 07:08. The top's ECO reached
+-0.044 ns of setup in four rounds and stopped in its fifth (RSZ-0074), so the top has no final database
+at the new outline (runs/15_outline_placement.rst). The partition figures below are run D's. The top's
+are run C's at the old outline (clean checkout of `17049bc`, 2026-12-22 23:39 to 2026-12-23 02:07),
+where marked. In `runs/signoff.csv` the partition's rows are run D's and the top's are run C's.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
@@ -71,14 +73,16 @@ Closed:
 
 Open:
 - The design as a whole is not signed off at the new outline. The top `wadi_hist` at 5,460 x 2,184 um
-  has not yet passed sign-off: run D's top ECO is running on `c552bce`. Flat timing, scan shift and
-  `make targets` have not run on the new top. The frozen database from which the kit-update ECO starts
-  is therefore not yet named.
+  has no final database: its ECO in run D went from -0.318 ns to -0.044 ns of setup in four rounds,
+  with hold +0.061 ns and the partitions' clock pins within 0.05 ns, and stopped in its fifth round with
+  RSZ-0074. Its worst paths carry hold cells and take the capture clock 0.3 to 0.6 ns early. Flat
+  timing, scan shift and `make targets` have not run on the new top, and the frozen database from which
+  the kit-update ECO starts is not yet named.
 - The own check `targets` stays listed in `signoff/pending` until it passes on the new top.
 - Partition mutants by the top's bench alone: 24 of 30 (80%), below the release bar of 26. One new test
   in the `window` run kills a lane's `head` mutant (control 18 of 20). The six other survivors change
-  nothing at the top's ports (runs/14_release_mutants.rst), so `signoff run --release` of the partition
-  fails `mutants` on this draw.
+  nothing at the top's ports (runs/14_release_mutants.rst). `signoff run --release` of the partition on
+  run D's build failed `mutants` alone (29 checks passed). The top's release run has not taken place.
 - The kit update leaves the top 0.403 ns short of setup at the slow corner when timed flat with run C's
   routes and the raised capacitance; the partition meets it. The ECO's repair must close it.
 - The kit-update ECO (`make kit-eco`, runs/13_kit_eco_trial.rst) has only been tried on run C's frozen
@@ -106,7 +110,8 @@ through `.ci/run` on a clean checkout.
 | `make eco-targets` | holds each level's kit-update ECO database to the ECO targets; `eco-targets-bad` must fail |
 | `make scan-shift`, `make flat-timing`, `make targets`, `make fourstate` | the project's own checks; each has a `-bad` run |
 
-`build/` is where every result goes; nothing in it is committed.
+`build/` is where every result goes; nothing in it is committed. The flow runs at eight threads
+(`THREADS ?= 8` in the Makefile), since its results repeat exactly only at a fixed thread count.
 
 ## Documents
 
