@@ -57,7 +57,7 @@ RTL freeze: the RTL of commit `ab1eaf2` is frozen (doc/spec.rst, section Verific
 changed since.
 
 Closed:
-- Specification, interface, review table (R1 to R10, S1 to S5, F1 to F9), integration notes; reference model
+- Specification, interface, review table (R1 to R10, S1 to S5, F1 to F11), integration notes; reference model
   and generated cases; RTL of both levels; the self-checking bench and the partition bench.
 - The flow of both levels from synthesis to GDS at the outline of the specification, with the settings
   giving only each die's width and height. The partition's placement holds the front-end port registers
