@@ -236,3 +236,9 @@ routes do not need, ahead of the ECO's setup repair, is the next step.
 ``signoff run signoff/hist_channel.toml --release`` on run D's build (07:24 to 07:45) failed only
 ``mutants``: 24 of 30 (80%, at least 85%) by the top's bench alone, with survivors 2, 5, 7, 10, 13 and
 24, and control 18 of 20 (survivors 93 and 109). The top's release run did not take place.
+
+A trial in the working checkout (07:58 to 08:42, not committed) ran the top's ECO from run D's route
+with one more step in its first round: a delay cell on a path below the setup margin went when the
+hold slack at its output, less its fastest delay, still met the hold margin. Only 4 delay cells lay on
+such paths, and 3 went. The rounds started from -0.318, -0.530, -0.105, -0.189 and -0.060 ns of
+setup, no better than run D, and the trial was stopped in its fifth round. The step was not kept.
