@@ -239,6 +239,14 @@ set round_misses $before
 # A last round only sizes drivers, when the rounds leave a driver over its limit.
 set closing 0
 set closed 0
+# BEST ROUND
+# Each round's database is kept, and the stage ends on the written round with the best worst slack
+# of setup and hold together, among rounds whose routes are clean. In run D at the outline of the
+# specification the rounds went -0.044 and then -0.049 ns, and the fifth stopped in repair_timing
+# with RSZ-0074 (no tree from the global routes of a net) before it wrote a database.
+set aborted ""
+set best_round 0
+set best_score ""
 set more $needed
 set round_offsets $offsets_before
 while {$more || $closing} {
@@ -298,10 +306,17 @@ while {$more || $closing} {
   }
   puts "drivers sized up: [size_up_drivers]"
   if {!$closing} {
-    if {[dict get $round_misses setup] < $eco_setup_margin} {
-      repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_sequence
+    # A repair that stops with an error leaves this session's netlist half changed, so the round is
+    # abandoned and the stage goes on from the best round that was written (see BEST ROUND).
+    if {[dict get $round_misses setup] < $eco_setup_margin
+        && [catch {repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_sequence} message]} {
+      set aborted "setup repair of round $round: $message"
+      break
     }
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+    if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin} message]} {
+      set aborted "hold repair of round $round: $message"
+      break
+    }
   }
   detailed_placement
   check_placement -verbose -report_file_name $reports/6_3_check_placement.rpt
@@ -350,6 +365,13 @@ while {$more || $closing} {
   set round_misses [misses]
   report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 3 -fields {slew cap fanout} > $reports/6_3_eco_round${round}_setup.txt
   report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $reports/6_3_eco_round${round}_hold.txt
+  set score [expr {min([dict get $round_misses setup], [dict get $round_misses hold])}]
+  if {!$markers && !$violations && ($best_score eq "" || $score > $best_score)} {
+    set best_round $round
+    set best_score $score
+    set best_misses $round_misses
+    file copy -force $build/6_3_eco.odb $build/6_3_eco_best.odb
+  }
   set round_offsets [partition_clock_offsets]
   set early_pins 0
   dict for {name early} $round_offsets {
@@ -372,10 +394,43 @@ while {$more || $closing} {
 if {!$round} {
   file copy -force $build/6_2_route.odb $build/6_3_eco.odb
 }
+if {$aborted ne ""} {
+  puts "ECO: $aborted"
+  if {!$best_round} {
+    fail "the ECO stopped before any round wrote a clean database: $aborted"
+  }
+}
 
 # REPORTS
-set after [misses]
+# The reports and the summary are of the round that the stage ends on.
+set revert [expr {$round && $best_round && ($aborted ne "" || $best_round != $round)}]
+if {$revert} {
+  puts "ECO: the stage ends on round $best_round of $round: $best_misses"
+  file copy -force $build/6_3_eco_best.odb $build/6_3_eco.odb
+  file copy -force $reports/6_3_eco_round${best_round}_setup.txt $reports/6_3_eco_setup_after.txt
+  file copy -force $reports/6_3_eco_round${best_round}_hold.txt $reports/6_3_eco_hold_after.txt
+  set after $best_misses
+  set markers 0
+  set violations 0
+} else {
+  set after [misses]
+  report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 3 > $reports/6_3_eco_setup_after.txt
+  report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $reports/6_3_eco_hold_after.txt
+}
 puts "after the ECO: $after"
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 3 > $reports/6_3_eco_setup_after.txt
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $reports/6_3_eco_hold_after.txt
-write_summary $reports/6_3_eco_summary.txt [list eco_rounds $round eco_nets_rerouted $changed router_violations $markers antenna_violations $violations]
+set eco_figures [list eco_rounds $round eco_final_round [expr {$best_round ? $best_round : $round}] \
+  eco_nets_rerouted $changed router_violations $markers antenna_violations $violations]
+if {$revert} {
+  # The session's netlist is not the kept round's, so the summary gives that round's extracted
+  # figures; the final stage reports the kept database in full.
+  set handle [open $reports/6_3_eco_summary.txt w]
+  puts $handle "wns_ns [format %.3f [dict get $after setup]]"
+  puts $handle "hold_wns_ns [format %.3f [dict get $after hold]]"
+  puts $handle "electrical_misses [dict get $after electrical]"
+  foreach {key value} $eco_figures {
+    puts $handle "$key $value"
+  }
+  close $handle
+} else {
+  write_summary $reports/6_3_eco_summary.txt $eco_figures
+}

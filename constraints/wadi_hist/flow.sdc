@@ -68,6 +68,13 @@ set_false_path -to [get_ports scan_out*]
 # period, with no delay outside.
 set_input_delay {*}$core_outside -max 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
+# Both stand still through every functional test, and sign-off times them only in shift, at 40 ns.
+# Over one functional period their trees were not feasible: a partition's scan_en needs 4.27 ns
+# inside it, which left 1.8 ns for the 4 mm from the west edge to the last partition, and with
+# -0.95 ns there the tree step's setup repair stopped early and left the worst functional path at
+# -0.72 ns (scan_en held at 0, 5_cts of run D's flow). They are bounded to four functional periods
+# (34.04 ns, inside the shift period); hold keeps its check at the same edge.
+set_max_delay [expr {4 * 8.51}] -from [get_ports {scan_en test_mode}]
 
 # RESETS
 # Both resets assert asynchronously and are released through synchronizers. With test_mode free

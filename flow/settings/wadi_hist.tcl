@@ -108,7 +108,14 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+# The root's trunks take a buffer every 200 um. At 100 um the trunks of the register tree held up to
+# six drive-16 buffers a branch, and the registers' arrivals spread by a standard deviation of
+# 0.49 ns at slow and 0.34 ns at fast, with the cell-heavy register tree and the wire-heavy branches
+# to the clock gates scaling differently from fast to slow. The tree step then left 2,069 delay cells
+# and -0.288 ns of setup. At 200 um, from the same placement and constraints, the spread was 0.087
+# and 0.057 ns, and the tree step left 1,145 delay cells and -0.104 ns; at 300 um, 1,023 and
+# -0.067 ns, where the help of the sign-off command gives 50 to 200 um as served on this kit.
+set cts_buffer_distance 200
 # Hold is repaired with a margin, since the extracted wires of sign-off differ from the estimate
 set hold_margin 0.08
 # Memory clock pins that take the clock ahead of the registers, as master pattern and pin
