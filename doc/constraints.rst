@@ -296,6 +296,11 @@ Each exception has its reason in a comment right above it in the file.
    * - partition, ``shift``
      - ``set_max_delay -ignore_clock_latency`` of 19.5 ns from ``rst_n``, no hold
      - as above, less the top's part
+   * - top, flow only
+     - ``set_max_delay`` of 34.04 ns (four functional periods) from ``scan_en`` and ``test_mode``; hold
+       keeps its check
+     - both stand still in functional use and sign-off times them only in ``shift`` at 40 ns; over one
+       functional period their trees could not be met and stalled the repairs (design review F12)
 
 There is no multicycle path and no false path inside one clock.
 

@@ -5,7 +5,7 @@ The plan was read against the requirements, with concrete cases worked through i
 row is a fault that was shown with a failing case, the fix now in the specification, and the testbench
 run (``+test=NAME``) or flow run that covers it. Rows R1 to R10 come from the first reading of the plan,
 rows S1 to S5 from a second one, F1 from the first placements, F2 to F5 from the first routed runs of
-both levels and their sign-off, and F6 to F11 from the closure at the outline goal.
+both levels and their sign-off, and F6 to F14 from the closure at the outline goal.
 
 .. list-table::
    :header-rows: 1
@@ -216,3 +216,25 @@ both levels and their sign-off, and F6 to F11 from the closure at the outline go
      - medium
      - The insertion table extends by its last slope, and the ECO's setup repair removes no buffers.
      - the top's ECO stage in each ``make signoff`` (record 15)
+   * - F12
+     - The flow timed ``scan_en`` and ``test_mode`` over one functional period, which no tree can meet
+       (-0.95 ns): the tree step's setup repair stopped early and left the functional paths at -0.72 ns.
+     - high
+     - The flow's constraints bound both to four functional periods, inside the shift period at which
+       sign-off times them; hold keeps its check.
+     - the top's tree step in each ``make signoff`` (record 16)
+   * - F13
+     - At a 100 um buffer distance the top's register tree was made of cells and the branches to the clock
+       gates of wires: gated registers took the clock 0.84 ns early at slow and 0.67 ns late at fast
+       against their launch, so the same paths carried hold cells and missed setup.
+     - high
+     - Trunks take a buffer every 200 um: the registers' arrival spread fell from 0.49 to 0.087 ns (slow),
+       delay cells from 2,069 to 1,145.
+     - the top's tree step and sign-off ``slack`` and ``clocks`` (record 16)
+   * - F14
+     - The top's ECO could stop in a round with a tool error and leave no database, and a later round
+       could end worse than an earlier one.
+     - medium
+     - The ECO keeps each round's database, ends on the best clean round, and abandons a round whose
+       repair stops with an error.
+     - the top's ECO stage in each ``make signoff`` (record 16)

@@ -44,7 +44,7 @@ early and late, on cells and nets, and the uncertainties of the constraints stan
 Placement
 ---------
 
-The block is 5,540 x 2,216 um. The front-end pins take the south edge, in channel order from the west,
+The block is 5,460 x 2,184 um. The front-end pins take the south edge, in channel order from the west,
 each channel's 16 timestamp bits, valid and window enable right below its partition. ``fe_shot``,
 ``fe_azimuth``, ``clk`` and ``rst_n`` enter in the central 120 um channel of the south edge. The host
 link and ``host_clk`` take the north centre, and the scan ports the west and east edges of the band above
@@ -78,7 +78,9 @@ Test
 
 Scan is full, with ``scan_en`` and ``test_mode`` at the top. In test mode the two reset pins drive every
 register's reset directly, and the clock gates open on ``scan_en``. The tester holds both resets high
-while the chains shift at 25 MHz, in mode ``shift``.
+while the chains shift at 25 MHz, in mode ``shift``. ``scan_en`` and ``test_mode`` are static in
+functional use and are timed only in ``shift``, at 40 ns; the layout was built to reach every pin of
+both within four functional periods (34.04 ns) of a change.
 
 .. list-table::
    :header-rows: 1

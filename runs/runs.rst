@@ -520,6 +520,76 @@ folder covers the runs that decided something.
      -
      -
      - 15
+   * - 08:56 (run E)
+     - ``hist_channel``
+     - flow to GDS, clean checkout of ``88d03ce``; signed off, identical to run D
+     - +0.342
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 407,750
+     - 16
+   * - 09:50 (run E)
+     - ``wadi_hist``
+     - tree step, 100 um trunk buffers; stopped at 10:07 in detailed route
+     - -0.954
+     - -144.811
+     - +0.045
+     -
+     -
+     - 787,252
+     - 16
+   * - 12:32 (run E)
+     - ``wadi_hist``
+     - tree step after resuming on ``a4deb65`` (scan enable bound, 200 um trunk buffers)
+     - -0.079
+     - -0.255
+     - +0.050
+     -
+     -
+     - 758,272
+     - 16
+   * - 12:39 (run E)
+     - ``wadi_hist``
+     - global route
+     - -0.826
+     - -18.437
+     - -0.074
+     - 0
+     -
+     - 770,115
+     - 16
+   * - 13:07 (run E)
+     - ``wadi_hist``
+     - detailed route, extracted
+     - -0.496
+     - -15.433
+     - +0.020
+     -
+     - 0
+     - 770,153
+     - 16
+   * - 13:07 (run E)
+     - ``wadi_hist``
+     - ECO, two rounds and a third without change; ends on round 2
+     - +0.074
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 772,517
+     - 16
+   * - 14:06 (run E)
+     - ``wadi_hist``
+     - ``signoff run``: slack passed (+0.074 ns setup, +0.060 ns hold); electrical failed (5 clock fanouts)
+     - +0.074
+     -
+     - +0.060
+     -
+     -
+     -
+     - 16
 
 The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's
 reciprocal stage; every other row ran the committed RTL of its time. From 15:46 on, runs ran on a new

@@ -4,19 +4,19 @@ hist_channel,bench_dwell_latency_cycles,59
 hist_channel,bench_events_per_cycle,4
 hist_channel,bench_window_end_ns,581459
 hist_channel,bench_window_start_ns,20505
-hist_channel,cell_area_um2,408049
+hist_channel,cell_area_um2,407750
 hist_channel,core_area_um2,1.93149e+06
 hist_channel,die_area_um2,1.989e+06
 hist_channel,excepted_endpoints,6246
 hist_channel,exceptions,4
-hist_channel,hold_slack_ns,0.041016
+hist_channel,hold_slack_ns,0.044683
 hist_channel,max_delays_ns,19.5
 hist_channel,period_ns,8.51
-hist_channel,power_mw,34.5438
-hist_channel,setup_slack_ns,0.321231
+hist_channel,power_mw,34.563
+hist_channel,setup_slack_ns,0.342049
 hist_channel,synth_cells,20203
 hist_channel,timed_endpoints,19728
-hist_channel,wire_length_um,1.68158e+06
+hist_channel,wire_length_um,1.68095e+06
 wadi_hist,bench_cycles,72000
 wadi_hist,bench_dwell_latency_cycles,59
 wadi_hist,bench_events_per_cycle,4
