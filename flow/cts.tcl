@@ -110,6 +110,92 @@ foreach far $far_sinks {
   incr reach_index
 }
 puts "$reach_index distant clock sinks given a buffer of their own"
+
+# CLOCK FANOUT
+# Liberty's fanout limit of 8 holds on clock nets, and the flow's repairs leave clock nets alone.
+# Where the leaf buffers of a gated clock lie within one buffer distance of each other, the tree
+# builds no level between the gate's root buffer and its leaves, and the root drives them all
+# (16 to 32 leaf buffers at the top with trunks buffered every 200 um, record 16). The loads of
+# such a net are halved by location, across the longer side of their box, until each group has
+# eight or fewer; each group gets a buffer of the driver's master (the root buffer's where the driver is
+# no buffer) at the group's centre.
+proc split_by_location {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set keyed {}
+  foreach load $loads {
+    lappend keyed [list [lindex [[$load getInst] getLocation] $axis] [$load getId] $load]
+  }
+  set sorted [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  set half [expr {([llength $sorted] + 1) / 2}]
+  set first {}
+  set second {}
+  foreach entry [lrange $sorted 0 [expr {$half - 1}]] {
+    lappend first [lindex $entry 2]
+  }
+  foreach entry [lrange $sorted $half end] {
+    lappend second [lindex $entry 2]
+  }
+  return [concat [split_by_location $first $limit] [split_by_location $second $limit]]
+}
+set fanout_limit 8
+set split_index 0
+set split_nets 0
+set pending [$block getNets]
+while {[llength $pending]} {
+  set next {}
+  foreach net $pending {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $fanout_limit} {
+      continue
+    }
+    incr split_nets
+    set master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+      set master [[ord::get_db] findMaster $cts_root_buffer]
+    }
+    foreach group [split_by_location $loads $fanout_limit] {
+      set buffer [odb::dbInst_create $block $master clkbuf_split_$split_index]
+      set group_net [odb::dbNet_create $block clknet_split_$split_index]
+      $group_net setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign [[$load getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        $load disconnect
+        $load connect $group_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $group_net
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr split_index
+    }
+    lappend next $net
+  }
+  set pending $next
+}
+puts "$split_nets clock nets over a fanout of $fanout_limit split behind $split_index buffers"
 global_connect
 
 set_placement_padding -global -left $place_padding -right $place_padding
