@@ -223,24 +223,38 @@ $(eval $(call views_rules,$(PARTITION),$(ABSTRACT_SOURCE)))
 $(eval $(call views_rules,$(TOP),6_final))
 
 # HAND-OFF VIEWS
+# The views come from each level's kit ECO (7_kit) and the partition's views on the updated kit
+# (7_abstract): GDS, netlist, SPEF at each corner and SDC of each mode of both levels, the
+# partition's LEF and Liberty at each corner, and the report and log of the four sign-off runs.
 handoff_dir := build/handoff
-handoff_views = build/$(1)/6_final.gds build/$(1)/5_abstract/$(1).lef \
-  $(foreach corner,$(CORNERS),build/$(1)/5_abstract/$(1)_$(corner).lib)
+handoff_views = build/$(1)/7_kit.gds build/$(1)/7_kit.v $(foreach corner,$(CORNERS),build/$(1)/7_kit_$(corner).spef)
 
-handoff: $(foreach level,$(LEVELS),$(call handoff_views,$(level)))
+handoff: $(foreach level,$(LEVELS),$(call handoff_views,$(level))) build/$(PARTITION)/7_abstract/$(PARTITION).lef \
+  $(foreach corner,$(CORNERS),build/$(PARTITION)/7_abstract/$(PARTITION)_$(corner).lib)
 	rm -rf $(handoff_dir)
 	@for level in $(LEVELS); do \
 	  mkdir -p $(handoff_dir)/$$level; \
-	  cp build/$$level/6_final.gds $(handoff_dir)/$$level/$$level.gds; \
-	  cp build/$$level/5_abstract/$$level.lef $(handoff_dir)/$$level/$$level.lef; \
-	  cp build/$$level/6_final.v $(handoff_dir)/$$level/$$level.v; \
+	  cp build/$$level/7_kit.gds $(handoff_dir)/$$level/$$level.gds; \
+	  cp build/$$level/7_kit.v $(handoff_dir)/$$level/$$level.v; \
 	  for corner in $(CORNERS); do \
-	    cp build/$$level/5_abstract/$${level}_$$corner.lib $(handoff_dir)/$$level/$${level}_$$corner.lib; \
-	    cp build/$$level/6_final_$$corner.spef $(handoff_dir)/$$level/$${level}_$$corner.spef; \
+	    cp build/$$level/7_kit_$$corner.spef $(handoff_dir)/$$level/$${level}_$$corner.spef; \
 	  done; \
 	  for mode in func shift; do \
 	    cp $(CONSTRAINTS)/$$level/$$mode.sdc $(handoff_dir)/$$level/$${level}_$$mode.sdc; \
 	  done; \
+	done
+	@cp build/$(PARTITION)/7_abstract/$(PARTITION).lef $(handoff_dir)/$(PARTITION)/$(PARTITION).lef
+	@for corner in $(CORNERS); do \
+	  cp build/$(PARTITION)/7_abstract/$(PARTITION)_$$corner.lib $(handoff_dir)/$(PARTITION)/$(PARTITION)_$$corner.lib; \
+	done
+	@mkdir -p $(handoff_dir)/signoff
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  if [ -f build/signoff/$$config/report.json ]; then \
+	    cp build/signoff/$$config/report.json $(handoff_dir)/signoff/$$config.json; \
+	    cp $(SIGNOFF_LOGS)/$$config.log $(handoff_dir)/signoff/$$config.log; \
+	  else \
+	    echo "HANDOFF FAIL: no sign-off report of $$config"; exit 1; \
+	  fi; \
 	done
 	@ls -l $(handoff_dir)/*
 

@@ -5,7 +5,8 @@ The plan was read against the requirements, with concrete cases worked through i
 row is a fault that was shown with a failing case, the fix now in the specification, and the testbench
 run (``+test=NAME``) or flow run that covers it. Rows R1 to R10 come from the first reading of the plan,
 rows S1 to S5 from a second one, F1 from the first placements, F2 to F5 from the first routed runs of
-both levels and their sign-off, and F6 to F14 from the closure at the outline goal.
+both levels and their sign-off, F6 to F15 from the closure at the outline goal, and K1 onwards from the
+kit-update ECO.
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +239,45 @@ both levels and their sign-off, and F6 to F14 from the closure at the outline go
      - The ECO keeps each round's database, ends on the best clean round, and abandons a round whose
        repair stops with an error.
      - the top's ECO stage in each ``make signoff`` (record 16)
+   * - F15
+     - With trunks buffered every 200 um, the leaf buffers of five gated clocks lay within one buffer
+       distance of each other, so the tree built no level under the gate's root buffer, which then drove
+       16 to 32 leaf buffers against Liberty's fanout of 8. The flow's repairs leave clock nets alone.
+     - high
+     - The tree step halves the loads of any clock net over a fanout of 8 by location until each group
+       has eight or fewer, each group behind a buffer of the driver's master (12 buffers at the top).
+     - the top's tree step report and sign-off ``electrical`` in each ``make signoff`` (record 17)
+   * - K1
+     - The kit has XOR2 and XNOR2 only at drive 1, so the update leaves no XOR cell. NOR2 into A21OI gives
+       XOR and NAND2 into O21AI gives XNOR, not the other way round.
+     - high
+     - The ECO builds each group from the Liberty functions' check on all four input pairs before it
+       changes the netlist.
+     - ``make kit-groups-bad`` (swapped groups fail), the kit ECO stage (record 13)
+   * - K2
+     - In one session the extraction of the frozen partition reordered tie-cell wires, and the detailed
+       router then stopped on them (DRT-1010, non-orthogonal wire).
+     - medium
+     - Each ECO round is a session of its own that never routes after it has extracted.
+     - the kit ECO stage (record 13)
+   * - K3
+     - Legalized with the frozen flow's padding of one site, the new and swapped cells moved up to 525 um
+       and the incremental global route did not end in 18 minutes.
+     - medium
+     - The ECO legalizes without padding, every unchanged cell locked.
+     - the kit ECO stage and ``make eco-targets`` (record 13)
+   * - K4
+     - At the top the XNOR2 group's O21AI, at drive 1 only, drove four loads in 0.353 ns on the worst
+       path, and the split gates loaded each input net twice (a flop at 0.117 pF): eight filter endpoints
+       missed setup by up to 0.140 ns on run C's database.
+     - high
+     - Below 0.2 ns of setup slack on the updated RC, XNOR2 becomes NOR2 into A21O at drive 2 and XOR2
+       NOR2 into A21OI at drive 2; a driver of the worst paths gets a drive-8 buffer for its loads with
+       slack to spare.
+     - the top's kit ECO and sign-off ``slack`` of ``wadi_hist_eco`` (record 17)
+   * - K5
+     - A later ECO round, repairing on estimates, undid an earlier round's setup gain (-0.108 ns after
+       round 2, -0.140 ns after round 3), and the stage kept the last round.
+     - medium
+     - The stage keeps the clean round with the best worst slack.
+     - the kit ECO stage (record 17)

@@ -146,10 +146,11 @@ puts "kit ECO round $round from: $start"
 # EQUIVALENT GROUPS
 source flow/kit_groups.tcl
 check_groups $group_cells
-proc split_gate {inst index} {
-  global block group_cells
+check_groups $strong_group_cells
+proc split_gate {inst index groups} {
+  global block
   set banned [[$inst getMaster] getName]
-  lassign [dict get $group_cells $banned] output first first_output second mapping second_output
+  lassign [dict get $groups $banned] output first first_output second mapping second_output
   set db [ord::get_db]
   set nets [dict create]
   foreach pin {A B} {
@@ -195,12 +196,17 @@ dict for {cell substitute} $swaps {
     fail "the substitute $substitute of $cell is banned or not to be used"
   }
 }
-foreach cell [dict keys $group_cells] {
-  foreach substitute [lrange [dict get $group_cells $cell] 1 3] {
-    if {$substitute in $kit_dont_use} {
-      fail "the substitute $substitute of $cell is banned or not to be used"
+foreach groups [list $group_cells $strong_group_cells] {
+  foreach cell [dict keys $groups] {
+    foreach substitute [list [lindex [dict get $groups $cell] 1] [lindex [dict get $groups $cell] 3]] {
+      if {$substitute in $kit_dont_use} {
+        fail "the substitute $substitute of $cell is banned or not to be used"
+      }
     }
   }
+}
+if {![info exists kit_strong_group_slack]} {
+  set kit_strong_group_slack 0.2
 }
 
 # PINS OF A NET
@@ -344,6 +350,16 @@ global_route -start_incremental
 if {$round == 1} {
   set swapped 0
   set split 0
+  set strong 0
+  # The slack at each XOR2 and XNOR2 output is read on the updated RC before any change.
+  set group_slack [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $group_cells $master]} {
+      set output [lindex [dict get $group_cells $master] 0]
+      dict set group_slack [$inst getName] [get_property [get_pins [$inst getName]/$output] slack_max]
+    }
+  }
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ni $kit_banned_cells} {
@@ -353,11 +369,17 @@ if {$round == 1} {
       $inst swapMaster [[ord::get_db] findMaster [dict get $swaps $master]]
       incr swapped
     } else {
-      split_gate $inst $split
+      set slack [dict get $group_slack [$inst getName]]
+      if {$slack ne "INF" && $slack < $kit_strong_group_slack} {
+        split_gate $inst $split $strong_group_cells
+        incr strong
+      } else {
+        split_gate $inst $split $group_cells
+      }
       incr split
     }
   }
-  puts "banned instances swapped: $swapped, split into groups: $split"
+  puts "banned instances swapped: $swapped, split into groups: $split, of which at drive 2 below $kit_strong_group_slack ns of setup slack: $strong"
   add_delay_column swapped
 }
 
@@ -455,27 +477,60 @@ puts "kit ECO round $round: $after"
 
 # LAST ROUND
 # The round is the last when its extraction meets every margin, or at the level's number of rounds.
-# Its files then take the stage's names, and the summary is written.
+# A later round can undo an earlier one's gain, since the repairs judge on estimates (record 13), so
+# at the last round the stage keeps the clean round (no banned instance, electrical miss, router or
+# antenna violation) with the best worst slack of setup and hold; with no clean round it keeps the
+# last, whose misses then stand in the summary. The kept round's files take the stage's names.
 set needed [expr {[worst $after setup] < $eco_setup_margin || [worst $after hold] < $eco_hold_margin
   || [worst $after electrical] + $violations + $markers + [dict get $after banned] > 0}]
 if {$needed && $round < $kit_rounds} {
   exit
 }
-add_delay_column final
+proc round_figures {round} {
+  global reports
+  set handle [open $reports/7_kit_round${round}_figures.txt]
+  set result [dict create]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    dict set result [lindex $line 0] [lindex $line 1]
+  }
+  close $handle
+  return $result
+}
+set kept $round
+if {$needed} {
+  set best_score ""
+  for {set previous 1} {$previous <= $round} {incr previous} {
+    set figures_previous [round_figures $previous]
+    if {[worst $figures_previous electrical] + [dict get $figures_previous antenna_violations]
+        + [dict get $figures_previous router_violations] + [dict get $figures_previous banned] > 0} {
+      continue
+    }
+    set score [expr {min([worst $figures_previous setup], [worst $figures_previous hold])}]
+    puts "kit ECO: round $previous is clean, worst slack [format %.3f $score] ns"
+    if {$best_score eq "" || $score > $best_score} {
+      set best_score $score
+      set kept $previous
+    }
+  }
+}
+puts "kit ECO: the stage keeps round $kept of $round"
+if {$kept == $round} {
+  add_delay_column final
+} else {
+  add_delay_column "last_round"
+  set after [round_figures $kept]
+}
 foreach extension {odb def v sdc spef} {
-  file rename -force $build/7_kit_$round.$extension $build/7_kit.$extension
+  file copy -force $build/7_kit_$kept.$extension $build/7_kit.$extension
 }
 foreach corner {slow typ fast} {
-  file rename -force $build/7_kit_${round}_$corner.spef $build/7_kit_$corner.spef
+  file copy -force $build/7_kit_${kept}_$corner.spef $build/7_kit_$corner.spef
 }
 set rerouted 0
-for {set previous 1} {$previous <= $round} {incr previous} {
-  set handle [open $reports/7_kit_round${previous}_figures.txt]
-  regexp -line {^nets_rerouted (\d+)} [read $handle] -> count
-  close $handle
-  incr rerouted $count
+for {set previous 1} {$previous <= $kept} {incr previous} {
+  incr rerouted [dict get [round_figures $previous] nets_rerouted]
 }
-set summary [list kit_rounds $round kit_nets_rerouted $rerouted]
+set summary [list kit_rounds $round kit_final_round $kept kit_nets_rerouted $rerouted]
 dict for {name value} $after {
   if {$name ne "nets_rerouted"} {
     lappend summary $name $value

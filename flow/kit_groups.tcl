@@ -7,6 +7,14 @@ set group_cells {
   sg13g2_xnor2_1 {Y sg13g2_nand2_1 Y sg13g2_o21ai_1 {A1 A A2 B B1 first} Y}
 }
 
+# On a path with little setup slack, the XNOR2 group's O21AI, which the kit has only at drive 1, is
+# slow into several loads (0.353 ns into four in record 13). There !(A ^ B) = (A * B) + !(A + B) is
+# built as NOR2 into the B1 input of A21O at drive 2, and A ^ B as NOR2 into A21OI at drive 2.
+set strong_group_cells {
+  sg13g2_xor2_1 {X sg13g2_nor2_1 Y sg13g2_a21oi_2 {A1 A A2 B B1 first} Y}
+  sg13g2_xnor2_1 {Y sg13g2_nor2_1 Y sg13g2_a21o_2 {A1 A A2 B B1 first} X}
+}
+
 proc liberty_value {cell pin values} {
   set pins [get_lib_pins -quiet */$cell/$pin]
   if {![llength $pins] || [set function [[lindex $pins 0] function]] eq ""} {

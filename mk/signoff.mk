@@ -1,12 +1,18 @@
 # SIGN-OFF
-# Both levels are rebuilt to GDS, each level's sign-off runs in both modes at every corner as soon as
-# its layout is final (the partition's while the top is built), then come the hand-off views and the
-# project's own checks. A failed own check that has a row own:CHECK in signoff/pending stays open; any
-# other failure fails the target.
+# Both frozen levels are rebuilt to GDS and closed on the updated kit by the kit ECO, and the
+# command runs on four configurations: each frozen level and each level's ECO. Each run starts as
+# soon as its layout is final, side by side with the builds that are still going: the partition's
+# runs while the top is built, and the frozen top's run beside the top's ECO. The partition's ECO
+# waits for the partition's frozen run, so that no more than one build and two sign-off runs share
+# the machine. Then come the hand-off views, from the ECO, and the project's own checks. A failed
+# own check that has a row own:CHECK in signoff/pending stays open; any other failure fails the
+# target.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_LOGS := build/signoff/logs
+SIGNOFF_CONFIGS := $(PARTITION) $(TOP) $(PARTITION)_eco $(TOP)_eco
 own_checks := fourstate fourstate-bad scan-shift scan-shift-bad flat-timing flat-timing-bad \
-  targets targets-bad check-floorplan check-floorplan-bad
+  targets targets-bad check-floorplan check-floorplan-bad kit-update-bad kit-groups-bad \
+  eco-targets eco-targets-bad
 
 # The level targets are not declared phony, since make skips pattern rules for phony targets; no
 # file of their name is ever made.
@@ -14,28 +20,48 @@ own_checks := fourstate fourstate-bad scan-shift scan-shift-bad flat-timing flat
 
 signoff:
 	@levels=0; own=0; \
-	$(MAKE) --no-print-directory -j 2 $(foreach level,$(LEVELS),signoff-level-$(level)) || levels=1; \
+	rm -f $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_LOGS)/$(config).verdict); \
+	$(MAKE) --no-print-directory -j 4 SIGNOFF_KEEP_GOING=1 $(foreach config,$(SIGNOFF_CONFIGS),signoff-level-$(config)) || levels=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  grep -q -E '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_LOGS)/$$config.verdict 2>/dev/null || levels=1; \
+	done; \
 	$(MAKE) --no-print-directory handoff || levels=1; \
 	$(MAKE) --no-print-directory own-checks || own=1; \
-	for level in $(LEVELS); do \
-	  echo "$$level: $$(cat $(SIGNOFF_LOGS)/$$level.verdict 2>/dev/null || echo 'no verdict')"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  echo "$$config: $$(cat $(SIGNOFF_LOGS)/$$config.verdict 2>/dev/null || echo 'no verdict')"; \
 	done; \
 	test $$levels -eq 0 -a $$own -eq 0
 
-signoff-level-%: final-%
+# Argument: configuration. Under make signoff (SIGNOFF_KEEP_GOING=1) a run that fails still ends
+# its target, so that the runs after it go on; make signoff then reads every verdict.
+define signoff_run
 	@mkdir -p $(SIGNOFF_LOGS)
-	@signoff run signoff/$*.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/$* > $(SIGNOFF_LOGS)/$*.log 2>&1; \
-	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$*.log | tail -n 1); \
-	echo "$${verdict:-no verdict, see $(SIGNOFF_LOGS)/$*.log}" > $(SIGNOFF_LOGS)/$*.verdict; \
-	echo "$*: $$(cat $(SIGNOFF_LOGS)/$*.verdict)"; \
+	@signoff run signoff/$(1).toml --record -j $(SIGNOFF_JOBS) --out build/signoff/$(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$(1).log | tail -n 1); \
+	echo "$${verdict:-no verdict, see $(SIGNOFF_LOGS)/$(1).log}" > $(SIGNOFF_LOGS)/$(1).verdict; \
+	echo "$(1): $$(cat $(SIGNOFF_LOGS)/$(1).verdict)"; \
 	case "$$verdict" in \
 	  "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; \
-	  *) exit 1 ;; \
+	  *) test "$(SIGNOFF_KEEP_GOING)" = 1 ;; \
 	esac
+endef
+
+signoff-level-%: final-%
+	$(call signoff_run,$*)
 
 # The top's levels check reads the partition's whole run, so the partition signs off first while
 # the top is built.
 signoff-level-$(TOP): signoff-level-$(PARTITION)
+
+# Each level's ECO is built in its target's recipe, after the prerequisites, so that the
+# partition's ECO never shares the machine with the partition's frozen run.
+signoff-level-$(PARTITION)_eco: final-$(PARTITION) kit-update signoff-level-$(PARTITION)
+	$(MAKE) --no-print-directory kit-eco-$(PARTITION) kit-abstract
+	$(call signoff_run,$(PARTITION)_eco)
+
+signoff-level-$(TOP)_eco: final-$(TOP) signoff-level-$(PARTITION)_eco
+	$(MAKE) --no-print-directory kit-eco-$(TOP)
+	$(call signoff_run,$(TOP)_eco)
 
 own-checks:
 	@mkdir -p $(SIGNOFF_LOGS); \
