@@ -9,8 +9,9 @@ specification.
 Hand-off views
 --------------
 
-``make handoff`` rebuilds both levels when their inputs have changed and copies the views into
-``build/handoff/LEVEL/``.
+The views are those of the kit-update ECO, the design closed on the updated kit. ``make handoff``
+rebuilds both frozen levels and both ECOs when their inputs have changed, and copies the views into
+``build/handoff/LEVEL/`` and the sign-off reports into ``build/handoff/signoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -20,23 +21,30 @@ Hand-off views
      - Notes
    * - Layout
      - ``LEVEL.gds``
-     - the top's GDS holds the partition's four times, merged by name
+     - from each level's ECO database (``7_kit``); the top's GDS holds the ECO partition's four times,
+       merged by name
    * - Abstract
-     - ``LEVEL.lef``
-     - pins on Metal3 (east and west edges) and Metal4 (north and south edges); the partition's supply
-       pins are its TopMetal1 straps, the top's its TopMetal2 straps
+     - ``hist_channel.lef``
+     - the partition's pins on Metal3 (east and west edges) and Metal4 (north and south edges), and its
+       supply pins, the TopMetal1 straps; unchanged by the ECO
    * - Timing
-     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - written from the routed database with extracted parasitics, one corner a session
+     - ``hist_channel_slow.lib``, ``hist_channel_typ.lib``, ``hist_channel_fast.lib``
+     - the ECO partition's views, written with the updated extraction, one corner a session
    * - Netlist
      - ``LEVEL.v``
-     - routed netlist with the scan chains, the partition as a cell of the top
+     - routed netlist of each ECO database with the scan chains, the partition as a cell of the top
    * - Parasitics
      - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
-     - the nominal extraction with capacitance scaled by 1.12 and 0.88 at the slow and fast corners
+     - the updated kit's extraction (Metal1 to Metal5 at 1.12 times the kit's capacitance), scaled by
+       1.12 and 0.88 at the slow and fast corners
    * - Constraints
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the sign-off constraints of the two modes, with port budgets against the mean clock arrival
+   * - Sign-off
+     - ``signoff/CONFIG.json``, ``signoff/CONFIG.log``
+     - report and log of the four sign-off runs: ``hist_channel`` and ``wadi_hist`` on the frozen
+       databases and the current kit, ``hist_channel_eco`` and ``wadi_hist_eco`` on the ECO databases and
+       the updated kit
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C). Derates of 5%,
 early and late, on cells and nets, and the uncertainties of the constraints stand for on-chip variation.

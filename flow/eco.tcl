@@ -240,13 +240,16 @@ set round_misses $before
 set closing 0
 set closed 0
 # BEST ROUND
-# Each round's database is kept, and the stage ends on the written round with the best worst slack
-# of setup and hold together, among rounds whose routes are clean. In run D at the outline of the
+# Each round's database is kept, and the stage ends on the written round with the fewest electrical
+# misses and then the best worst slack of setup and hold together, among rounds whose routes are
+# clean. Run F's top ECO ended on its first round, with five electrical misses, because its second
+# round, which buffered four of them, had the same worst slack (record 17). In run D at the outline of the
 # specification the rounds went -0.044 and then -0.049 ns, and the fifth stopped in repair_timing
 # with RSZ-0074 (no tree from the global routes of a net) before it wrote a database.
 set aborted ""
 set best_round 0
 set best_score ""
+set best_electrical ""
 set more $needed
 set round_offsets $offsets_before
 while {$more || $closing} {
@@ -365,10 +368,14 @@ while {$more || $closing} {
   set round_misses [misses]
   report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 3 -fields {slew cap fanout} > $reports/6_3_eco_round${round}_setup.txt
   report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $reports/6_3_eco_round${round}_hold.txt
+  puts "ECO round $round after: $round_misses, router violations $markers, antenna violations $violations"
   set score [expr {min([dict get $round_misses setup], [dict get $round_misses hold])}]
-  if {!$markers && !$violations && ($best_score eq "" || $score > $best_score)} {
+  set round_electrical [dict get $round_misses electrical]
+  if {!$markers && !$violations && ($best_score eq "" || $round_electrical < $best_electrical
+      || ($round_electrical == $best_electrical && $score > $best_score))} {
     set best_round $round
     set best_score $score
+    set best_electrical $round_electrical
     set best_misses $round_misses
     file copy -force $build/6_3_eco.odb $build/6_3_eco_best.odb
   }
