@@ -281,3 +281,9 @@ kit-update ECO.
      - medium
      - The stage keeps the clean round with the best worst slack.
      - the kit ECO stage (record 17)
+   * - K6
+     - Round 2 of the top's kit ECO on run F stopped in the setup repair with GRT-0703 (no routed
+       segment at a pin) after a buffer removal, as the frozen ECO had (F11).
+     - medium
+     - The kit ECO's setup repair neither swaps pins nor removes buffers.
+     - the top's kit ECO (record 17)

@@ -386,9 +386,12 @@ if {$round == 1} {
 # REPAIRS
 repair_design -slew_margin 10 -cap_margin 10
 puts "drivers sized up: [size_up_drivers]"
+# Buffer removal on the routed top stopped the repair with GRT-0703 (no routed segment at a pin),
+# in the frozen ECO (review F11) and in round 2 of this stage on run F's top (record 17), so the
+# setup repair neither swaps pins nor removes buffers.
 if {[worst $start setup] < $eco_setup_margin || $round == 1} {
   repair_timing -setup -setup_margin $eco_setup_margin -sequence \
-    [join [lsearch -all -inline -not -exact [split $setup_repair_sequence ,] swap] ,]
+    [join [lsearch -all -inline -not -regexp [split $setup_repair_sequence ,] {^(swap|unbuffer)$}] ,]
 }
 if {[sta::worst_slack -max] < $eco_setup_margin} {
   isolate_loads $eco_setup_margin

@@ -590,6 +590,76 @@ folder covers the runs that decided something.
      -
      -
      - 16
+   * - 15:55 (run F)
+     - ``hist_channel``
+     - ECO and final, clean checkout of ``01a0e88``; md5 ``4c88e92f`` as runs D and E
+     - +0.342
+     - 0
+     - +0.044
+     -
+     - 0
+     - 407,750
+     - 17
+   * - 16:30 (run F)
+     - ``hist_channel``
+     - ``signoff run``: SIGNOFF PASS, 29 checks; ``--release`` failed ``mutants`` alone (24 of 30)
+     - +0.342
+     -
+     - +0.045
+     -
+     -
+     -
+     - 17
+   * - 16:20 (run F)
+     - ``wadi_hist``
+     - tree step, clock nets over fanout 8 split (12 buffers)
+     - -0.043
+     - -0.153
+     - +0.050
+     -
+     -
+     - 757,973
+     - 17
+   * - 16:26 (run F)
+     - ``wadi_hist``
+     - global route
+     - -0.786
+     - -18.291
+     - -0.087
+     - 0
+     -
+     - 770,685
+     - 17
+   * - 16:54 (run F)
+     - ``wadi_hist``
+     - detailed route, extracted
+     - -0.499
+     - -17.324
+     - +0.017
+     -
+     - 0
+     - 770,761
+     - 17
+   * - 17:22 (run F)
+     - ``wadi_hist``
+     - ECO, two rounds of equal slack; ended on round 1 with 5 electrical misses
+     - +0.071
+     - 0
+     - +0.061
+     -
+     - 0
+     - 772,234
+     - 17
+   * - 17:24 (run F)
+     - ``wadi_hist``
+     - ``signoff run`` (stopped at 17:40): slack passed, electrical failed (one flop output at 319 fF)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 17
 
 The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's
 reciprocal stage; every other row ran the committed RTL of its time. From 15:46 on, runs ran on a new
