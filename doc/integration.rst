@@ -114,4 +114,10 @@ Kit update
 
 The block was closed on the kit as installed. A later kit release bans the delay cells, ``sg13g2_buf_1``,
 ``sg13g2_inv_1``, ``sg13g2_xor2_1`` and ``sg13g2_xnor2_1``, and raises wire capacitance on Metal1 to
-Metal5 by 12%. That update is applied by an ECO on the frozen database, which is not yet done.
+Metal5 by 12%. That update is applied by an ECO on the frozen database (``make kit-eco``): the banned
+cells are replaced in place or split into groups of allowed cells, only changed cells move and only
+changed nets are routed again, and the outline, the macros and every pin stay where they are. The
+partition's ECO signs off on the updated kit (run record *Run F*); the top's is not yet closed (0.015 ns
+of setup at the slow corner), so the hand-off views from the ECO are not yet released. The
+integrator should time the block with the updated kit's extraction, as the ECO's SPEF and the partition
+views are written.

@@ -308,10 +308,10 @@ at 1.12 x 1.12 times the old nominal capacitance on Metal1 to Metal5, as sign-of
 at 1.12 times. Since the kit has XOR2 and XNOR2 only at drive 1, the updated library has no XOR cell.
 
 The partition's setup repair keeps 0.3 ns for the rise. The top's keeps 0.05 ns and repairs only by
-sizing, so it holds no such margin. Timed flat on run C with 12% more wire capacitance, the partition's
-paths still met setup and the top's read -0.403 ns at the slow corner, mostly through ``sg13g2_buf_1``
-on long nets, which the ECO replaces in any case (run records *Cell account of run C* and *Kit update: count on
-the frozen database*). The ECO's own repair closes that setup.
+sizing, so it holds no such margin. Timed on the updated RC before any change (the kit ECO's round 0 on
+run F's frozen databases, run record *Run F*), the partition reads +0.303 ns of setup at the slow corner
+(+0.342 ns on the current kit) and the top -0.437 ns (+0.071 ns), mostly through ``sg13g2_buf_1`` on long
+nets, which the ECO replaces in any case. The ECO's own repair closes that setup.
 
 The ECO is held to its targets by ``make eco-targets``, which compares each level's ECO database with the
 frozen one:
@@ -388,4 +388,11 @@ The RTL is frozen at commit ``ab1eaf2``. Its last changes were the simulation ch
 the filter's stage 9 sums. Coverage over all bench runs is 99.4% of lines and 98.2% of branches in the
 partition and 99.0% and 97.0% in the top (sign-off runs of 06:04 and 07:10), with no exclusion. Later
 changes go by ECO.
+
+Frozen design
+~~~~~~~~~~~~~
+
+The frozen design is the pair of databases of run F, which commit ``65c2781`` builds (``make final``
+at eight threads). The kit-update ECO starts from them. From that commit on, the frozen design's RTL and
+scripts change only for a cause that a report, a review or a failing test shows.
 

@@ -189,3 +189,131 @@ PASS, 30 checks. Func setup +0.298 / +1.746 / +2.136 ns and hold +0.052 / +0.044
 typical and fast; shift setup +16.66 / +17.61 / +17.81 ns and hold +0.052 / +0.044 / +0.045 ns; IR drop
 0.10% (VDD) and 0.14% (VSS); 35.41 mW; DRC and LVS clean; ``frozen`` passed (outline, pins, pin order,
 ports against the frozen database).
+
+Kit ECO on run F's frozen top
+-----------------------------
+
+Run F's top and partition were copied into the kit ECO's build at 18:16, and ``make kit-eco-wadi_hist
+THREADS=6`` (``65c2781``) ran from 18:17 on the partition's ECO views of 17:19. Round 0 counted 9,836
+banned instances at the top (``sg13g2_buf_1`` 4,149, ``sg13g2_inv_1`` 3,175, ``sg13g2_dlygate4sd3_1``
+1,320, ``sg13g2_xnor2_1`` 909, ``sg13g2_xor2_1`` 283) and read -0.437 ns of setup at the slow corner
+on the updated RC, where the frozen top reads +0.071 ns on the current kit: the top keeps no margin for
+the rise. Round 1 swapped 8,644 cells and split 1,192 gates into groups, 26 of them at drive 2 (below
+0.2 ns of slack).
+
+Round 2 stopped in its setup repair::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+    Error: kit_eco.tcl, 392 GRT-0703
+
+after a buffer removal, as the frozen ECO had at the new outline (review F11). The setup repair now
+neither swaps pins nor removes buffers (``ca348dc``). Rounds 2 and 3 were then run directly with that
+script (``KIT_ROUND=2`` and ``3``, eight threads, 19:15 to 19:47), from round 1's database, which the
+earlier script had written; make's stamp of the stage was not rewritten, so this is a trial of the
+stage and not a build that make would keep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``wadi_hist``
+     - Frozen, updated RC
+     - Round 1
+     - Round 2
+     - Round 3 (kept)
+   * - Setup slow / typ / fast (ns)
+     - -0.437 / 1.632 / 2.020
+     - -0.175 / 1.781 / 2.102
+     - -0.122 / 1.787 / 2.106
+     - -0.015 / 1.859 / 2.168 (TNS -0.024)
+   * - Hold slow / typ / fast (ns)
+     - 0.202 / 0.109 / 0.037
+     - 0.205 / 0.114 / 0.051
+     - 0.214 / 0.125 / 0.054
+     - 0.214 / 0.125 / 0.057
+   * - Electrical misses at slow (flow's count)
+     - 7
+     - 2
+     - 0
+     - 0
+   * - Banned instances
+     - 9,836
+     - 0
+     - 0
+     - 0
+   * - Nets rerouted, router and antenna violations
+     -
+     - 18,030, 0, 0
+     - 250, 0, 0
+     - 235, 0, 0
+
+Round 2 gave a drive-8 buffer to six drivers of the worst paths, round 3 to none (setup +0.007 ns on
+estimates before its hold repair, -0.015 ns once extracted). The kept database has 45,150 standard cells,
+788,161 um2, 78.9%. ``scripts/eco_targets.py``: no banned instance, the same die, core, eight macros and
+153 pins, the partition view's size and pins unchanged, and 33,112 of 33,168 standard cells of unbanned
+masters unchanged (99.83%).
+
+The worst path at the slow corner still runs through XNOR2 groups at drive 1::
+
+     5    0.024    0.391    0.365    5.387 ^ kit_xnor2_1110_b/Y (sg13g2_o21ai_1)
+     4    0.017    0.309    0.165    5.734 ^ kit_xnor2_1124_b/Y (sg13g2_o21ai_1)
+
+from ``u_update_pipeline.u_filter.wide_multiplier[4]`` to ``motion_low[28]``: these groups had more than
+0.2 ns of slack when round 1 chose their form, and the path lost it to the groups around them. Not yet
+tried: a later round that rebuilds the drive-1 groups of the worst paths in the drive-2 form, and a
+fourth round (the stage stops at three).
+
+Sign-off and own checks of run F's frozen top
+---------------------------------------------
+
+On ``65c2781``'s build, from 18:17, side by side with the kit ECO:
+
+- ``signoff run signoff/wadi_hist.toml --release -j 4`` (18:17 to 19:00): 29 checks passed, ``drc``
+  (590 rules, 0 markers), ``lvs``, ``slack``, ``electrical``, ``clocks``, ``ir`` and ``mutants`` (28 of
+  30, control 17 of 20) among them. It failed ``levels``, which reads the partition's release run (failed
+  on ``mutants``), and ``record``, which compared with the top's rows of run C::
+
+      fail cell_area_um2: 7.7241e+05, recorded as 7.918e+05 (within 1.58e+04)
+      fail core_area_um2: 1.1846e+07, recorded as 1.2208e+07 (within 2.44e+05)
+
+  Func setup +0.071 / +1.448 / +1.898 ns, hold +0.217 / +0.120 / +0.061 ns at slow, typical and fast;
+  shift setup +4.78 / +6.31 / +7.19 ns, hold down to +0.043 ns; IR drop 0.12% (VDD) and 0.18% (VSS);
+  166.6 mW; 43,004 cells placed, 78.7%.
+- ``signoff run signoff/wadi_hist.toml --record -j 6`` (from 18:17): every check that ended passed, 29 of
+  them with ``mutants`` and ``lvs``; its ``drc`` ran two further rule decks (``extra0``, ``extra4``) that
+  had not ended after two hours, when these figures were taken, so that run has no verdict and the top's
+  rows in ``runs/signoff.csv`` are not yet run F's.
+- Own checks, one after the other at two threads (18:18 to 18:38): ``fourstate``, ``scan-shift`` (2
+  partition chains of 1,561, top chains of 1,561 x 8, 2,701, 2,700 and 380), ``flat-timing`` (six
+  sessions: func setup +0.071 / +1.372 / +1.835 ns, hold +0.057 / +0.065 / +0.061 ns; into and out of the
+  partitions at least +0.535 ns setup and +0.120 ns hold), ``check-floorplan`` and each one's ``-bad``
+  run passed. ``targets`` failed::
+
+      PASS utilization: 52.31% against 52% +- 1.0
+      PASS arrival_u_channel0: mean -0.069 ns from the top's, allowance 0.1 ns
+      FAIL port_arrival_u_channel0: port registers' mean -0.191 ns from the top's, allowance 0.1 ns
+      FAIL port_arrival_u_channel1: port registers' mean -0.107 ns from the top's, allowance 0.1 ns
+      FAIL port_arrival_u_channel2: port registers' mean -0.153 ns from the top's, allowance 0.1 ns
+      FAIL port_arrival_u_channel3: port registers' mean -0.181 ns from the top's, allowance 0.1 ns
+      FAIL ir_top: no sign-off report at build/signoff/wadi_hist/report.json
+
+  Inside each partition the 186 port registers take the clock 0.122 ns before the mean of its 3,122
+  registers, and the top's ECO aims each partition's clock pin at the register mean, so the port
+  registers stay 0.107 to 0.191 ns early. Aiming the pins at the midpoint of the two means would leave
+  both within about 0.06 ns on these arrivals; that is not yet tried. The IR split waits for the recorded
+  top run's report.
+
+Kit ECO sign-off of the top
+---------------------------
+
+``signoff run signoff/wadi_hist_eco.toml --record -j 8`` on the kept round 3 (from 19:48; GDS streamed
+by the stage's recipe, run by hand): every check that had ended by 20:30 passed, ``frozen``,
+``equiv``, ``electrical``, ``clocks``, ``ir``, ``mutants`` and ``lvs`` among them, but two; ``drc`` had not
+ended::
+
+    fail setup/func/slow_1p08V_125C: -0.015345 ns (at least 0), u_update_pipeline.u_filter.wide_multiplier[4]$_DFF_P_/Q to u_update_pipeline.u_filter.motion_low[28]$_DFF_P_/D; 2 of 12347 endpoints miss, by 0.02385 ns in all
+    fail lef/hist_channel: 5 differences from the LEF that the layout was made with: the obstructions on Metal1, the obstructions on Metal2, the obstructions on Metal3, the obstructions on Metal4, the obstructions on Metal5
+
+The second is a fault of the stage: the top's ECO database keeps the partition master of the frozen
+view, with that view's obstructions, while the configuration names the ECO partition's view. The top's
+kit ECO must take the ECO partition's view into the database before it routes. Both misses stand in
+``signoff/pending``.

@@ -17,6 +17,24 @@ hist_channel,setup_slack_ns,0.342049
 hist_channel,synth_cells,20203
 hist_channel,timed_endpoints,19728
 hist_channel,wire_length_um,1.68095e+06
+hist_channel_eco,bench_cycles,72000
+hist_channel_eco,bench_dwell_latency_cycles,59
+hist_channel_eco,bench_events_per_cycle,4
+hist_channel_eco,bench_window_end_ns,581459
+hist_channel_eco,bench_window_start_ns,20505
+hist_channel_eco,cell_area_um2,432391
+hist_channel_eco,core_area_um2,1.93149e+06
+hist_channel_eco,die_area_um2,1.989e+06
+hist_channel_eco,excepted_endpoints,6246
+hist_channel_eco,exceptions,4
+hist_channel_eco,hold_slack_ns,0.042235
+hist_channel_eco,max_delays_ns,19.5
+hist_channel_eco,period_ns,8.51
+hist_channel_eco,power_mw,35.4072
+hist_channel_eco,setup_slack_ns,0.298026
+hist_channel_eco,synth_cells,20203
+hist_channel_eco,timed_endpoints,19728
+hist_channel_eco,wire_length_um,1.72663e+06
 wadi_hist,bench_cycles,72000
 wadi_hist,bench_dwell_latency_cycles,59
 wadi_hist,bench_events_per_cycle,4
