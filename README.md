@@ -81,6 +81,8 @@ Closed:
   checks, and `make handoff` takes its views from the ECO; neither has yet run whole.
 
 Open:
+- The frozen design is not signed off as a whole: the top's recorded sign-off run of run F has no
+  verdict yet (its `drc`), `make targets` fails (below), and the partition's release run fails `mutants`.
 - `make targets` fails on the partitions' port registers: their mean clock arrival lies 0.107 to 0.191 ns
   before the top's registers' mean (allowance 0.1 ns), while each partition's register mean lies within
   0.069 ns. Inside the partition the port registers take the clock 0.122 ns before its mean, so no pin
