@@ -278,10 +278,14 @@ On ``65c2781``'s build, from 18:17, side by side with the kit ECO:
   Func setup +0.071 / +1.448 / +1.898 ns, hold +0.217 / +0.120 / +0.061 ns at slow, typical and fast;
   shift setup +4.78 / +6.31 / +7.19 ns, hold down to +0.043 ns; IR drop 0.12% (VDD) and 0.18% (VSS);
   166.6 mW; 43,004 cells placed, 78.7%.
-- ``signoff run signoff/wadi_hist.toml --record -j 6`` (from 18:17): every check that ended passed, 29 of
-  them with ``mutants`` and ``lvs``; its ``drc`` ran two further rule decks (``extra0``, ``extra4``) that
-  had not ended after two hours, when these figures were taken, so that run has no verdict and the top's
-  rows in ``runs/signoff.csv`` are not yet run F's.
+- ``signoff run signoff/wadi_hist.toml --record -j 6`` (18:17 to 20:50): 29 checks passed, ``drc``
+  among them after 9,214 s (it ran two rule decks more than the release run, ``extra0`` and ``extra4``),
+  and ``levels`` failed::
+
+      fail hist_channel: build/signoff/release_hist_channel/report.json says FAIL
+
+  The check read the partition's release report of 16:30, which lay in the same build, and not its
+  sign-off run. The top's rows in ``runs/signoff.csv`` are this run's.
 - Own checks, one after the other at two threads (18:18 to 18:38): ``fourstate``, ``scan-shift`` (2
   partition chains of 1,561, top chains of 1,561 x 8, 2,701, 2,700 and 380), ``flat-timing`` (six
   sessions: func setup +0.071 / +1.372 / +1.835 ns, hold +0.057 / +0.065 / +0.061 ns; into and out of the
@@ -299,8 +303,9 @@ On ``65c2781``'s build, from 18:17, side by side with the kit ECO:
   Inside each partition the 186 port registers take the clock 0.122 ns before the mean of its 3,122
   registers, and the top's ECO aims each partition's clock pin at the register mean, so the port
   registers stay 0.107 to 0.191 ns early. Aiming the pins at the midpoint of the two means would leave
-  both within about 0.06 ns on these arrivals; that is not yet tried. The IR split waits for the recorded
-  top run's report.
+  both within about 0.06 ns on these arrivals; that is not yet tried. Run again at 20:57 with the recorded
+  top report, ``targets`` passed the IR split (0.182% + 0.126% = 0.308%, limit 3%) and failed the four
+  port arrivals alone.
 
 Kit ECO sign-off of the top
 ---------------------------

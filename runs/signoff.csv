@@ -40,16 +40,16 @@ wadi_hist,bench_dwell_latency_cycles,59
 wadi_hist,bench_events_per_cycle,4
 wadi_hist,bench_window_end_ns,581459
 wadi_hist,bench_window_start_ns,20505
-wadi_hist,cell_area_um2,791799
-wadi_hist,core_area_um2,1.22078e+07
-wadi_hist,die_area_um2,1.22766e+07
-wadi_hist,excepted_endpoints,2594
+wadi_hist,cell_area_um2,772406
+wadi_hist,core_area_um2,1.18464e+07
+wadi_hist,die_area_um2,1.19246e+07
+wadi_hist,excepted_endpoints,2584
 wadi_hist,exceptions,16
-wadi_hist,hold_slack_ns,0.041943
+wadi_hist,hold_slack_ns,0.042982
 wadi_hist,max_delays_ns,32.51
 wadi_hist,period_ns,8.51
-wadi_hist,power_mw,164.29
-wadi_hist,setup_slack_ns,0.125312
+wadi_hist,power_mw,166.572
+wadi_hist,setup_slack_ns,0.071056
 wadi_hist,synth_cells,28726
-wadi_hist,timed_endpoints,27059
-wadi_hist,wire_length_um,4.48441e+06
+wadi_hist,timed_endpoints,27054
+wadi_hist,wire_length_um,4.46351e+06

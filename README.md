@@ -31,7 +31,7 @@ The frozen database is run F's, and `65c2781` builds it. The top's frozen figure
 `signoff run signoff/wadi_hist.toml --release` on that database; the recorded run of the same database
 passed every check that it ended, `slack` and `electrical` among them. The kit-update ECO ran on copies of run F's frozen
 databases in a build of its own (record 17). `runs/signoff.csv` holds the partition's rows of run F and
-the partition ECO's; its top rows are still run C's, since the top's recorded run had not ended.
+the partition ECO's, and the top's rows of run F.
 
 | Target | Specification | Frozen design (run F) | Kit-update ECO | Check |
 |---|---|---|---|---|
@@ -71,7 +71,7 @@ Closed:
   giving only each die's width and height. The partition's placement holds the front-end port registers
   beside their pins and fences the front end into the south band (runs/15_outline_placement.rst).
 - Both frozen levels at the outline of the specification in run F: `hist_channel` SIGNOFF PASS (29
-  checks) and `wadi_hist` passed every check in its release run (18:17 to 19:00; `levels` and `record` aside, see Open), and in the recorded run every check but `drc`, which had not ended when these figures were taken. The top's clock nets over a fanout of 8 are split in the tree step,
+  checks) and `wadi_hist` passed every check in its release run (18:17 to 19:00; `levels` and `record` aside, see Open), and in the recorded run (18:17 to 20:50) every check, `drc` included, but `levels`, which read the partition's release report of 16:30 (failed on `mutants`) that lay in the same build. The top's clock nets over a fanout of 8 are split in the tree step,
   and its ECO ends on the round with the fewest electrical misses (runs/17_run_f.rst).
 - Own checks on run F: four-state, scan shift (13 chains), flat timing (6 sessions), floorplan check pass,
   each with its bad-input run failing as it should.
@@ -81,8 +81,9 @@ Closed:
   checks, and `make handoff` takes its views from the ECO; neither has yet run whole.
 
 Open:
-- The frozen design is not signed off as a whole: the top's recorded sign-off run of run F has no
-  verdict yet (its `drc`), `make targets` fails (below), and the partition's release run fails `mutants`.
+- The frozen design is not signed off as a whole: the top's recorded sign-off run of run F failed
+  `levels` alone, on the partition's release report, `make targets` fails (below), and the partition's
+  release run fails `mutants`.
 - `make targets` fails on the partitions' port registers: their mean clock arrival lies 0.107 to 0.191 ns
   before the top's registers' mean (allowance 0.1 ns), while each partition's register mean lies within
   0.069 ns. Inside the partition the port registers take the clock 0.122 ns before its mean, so no pin
