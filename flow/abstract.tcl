@@ -33,16 +33,8 @@ if {$source eq "6_final"} {
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/5_abstract/${level}_$corner.lib
 
 # CLOCK INSERTION
-# The mean clock arrival at the registers from the clk pin, which the parent's tree allows for.
-# It grows with the transition at the pin, which the views leave ideal, so it is written for a
-# range of transitions, one pair of transition and insertion delay (ns) a line; the parent reads
-# its own transition at the pin into this table.
-set handle [open $build/5_abstract/${level}_$corner.insertion w]
-foreach transition {0.0 0.05 0.1 0.15 0.2 0.3 0.4} {
-  set_input_transition $transition [get_ports clk]
-  puts $handle "[format %.2f $transition] [format %.4f [mean_clock_arrival clk]]"
-}
-close $handle
+# The table of mean clock arrivals from the clk pin (flow/checks.tcl, write_insertion_table).
+write_insertion_table $build/5_abstract/${level}_$corner.insertion
 
 # PHYSICAL VIEW
 # In a partition the supply straps are the only TopMetal1 shapes, so the obstruction on that

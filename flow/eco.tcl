@@ -44,11 +44,15 @@ set antennas_before [check_antennas -report_file $reports/6_3_eco_antennas_befor
 
 # PARTITION CLOCK PINS
 # A partition's registers take the clock with the top's when its clk pin gets the clock earlier by
-# the partition's own mean insertion delay, which its abstract gives. The offsets are read on the
-# extracted routes at the slow corner, and a pin more than 50 ps early gets buffers in front of it.
-set pin_tolerance 0.05
-# The abstract gives the insertion delay for a range of transitions at the pin, and the pin's own
-# transition picks it by linear interpolation. Beyond the table the last step's slope carries on:
+# the partition's own insertion delay, which its abstract gives. The specification holds both the
+# mean of the partition's registers and the mean of its port registers within 0.1 ns of the top's
+# mean, and in run F the port registers took the clock 0.122 ns before the partition's mean
+# (record 17): the pin is aimed so that the top's mean falls midway between the two. The offsets are
+# read on the extracted routes at the slow corner, and a pin more than 30 ps early gets buffers in
+# front of it.
+set pin_tolerance 0.03
+# The abstract gives both means for a range of transitions at the pin, and the pin's own
+# transition picks them by linear interpolation. Beyond the table the last step's slope carries on:
 # once the first partition pin of a leaf shared by two was buffered, the placement estimate of the
 # leaf's changed net put the other pin at 0.526 ns, past the table's 0.4 ns, where its extracted
 # transition had been 0.334 ns.
@@ -56,7 +60,11 @@ proc partition_insertion {path transition} {
   set handle [open $path]
   set table {}
   foreach line [split [string trim [read $handle]] "\n"] {
-    lappend table [lindex $line 0] [lindex $line 1]
+    if {[llength $line] != 3} {
+      close $handle
+      error "$path: '$line' is not a line of transition, register mean and port-register mean"
+    }
+    lappend table [lindex $line 0] [expr {([lindex $line 1] + [lindex $line 2]) / 2.0}]
   }
   close $handle
   if {[llength $table] < 4} {
@@ -269,9 +277,29 @@ while {$more || $closing} {
   global_route -start_incremental
 
   # Each buffer is kept only if it leaves the pin closer to its target than before. The pin takes
-  # 0.15 pF, so a drive-8 buffer adds about 90 ps at the slow corner. A buffer is judged on estimated
-  # wires, which put a pin of the top 0.24 ns later than its extraction did, so every round sets the
-  # pins again from its fresh extraction.
+  # 0.15 pF, so a drive-8 buffer adds about 90 ps at the slow corner; with the aim midway between the
+  # partition's two means, the pin has about 40 ps on either side (record 17), so each step tries
+  # the drive-4, drive-8 and drive-16 buffers and keeps the one that leaves the pin nearest its
+  # target. A buffer is judged on estimated wires, which put a pin of the top 0.24 ns later than its
+  # extraction did, so every round sets the pins again from its fresh extraction.
+  proc add_pin_buffer {name master location tag} {
+    global block
+    set clock_iterm [[$block findInst $name] findITerm clk]
+    insert_buffer -buffer_cell $master -load_pins [get_pins $name/clk] -location $location \
+      -buffer_name clkbuf_pin_$tag -net_name clknet_pin_$tag
+    [$clock_iterm getNet] setSigType CLOCK
+    # The tool appends a number to the names, so the buffer is found as the pin's driver.
+    return [[[$clock_iterm getNet] getFirstOutput] getInst]
+  }
+  proc remove_pin_buffer {name buffer} {
+    global block
+    set clock_iterm [[$block findInst $name] findITerm clk]
+    set output [[$buffer findITerm X] getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
   set pin_buffers 0
   if {$round == 1} {
     reach_sink_buffers
@@ -283,23 +311,24 @@ while {$more || $closing} {
       set dbu [$block getDbUnitsPerMicron]
       set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
       while {$early > $pin_tolerance} {
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name/clk] -location $location \
-          -buffer_name clkbuf_pin_${round}_$pin_buffers -net_name clknet_pin_${round}_$pin_buffers
-        [$clock_iterm getNet] setSigType CLOCK
-        # The tool appends a number to the names, so the buffer is found as the pin's driver.
-        set buffer [[[$clock_iterm getNet] getFirstOutput] getInst]
-        incr pin_buffers
-        set later [dict get [partition_clock_offsets] $name]
-        if {abs($later) >= abs($early)} {
-          set output [[$buffer findITerm X] getNet]
-          $clock_iterm disconnect
-          $clock_iterm connect [[$buffer findITerm A] getNet]
-          odb::dbInst_destroy $buffer
-          odb::dbNet_destroy $output
-          incr pin_buffers -1
+        set best_master ""
+        set best_later $early
+        foreach master {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+          set buffer [add_pin_buffer $name $master $location ${round}_${pin_buffers}_try]
+          set later [dict get [partition_clock_offsets] $name]
+          remove_pin_buffer $name $buffer
+          puts "$name: with $master the clk pin would be [format %.3f $later] ns early"
+          if {abs($later) < abs($best_later)} {
+            set best_master $master
+            set best_later $later
+          }
+        }
+        if {$best_master eq ""} {
           break
         }
-        set early $later
+        add_pin_buffer $name $best_master $location ${round}_$pin_buffers
+        incr pin_buffers
+        set early [dict get [partition_clock_offsets] $name]
       }
       puts "$name: clk pin [format %.3f $early] ns early after the buffers"
     }

@@ -28,12 +28,7 @@ read_spef $build/7_kit_$corner.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/7_abstract/${level}_$corner.lib
 
 # CLOCK INSERTION
-set handle [open $build/7_abstract/${level}_$corner.insertion w]
-foreach transition {0.0 0.05 0.1 0.15 0.2 0.3 0.4} {
-  set_input_transition $transition [get_ports clk]
-  puts $handle "[format %.2f $transition] [format %.4f [mean_clock_arrival clk]]"
-}
-close $handle
+write_insertion_table $build/7_abstract/${level}_$corner.insertion
 
 # PHYSICAL VIEW
 # The TopMetal1 obstruction is dropped as in the frozen view, since the straps are the only

@@ -17,6 +17,43 @@ if {$round == 0 || $round == 1} {
   read_db $build/7_kit_[expr {$round - 1}].odb
 }
 set block [ord::get_db_block]
+
+# PARTITION VIEWS
+# The frozen database holds each partition's frozen physical view, whose obstructions differ from
+# those of the partition's kit ECO, so the top's sign-off found its partition masters unlike the
+# ECO's view (record 17). Before round 1 changes anything, each partition's instances take the
+# master of the ECO's view (7_abstract), read into a library of its own, and the frozen master is
+# removed; partition pins are the same in both views, and the routes see the ECO's obstructions.
+if {$round == 1} {
+  foreach name $blocks {
+    set db [ord::get_db]
+    set old_master [$db findMaster $name]
+    set view [file normalize build/$name/7_abstract/$name.lef]
+    set link $build/7_kit_views/${name}_kit_eco.lef
+    file mkdir $build/7_kit_views
+    file delete $link
+    file link -symbolic $link $view
+    read_lef -library $link
+    set library [$db findLib ${name}_kit_eco]
+    if {$library eq "NULL" || [set new_master [$library findMaster $name]] eq "NULL"} {
+      fail "$view gives no master $name"
+    }
+    set swapped 0
+    foreach inst [$block getInsts] {
+      if {[$inst getMaster] eq $old_master} {
+        if {![$inst swapMaster $new_master]} {
+          fail "[$inst getName] does not take the master $name of $view"
+        }
+        incr swapped
+      }
+    }
+    odb::dbMaster_destroy $old_master
+    if {[[[$db findMaster $name] getLib] getName] ne "${name}_kit_eco"} {
+      fail "the frozen master $name is still found after its instances took $view"
+    }
+    puts "partition view: $swapped instances of $name take $view"
+  }
+}
 set ::clock_tree_built 1
 read_checked_sdc $sdc_file $build/logs/7_kit_sdc.log
 set reports $build/reports
@@ -381,6 +418,63 @@ if {$round == 1} {
   }
   puts "banned instances swapped: $swapped, split into groups: $split, of which at drive 2 below $kit_strong_group_slack ns of setup slack: $strong"
   add_delay_column swapped
+}
+
+# GROUPS ON THE WORST PATHS
+# Round 1 builds a group at drive 2 where the gate had less than kit_strong_group_slack of setup
+# slack, read on the frozen database. The repairs of later rounds can leave a drive-1 group on the
+# worst paths: on run F's top the last miss ran through XNOR2 groups whose O21AI (drive 1 only)
+# drove five loads in 0.365 ns (record 17). From round 2, each drive-1 group whose output has less
+# than the setup margin of slack is built again in its drive-2 form.
+proc strengthen_groups {margin} {
+  global block round group_cells strong_group_cells
+  set db [ord::get_db]
+  set weak {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(kit_(xor2|xnor2)_.+)_b$} [$inst getName] -> stem kind]} {
+      continue
+    }
+    set banned sg13g2_${kind}_1
+    lassign [dict get $group_cells $banned] output first first_output second mapping second_output
+    if {[[$inst getMaster] getName] ne $second} {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/$second_output] slack_max]
+    if {$slack ne "INF" && $slack < $margin} {
+      lappend weak [list $stem $banned]
+    }
+  }
+  set rebuilt 0
+  foreach entry $weak {
+    lassign $entry stem banned
+    lassign [dict get $group_cells $banned] output first first_output second mapping second_output
+    set first_inst [$block findInst ${stem}_a]
+    set second_inst [$block findInst ${stem}_b]
+    set inner [[$first_inst findITerm $first_output] getNet]
+    set output_net [[$second_inst findITerm $second_output] getNet]
+    set nets [dict create A [[$first_inst findITerm A] getNet] B [[$first_inst findITerm B] getNet]]
+    # The group is put back as its banned gate at the first cell's place, which split_gate then
+    # builds in the drive-2 form.
+    set gate [odb::dbInst_create $block [$db findMaster $banned] ${stem}_gate]
+    $gate setOrient [$first_inst getOrient]
+    $gate setLocation {*}[$first_inst getLocation]
+    $gate setPlacementStatus PLACED
+    odb::dbInst_destroy $first_inst
+    odb::dbInst_destroy $second_inst
+    odb::dbNet_destroy $inner
+    [$gate findITerm A] connect [dict get $nets A]
+    [$gate findITerm B] connect [dict get $nets B]
+    if {$output_net ne "NULL"} {
+      [$gate findITerm $output] connect $output_net
+    }
+    split_gate $gate r${round}_$rebuilt $strong_group_cells
+    incr rebuilt
+  }
+  puts "drive-1 groups below [format %.3f $margin] ns of setup slack built again at drive 2: $rebuilt,\
+    setup [format %.3f [sta::worst_slack -max]]"
+}
+if {$round > 1} {
+  strengthen_groups $eco_setup_margin
 }
 
 # REPAIRS

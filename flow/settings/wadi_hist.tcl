@@ -137,3 +137,6 @@ set eco_hold_margin 0.06
 # The first round of the 17:20 top repaired setup on estimates of the changed nets and read +0.054 ns,
 # and the extraction after it read -0.138 ns, so the top runs up to three rounds.
 set eco_rounds 3
+# The kit ECO of run F's top read -0.175, -0.122 and -0.015 ns of setup after its three rounds
+# (record 17), so the top's kit ECO runs up to four.
+set kit_rounds 4
