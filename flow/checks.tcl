@@ -103,12 +103,16 @@ proc write_insertion_table {path} {
         }
       }
     }
-    if {![llength $arrivals]} {
+    # Before the tree the clock is ideal, and both means are 0.
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+      set port_mean $mean
+    } elseif {![llength $arrivals]} {
       close $handle
       fail "no port register of the partition takes the clock clk"
+    } else {
+      set port_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     }
-    puts $handle "[format %.2f $transition] [format %.4f $mean] \
-      [format %.4f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]"
+    puts $handle "[format %.2f $transition] [format %.4f $mean] [format %.4f $port_mean]"
   }
   close $handle
 }
