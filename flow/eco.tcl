@@ -106,7 +106,7 @@ set offsets_before [partition_clock_offsets]
 set early_pins 0
 dict for {name early} $offsets_before {
   puts "$name: clk pin [format %.3f $early] ns early"
-  if {abs($early) > $pin_tolerance} {
+  if {$early > $pin_tolerance} {
     incr early_pins
   }
 }
@@ -258,7 +258,6 @@ set aborted ""
 set best_round 0
 set best_score ""
 set best_electrical ""
-set best_pins ""
 set more $needed
 set round_offsets $offsets_before
 while {$more || $closing} {
@@ -277,15 +276,12 @@ while {$more || $closing} {
   remove_fillers
   global_route -start_incremental
 
-  # Each change is kept only if it leaves the pin closer to its target than before. The pin takes
-  # 0.15 pF, so a drive-8 buffer adds about 90 ps at the slow corner, but it also sharpens the edge at
-  # the pin, which shortens the partition's own insertion: in run G a drive-8 buffer left one pin
-  # 26 ps earlier and a drive-4 buffer 120 ps later. With the aim midway between the partition's two
-  # means the pin has about 40 ps on either side (record 18), so each step tries every change that
-  # is at hand: a buffer of drive 4, 8 or 16 in front of the pin, and, where the pin is already
-  # behind a pin buffer, that buffer at another drive or removed. A change is judged on estimated
-  # wires, which put a pin of the top 0.24 ns later than its extraction did, so every round sets the
-  # pins again from its fresh extraction.
+  # Each buffer is kept only if it leaves the pin closer to its target than before. The pin takes
+  # 0.15 pF, so a drive-8 buffer adds about 90 ps at the slow corner; with the aim midway between the
+  # partition's two means, the pin has about 40 ps on either side (record 17), so each step tries
+  # the drive-4, drive-8 and drive-16 buffers and keeps the one that leaves the pin nearest its
+  # target. A buffer is judged on estimated wires, which put a pin of the top 0.24 ns later than its
+  # extraction did, so every round sets the pins again from its fresh extraction.
   proc add_pin_buffer {name master location tag} {
     global block
     set clock_iterm [[$block findInst $name] findITerm clk]
@@ -304,110 +300,37 @@ while {$more || $closing} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
   }
-  # The pin buffer that drives the pin, if any, and its place.
-  proc pin_buffer {name} {
-    global block
-    set driver [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf_pin_* [[$driver getInst] getName]]} {
-      return ""
-    }
-    return [$driver getInst]
-  }
-  # Applies one change and returns what undoes it.
-  proc apply_pin_change {name location change tag} {
-    global block
-    lassign $change kind master
-    switch $kind {
-      add {
-        set buffer [add_pin_buffer $name $master $location $tag]
-        return [list remove_added [$buffer getName]]
-      }
-      resize {
-        set buffer [pin_buffer $name]
-        set old [[$buffer getMaster] getName]
-        $buffer swapMaster [[ord::get_db] findMaster $master]
-        return [list resize [$buffer getName] $old]
-      }
-      remove {
-        set buffer [pin_buffer $name]
-        set old [[$buffer getMaster] getName]
-        lassign [$buffer getLocation] x y
-        set dbu [$block getDbUnitsPerMicron]
-        remove_pin_buffer $name $buffer
-        return [list add_back $old [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
-      }
-    }
-  }
-  proc undo_pin_change {name undo tag} {
-    global block
-    switch [lindex $undo 0] {
-      remove_added {
-        remove_pin_buffer $name [$block findInst [lindex $undo 1]]
-      }
-      resize {
-        [$block findInst [lindex $undo 1]] swapMaster [[ord::get_db] findMaster [lindex $undo 2]]
-      }
-      add_back {
-        add_pin_buffer $name [lindex $undo 1] [lindex $undo 2] $tag
-      }
-    }
-  }
   set pin_buffers 0
   if {$round == 1} {
     reach_sink_buffers
   }
   if {!$closing} {
-    set pin_masters {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     dict for {name early} $round_offsets {
       set clock_iterm [[$block findInst $name] findITerm clk]
       set pin_box [$clock_iterm getBBox]
       set dbu [$block getDbUnitsPerMicron]
       set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
-      for {set step 0} {$step < 4 && abs($early) > $pin_tolerance} {incr step} {
-        set changes {}
-        foreach master $pin_masters {
-          lappend changes [list add $master]
-        }
-        set buffer [pin_buffer $name]
-        if {$buffer ne ""} {
-          foreach master $pin_masters {
-            if {$master ne [[$buffer getMaster] getName]} {
-              lappend changes [list resize $master]
-            }
-          }
-          lappend changes [list remove]
-        }
-        # A change makes the net that fed the pin an estimate, which in run G's trials put the pin up
-        # to 0.05 ns away from its next extraction, so each change is judged by the difference it
-        # makes on estimates alone: the pin is timed once more after the trials have been undone,
-        # with that net estimated too, and each change's shift from there is added to the pin's
-        # extracted offset.
-        set trials {}
-        foreach change $changes {
-          set undo [apply_pin_change $name $location $change ${round}_${pin_buffers}_try]
-          lappend trials $change [dict get [partition_clock_offsets] $name]
-          undo_pin_change $name $undo ${round}_${pin_buffers}_back
-        }
-        set estimated [dict get [partition_clock_offsets] $name]
-        set best_change ""
+      while {$early > $pin_tolerance} {
+        set best_master ""
         set best_later $early
-        foreach {change later} $trials {
-          set predicted [expr {$early + $later - $estimated}]
-          puts "$name: with $change the clk pin would be [format %.3f $predicted] ns early\
-            ([format %.3f $later] on estimates, [format %.3f $estimated] without the change)"
-          if {abs($predicted) < abs($best_later)} {
-            set best_change $change
-            set best_later $predicted
+        foreach master {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+          set buffer [add_pin_buffer $name $master $location ${round}_${pin_buffers}_try]
+          set later [dict get [partition_clock_offsets] $name]
+          remove_pin_buffer $name $buffer
+          puts "$name: with $master the clk pin would be [format %.3f $later] ns early"
+          if {abs($later) < abs($best_later)} {
+            set best_master $master
+            set best_later $later
           }
         }
-        if {$best_change eq ""} {
+        if {$best_master eq ""} {
           break
         }
-        apply_pin_change $name $location $best_change ${round}_$pin_buffers
+        add_pin_buffer $name $best_master $location ${round}_$pin_buffers
         incr pin_buffers
-        set early $best_later
+        set early [dict get [partition_clock_offsets] $name]
       }
-      puts "$name: clk pin [format %.3f $early] ns early after the changes"
+      puts "$name: clk pin [format %.3f $early] ns early after the buffers"
     }
   }
   if {!$closing} {
@@ -475,28 +398,23 @@ while {$more || $closing} {
   report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 3 -fields {slew cap fanout} > $reports/6_3_eco_round${round}_setup.txt
   report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $reports/6_3_eco_round${round}_hold.txt
   puts "ECO round $round after: $round_misses, router violations $markers, antenna violations $violations"
+  set score [expr {min([dict get $round_misses setup], [dict get $round_misses hold])}]
+  set round_electrical [dict get $round_misses electrical]
+  if {!$markers && !$violations && ($best_score eq "" || $round_electrical < $best_electrical
+      || ($round_electrical == $best_electrical && $score > $best_score))} {
+    set best_round $round
+    set best_score $score
+    set best_electrical $round_electrical
+    set best_misses $round_misses
+    file copy -force $build/6_3_eco.odb $build/6_3_eco_best.odb
+  }
   set round_offsets [partition_clock_offsets]
   set early_pins 0
   dict for {name early} $round_offsets {
     puts "$name: clk pin [format %.3f $early] ns early after round $round"
-    if {abs($early) > $pin_tolerance} {
+    if {$early > $pin_tolerance} {
       incr early_pins
     }
-  }
-  # Clean rounds rank by electrical misses, then by partition clock pins off their target, then by
-  # the worst slack: run G's top kept round 2 over round 3 at equal slack, with one pin 0.096 ns early
-  # that round 3 had set to 0.026 ns late (record 18).
-  set score [expr {min([dict get $round_misses setup], [dict get $round_misses hold])}]
-  set round_electrical [dict get $round_misses electrical]
-  if {!$markers && !$violations && ($best_score eq "" || $round_electrical < $best_electrical
-      || ($round_electrical == $best_electrical && $early_pins < $best_pins)
-      || ($round_electrical == $best_electrical && $early_pins == $best_pins && $score > $best_score))} {
-    set best_round $round
-    set best_score $score
-    set best_electrical $round_electrical
-    set best_pins $early_pins
-    set best_misses $round_misses
-    file copy -force $build/6_3_eco.odb $build/6_3_eco_best.odb
   }
   set needed [expr {[dict get $round_misses setup] < $eco_setup_margin
     || [dict get $round_misses hold] < $eco_hold_margin
