@@ -63,6 +63,7 @@ route-%: build/%/6_2_route.odb ;
 eco-%: build/%/6_3_eco.odb ;
 final-%: build/%/6_final.odb build/%/6_final.gds ;
 picture-%: build/%/reports/6_final.png ;
+picture-kit-%: build/%/reports/7_kit.png ;
 abstract: $(abstract_views)
 
 # SYNTHESIS
@@ -139,6 +140,9 @@ build/%/reports/4_place.png: build/%/4_place.odb flow/picture.tcl
 
 build/%/reports/6_final.png: build/%/6_final.odb flow/picture.tcl
 	LEVEL=$* STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > build/$*/logs/6_picture.log 2>&1
+
+build/%/reports/7_kit.png: build/%/7_kit.odb flow/picture.tcl
+	LEVEL=$* STAGE=7_kit QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > build/$*/logs/7_picture.log 2>&1
 
 # CLOCK TREE
 build/%/5_cts.stamp: build/%/4_place.odb FORCE

@@ -5,7 +5,7 @@ The plan was read against the requirements, with concrete cases worked through i
 row is a fault that was shown with a failing case, the fix now in the specification, and the testbench
 run (``+test=NAME``) or flow run that covers it. Rows R1 to R10 come from the first reading of the plan,
 rows S1 to S5 from a second one, F1 from the first placements, F2 to F5 from the first routed runs of
-both levels and their sign-off, F6 to F15 from the closure at the outline goal, and K1 onwards from the
+both levels and their sign-off, F6 to F16 from the closure at the outline goal, and K1 onwards from the
 kit-update ECO.
 
 .. list-table::
@@ -247,6 +247,18 @@ kit-update ECO.
      - The tree step halves the loads of any clock net over a fanout of 8 by location until each group
        has eight or fewer, each group behind a buffer of the driver's master (12 buffers at the top).
      - the top's tree step report and sign-off ``electrical`` in each ``make signoff`` (record 17)
+   * - F16
+     - In run F each partition's port registers took the clock 0.107 to 0.191 ns before the top's
+       register mean, against the 0.1 ns of ``make targets``, while the partitions' register means lay
+       within 0.069 ns: inside the partition the port registers are 0.122 ns ahead of its mean, and the
+       top's ECO aimed each partition clock pin at the register mean alone.
+     - medium
+     - The partition's views give both means for each pin transition, and the ECO aims each pin midway
+       between them with a 30 ps tolerance (``e1474d4``). In run G the port registers still missed on
+       three copies (-0.134, -0.105, -0.186 ns): the stage kept a round of equal slack with a pin
+       0.096 ns early, the buffer steps are coarser than the 40 ps on either side, and flat timing reads
+       the register mean about 0.03 ns earlier than the view. Open (``own:targets``).
+     - ``make targets`` in ``make signoff`` (records 17, 18)
    * - K1
      - The kit has XOR2 and XNOR2 only at drive 1, so the update leaves no XOR cell. NOR2 into A21OI gives
        XOR and NAND2 into O21AI gives XNOR, not the other way round.
@@ -287,3 +299,19 @@ kit-update ECO.
      - medium
      - The kit ECO's setup repair neither swaps pins nor removes buffers.
      - the top's kit ECO (record 17)
+   * - K7
+     - Run F's top kit ECO database kept the frozen partition's physical view, whose obstructions differ
+       from the ECO partition's view, so ``wadi_hist_eco`` failed ``macros``.
+     - medium
+     - Before round 1 the top's kit ECO gives the partition instances the master of the ECO partition's
+       LEF, read into a library of its own, and removes the frozen master, so that the ECO's routes see
+       the ECO view's obstructions.
+     - ``wadi_hist_eco`` ``macros`` in ``make signoff`` (record 18)
+   * - K8
+     - The last setup miss of run F's top kit ECO (-0.015 ns) ran through XNOR2 groups built at drive 1
+       (``sg13g2_o21ai_1`` into five loads), chosen in round 1 when the gates had over 0.2 ns of slack.
+     - medium
+     - From round 2 each drive-1 group under the setup margin is built again in the drive-2 form, and
+       the top runs up to four rounds. Run G's top kit ECO rebuilt 60, then 1 group and ended at
+       +0.058 ns.
+     - ``wadi_hist_eco`` ``slack`` in ``make signoff`` (record 18)

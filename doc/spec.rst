@@ -309,9 +309,10 @@ at 1.12 times. Since the kit has XOR2 and XNOR2 only at drive 1, the updated lib
 
 The partition's setup repair keeps 0.3 ns for the rise. The top's keeps 0.05 ns and repairs only by
 sizing, so it holds no such margin. Timed on the updated RC before any change (the kit ECO's round 0 on
-run F's frozen databases, run record *Run F*), the partition reads +0.303 ns of setup at the slow corner
-(+0.342 ns on the current kit) and the top -0.437 ns (+0.071 ns), mostly through ``sg13g2_buf_1`` on long
-nets, which the ECO replaces in any case. The ECO's own repair closes that setup.
+run G's frozen databases, run record *Run G*), the partition reads +0.303 ns of setup at the slow corner
+(+0.342 ns on the current kit) and the top -0.441 ns (+0.067 ns), mostly through ``sg13g2_buf_1`` on long
+nets, which the ECO replaces in any case. The ECO's own repair closes that setup: +0.298 ns and +0.058 ns
+at the slow corner after the ECO in run G.
 
 The ECO is held to its targets by ``make eco-targets``, which compares each level's ECO database with the
 frozen one:
@@ -392,7 +393,9 @@ changes go by ECO.
 Frozen design
 ~~~~~~~~~~~~~
 
-The frozen design is the pair of databases of run F, which commit ``65c2781`` builds (``make final``
-at eight threads). The kit-update ECO starts from them. From that commit on, the frozen design's RTL and
-scripts change only for a cause that a report, a review or a failing test shows.
+The frozen design is the pair of databases of run G, which commit ``e1474d4`` builds (``make final``
+at eight threads); the partition's database is byte-identical to that of run F (``65c2781``). The
+kit-update ECO starts from them. The frozen design's RTL and scripts change only for a cause that a
+report, a review or a failing test shows: ``e1474d4`` changed the partition's views and the top's ECO
+for the port registers' clock arrival that ``make targets`` failed on run F (run record *Run G*).
 

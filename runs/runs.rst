@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow (``make <stage>-<level>``) or a trial in a scratch copy, with the figures
 from its summary report. WNS and TNS are setup at the slow corner with 5% derates and 0.26 ns
 uncertainty; "GR" is the timing estimate after global routing. Hold is at the fast corner. DRC is the
-detailed router's violation count. Area is standard-cell area. Dates are 2026-12-22, and 2026-12-23 for the rows of run C from 00:22 and every row after them. A record in this
+detailed router's violation count. Area is standard-cell area. Dates are 2026-12-22, and 2026-12-23 for the rows of run C from 00:22 and every row after them up to run G's of 23:43; the rows of run G from 00:28 and the trial after them are of 2026-12-24. A record in this
 folder covers the runs that decided something.
 
 .. list-table::
@@ -660,7 +660,87 @@ folder covers the runs that decided something.
      -
      -
      - 17
+   * - 21:57 (run G)
+     - ``hist_channel``
+     - ECO and final, clean checkout of ``e1474d4``; md5 ``4c88e92f`` as runs D to F
+     - +0.342
+     - 0
+     - +0.044
+     -
+     - 0
+     - 407,750
+     - 18
+   * - 22:16 (run G)
+     - ``hist_channel``
+     - ``signoff run``: SIGNOFF PASS, 29 checks
+     - +0.342
+     - 0
+     - +0.045
+     -
+     - 0
+     - 407,750
+     - 18
+   * - 22:37 (run G)
+     - ``hist_channel``
+     - kit ECO, round 3 of 3 kept; 0 banned instances
+     - +0.298
+     - 0
+     - +0.044
+     -
+     - 0
+     - 432,391
+     - 18
+   * - 22:57 (run G)
+     - ``hist_channel``
+     - ``signoff run`` of ``hist_channel_eco``: SIGNOFF PASS, 30 checks
+     - +0.298
+     - 0
+     - +0.042
+     -
+     - 0
+     - 432,391
+     - 18
+   * - 23:06 (run G)
+     - ``wadi_hist``
+     - ECO, three rounds, round 2 kept (equal slack); partition pins aimed at the midpoint
+     - +0.067
+     - 0
+     - +0.061
+     -
+     - 0
+     - 772,194
+     - 18
+   * - 23:43 (run G)
+     - ``wadi_hist``
+     - kit ECO, round 4 of 4 kept (-0.163, -0.042, -0.006, +0.058); 0 banned instances
+     - +0.058
+     - 0
+     - +0.060
+     -
+     - 0
+     - 786,971
+     - 18
+   * - 00:28 (run G)
+     - ``wadi_hist``
+     - ``signoff run``: SIGNOFF PASS, 30 checks, ``drc`` included
+     - +0.067
+     - 0
+     - +0.043
+     -
+     - 0
+     - 772,194
+     - 18
+   * - 00:56 (trial)
+     - ``wadi_hist``
+     - ECO of ``e638154`` on a copy of run G's route, four threads; round 2 kept, pins no nearer their targets
+     - +0.058
+     -
+     - +0.061
+     -
+     - 0
+     -
+     - 18
 
 The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's
 reciprocal stage; every other row ran the committed RTL of its time. From 15:46 on, runs ran on a new
-machine; the rows name the commit of the flow, and the RTL is that of ``ab1eaf2`` throughout.
+machine; the rows name the commit of the flow, and the RTL is that of ``ab1eaf2`` throughout. Run G and the trial after it ran on another new machine, run G from a clean checkout of ``e1474d4``.
