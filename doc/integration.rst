@@ -26,7 +26,8 @@ rebuilds both frozen levels and both ECOs when their inputs have changed, and co
    * - Abstract
      - ``hist_channel.lef``
      - the partition's pins on Metal3 (east and west edges) and Metal4 (north and south edges), and its
-       supply pins, the TopMetal1 straps; unchanged by the ECO
+       supply pins, the TopMetal1 straps; pins unchanged by the ECO, obstructions written from the ECO's
+       database, which the top's ECO routes against
    * - Timing
      - ``hist_channel_slow.lib``, ``hist_channel_typ.lib``, ``hist_channel_fast.lib``
      - the ECO partition's views, written with the updated extraction, one corner a session
@@ -117,7 +118,9 @@ The block was closed on the kit as installed. A later kit release bans the delay
 Metal5 by 12%. That update is applied by an ECO on the frozen database (``make kit-eco``): the banned
 cells are replaced in place or split into groups of allowed cells, only changed cells move and only
 changed nets are routed again, and the outline, the macros and every pin stay where they are. The
-partition's ECO signs off on the updated kit (run record *Run F*); the top's is not yet closed (0.015 ns
-of setup at the slow corner), so the hand-off views from the ECO are not yet released. The
+ECOs of both levels sign off on the updated kit (run record *Run G*: ``hist_channel_eco`` and
+``wadi_hist_eco`` SIGNOFF PASS, setup +0.298 and +0.058 ns at the slow corner). The hand-off views are
+not yet released as 1.0, since the frozen design misses the port registers' clock arrival target and
+the partition's release runs miss the mutant bar (see the README). The
 integrator should time the block with the updated kit's extraction, as the ECO's SPEF and the partition
 views are written.

@@ -182,6 +182,14 @@ and ``signoff run signoff/wadi_hist_eco.toml --record -j 6 --out build/signoff/w
 on the same build from 00:35. ``make signoff`` meanwhile found no report of ``wadi_hist_eco`` for the
 hand-off (``HANDOFF FAIL``) and went on to the own checks.
 
+The second run ended at 02:07: SIGNOFF PASS, 31 checks, ``drc`` (0 violations, 5,564 s) and ``levels``
+included. Func setup +0.058 / +1.838 / +2.145 ns and hold +0.207 / +0.091 / +0.040 ns at slow, typical
+and fast; shift setup +4.97 / +6.46 / +7.28 ns and hold +0.130 / +0.054 / +0.014 ns; IR drop 0.187%,
+170.40 mW, mutants 28 of 30 (control 17 of 20), LVS clean, ``frozen`` passed. Against the frozen top it
+added 3,168 cells, removed 1,192, resized 8,690 and moved 259, and rerouted 18,467 nets (the command's
+own count). ``make handoff`` in the same build then wrote ``build/handoff/`` from the ECO databases
+with the four sign-off reports (02:13).
+
 Own checks (00:35 to 00:45), from ``make signoff``:
 
 .. list-table::

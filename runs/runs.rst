@@ -730,6 +730,16 @@ folder covers the runs that decided something.
      - 0
      - 772,194
      - 18
+   * - 02:07 (run G)
+     - ``wadi_hist``
+     - ``signoff run`` of ``wadi_hist_eco`` (second run, from 00:35): SIGNOFF PASS, 31 checks, ``drc`` included
+     - +0.058
+     - 0
+     - +0.014
+     -
+     - 0
+     - 786,971
+     - 18
    * - 00:56 (trial)
      - ``wadi_hist``
      - ECO of ``e638154`` on a copy of run G's route, four threads; round 2 kept, pins no nearer their targets

@@ -40,16 +40,34 @@ wadi_hist,bench_dwell_latency_cycles,59
 wadi_hist,bench_events_per_cycle,4
 wadi_hist,bench_window_end_ns,581459
 wadi_hist,bench_window_start_ns,20505
-wadi_hist,cell_area_um2,772406
+wadi_hist,cell_area_um2,772194
 wadi_hist,core_area_um2,1.18464e+07
 wadi_hist,die_area_um2,1.19246e+07
 wadi_hist,excepted_endpoints,2584
 wadi_hist,exceptions,16
-wadi_hist,hold_slack_ns,0.042982
+wadi_hist,hold_slack_ns,0.043009
 wadi_hist,max_delays_ns,32.51
 wadi_hist,period_ns,8.51
-wadi_hist,power_mw,166.572
-wadi_hist,setup_slack_ns,0.071056
+wadi_hist,power_mw,166.511
+wadi_hist,setup_slack_ns,0.067455
 wadi_hist,synth_cells,28726
 wadi_hist,timed_endpoints,27054
-wadi_hist,wire_length_um,4.46351e+06
+wadi_hist,wire_length_um,4.46342e+06
+wadi_hist_eco,bench_cycles,72000
+wadi_hist_eco,bench_dwell_latency_cycles,59
+wadi_hist_eco,bench_events_per_cycle,4
+wadi_hist_eco,bench_window_end_ns,581459
+wadi_hist_eco,bench_window_start_ns,20505
+wadi_hist_eco,cell_area_um2,786971
+wadi_hist_eco,core_area_um2,1.18464e+07
+wadi_hist_eco,die_area_um2,1.19246e+07
+wadi_hist_eco,excepted_endpoints,2602
+wadi_hist_eco,exceptions,16
+wadi_hist_eco,hold_slack_ns,0.013579
+wadi_hist_eco,max_delays_ns,32.51
+wadi_hist_eco,period_ns,8.51
+wadi_hist_eco,power_mw,170.402
+wadi_hist_eco,setup_slack_ns,0.057803
+wadi_hist_eco,synth_cells,28726
+wadi_hist_eco,timed_endpoints,27063
+wadi_hist_eco,wire_length_um,4.48293e+06

@@ -9,100 +9,95 @@ each closed dwell's peak, neighbours and noise floor. The top level, `wadi_hist`
 next dwell, the dwell controller, and a 50 MHz host link that carries configuration in and track reports
 out.
 
-![Routed hist_channel](runs/hist_channel_final.png)
+![wadi_hist after the kit-update ECO](runs/wadi_hist_kit_eco.png)
 
-The routed partition at the outline of the specification, 1,300 x 1,530 um, drawn by
-`make picture-hist_channel` into `runs/hist_channel_final.png` (run D; runs E and F built the same
-database, md5 `4c88e92f`).
+The top at 5,460 x 2,184 um after the kit-update ECO (`build/wadi_hist/7_kit.odb` of run G), drawn by
+`make picture-kit-wadi_hist`. The four partition copies sit in one row; the track table, the filter, the
+dwell controller and the host link lie in the band above them.
 
-![Routed wadi_hist](runs/wadi_hist_final.png)
+![hist_channel after the kit-update ECO](runs/hist_channel_kit_eco.png)
 
-The routed top at 5,460 x 2,184 um from run F (frozen database), drawn by `flow/picture.tcl` as
-`make picture-wadi_hist` runs it. `runs/hist_channel_run_c.png` is the partition of run C at the old
-outline.
+The partition at 1,300 x 1,530 um after the kit-update ECO (run G), drawn by `make picture-kit-hist_channel`.
+`runs/wadi_hist_final.png` and `runs/hist_channel_final.png` are the frozen databases of run G (the
+partition's is byte-identical to runs D to F, md5 `4c88e92f`), and `runs/hist_channel_run_c.png` is the
+partition of run C at the old outline.
 
 ## Targets and results
 
-Figures come from run F unless a row says otherwise: `make signoff THREADS=8` from a clean checkout of
-`01a0e88` with an empty `build/`, started 2026-12-23 15:24. Its top's ECO ended on a round with an
-electrical miss; run F was resumed in the same build on `65c2781` at 17:40 (`make final-wadi_hist`,
-then the top's sign-off and the own checks one by one), and the partition rebuilt to the same database.
-The frozen database is run F's, and `65c2781` builds it. The top's frozen figures come from
-`signoff run signoff/wadi_hist.toml --release` on that database; the recorded run of the same database
-passed every check that it ended, `slack` and `electrical` among them. The kit-update ECO ran on copies of run F's frozen
-databases in a build of its own (record 17). `runs/signoff.csv` holds the partition's rows of run F and
-the partition ECO's, and the top's rows of run F.
+Figures come from run G unless a row says otherwise: `make signoff THREADS=8` from a clean checkout of
+`e1474d4` with an empty `build/`, started 2026-12-23 21:38 (record `runs/18_run_g.rst`). It rebuilt both
+frozen levels and both kit-update ECOs and ran `signoff run --record` on the four configurations and the
+own checks. The first sign-off of the top's ECO failed only on two rows of `signoff/pending` that it no
+longer needed (its `slack` and `macros` passed); it was stopped, the rows were removed (`2fd9cdf`), and
+the same command ran again on the same build (from 00:35). `runs/signoff.csv` holds run G's rows of all
+four configurations.
 
-| Target | Specification | Frozen design (run F) | Kit-update ECO | Check |
+| Target | Specification | Frozen design (run G) | Kit-update ECO (run G) | Check |
 |---|---|---|---|---|
-| Core clock, slow corner | 8.51 ns (117.5 MHz) | setup slack partition +0.342 ns, top +0.071 ns | partition +0.298 ns; top -0.015 ns on 2 endpoints (miss, trial of record 17) | `signoff` slack |
-| Setup, typical / fast | >= 0 | partition +1.657 / +1.928 ns, top +1.448 / +1.898 ns; `shift` top +4.78 / +6.31 / +7.19 ns | partition +1.746 / +2.136 ns | `signoff` slack |
-| Hold, slow / typical / fast | >= 0 | partition +0.059 / +0.070 / +0.045 ns, top +0.217 / +0.120 / +0.061 ns (`func`), `shift` down to +0.043 ns | partition +0.052 / +0.044 / +0.045 ns | `signoff` slack |
-| Flat timing across both levels | >= 0 | setup +0.071 / +1.372 / +1.835 ns, hold +0.057 / +0.065 / +0.061 ns (`func`); `shift` passes | not run | `make flat-timing` |
+| Core clock, slow corner | 8.51 ns (117.5 MHz) | setup slack partition +0.342 ns, top +0.067 ns | partition +0.298 ns, top +0.058 ns | `signoff` slack |
+| Setup, typical / fast | >= 0 | partition +1.657 / +1.928 ns, top +1.418 / +1.872 ns; `shift` top +4.78 / +6.31 / +7.19 ns | partition +1.746 / +2.136 ns, top +1.838 / +2.145 ns; `shift` top +4.97 / +6.46 / +7.28 ns | `signoff` slack |
+| Hold, slow / typical / fast | >= 0 | partition +0.059 / +0.070 / +0.045 ns, top +0.217 / +0.121 / +0.061 ns (`func`), `shift` down to +0.043 ns | partition +0.052 / +0.044 / +0.042 ns, top +0.207 / +0.091 / +0.040 ns (`func`), `shift` down to +0.014 ns | `signoff` slack |
+| Flat timing across both levels | >= 0 | setup +0.067 / +1.343 / +1.809 ns, hold +0.057 / +0.065 / +0.061 ns (`func`); `shift` setup +4.78 / +6.31 / +7.19 ns, hold down to +0.053 ns | not run | `make flat-timing` |
 | Uncertainty, budgets | 0.26 / 0.6 ns setup, 50 ps hold; `fe_*` 5.5 ns, host 9 ns | in the SDCs of both levels | same SDCs | `signoff` sdc |
 | Throughput | 4 timestamps a cycle | 4.0 | same RTL | bench, `+test=workload` |
 | Dwell loop | at most 64 cycles | 59 cycles | same RTL | bench, `+test=latency` |
-| Partition outline | 1,300 x 1,530 um (goal 1,990,000 um2) | 1,989,000 um2 | unchanged (`frozen`) | `signoff` goals |
-| Partition utilization | 52% +- 1 | 52.3% | 53.6% | `make targets` |
-| Partition clock against the top's | within 0.1 ns | registers' mean -0.069, +0.015, -0.031, -0.058 ns; port registers' mean -0.191, -0.107, -0.153, -0.181 ns (miss) | not measured | `make targets` |
+| Partition outline | 1,300 x 1,530 um (goal 1,990,000 um2) | 1,989,000 um2 | unchanged (`frozen`, `make eco-targets`) | `signoff` goals |
+| Partition utilization | 52% +- 1 | 52.31% | 53.6% | `make targets` |
+| Partition clock against the top's | within 0.1 ns | registers' mean -0.012, +0.018, +0.087, -0.064 ns; port registers' mean -0.134, -0.105, -0.035, -0.186 ns (miss on three copies) | not measured | `make targets` |
 | Top outline | 5,460 x 2,184 um (goal 11,930,000 um2) | 11,924,640 um2 | unchanged | `signoff` goals |
-| Static IR drop | 1.5% per level (3% in all) | partition 0.10% VDD, 0.13% VSS; top 0.12% VDD, 0.18% VSS | partition 0.10% VDD, 0.14% VSS | `signoff` ir, `make targets` |
-| DRC, LVS | clean | partition clean; top clean | partition clean | `signoff` drc, lvs |
-| Electrical | Liberty's limits | both levels clean | partition clean | `signoff` electrical |
-| Power on the workload | | partition 34.56 mW, top 166.6 mW | partition 35.41 mW | `signoff` power |
-| Banned masters of the kit update | none after the ECO | partition 6,087, top 9,836 | partition 0; top 0 | `make eco-targets` |
-| Unchanged cells | at least 85% of unbanned standard cells | | partition 100% (17,531 of 17,531); top 99.83% (33,112 of 33,168) | `make eco-targets` |
-| Size (estimate) | partition 14,000, top 15,000 cells | 18,365 and 26,762 logic cells after synthesis; 23,618 and 43,004 standard cells placed and routed | partition 26,428 | `signoff` size |
-| Coverage | 90% lines and branches | partition 98.2% / 96.4% by the top's bench; top 99.0% / 97.0% | same RTL | `signoff` coverage; in CI |
-| Mutants | 26 of 30, 14 of 20 | partition 24 of 30 (control 18 of 20) by the top's bench alone at release (miss); top 28 of 30, control 17 of 20 | same RTL | `signoff` mutants; in CI |
+| Static IR drop | 1.5% per level (3% in all) | partition 0.126%, top 0.182%, together 0.308% | partition 0.136%, top 0.187%, together 0.323% | `signoff` ir, `make targets` |
+| DRC, LVS | clean | partition clean; top clean | partition clean; top clean | `signoff` drc, lvs |
+| Electrical | Liberty's limits | both levels clean | partition clean; top clean | `signoff` electrical |
+| Power on the workload | | partition 34.56 mW, top 166.51 mW | partition 35.41 mW, top 170.40 mW | `signoff` power |
+| Banned masters of the kit update | none after the ECO | partition 6,087, top 9,835 | partition 0; top 0 | `make eco-targets` |
+| Unchanged cells | at least 85% of unbanned standard cells | | partition 100% (17,531 of 17,531); top 99.86% (33,105 of 33,152) | `make eco-targets` |
+| Size (estimate) | partition 14,000, top 15,000 cells | 18,365 and 26,762 logic cells after synthesis; 23,618 and 42,987 standard cells placed and routed | partition 26,428, top 44,998 | `signoff` size |
+| Coverage | 90% lines and branches | partition 99.4% / 98.2%; top 99.0% / 97.0% | same RTL | `signoff` coverage; in CI |
+| Mutants | 26 of 30, 14 of 20 | partition 24 of 30 by the top's bench alone at release (miss; 26 of 30 with its own bench); top 28 of 30, control 17 of 20 | same RTL | `signoff` mutants; in CI |
 | Scan | every chain flushes | 2 partition chains, 11 top chains | not run | `make scan-shift` |
 
 ## Status
 
 RTL freeze: the RTL of commit `ab1eaf2` is frozen (doc/spec.rst, section Verification). No RTL has
-changed since. Frozen design: run F's databases, built by commit `65c2781` (doc/spec.rst, section
-Verification); its scripts change from now on only for a cause that a report, a review or a failing test
-shows.
+changed since. Frozen design: run G's databases, built by commit `e1474d4` (doc/spec.rst, section
+Verification); the partition's database is byte-identical to run F's. Its scripts change from now on
+only for a cause that a report, a review or a failing test shows. Figures in this README come from run G
+on `e1474d4`; later commits change documents, `signoff/pending`, a picture target and the view of the
+placed partition that CI builds (`c721199`), and hold two trials that were each committed and reverted
+(`e638154`, `773325d`); none of this changes run G's databases.
 
 Closed:
-- Specification, interface, review table (R1 to R10, S1 to S5, F1 to F15, K1 to K6), integration notes;
+- Specification, interface, review table (R1 to R10, S1 to S5, F1 to F16, K1 to K8), integration notes;
   reference model and generated cases; RTL of both levels; the self-checking bench and the partition bench.
 - The flow of both levels from synthesis to GDS at the outline of the specification, with the settings
   giving only each die's width and height. The partition's placement holds the front-end port registers
   beside their pins and fences the front end into the south band (runs/15_outline_placement.rst).
-- Both frozen levels at the outline of the specification in run F: `hist_channel` SIGNOFF PASS (29
-  checks) and `wadi_hist` passed every check in its release run (18:17 to 19:00; `levels` and `record` aside, see Open), and in the recorded run (18:17 to 20:50) every check, `drc` included, but `levels`, which read the partition's release report of 16:30 (failed on `mutants`) that lay in the same build. The top's clock nets over a fanout of 8 are split in the tree step,
-  and its ECO ends on the round with the fewest electrical misses (runs/17_run_f.rst).
-- Own checks on run F: four-state, scan shift (13 chains), flat timing (6 sessions), floorplan check pass,
-  each with its bad-input run failing as it should.
-- The kit-update ECO of the partition on run F's frozen database: no banned instance, 100% of unbanned
-  cells unchanged, `signoff run signoff/hist_channel_eco.toml`: SIGNOFF PASS, 30 checks.
-- `make signoff` now runs the four configurations (frozen and ECO of both levels) and the ECO's own
-  checks, and `make handoff` takes its views from the ECO; neither has yet run whole.
+- Run G, one `make signoff` from a clean checkout: `hist_channel` SIGNOFF PASS (29 checks), `wadi_hist`
+  SIGNOFF PASS (30 checks, `drc` and `levels` included), `hist_channel_eco` SIGNOFF PASS (30 checks),
+  and `wadi_hist_eco` SIGNOFF PASS (31 checks, `drc` and `levels` included; its second run, see above).
+  All four configurations of the kit update and the frozen design are signed off by the command.
+- Own checks of run G: four-state, scan shift (13 chains), flat timing (6 sessions), floorplan check,
+  kit update, kit groups and ECO targets pass, each with its bad-input run failing as it should.
+- The kit-update ECO of both levels in make: no banned instance, 100% and 99.86% of unbanned cells
+  unchanged, the partition's ECO view taken by the top's ECO before it routes.
 
 Open:
-- The frozen design is not signed off as a whole: the top's recorded sign-off run of run F failed
-  `levels` alone, on the partition's release report, `make targets` fails (below), and the partition's
-  release run fails `mutants`.
-- `make targets` fails on the partitions' port registers: their mean clock arrival lies 0.107 to 0.191 ns
-  before the top's registers' mean (allowance 0.1 ns), while each partition's register mean lies within
-  0.069 ns. Inside the partition the port registers take the clock 0.122 ns before its mean, so no pin
-  setting brings both means within 0.1 ns unless it aims at their midpoint; the top's ECO aims at the
-  register mean. `own:targets` stays in `signoff/pending`. Not yet tried: aiming the clock pins at the
-  midpoint (about 0.06 ns of margin each way on run F's arrivals).
-- Release: `signoff run --release` of the partition on run F's build failed `mutants` alone (24 of 30 by
-  the top's bench; six survivors change nothing at the top's ports, runs/14_release_mutants.rst). The
-  top's release run passed every check but `levels`, which reads the partition's failed release run, and
-  `record`, which compared with the top's rows of run C before run F's were recorded.
-- The top's kit-update ECO on run F (a trial of rounds 2 and 3 outside make after round 2 stopped with
-  GRT-0703, fixed in `ca348dc`; record 17): no banned instance, 99.83% of unbanned cells unchanged,
-  electrical clean, hold +0.057 ns, setup -0.015 ns at the slow corner on 2 endpoints (XNOR2 groups at
-  drive 1 in the filter's wide multiplier). `signoff run signoff/wadi_hist_eco.toml` on it failed `slack`
-  (-0.015 ns) and `macros`: the top's ECO database keeps the frozen partition view's obstructions on
-  Metal1 to Metal5, which differ from the ECO partition's view. Both stand in `signoff/pending`. Its drc
-  and the remaining checks had not ended when these figures were taken.
-- Release 1.0 has not been made: one `make signoff` of all four configurations from a clean checkout,
-  the hand-off views from the ECO and the release runs of the ECO configurations are still to run.
+- `make targets` fails on the partitions' port registers (`own:targets` in `signoff/pending`): their mean
+  clock arrival lies 0.105 to 0.186 ns before the top's registers' mean on three copies (allowance 0.1 ns),
+  while every copy's register mean lies within 0.087 ns. Inside the partition the port registers take the
+  clock 0.122 ns before its mean, so both means meet 0.1 ns only with the pin within about 0.04 ns of the
+  midpoint. Tried: pins set from each round's extraction (`648292d`), aimed at the midpoint (`e1474d4`, run
+  G), and, as a trial on run G's route, finer changes judged by their difference on estimates; the clock
+  pin's estimate after a change differed from the next extraction by 0.05 to 0.2 ns, more than the room
+  (record 18). A trial that buffers the partition's early port registers in its tree step brought them
+  to 0.047 ns before its mean (0.122 ns in run G), which doubles the room; it has not yet run through the
+  top and its sign-off, and was reverted so that the frozen design stays run G's. The frozen design is
+  therefore not signed off as a whole.
+- Release: `signoff run --release` fails `mutants` on the partition and its ECO (24 of 30 by the top's bench
+  alone; six survivors change nothing at the top's ports, runs/14_release_mutants.rst). The top's release run on run G's build passed 30 checks, `drc` and `record` included, and failed `levels` alone, which reads the partition's failed release run. The release run of `wadi_hist_eco` (from 01:47) had not ended when these figures were taken; it reads the partition ECO's failed release run for `levels`.
+- Release 1.0 has not been made and `v1.0` is not tagged: the frozen design misses `make targets` and the
+  partition's release runs fail `mutants`.
+- The hand-off views: `make handoff` built them from run G's ECO databases with the four sign-off reports (02:13, in run G's build; doc/integration.rst); they are not released while release 1.0 is open.
 
 ## Build and test
 
@@ -117,6 +112,7 @@ through `.ci/run` on a clean checkout.
 | `make place` | synthesis, floorplan, power grid and placement of both levels into `build/` |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan settings |
 | `make final`, `make handoff` | both frozen levels to GDS, and the hand-off views of the kit-update ECO in `build/handoff/` |
+| `make picture-<level>`, `make picture-kit-<level>` | layout pictures of a level's frozen database and of its kit-update ECO in `build/<level>/reports/` |
 | `make signoff` | rebuilds both frozen levels and both ECOs, runs `signoff run` on the four configurations, the hand-off and the project's own checks |
 | `make kit-update`, `make kit-count` | the kit update's cell lists and RC in `build/kit_update/`, and its count on a frozen build |
 | `make kit-eco` | the kit-update ECO of both levels on their frozen databases (`build/<level>/7_kit.*`) |
