@@ -208,6 +208,73 @@ read_checked_sdc $sdc_file $build/logs/5_sdc_propagated.log
 estimate_parasitics -placement
 report_clock_skew -digits 3 > $build/reports/5_cts_skew_before_repair.txt
 
+# PORT REGISTERS NEAR THE MEAN
+# In a partition the port registers took the clock 0.122 ns before the partition's mean on the routed
+# database (records 17, 18), and the parent's ECO can place the pin so that both means meet its
+# allowance only within about 0.04 ns. Port registers more than cts_port_lag_ns before the mean get a
+# buffer in front of their clock pins, one for the early port registers of each clock net.
+if {[info exists cts_port_lag_ns]} {
+  set data_inputs {}
+  foreach port [get_ports -filter "direction == input" *] {
+    if {![regexp {^(clk|rst_n|scan_en|test_mode|scan_in.*)$} [get_full_name $port]]} {
+      lappend data_inputs $port
+    }
+  }
+  set data_outputs {}
+  foreach port [get_ports -filter "direction == output" *] {
+    if {![regexp {^scan_out.*$} [get_full_name $port]]} {
+      lappend data_outputs $port
+    }
+  }
+  set port_registers {}
+  foreach pins [list [get_fanout -from $data_inputs -flat -endpoints_only -trace_arcs timing] \
+                     [get_fanin -to $data_outputs -flat -startpoints_only -trace_arcs timing]] {
+    foreach pin $pins {
+      if {![$pin is_top_level_port]} {
+        dict set port_registers [get_full_name [$pin instance]] 1
+      }
+    }
+  }
+  proc port_register_arrivals {port_registers} {
+    set all {}
+    set ports {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+      set arrival [expr {[lindex $corners 1] * 1e9}]
+      lappend all $arrival
+      if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+        dict set ports [get_full_name $pin] $arrival
+      }
+    }
+    set values [dict values $ports]
+    list [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $ports
+  }
+  lassign [port_register_arrivals $port_registers] mean port_mean arrivals
+  puts "before the lag: register mean [format %.3f $mean] ns, port registers [format %.3f $port_mean] ns"
+  set groups {}
+  dict for {pin_name arrival} $arrivals {
+    if {$arrival < $mean - $cts_port_lag_ns} {
+      dict lappend groups [get_full_name [get_nets -of_objects [get_pins $pin_name]]] $pin_name
+    }
+  }
+  set lag_buffers 0
+  dict for {net_name pin_names} $groups {
+    insert_buffer -buffer_cell $cts_port_lag_buffer -net [get_nets $net_name] -load_pins [get_pins $pin_names] \
+      -buffer_name clkbuf_port_lag_$lag_buffers -net_name clknet_port_lag_$lag_buffers
+    incr lag_buffers
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_port_lag_* [$inst getName]]} {
+      [[$inst findITerm X] getNet] setSigType CLOCK
+    }
+  }
+  estimate_parasitics -placement
+  lassign [port_register_arrivals $port_registers] mean port_mean arrivals
+  puts "after $lag_buffers port lag buffers: register mean [format %.3f $mean] ns, port registers [format %.3f $port_mean] ns"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # TIMING REPAIR
 repair_timing -setup -setup_margin $setup_margin -sequence $setup_repair_sequence
 repair_timing -hold -hold_margin $hold_margin

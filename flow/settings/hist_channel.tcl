@@ -95,6 +95,8 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
+set cts_port_lag_ns 0.05
+set cts_port_lag_buffer sg13g2_buf_4
 # Hold is repaired with a margin, since the extracted wires of sign-off differ from the estimate
 set hold_margin 0.08
 # Memory clock pins that take the clock ahead of the registers, as master pattern and pin
