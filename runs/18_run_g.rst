@@ -216,6 +216,10 @@ Release runs (``signoff run --release``, each with an ``--out`` outside ``build/
 top's ``levels`` reads the recorded partition runs): ``hist_channel`` (23:48 to 00:00) and
 ``hist_channel_eco`` (00:12 to 00:28) each failed ``mutants`` alone, 24 of 30 by the top's bench (the
 survivors of record 14), with 29 and 30 checks passed.
+``wadi_hist`` (00:45 to 01:15) passed 30 checks, ``drc`` and ``record`` included, and failed ``levels``
+alone, which read the partition's release run beside it. ``wadi_hist_eco`` (01:47 to 02:18) gave SIGNOFF
+PASS with 32 checks: its ``levels`` reads the ``report`` that its ``[[macro]]`` names, the partition ECO's
+sign-off run in ``build/signoff/``, which passed, and not the partition ECO's release run.
 
 Trials on the clock pins
 ------------------------

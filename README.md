@@ -94,7 +94,7 @@ Open:
   top and its sign-off, and was reverted so that the frozen design stays run G's. The frozen design is
   therefore not signed off as a whole.
 - Release: `signoff run --release` fails `mutants` on the partition and its ECO (24 of 30 by the top's bench
-  alone; six survivors change nothing at the top's ports, runs/14_release_mutants.rst). The top's release run on run G's build passed 30 checks, `drc` and `record` included, and failed `levels` alone, which reads the partition's failed release run. The release run of `wadi_hist_eco` (from 01:47) had not ended when these figures were taken; it reads the partition ECO's failed release run for `levels`.
+  alone; six survivors change nothing at the top's ports, runs/14_release_mutants.rst). The top's release run on run G's build passed 30 checks, `drc` and `record` included, and failed `levels` alone, which reads the partition's failed release run. The release run of `wadi_hist_eco` on run G's build (01:47 to 02:18) gave SIGNOFF PASS with 32 checks; its `levels` reads the partition ECO's sign-off run of `make signoff` (the `report` of its `[[macro]]`), which passed, and not the partition ECO's release run, which failed `mutants`.
 - Release 1.0 has not been made and `v1.0` is not tagged: the frozen design misses `make targets` and the
   partition's release runs fail `mutants`.
 - The hand-off views: `make handoff` built them from run G's ECO databases with the four sign-off reports (02:13, in run G's build; doc/integration.rst); they are not released while release 1.0 is open.
