@@ -88,7 +88,7 @@ named.
      - 16, 16, paths cut
      - 16, 16
 
-Every minimum delay is 0. Chain 10 holds the ``host_clk`` flops, so its pins are timed against that clock.
+Every minimum delay is 0 in the modes' files (the flow's file lowers that of ``scan_in``, see Exceptions). Chain 10 holds the ``host_clk`` flops, so its pins are timed against that clock.
 In ``func`` the tester neither drives nor samples the scan pins, so their paths are cut there. They keep
 the shift budget, since sign-off wants a budget on every clocked port.
 
@@ -282,6 +282,12 @@ Each exception has its reason in a comment right above it in the file.
    * - top, ``func``
      - false paths from ``scan_in`` and to ``scan_out``
      - the tester uses the scan pins only while the chains shift
+   * - top, flow only
+     - ``set_false_path -setup`` from ``scan_in`` and to ``scan_out``, and a minimum input delay of
+       -0.15 ns (``scan_hold_extra``) on ``scan_in``
+     - the flow repairs the scan inputs' hold at the shift edge with 0.15 ns over the shift mode's
+       constraint; with both checks cut, the frozen top of run H missed hold in ``shift`` at the fast
+       corner by 0.011 ns from ``scan_in[9]`` (record 19)
    * - top, all
      - ``set_max_delay -ignore_clock_latency`` of 8.51 ns between ``clk`` and ``host_clk``, both ways, and
        ``set_false_path -hold`` between them

@@ -56,39 +56,7 @@ if {$round == 1} {
 }
 set ::clock_tree_built 1
 
-# SCAN PATH HOLD
-# The top's constraints cut the paths from the scan inputs and to the scan outputs with false paths,
-# which also kept their hold out of every repair: the frozen top of run H missed hold in shift mode
-# at the fast corner by 0.011 ns, from scan_in[9] (record 19). The ECO reads a copy of the
-# constraints in which those false paths cut setup alone. The flow, with all corners in one session,
-# timed that path 0.07 ns better than sign-off, so the copy also lowers the scan inputs' minimum
-# input delay by scan_hold_extra.
-if {![info exists scan_hold_extra]} {
-  set scan_hold_extra 0.15
-}
-set handle [open $sdc_file]
-set constraints [read $handle]
-close $handle
-set scan_cuts [regexp -all -line {^set_false_path .*scan_(in|out)} $constraints]
-set rewritten [regsub -all -line {^set_false_path (-(from|to) \[get_ports scan_(in|out)\*\])$} $constraints \
-  {set_false_path -setup \1} constraints]
-if {$rewritten != $scan_cuts} {
-  fail "$sdc_file: $scan_cuts false paths name scan ports, $rewritten of them in the expected form"
-}
-if {$rewritten} {
-  set lowered [regsub -all -line {^(set_input_delay .*) -min 0\.0 (.*scan_in.*)$} $constraints \
-    "\\1 -min -$scan_hold_extra \\2" constraints]
-  if {$lowered == 0} {
-    fail "$sdc_file: no minimum input delay of 0.0 on the scan inputs"
-  }
-  puts "scan input minimum delays lowered by $scan_hold_extra ns: $lowered"
-}
-set eco_sdc_file $build/7_kit_flow.sdc
-set handle [open $eco_sdc_file w]
-puts -nonewline $handle $constraints
-close $handle
-puts "scan port false paths limited to setup: $rewritten"
-read_checked_sdc $eco_sdc_file $build/logs/7_kit_sdc.log
+read_checked_sdc $sdc_file $build/logs/7_kit_sdc.log
 set reports $build/reports
 
 # UPDATED RC

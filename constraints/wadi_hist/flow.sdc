@@ -46,21 +46,27 @@ set_output_delay {*}$host_outside -min 0.0 $host_outputs
 
 # SCAN
 # Chain 10 holds the host_clk flops
+# The scan inputs' hold is repaired against a minimum input delay scan_hold_extra below the
+# 0.0 ns of the shift mode's constraints. Without it the frozen top of run H missed hold in shift
+# mode at the fast corner by 0.011 ns from scan_in[9], a path that the flow timed about 0.07 ns
+# better than sign-off (record 19).
+set scan_hold_extra 0.15
 set core_scan_in [delete_from_list [get_ports scan_in*] [get_ports {scan_in[10]}]]
 set core_scan_out [delete_from_list [get_ports scan_out*] [get_ports {scan_out[10]}]]
 set_input_delay {*}$core_outside -max 16.0 $core_scan_in
-set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+set_input_delay {*}$core_outside -min [expr {-$scan_hold_extra}] $core_scan_in
 set_output_delay {*}$core_outside -max 16.0 $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out
 set_input_delay {*}$host_outside -max 16.0 [get_ports {scan_in[10]}]
-set_input_delay {*}$host_outside -min 0.0 [get_ports {scan_in[10]}]
+set_input_delay {*}$host_outside -min [expr {-$scan_hold_extra}] [get_ports {scan_in[10]}]
 set_output_delay {*}$host_outside -max 16.0 [get_ports {scan_out[10]}]
 set_output_delay {*}$host_outside -min 0.0 [get_ports {scan_out[10]}]
-# The tester drives the scan inputs only while the chains shift, so their paths are cut at the
-# functional period. They keep the shift budget above.
-set_false_path -from [get_ports scan_in*]
+# The tester drives the scan inputs only while the chains shift, so their setup is cut at the
+# functional period; the shift budget above stays for reports. Hold keeps its check, since it is
+# the same edge in both modes: run H cut both, and the flow then repaired no scan input path.
+set_false_path -setup -from [get_ports scan_in*]
 # The tester samples the scan outputs only while the chains shift
-set_false_path -to [get_ports scan_out*]
+set_false_path -setup -to [get_ports scan_out*]
 
 # TEST CONTROLS
 # scan_en and test_mode have no case analysis here, so that the flow repairs hold on the shift
