@@ -5,7 +5,7 @@ The plan was read against the requirements, with concrete cases worked through i
 row is a fault that was shown with a failing case, the fix now in the specification, and the testbench
 run (``+test=NAME``) or flow run that covers it. Rows R1 to R10 come from the first reading of the plan,
 rows S1 to S5 from a second one, F1 from the first placements, F2 to F5 from the first routed runs of
-both levels and their sign-off, F6 to F16 from the closure at the outline goal, and K1 onwards from the
+both levels and their sign-off, F6 to F18 from the closure at the outline goal, and K1 onwards from the
 kit-update ECO.
 
 .. list-table::
@@ -257,8 +257,25 @@ kit-update ECO.
        between them with a 30 ps tolerance (``e1474d4``). In run G the port registers still missed on
        three copies (-0.134, -0.105, -0.186 ns): the stage kept a round of equal slack with a pin
        0.096 ns early, the buffer steps are coarser than the 40 ps on either side, and flat timing reads
-       the register mean about 0.03 ns earlier than the view. Open (``own:targets``).
+       the register mean about 0.03 ns earlier than the view. Closed with F17 in run H.
      - ``make targets`` in ``make signoff`` (records 17, 18)
+   * - F17
+     - Inside the partition the port registers took the clock 0.122 ns before the register mean (run G),
+       so the top could not aim a partition clock pin within 0.1 ns of the top's mean for both.
+     - high
+     - The partition's tree step puts an ``sg13g2_buf_4`` in front of the clock pins of port registers
+       more than 0.05 ns before the register mean, one per clock net (``5b15ed8``). In run H the two
+       means lay 0.048 ns apart and ``make targets`` passed 12 of 12 (port registers -0.055 to
+       +0.002 ns).
+     - ``make targets`` in ``make signoff`` (record 19)
+   * - F18
+     - The top's flow constraints cut the scan ports' paths with plain false paths, which also removed
+       their hold from every repair. Run H's frozen top missed hold in shift mode at the fast corner by
+       0.011 ns from ``scan_in[9]``, and our flat timing script did not flag it.
+     - high
+     - The flow's cuts on the scan ports are ``-setup`` only, and the scan inputs' minimum input delay in
+       the flow's file lies 0.15 ns below the shift mode's (``4020cc4``).
+     - sign-off ``slack`` of ``wadi_hist`` in ``make signoff`` (records 19, 20)
    * - K1
      - The kit has XOR2 and XNOR2 only at drive 1, so the update leaves no XOR cell. NOR2 into A21OI gives
        XOR and NAND2 into O21AI gives XNOR, not the other way round.
@@ -315,3 +332,12 @@ kit-update ECO.
        the top runs up to four rounds. Run G's top kit ECO rebuilt 60, then 1 group and ended at
        +0.058 ns.
      - ``wadi_hist_eco`` ``slack`` in ``make signoff`` (record 18)
+   * - K9
+     - Run H's top kit ECO stopped at -0.070 ns on two filter operand registers whose clock arrives
+       0.8 ns before that of their launching register, while their own outputs keep over 2 ns of setup
+       slack. Repair of the data path cannot recover that.
+     - high
+     - From round 2, registers under the setup margin with 0.2 ns of setup slack at their outputs and
+       0.2 ns of hold slack at D and SCD get an ``sg13g2_buf_4`` in front of their clock pins, one per
+       clock net (``e60116e``). A trial on run H's build reached +0.034 ns in the ECO's own timing.
+     - ``wadi_hist_eco`` ``slack`` in ``make signoff`` (records 19, 20)
