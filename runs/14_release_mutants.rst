@@ -142,3 +142,72 @@ Open
   the 30 drawn mutants are equivalent at the top's ports, so no test at the top can reach 26 on this draw.
 - Not run here: a whole ``--release`` run (it needs the routed partition), and ``gatesim``, which needs
   the netlists. No row was added to the runs table, which lists runs of the flow.
+
+Test-mode reset trial
+---------------------
+
+We tried whether a core reset in test mode reaches survivors 5, 7 and 24. In test mode the ``rst_n`` pin
+drives the partitions' resets and every reset copy of the top directly (*Wadi-HIST specification*,
+sections Levels, clocks and modes and Top units). A pulse between two clock edges therefore resets the
+block with no edge under it, and a register that has lost its reset keeps its old value until the next
+edge. Runs below are of 2026-12-24 on commit ``4020cc4``.
+
+The release count, taken as before with ``--only mutants`` on the copy without ``[[extra_bench]]`` (06:03
+to 06:08), gave ``fail all: 80 % (at least 85), 24 of 30 caught`` and control 18 of 20 (90%). The
+survivors of the draw over all modules are 2, 5, 7, 10, 13 and 24, and those of control logic 93 and 109.
+
+In the RTL the old value of each of the three registers reaches no output:
+
+- ``event_buffer`` enters the accumulator's word, whose every use is qualified by ``event_valid`` or the
+  valid bits behind it, apart from the pins of an idle memory.
+- ``group_wait_count`` is taken only by a gate whose dwell waits to close, and the reset leaves no gate
+  waiting.
+- ``tag3_valid`` of lane 1 raises ``word_valid`` once, which loads the lane's running peak, neighbours
+  and sum. The lane is idle, so no report follows, and its next scan ignores those registers at word 0.
+
+To check this we built the mutated design of the release count with a bench copy kept out of the tree.
+It set ``test_mode`` at a falling edge, held ``rst_n`` low for 1 ns before the next rising edge, and
+printed the top's outputs and the ``close_*``, ``peak_*`` and ``cfg_r*`` pins of ``u_channel0`` and
+``u_channel1`` for the 6,000 cycles after the pulse. The pulse came where lane 1 of ``u_channel0`` had
+``tag3_valid`` high and a wait count other than zero: cycles 9,418, 14,490 and 22,562 of ``all_gates``
+and 6,540, 14,780, 23,020 and 31,260 of ``workload``. ``event_buffer`` was high too at all but 9,418
+and 22,562.
+
+- Mutants 5, 7 and 24 printed the same lines as the design without a mutant after every pulse.
+- Mutants 2, 10 and 13, tried after the pulse at cycle 14,490 of ``all_gates``, did not differ either.
+- Mutant 3 (``|window`` stuck at 1 in ``u_window.fe_win_en``) differed in 5,486 of the 6,000 lines after
+  the same pulse, so the comparison sees a change at these pins.
+
+We added no run. A test-mode run would catch none of the six, and the interface gives ``test_mode`` no
+function beyond being low in functional use. The bench and its cases are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why the top's bench does not see it
+   * - 2
+     - ``!open`` inverted in the removal of gate 2's pending dwell
+     - ``gate_enable`` is tied to 1, so no removal is ever made
+   * - 5
+     - ``event_buffer`` loses its reset
+     - read only with ``event_valid``, also after a pulse in test mode
+   * - 7
+     - ``group_wait_count`` loses its reset
+     - read only by a waiting gate, also after a pulse in test mode
+   * - 10
+     - ``pin_read`` of memory 0 stuck at 1
+     - a read has no side effect, and each capture is used at the third edge after its own read
+   * - 13
+     - clock of the peak output register's clock gate inverted
+     - the top skips the channel for three cycles after a take
+   * - 24
+     - ``tag3_valid`` of lane 1 loses its reset
+     - its one stale cycle loads only registers that the next scan ignores
+
+``signoff run signoff/wadi_hist.toml --only design,bench,coverage,mutants`` passes (06:12 to 06:22):
+28 of 30 and control 17 of 20, coverage 99.0% of lines and 97.0% of branches. The twelve runs of the
+top's bench, one after the other from that build, took 35.1 s while another sign-off run loaded the
+machine (30.4 s idle, above). The bench did not change, so the time is the same before and after. The
+partition's count by the top's bench stays at 24 of 30, two short of a release.
