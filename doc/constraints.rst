@@ -287,7 +287,7 @@ Each exception has its reason in a comment right above it in the file.
        -0.15 ns (``scan_hold_extra``) on ``scan_in``
      - the flow repairs the scan inputs' hold at the shift edge with 0.15 ns over the shift mode's
        constraint; with both checks cut, the frozen top of run H missed hold in ``shift`` at the fast
-       corner by 0.011 ns from ``scan_in[9]`` (record 19)
+       corner by 0.011 ns from ``scan_in[9]`` (run record *Run H*)
    * - top, all
      - ``set_max_delay -ignore_clock_latency`` of 8.51 ns between ``clk`` and ``host_clk``, both ways, and
        ``set_false_path -hold`` between them
