@@ -56,7 +56,31 @@ if {$round == 1} {
 }
 set ::clock_tree_built 1
 
-read_checked_sdc $sdc_file $build/logs/7_kit_sdc.log
+# PORT HOLD AT THE FAST CORNER
+# Sign-off picks the register that a port's delays refer to at each corner on its own, while this
+# session picks one for all corners. In run I the two picks differed at the fast corner, and the
+# top's kit ECO read the front-end inputs' hold at +0.058 ns or better where sign-off read -0.026 ns
+# (fe_ts into u_channel0 and u_channel3). The ECO repairs the data inputs' hold against a
+# minimum input delay kit_port_hold_extra below the constraints' 0.0.
+set kit_port_hold_extra 0.12
+set handle [open $sdc_file]
+set constraints [read $handle]
+close $handle
+set lowered [regsub -all -line {^(set_input_delay .*) -min 0\.0 (\$(front_end_inputs|host_inputs))$} $constraints \
+  "\\1 -min -$kit_port_hold_extra \\2" constraints]
+if {[regexp -line {^set front_end_inputs } $constraints] && $lowered != 2} {
+  fail "$sdc_file: $lowered minimum input delays of 0.0 on \$front_end_inputs and \$host_inputs, expected 2"
+}
+if {$lowered} {
+  set kit_sdc_file $build/7_kit_flow.sdc
+  set handle [open $kit_sdc_file w]
+  puts -nonewline $handle $constraints
+  close $handle
+  puts "data input minimum delays lowered by $kit_port_hold_extra ns: $lowered"
+} else {
+  set kit_sdc_file $sdc_file
+}
+read_checked_sdc $kit_sdc_file $build/logs/7_kit_sdc.log
 set reports $build/reports
 
 # UPDATED RC
