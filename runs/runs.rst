@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow (``make <stage>-<level>``) or a trial in a scratch copy, with the figures
 from its summary report. WNS and TNS are setup at the slow corner with 5% derates and 0.26 ns
 uncertainty; "GR" is the timing estimate after global routing. Hold is at the fast corner. DRC is the
-detailed router's violation count. Area is standard-cell area. Dates are 2026-12-22, and 2026-12-23 for the rows of run C from 00:22 and every row after them up to run G's of 23:43; the rows of run G from 00:28 and the trial after them are of 2026-12-24. A record in this
+detailed router's violation count. Area is standard-cell area. Dates are 2026-12-22, and 2026-12-23 for the rows of run C from 00:22 and every row after them up to run G's of 23:43; the rows of run G from 00:28, the trial after them and the rows of runs H and I are of 2026-12-24. A record in this
 folder covers the runs that decided something.
 
 .. list-table::
@@ -750,6 +750,116 @@ folder covers the runs that decided something.
      - 0
      -
      - 18
+   * - run H
+     - ``hist_channel``
+     - ECO and final, clean checkout of ``5b15ed8``; 16 port-register clock lag buffers; md5 ``b71da82e``
+     - +0.329
+     - 0
+     - +0.049
+     -
+     - 0
+     - 408,935
+     - 19
+   * - run H
+     - ``hist_channel``
+     - ``signoff run``: SIGNOFF PASS, 29 checks
+     - +0.329
+     - 0
+     - +0.049
+     -
+     - 0
+     - 408,935
+     - 19
+   * - run H
+     - ``hist_channel``
+     - ``signoff run`` of ``hist_channel_eco``: SIGNOFF PASS, 30 checks
+     - +0.278
+     - 0
+     - +0.043
+     -
+     - 0
+     - 433,674
+     - 19
+   * - run H
+     - ``wadi_hist``
+     - ECO, three rounds
+     - +0.059
+     - 0
+     - +0.061
+     -
+     - 0
+     - 772,196
+     - 19
+   * - run H
+     - ``wadi_hist``
+     - ``signoff run``: SIGNOFF FAIL, ``slack`` alone (shift hold at fast -0.011 ns from ``scan_in[9]``)
+     - +0.059
+     - 0
+     - -0.011
+     -
+     - 0
+     - 772,196
+     - 19
+   * - run H
+     - ``wadi_hist``
+     - kit ECO, four rounds (-0.294, -0.121, -0.074, -0.070); its sign-off stopped
+     - -0.070
+     -
+     -
+     -
+     - 0
+     -
+     - 19
+   * - 06:27 (run I)
+     - ``hist_channel``
+     - ``signoff run``: SIGNOFF PASS, 29 checks; clean checkout of ``4020cc4``, md5 ``b71da82e`` as run H
+     - +0.329
+     - 0
+     - +0.049
+     -
+     - 0
+     - 408,935
+     - 20
+   * - 06:57 (run I)
+     - ``hist_channel``
+     - ``signoff run`` of ``hist_channel_eco``: SIGNOFF PASS, 30 checks
+     - +0.278
+     - 0
+     - +0.043
+     -
+     - 0
+     - 433,674
+     - 20
+   * - 06:59 (run I)
+     - ``wadi_hist``
+     - ECO, round 2 of 3 kept; scan inputs' hold repaired (32 buffers in round 1)
+     - +0.063
+     - 0
+     - +0.059
+     -
+     - 0
+     - 771,913
+     - 20
+   * - 08:16 (run I)
+     - ``wadi_hist``
+     - ``signoff run``: SIGNOFF PASS, 30 checks, ``drc`` and ``levels`` included
+     - +0.063
+     - 0
+     - +0.059
+     -
+     - 0
+     - 771,913
+     - 20
+   * - 07:40 (run I)
+     - ``wadi_hist``
+     - kit ECO, four rounds (-0.214, +0.012, +0.025, +0.052); sign-off stopped on fast hold -0.026 ns at ``fe_ts`` inputs
+     - +0.052
+     - 0
+     - +0.058
+     -
+     - 0
+     -
+     - 20
 
 The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's
 reciprocal stage; every other row ran the committed RTL of its time. From 15:46 on, runs ran on a new
