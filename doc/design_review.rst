@@ -341,3 +341,14 @@ kit-update ECO.
        0.2 ns of hold slack at D and SCD get an ``sg13g2_buf_4`` in front of their clock pins, one per
        clock net (``e60116e``). A trial on run H's build reached +0.034 ns in the ECO's own timing.
      - ``wadi_hist_eco`` ``slack`` in ``make signoff`` (records 19, 20)
+   * - K10
+     - The sign-off of run I's top kit ECO read hold at -0.026 ns at the fast corner on five ``fe_ts``
+       inputs, where the ECO's own timing was clean: sign-off times a port's budget against a reference
+       register that it picks at each corner, and that register differs between corners, so the input
+       paths see an earlier reference at the fast corner than the flow's constraints assume.
+     - high
+     - The kit ECO repairs the front-end and host inputs' hold against a minimum input delay 0.12 ns
+       below the constraints', in a copy of the level's flow constraints whose guard fails unless both
+       lines are found (``5c341de``). Run I2's top kit ECO ended at hold +0.058 ns and its sign-off read
+       the same figure; that sign-off did not reach a verdict.
+     - ``wadi_hist_eco`` ``slack`` in ``make signoff`` (record 20)

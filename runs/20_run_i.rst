@@ -143,3 +143,70 @@ Release runs
 * ``hist_channel``: SIGNOFF FAIL, 29 passed, failed ``mutants`` alone (24 of 30 with the top's bench,
   bar 26).
 * ``hist_channel_eco``: SIGNOFF FAIL, 30 passed, failed ``mutants`` alone (the same count).
+
+Run I2: the top's kit ECO again
+-------------------------------
+
+Run I2 copied run I's build and ran ``make kit-eco THREADS=8`` of ``5c341de`` from 08:00. The
+partition's kit ECO came out with ``7_kit.odb``, the LEF and the three Liberty views byte-identical to
+run I's; ``7_kit.gds``, written again, has the same length and differs in 936 bytes (``cmp -l``), so
+run I's sign-off report of the partition ECO no longer names it. The top's kit ECO:
+
+.. code-block:: text
+
+   data input minimum delays lowered by 0.12 ns: 2
+   kit ECO round 1 from: setup_slow -0.380 ... hold_typ -0.005 ... hold_fast -0.086 ... banned 9710
+   kit ECO round 1: setup_slow -0.244 ... hold_fast -0.031 ... banned 0
+   clock nets given a lag buffer for their registers below the margin: 6, setup -0.063
+   clock nets given a lag buffer for their registers below the margin: 1, setup 0.012
+   kit ECO round 3: setup_slow -0.009 ... hold_fast 0.042
+   kit ECO round 4: setup_slow 0.010 hold_slow 0.186 ... hold_fast 0.058 ... banned 0
+   kit ECO: the stage keeps round 4 of 4
+
+The ECO's own hold figures include the 0.12 ns; the -0.031 ns after round 1 was at ``host_rx_last``.
+The extra hold buffers on the input paths cost setup, and the last round kept +0.010 ns at the slow
+corner, against +0.052 ns in run I. The top has 45,322 standard cells at 78.9%.
+
+``signoff run signoff/wadi_hist_eco.toml --record`` from 08:50 ended SIGNOFF FAIL with 28 checks passed and ``drc``, ``lvs`` and
+``levels`` failed:
+
+.. code-block:: text
+
+   ERROR lvs          11 of 12 items passed, 721 s
+           error inside/hist_channel: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   ERROR drc          2 of 3 items passed, 11408 s
+           error run: klayout exited with -9: no output; see .../drc/extra0.log
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail hist_channel: no run of its own has judged this GDS; see 'signoff help levels'
+
+``lvs`` and ``levels`` read the partition ECO's GDS of run I2, which no sign-off run in that build had
+judged (the report there is run I's, of the earlier GDS). The first extra deck of ``drc`` was still
+running 3 h 3 min after its start at 08:57 (62 minutes in run I) when the machine stopped at 12:00 and
+ended it. ``power_mw`` of this run, 29.93 mW, counts the top's own cells and not the partitions, for the
+same want of the partition's report. Every other check passed. Its timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``wadi_hist_eco`` (run I2)
+     - Setup slow / typ / fast (ns)
+     - Hold slow / typ / fast (ns)
+   * - ``func``
+     - +0.010 / +1.781 / +2.131
+     - +0.186 / +0.115 / +0.058
+   * - ``shift``
+     - +4.768 / +6.319 / +7.190
+     - +0.186 / +0.115 / +0.058
+
+The front-end inputs' hold at the fast corner went from -0.026 ns to within the worst figure above.
+``make eco-targets`` on run I2's databases passed at both levels (no banned instance; 99.99% and 99.87%
+of unbanned cells unchanged), and ``eco-targets-bad`` failed on its altered copies as it should.
+
+The release run of ``wadi_hist`` on run I's build failed ``levels`` alone (30 checks passed), which
+reads the partition's release run:
+
+.. code-block:: text
+
+   fail hist_channel: .../signoff_rel/hist_channel/report.json says FAIL
+
+No release run of ``wadi_hist_eco`` was made.

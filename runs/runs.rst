@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow (``make <stage>-<level>``) or a trial in a scratch copy, with the figures
 from its summary report. WNS and TNS are setup at the slow corner with 5% derates and 0.26 ns
 uncertainty; "GR" is the timing estimate after global routing. Hold is at the fast corner. DRC is the
-detailed router's violation count. Area is standard-cell area. Dates are 2026-12-22, and 2026-12-23 for the rows of run C from 00:22 and every row after them up to run G's of 23:43; the rows of run G from 00:28, the trial after them and the rows of runs H and I are of 2026-12-24. A record in this
+detailed router's violation count. Area is standard-cell area. Dates are 2026-12-22, and 2026-12-23 for the rows of run C from 00:22 and every row after them up to run G's of 23:43; the rows of run G from 00:28, the trial after them and the rows of runs H, I and I2 are of 2026-12-24. A record in this
 folder covers the runs that decided something.
 
 .. list-table::
@@ -859,6 +859,26 @@ folder covers the runs that decided something.
      -
      - 0
      -
+     - 20
+   * - 08:41 (run I2)
+     - ``wadi_hist``
+     - kit ECO of ``5c341de`` on a copy of run I's build, four rounds (-0.244, -0.063 after lag buffers, -0.009, +0.010), front-end and host inputs' hold repaired 0.12 ns below the constraints
+     - +0.010
+     - 0
+     - +0.058
+     -
+     - 0
+     - 791,162
+     - 20
+   * - 12:00 (run I2)
+     - ``wadi_hist_eco``
+     - ``signoff run``: SIGNOFF FAIL, 28 checks passed; ``drc`` ended by the machine's stop, ``lvs`` and ``levels`` without a partition run on the rewritten GDS
+     - +0.010
+     - 0
+     - +0.058
+     -
+     -
+     - 791,162
      - 20
 
 The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's

@@ -11,47 +11,47 @@ out.
 
 ![wadi_hist after the kit-update ECO](runs/wadi_hist_kit_eco.png)
 
-The top at 5,460 x 2,184 um after the kit-update ECO (`build/wadi_hist/7_kit.odb` of run G), drawn by
+The top at 5,460 x 2,184 um after the kit-update ECO (`build/wadi_hist/7_kit.odb` of run I2), drawn by
 `make picture-kit-wadi_hist`. The four partition copies sit in one row; the track table, the filter, the
 dwell controller and the host link lie in the band above them.
 
 ![hist_channel after the kit-update ECO](runs/hist_channel_kit_eco.png)
 
-The partition at 1,300 x 1,530 um after the kit-update ECO (run G), drawn by `make picture-kit-hist_channel`.
-`runs/wadi_hist_final.png` and `runs/hist_channel_final.png` are the frozen databases of run G (the
-partition's is byte-identical to runs D to F, md5 `4c88e92f`), and `runs/hist_channel_run_c.png` is the
-partition of run C at the old outline.
+The partition at 1,300 x 1,530 um after the kit-update ECO (run I), drawn by `make picture-kit-hist_channel`.
+`runs/wadi_hist_final.png` and `runs/hist_channel_final.png` are the frozen databases of run I, and
+`runs/hist_channel_run_c.png` is the partition of run C at the old outline.
 
 ## Targets and results
 
-Figures come from run G unless a row says otherwise: `make signoff THREADS=8` from a clean checkout of
-`e1474d4` with an empty `build/`, started 2026-12-23 21:38 (record `runs/18_run_g.rst`). It rebuilt both
-frozen levels and both kit-update ECOs and ran `signoff run --record` on the four configurations and the
-own checks. The first sign-off of the top's ECO failed only on two rows of `signoff/pending` that it no
-longer needed (its `slack` and `macros` passed); it was stopped, the rows were removed (`2fd9cdf`), and
-the same command ran again on the same build (from 00:35). `runs/signoff.csv` holds run G's rows of all
-four configurations.
+The frozen design's figures come from run I: `make signoff THREADS=8` from a clean checkout of `4020cc4`
+with an empty `build/`, 2026-12-24 05:58 to 08:23 (record `runs/20_run_i.rst`). It rebuilt both frozen
+levels and both kit-update ECOs and ran `signoff run --record` on the four configurations and the own
+checks. The sign-off of its top kit ECO showed a hold miss at the front-end inputs and was stopped. The
+kit ECO's script was changed for it (`5c341de`), and run I2 ran `make kit-eco` of that commit on a copy
+of run I's build: the partition's ECO came out byte-identical to run I's, so its figures are run I's,
+and the top's ECO figures are run I2's. `runs/signoff.csv` holds the rows of run I for `hist_channel`,
+`wadi_hist` and `hist_channel_eco`, and of run I2 for `wadi_hist_eco`.
 
-| Target | Specification | Frozen design (run G) | Kit-update ECO (run G) | Check |
+| Target | Specification | Frozen design (run I) | Kit-update ECO (partition run I, top run I2) | Check |
 |---|---|---|---|---|
-| Core clock, slow corner | 8.51 ns (117.5 MHz) | setup slack partition +0.342 ns, top +0.067 ns | partition +0.298 ns, top +0.058 ns | `signoff` slack |
-| Setup, typical / fast | >= 0 | partition +1.657 / +1.928 ns, top +1.418 / +1.872 ns; `shift` top +4.78 / +6.31 / +7.19 ns | partition +1.746 / +2.136 ns, top +1.838 / +2.145 ns; `shift` top +4.97 / +6.46 / +7.28 ns | `signoff` slack |
-| Hold, slow / typical / fast | >= 0 | partition +0.059 / +0.070 / +0.045 ns, top +0.217 / +0.121 / +0.061 ns (`func`), `shift` down to +0.043 ns | partition +0.052 / +0.044 / +0.042 ns, top +0.207 / +0.091 / +0.040 ns (`func`), `shift` down to +0.014 ns | `signoff` slack |
-| Flat timing across both levels | >= 0 | setup +0.067 / +1.343 / +1.809 ns, hold +0.057 / +0.065 / +0.061 ns (`func`); `shift` setup +4.78 / +6.31 / +7.19 ns, hold down to +0.053 ns | not run | `make flat-timing` |
+| Core clock, slow corner | 8.51 ns (117.5 MHz) | setup slack partition +0.329 ns, top +0.063 ns | partition +0.278 ns, top +0.010 ns | `signoff` slack |
+| Setup, typical / fast | >= 0 | partition +1.651 / +1.922 ns, top +1.511 / +1.946 ns; `shift` top +5.051 / +6.479 / +7.280 ns | partition +1.759 / +2.132 ns, top +1.781 / +2.131 ns; `shift` top +4.768 / +6.319 / +7.190 ns | `signoff` slack |
+| Hold, slow / typical / fast | >= 0 | partition +0.049 / +0.049 / +0.052 ns, top +0.203 / +0.114 / +0.059 ns (`func` and `shift`) | partition +0.054 / +0.050 / +0.043 ns, top +0.186 / +0.115 / +0.058 ns (`func` and `shift`) | `signoff` slack |
+| Flat timing across both levels | >= 0 | setup +0.063 / +1.414 / +1.867 ns, hold +0.048 / +0.048 / +0.050 ns (`func`); `shift` setup +5.051 / +6.479 / +7.280 ns, hold down to +0.048 ns | not run | `make flat-timing` |
 | Uncertainty, budgets | 0.26 / 0.6 ns setup, 50 ps hold; `fe_*` 5.5 ns, host 9 ns | in the SDCs of both levels | same SDCs | `signoff` sdc |
 | Throughput | 4 timestamps a cycle | 4.0 | same RTL | bench, `+test=workload` |
 | Dwell loop | at most 64 cycles | 59 cycles | same RTL | bench, `+test=latency` |
 | Partition outline | 1,300 x 1,530 um (goal 1,990,000 um2) | 1,989,000 um2 | unchanged (`frozen`, `make eco-targets`) | `signoff` goals |
-| Partition utilization | 52% +- 1 | 52.31% | 53.6% | `make targets` |
-| Partition clock against the top's | within 0.1 ns | registers' mean -0.012, +0.018, +0.087, -0.064 ns; port registers' mean -0.134, -0.105, -0.035, -0.186 ns (miss on three copies) | not measured | `make targets` |
+| Partition utilization | 52% +- 1 | 52.37% | 53.65% | `make targets` |
+| Partition clock against the top's | within 0.1 ns | registers' mean +0.044, +0.009, -0.009, +0.020 ns; port registers' mean -0.003, -0.038, -0.056, -0.026 ns | not measured | `make targets` |
 | Top outline | 5,460 x 2,184 um (goal 11,930,000 um2) | 11,924,640 um2 | unchanged | `signoff` goals |
-| Static IR drop | 1.5% per level (3% in all) | partition 0.126%, top 0.182%, together 0.308% | partition 0.136%, top 0.187%, together 0.323% | `signoff` ir, `make targets` |
-| DRC, LVS | clean | partition clean; top clean | partition clean; top clean | `signoff` drc, lvs |
-| Electrical | Liberty's limits | both levels clean | partition clean; top clean | `signoff` electrical |
-| Power on the workload | | partition 34.56 mW, top 166.51 mW | partition 35.41 mW, top 170.40 mW | `signoff` power |
-| Banned masters of the kit update | none after the ECO | partition 6,087, top 9,835 | partition 0; top 0 | `make eco-targets` |
-| Unchanged cells | at least 85% of unbanned standard cells | | partition 100% (17,531 of 17,531); top 99.86% (33,105 of 33,152) | `make eco-targets` |
-| Size (estimate) | partition 14,000, top 15,000 cells | 18,365 and 26,762 logic cells after synthesis; 23,618 and 42,987 standard cells placed and routed | partition 26,428, top 44,998 | `signoff` size |
+| Static IR drop | 1.5% per level (3% in all) | partition 0.127%, top 0.219%, together 0.346% | partition 0.133%, top 0.217% (run I2) | `signoff` ir, `make targets` |
+| DRC, LVS | clean | partition clean; top clean | partition clean; top not decided in run I2 (`drc` stopped, `lvs` failed for want of the partition's own run on that GDS) | `signoff` drc, lvs |
+| Electrical | Liberty's limits | both levels clean | both levels clean | `signoff` electrical |
+| Power on the workload | | partition 34.57 mW, top 167.51 mW | partition 35.42 mW; top 29.93 mW for its own cells, the partitions not counted (run I2, see Open) | `signoff` power |
+| Banned masters of the kit update | none after the ECO | partition 6,140, top 9,710 | partition 0; top 0 | `make eco-targets` |
+| Unchanged cells | at least 85% of unbanned standard cells | | partition 99.99% (17,562 of 17,564); top 99.87% (33,153 of 33,196) | `make eco-targets` |
+| Size (estimate) | partition 14,000, top 15,000 cells | 18,365 and 26,762 logic cells after synthesis; 23,704 and 42,906 standard cells placed and routed | partition 26,571, top 45,322 | `signoff` size |
 | Coverage | 90% lines and branches | partition 99.4% / 98.2%; top 99.0% / 97.0% | same RTL | `signoff` coverage; in CI |
 | Mutants | 26 of 30, 14 of 20 | partition 24 of 30 by the top's bench alone at release (miss; 26 of 30 with its own bench); top 28 of 30, control 17 of 20 | same RTL | `signoff` mutants; in CI |
 | Scan | every chain flushes | 2 partition chains, 11 top chains | not run | `make scan-shift` |
@@ -59,45 +59,43 @@ four configurations.
 ## Status
 
 RTL freeze: the RTL of commit `ab1eaf2` is frozen (doc/spec.rst, section Verification). No RTL has
-changed since. Frozen design: run G's databases, built by commit `e1474d4` (doc/spec.rst, section
-Verification); the partition's database is byte-identical to run F's. Its scripts change from now on
-only for a cause that a report, a review or a failing test shows. Figures in this README come from run G
-on `e1474d4`; later commits change documents, `signoff/pending`, a picture target and the view of the
-placed partition that CI builds (`c721199`), and hold two trials that were each committed and reverted
-(`e638154`, `773325d`); none of this changes run G's databases.
+changed since. Frozen design: run I's databases, built by commit `4020cc4` (doc/spec.rst, section
+Verification). Its scripts change from now on only for a cause that a report, a review or a failing test
+shows. The kit-update ECO that ships is that of `5c341de` on run I's frozen databases. Later commits
+change documents, records and pictures only.
 
 Closed:
-- Specification, interface, review table (R1 to R10, S1 to S5, F1 to F16, K1 to K8), integration notes;
+- Specification, interface, review table (R1 to R10, S1 to S5, F1 to F18, K1 to K10), integration notes;
   reference model and generated cases; RTL of both levels; the self-checking bench and the partition bench.
 - The flow of both levels from synthesis to GDS at the outline of the specification, with the settings
   giving only each die's width and height. The partition's placement holds the front-end port registers
   beside their pins and fences the front end into the south band (runs/15_outline_placement.rst).
-- Run G, one `make signoff` from a clean checkout: `hist_channel` SIGNOFF PASS (29 checks), `wadi_hist`
-  SIGNOFF PASS (30 checks, `drc` and `levels` included), `hist_channel_eco` SIGNOFF PASS (30 checks),
-  and `wadi_hist_eco` SIGNOFF PASS (31 checks, `drc` and `levels` included; its second run, see above).
-  All four configurations of the kit update and the frozen design are signed off by the command.
-- Own checks of run G: four-state, scan shift (13 chains), flat timing (6 sessions), floorplan check,
-  kit update, kit groups and ECO targets pass, each with its bad-input run failing as it should.
-- The kit-update ECO of both levels in make: no banned instance, 100% and 99.86% of unbanned cells
-  unchanged, the partition's ECO view taken by the top's ECO before it routes.
+- Frozen design, run I from a clean checkout: `hist_channel` SIGNOFF PASS (29 checks) and `wadi_hist`
+  SIGNOFF PASS (30 checks, `drc` and `levels` included). Every own check passes, each with its bad-input
+  run failing as it should: four-state, scan shift (13 chains), flat timing (6 sessions), `make targets`
+  (12 of 12, port registers' clock included), floorplan check, kit update, kit groups and ECO targets.
+- Kit-update ECO: `hist_channel_eco` SIGNOFF PASS (30 checks, run I); `wadi_hist_eco` in run I2 passed 28 checks, timing, electrical, IR, mutants and ECO `frozen` among them, and is not signed off (see Open). `make
+  eco-targets` passes on both levels of run I2: no banned instance, outline, macros, pins and partition
+  view unchanged, 99.99% and 99.87% of unbanned cells unchanged.
 
 Open:
-- `make targets` fails on the partitions' port registers (`own:targets` in `signoff/pending`): their mean
-  clock arrival lies 0.105 to 0.186 ns before the top's registers' mean on three copies (allowance 0.1 ns),
-  while every copy's register mean lies within 0.087 ns. Inside the partition the port registers take the
-  clock 0.122 ns before its mean, so both means meet 0.1 ns only with the pin within about 0.04 ns of the
-  midpoint. Tried: pins set from each round's extraction (`648292d`), aimed at the midpoint (`e1474d4`, run
-  G), and, as a trial on run G's route, finer changes judged by their difference on estimates; the clock
-  pin's estimate after a change differed from the next extraction by 0.05 to 0.2 ns, more than the room
-  (record 18). A trial that buffers the partition's early port registers in its tree step brought them
-  to 0.047 ns before its mean (0.122 ns in run G), which doubles the room; it has not yet run through the
-  top and its sign-off, and was reverted so that the frozen design stays run G's. The frozen design is
-  therefore not signed off as a whole.
-- Release: `signoff run --release` fails `mutants` on the partition and its ECO (24 of 30 by the top's bench
-  alone; six survivors change nothing at the top's ports, runs/14_release_mutants.rst). The top's release run on run G's build passed 30 checks, `drc` and `record` included, and failed `levels` alone, which reads the partition's failed release run. The release run of `wadi_hist_eco` on run G's build (01:47 to 02:18) gave SIGNOFF PASS with 32 checks; its `levels` reads the partition ECO's sign-off run of `make signoff` (the `report` of its `[[macro]]`), which passed, and not the partition ECO's release run, which failed `mutants`.
-- Release 1.0 has not been made and `v1.0` is not tagged: the frozen design misses `make targets` and the
-  partition's release runs fail `mutants`.
-- The hand-off views: `make handoff` built them from run G's ECO databases with the four sign-off reports (02:13, in run G's build; doc/integration.rst); they are not released while release 1.0 is open.
+- Release: `signoff run --release` on run I's build fails `mutants` on the partition and on its ECO
+  (24 of 30 by the top's bench alone, bar 26; every other check passes), and the top's release run then
+  fails `levels` alone, which reads the partition's release run (30 checks passed). The six survivors
+  change nothing that the top's ports show (runs/14_release_mutants.rst). Three attempts were made: new
+  bench cases that caught other survivors, the window-order case, and a trial of reset pulses in test
+  mode, which matched the design without a mutant line for line. The design and the draw stay as they
+  are. The release run of `wadi_hist_eco` was not made on run I2's build for want of time (its `drc` alone
+  takes over an hour at the top).
+- Release 1.0 has not been made and `v1.0` is not tagged, because the partition's release runs fail
+  `mutants`.
+- `wadi_hist_eco` is not signed off. Its run I2 sign-off ended SIGNOFF FAIL: `drc` had no verdict
+  (its klayout run was ended by signal 9 when the machine stopped, 3 h 3 min into a deck that took 62
+  minutes in run I), and `lvs` and `levels` failed on the partition, since run I2's build held no
+  sign-off run of the partition ECO's GDS: `make kit-eco` wrote that GDS again, equal in length to run
+  I's but differing in 936 bytes, so run I's report no longer named it. For the same reason the top's
+  power counts its own cells alone. A clean `make signoff` of the present commit is the next run.
+- The hand-off (`make handoff`) was not built from run I2's databases.
 
 ## Build and test
 
