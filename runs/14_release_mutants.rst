@@ -211,3 +211,30 @@ function beyond being low in functional use. The bench and its cases are unchang
 top's bench, one after the other from that build, took 35.1 s while another sign-off run loaded the
 machine (30.4 s idle, above). The bench did not change, so the time is the same before and after. The
 partition's count by the top's bench stays at 24 of 30, two short of a release.
+
+Monitor trial
+-------------
+
+Run of 2026-12-24 on a scratch copy of commit ``f39cb22``. Survivors 10 and 13 each break a stated rule
+at pins inside the top: with 13 the partition's offered peak report changes at the falling edge before
+the edge that takes it, against the valid and ready rule (*Interface of wadi_hist*, sections Ports of
+wadi_hist and Ports of hist_channel), and with 10 port A of memory 0 reads at every edge, also the word
+that port B writes at that edge, against the rule of *Wadi-HIST specification*, section Partition units,
+Accumulator. The RTL asserts the second rule in ``hist_ram``, but a mutant run reads the RTL as Yosys
+does, without assertions, so that assertion never sees a mutant.
+
+We appended two monitors to the top's bench and bound them with ``bind`` to every ``hist_channel`` (the
+peak handshake) and to every ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (the port conflict), so that they would
+hold in the partition's RTL and in the flattened form that a mutant run simulates.
+``signoff run signoff/wadi_hist.toml --only design,bench`` then gave:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 3 s
+           fail bench/inside: 2 places where the bench reaches inside the design: tb/wadi_hist_tb.sv:598 bind hist_channel, tb/wadi_hist_tb.sv:612 bind RM_IHPSG13_2P_512x32_c2_bm_bist
+   PASS  bench        16 of 16 items passed, 36 s
+
+The twelve runs passed with both monitors on the design without a mutant, so the design keeps both
+rules in them; the mutant count was not run, since the bench is refused. The sign-off judges a bench by
+the design's ports alone, and at the top's ports neither survivor shows (above). The bench is unchanged
+and the count stays at 24 of 30.

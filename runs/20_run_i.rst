@@ -180,9 +180,11 @@ corner, against +0.052 ns in run I. The top has 45,322 standard cells at 78.9%.
            fail hist_channel: no run of its own has judged this GDS; see 'signoff help levels'
 
 ``lvs`` and ``levels`` read the partition ECO's GDS of run I2, which no sign-off run in that build had
-judged (the report there is run I's, of the earlier GDS). The first extra deck of ``drc`` was still
-running 3 h 3 min after its start at 08:57 (62 minutes in run I) when the machine stopped at 12:00 and
-ended it. ``power_mw`` of this run, 29.93 mW, counts the top's own cells and not the partitions, for the
+judged (the report there is run I's, of the earlier GDS). The first extra deck of ``drc``, started at 08:57, was
+ended at 10:08:57 by the kernel's out-of-memory killer (``dmesg``: ``Out of memory: Killed process 6151
+(klayout.bin) ... anon-rss:14248712kB``), while the run had six tools going on a machine of 47 GB with
+no swap; the run went on with its other decks and ended at 12:00. A swap file of 32 GB was added to the
+machine afterwards. ``power_mw`` of this run, 29.93 mW, counts the top's own cells and not the partitions, for the
 same want of the partition's report. Every other check passed. Its timing:
 
 .. list-table::

@@ -872,7 +872,7 @@ folder covers the runs that decided something.
      - 20
    * - 12:00 (run I2)
      - ``wadi_hist_eco``
-     - ``signoff run``: SIGNOFF FAIL, 28 checks passed; ``drc`` ended by the machine's stop, ``lvs`` and ``levels`` without a partition run on the rewritten GDS
+     - ``signoff run``: SIGNOFF FAIL, 28 checks passed; ``drc`` lost a deck to the out-of-memory killer, ``lvs`` and ``levels`` without a partition run on the rewritten GDS
      - +0.010
      - 0
      - +0.058

@@ -90,8 +90,8 @@ Open:
 - Release 1.0 has not been made and `v1.0` is not tagged, because the partition's release runs fail
   `mutants`.
 - `wadi_hist_eco` is not signed off. Its run I2 sign-off ended SIGNOFF FAIL: `drc` had no verdict
-  (its klayout run was ended by signal 9 when the machine stopped, 3 h 3 min into a deck that took 62
-  minutes in run I), and `lvs` and `levels` failed on the partition, since run I2's build held no
+  (the kernel's out-of-memory killer ended the klayout run of its first extra deck at 10:08, at
+  14 GB, while the sign-off ran six tools at once; the machine has 47 GB and then had no swap), and `lvs` and `levels` failed on the partition, since run I2's build held no
   sign-off run of the partition ECO's GDS: `make kit-eco` wrote that GDS again, equal in length to run
   I's but differing in 936 bytes, so run I's report no longer named it. For the same reason the top's
   power counts its own cells alone. A clean `make signoff` of the present commit is the next run.
