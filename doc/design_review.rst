@@ -202,7 +202,10 @@ kit-update ECO.
      - medium
      - The ``window`` run queues two closes behind a scan in each lane, which kills the control mutant
        of a lane's ``head`` bit (control logic 18 of 20). The six other survivors change nothing at the
-       top's ports (record 14), so the release bar stays unmet on this draw.
+       top's ports (record 14), so the release bar stays unmet on this draw. Test-mode reset pulses
+       caught none of them, and monitors of the partition's peak handshake and memory ports, which
+       see survivors 13 and 10 inside the top, are refused by the sign-off's rule that a bench judges
+       the design at its ports (record 14).
      - sign-off ``mutants`` at a release
    * - F10
      - At 5,460 um the gap between the east pair of track memories held no TopMetal1 strap, so 26 Metal1
