@@ -5,7 +5,7 @@ The plan was read against the requirements, with concrete cases worked through i
 row is a fault that was shown with a failing case, the fix now in the specification, and the testbench
 run (``+test=NAME``) or flow run that covers it. Rows R1 to R10 come from the first reading of the plan,
 rows S1 to S5 from a second one, F1 from the first placements, F2 to F5 from the first routed runs of
-both levels and their sign-off, F6 to F18 from the closure at the outline goal, and K1 onwards from the
+both levels and their sign-off, F6 to F19 from the closure at the outline goal, and K1 onwards from the
 kit-update ECO.
 
 .. list-table::
@@ -279,6 +279,15 @@ kit-update ECO.
      - The flow's cuts on the scan ports are ``-setup`` only, and the scan inputs' minimum input delay in
        the flow's file lies 0.15 ns below the shift mode's (``4020cc4``).
      - sign-off ``slack`` of ``wadi_hist`` in ``make signoff`` (records 19, 20)
+   * - F19
+     - Runs H and I built byte-identical partitions, but run J's, from the same scripts at the same
+       thread count, first differs at the detailed placement after the tree's hold repair (10,348
+       instances mirrored against 10,347), with every earlier database byte-identical. A rebuild can
+       therefore give figures a little off those of an earlier run.
+     - medium
+     - Not fixed: the cause inside the placer was not found. Each run's figures are its own, and the
+       README and the records name the run that made each figure.
+     - comparison of run J's databases and logs with run I's (record 21)
    * - K1
      - The kit has XOR2 and XNOR2 only at drive 1, so the update leaves no XOR cell. NOR2 into A21OI gives
        XOR and NAND2 into O21AI gives XNOR, not the other way round.
@@ -353,5 +362,13 @@ kit-update ECO.
      - The kit ECO repairs the front-end and host inputs' hold against a minimum input delay 0.12 ns
        below the constraints', in a copy of the level's flow constraints whose guard fails unless both
        lines are found (``5c341de``). Run I2's top kit ECO ended at hold +0.058 ns and its sign-off read
-       the same figure; that sign-off did not reach a verdict.
-     - ``wadi_hist_eco`` ``slack`` in ``make signoff`` (record 20)
+       the same figure. In run J the top's ECO ended at +0.056 ns and ``wadi_hist_eco`` passed ``slack``
+       and signed off.
+     - ``wadi_hist_eco`` ``slack`` in ``make signoff`` (records 20, 21)
+   * - K11
+     - Run I2's top ECO sign-off ran six tools at once; the kernel's out-of-memory killer ended one
+       ``drc`` deck's klayout at 14 GB on the 47 GB machine without swap, and ``drc`` failed.
+     - medium
+     - A 32 GB swap file on the machine (not part of the repository); run J's two top sign-offs ran side
+       by side without using it (at most 26.4 GB in use in samples every 30 s). The README says so.
+     - ``drc`` of ``wadi_hist`` and ``wadi_hist_eco`` in run J (record 21)

@@ -118,10 +118,9 @@ The block was closed on the kit as installed. A later kit release bans the delay
 Metal5 by 12%. That update is applied by an ECO on the frozen database (``make kit-eco``): the banned
 cells are replaced in place or split into groups of allowed cells, only changed cells move and only
 changed nets are routed again, and the outline, the macros and every pin stay where they are. The
-ECO of the partition signs off on the updated kit in run I (``hist_channel_eco`` SIGNOFF PASS, setup
-+0.278 ns at the slow corner). The top's ECO of run I2 is not yet signed off: its sign-off passed 28
-checks (setup +0.010 ns at the slow corner, hold +0.058 ns at the fast one), and ``drc``, ``lvs`` and
-``levels`` ended without a pass (README, section Status). The hand-off views are not yet
+ECOs of both levels sign off on the updated kit in run J (``hist_channel_eco`` and ``wadi_hist_eco``
+SIGNOFF PASS; setup +0.350 and +0.064 ns at the slow corner, hold +0.045 and +0.056 ns at the fast one),
+and run J's ``make handoff`` built the hand-off views (section Hand-off views) from them. The hand-off views are not yet
 released as 1.0, since the partition's release runs miss the mutant bar (see the README). The
 integrator should time the block with the updated kit's extraction, as the ECO's SPEF and the partition
 views are written.

@@ -309,11 +309,12 @@ at 1.12 times. Since the kit has XOR2 and XNOR2 only at drive 1, the updated lib
 
 The partition's setup repair keeps 0.3 ns for the rise. The top's keeps 0.05 ns and repairs only by
 sizing, so it holds no such margin. Timed on the updated RC before any change (the kit ECO's round 0 on
-run I's frozen databases, run record *Run I: the frozen design signs off at both levels*), the partition
-reads +0.267 ns of setup at the slow corner (+0.329 ns on the current kit) and the top -0.380 ns
-(+0.063 ns), mostly through ``sg13g2_buf_1`` on long nets, which the ECO replaces in any case. The ECO's
-own repair closes that setup, with a buffer in front of the clock pins of registers whose capture clock
-comes early and whose outputs have slack to spare: +0.278 ns at the partition after the ECO in run I.
+run J's frozen databases, run record *Run J: both levels and both kit-update ECOs from one clean
+checkout*), the partition reads +0.323 ns of setup at the slow corner (+0.359 ns on the current kit) and
+the top -0.364 ns (+0.093 ns), mostly through ``sg13g2_buf_1`` on long nets, which the ECO replaces in
+any case. The ECO's own repair closes that setup, with a buffer in front of the clock pins of registers
+whose capture clock comes early and whose outputs have slack to spare: in run J +0.350 ns at the
+partition and +0.064 ns at the top after the ECO.
 
 The ECO is held to its targets by ``make eco-targets``, which compares each level's ECO database with the
 frozen one:
@@ -394,11 +395,13 @@ changes go by ECO.
 Frozen design
 ~~~~~~~~~~~~~
 
-The frozen design is the pair of databases of run I, which commit ``4020cc4`` builds (``make final``
-at eight threads); both sign off with SIGNOFF PASS and every own check passes (run record *Run I: the
-frozen design signs off at both levels*). The partition's database is byte-identical to run H's. The
-kit-update ECO starts from them. The frozen design's RTL and scripts change only for a cause that a
-report, a review or a failing test shows: ``5b15ed8`` lagged the partition's port registers for the
+The frozen design is built by the scripts and constraints of commit ``4020cc4`` (``make final`` at
+eight threads), which no later commit changed. The databases that ship are those of run J, from a clean
+checkout of ``0298aed``: both sign off with SIGNOFF PASS and every own check passes (run record *Run J:
+both levels and both kit-update ECOs from one clean checkout*). They are not byte-identical to run I's,
+since the placer did not repeat one step (design review, row F19). The kit-update ECO starts from them.
+The frozen design's RTL and scripts change only for a cause that a report, a review or a failing test
+shows: ``5b15ed8`` lagged the partition's port registers for the
 clock arrival that ``make targets`` failed on run G, and ``4020cc4`` gave the scan inputs' hold to the
 top's repairs after run H missed it by 0.011 ns.
 

@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow (``make <stage>-<level>``) or a trial in a scratch copy, with the figures
 from its summary report. WNS and TNS are setup at the slow corner with 5% derates and 0.26 ns
 uncertainty; "GR" is the timing estimate after global routing. Hold is at the fast corner. DRC is the
-detailed router's violation count. Area is standard-cell area. Dates are 2026-12-22, and 2026-12-23 for the rows of run C from 00:22 and every row after them up to run G's of 23:43; the rows of run G from 00:28, the trial after them and the rows of runs H, I and I2 are of 2026-12-24. A record in this
+detailed router's violation count. Area is standard-cell area. Dates are 2026-12-22, and 2026-12-23 for the rows of run C from 00:22 and every row after them up to run G's of 23:43; the rows of run G from 00:28, the trial after them and the rows of runs H, I, I2 and J are of 2026-12-24. A record in this
 folder covers the runs that decided something.
 
 .. list-table::
@@ -880,6 +880,96 @@ folder covers the runs that decided something.
      -
      - 791,162
      - 20
+   * - 14:49 (run J)
+     - ``hist_channel``
+     - ``make signoff`` of ``0298aed`` from a clean checkout: frozen level, ECO stage round 1
+     - +0.359
+     - 0
+     - +0.049
+     - 
+     - 0
+     - 408,567
+     - 21
+   * - 15:05 (run J)
+     - ``hist_channel``
+     - ``signoff run``: SIGNOFF PASS, 29 checks
+     - +0.359
+     - 0
+     - +0.063
+     - 
+     - 
+     - 408,567
+     - 21
+   * - 15:19 (run J)
+     - ``hist_channel``
+     - kit ECO, three rounds (+0.350 from round 1), banned 6,116 to 0
+     - +0.350
+     - 0
+     - +0.045
+     - 
+     - 0
+     - 433,154
+     - 21
+   * - 15:34 (run J)
+     - ``hist_channel_eco``
+     - ``signoff run``: SIGNOFF PASS, 30 checks
+     - +0.350
+     - 0
+     - +0.045
+     - 
+     - 
+     - 433,154
+     - 21
+   * - 15:55 (run J)
+     - ``hist_channel``, ``hist_channel_eco``
+     - ``signoff run --release``: SIGNOFF FAIL, ``mutants`` alone (24 of 30), 29 and 30 checks passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 21
+   * - 16:19 (run J)
+     - ``wadi_hist``
+     - frozen level, ECO stage keeps round 3 of 3 (+0.041, +0.093, +0.093)
+     - +0.093
+     - 0
+     - +0.061
+     - 
+     - 0
+     - 770,273
+     - 21
+   * - 16:51 (run J)
+     - ``wadi_hist``
+     - kit ECO, four rounds (-0.177, -0.078, +0.064, +0.064), banned 9,698 to 0
+     - +0.064
+     - 0
+     - +0.056
+     - 
+     - 0
+     - 787,805
+     - 21
+   * - 17:40 (run J)
+     - ``wadi_hist``
+     - ``signoff run``: SIGNOFF PASS, 30 checks, ``drc`` and ``levels`` included
+     - +0.093
+     - 0
+     - +0.061
+     - 
+     - 
+     - 770,273
+     - 21
+   * - 18:11 (run J)
+     - ``wadi_hist_eco``
+     - ``signoff run``: SIGNOFF PASS, 31 checks, ``drc``, ``levels`` and ``frozen`` included
+     - +0.064
+     - 0
+     - +0.056
+     - 
+     - 
+     - 787,805
+     - 21
 
 The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's
 reciprocal stage; every other row ran the committed RTL of its time. From 15:46 on, runs ran on a new

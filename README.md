@@ -11,47 +11,43 @@ out.
 
 ![wadi_hist after the kit-update ECO](runs/wadi_hist_kit_eco.png)
 
-The top at 5,460 x 2,184 um after the kit-update ECO (`build/wadi_hist/7_kit.odb` of run I2), drawn by
+The top at 5,460 x 2,184 um after the kit-update ECO (`build/wadi_hist/7_kit.odb` of run J), drawn by
 `make picture-kit-wadi_hist`. The four partition copies sit in one row; the track table, the filter, the
 dwell controller and the host link lie in the band above them.
 
 ![hist_channel after the kit-update ECO](runs/hist_channel_kit_eco.png)
 
-The partition at 1,300 x 1,530 um after the kit-update ECO (run I), drawn by `make picture-kit-hist_channel`.
-`runs/wadi_hist_final.png` and `runs/hist_channel_final.png` are the frozen databases of run I, and
+The partition at 1,300 x 1,530 um after the kit-update ECO (run J), drawn by `make picture-kit-hist_channel`.
+`runs/wadi_hist_final.png` and `runs/hist_channel_final.png` are the frozen databases of run J, and
 `runs/hist_channel_run_c.png` is the partition of run C at the old outline.
 
 ## Targets and results
 
-The frozen design's figures come from run I: `make signoff THREADS=8` from a clean checkout of `4020cc4`
-with an empty `build/`, 2026-12-24 05:58 to 08:23 (record `runs/20_run_i.rst`). It rebuilt both frozen
-levels and both kit-update ECOs and ran `signoff run --record` on the four configurations and the own
-checks. The sign-off of its top kit ECO showed a hold miss at the front-end inputs and was stopped. The
-kit ECO's script was changed for it (`5c341de`), and run I2 ran `make kit-eco` of that commit on a copy
-of run I's build: the partition's ECO came out byte-identical to run I's, so its figures are run I's,
-and the top's ECO figures are run I2's. `runs/signoff.csv` holds the rows of run I for `hist_channel`,
-`wadi_hist` and `hist_channel_eco`, and of run I2 for `wadi_hist_eco`.
+Every figure comes from run J: `make signoff THREADS=8` from a clean checkout of commit `0298aed` with an
+empty `build/`, 2026-12-24 14:35 to 18:20 (record `runs/21_run_j.rst`). It rebuilt both frozen levels
+and both kit-update ECOs, ran `signoff run --record` on the four configurations (`runs/signoff.csv`),
+built the hand-off and ran the own checks. The release runs named below ran on its build.
 
-| Target | Specification | Frozen design (run I) | Kit-update ECO (partition run I, top run I2) | Check |
+| Target | Specification | Frozen design (run J) | Kit-update ECO (run J) | Check |
 |---|---|---|---|---|
-| Core clock, slow corner | 8.51 ns (117.5 MHz) | setup slack partition +0.329 ns, top +0.063 ns | partition +0.278 ns, top +0.010 ns | `signoff` slack |
-| Setup, typical / fast | >= 0 | partition +1.651 / +1.922 ns, top +1.511 / +1.946 ns; `shift` top +5.051 / +6.479 / +7.280 ns | partition +1.759 / +2.132 ns, top +1.781 / +2.131 ns; `shift` top +4.768 / +6.319 / +7.190 ns | `signoff` slack |
-| Hold, slow / typical / fast | >= 0 | partition +0.049 / +0.049 / +0.052 ns, top +0.203 / +0.114 / +0.059 ns (`func` and `shift`) | partition +0.054 / +0.050 / +0.043 ns, top +0.186 / +0.115 / +0.058 ns (`func` and `shift`) | `signoff` slack |
-| Flat timing across both levels | >= 0 | setup +0.063 / +1.414 / +1.867 ns, hold +0.048 / +0.048 / +0.050 ns (`func`); `shift` setup +5.051 / +6.479 / +7.280 ns, hold down to +0.048 ns | not run | `make flat-timing` |
+| Core clock, slow corner | 8.51 ns (117.5 MHz) | setup slack partition +0.359 ns, top +0.093 ns | partition +0.350 ns, top +0.064 ns | `signoff` slack |
+| Setup, typical / fast | >= 0 | partition +1.631 / +1.928 ns, top +1.553 / +1.950 ns; `shift` top +5.084 / +6.537 / +7.311 ns | partition +1.743 / +2.104 ns, top +1.695 / +2.062 ns; `shift` top +4.933 / +6.408 / +7.248 ns | `signoff` slack |
+| Hold, slow / typical / fast | >= 0 | partition +0.049 / +0.074 / +0.063 ns, top +0.187 / +0.111 / +0.061 ns (`func` and `shift`) | partition +0.048 / +0.052 / +0.045 ns, top +0.160 / +0.104 / +0.056 ns (`func` and `shift`) | `signoff` slack |
+| Flat timing across both levels | >= 0 | setup +0.093 / +1.541 / +1.939 ns, hold +0.048 / +0.073 / +0.061 ns (`func`); `shift` setup +5.084 / +6.537 / +7.311 ns, the same hold | not run | `make flat-timing` |
 | Uncertainty, budgets | 0.26 / 0.6 ns setup, 50 ps hold; `fe_*` 5.5 ns, host 9 ns | in the SDCs of both levels | same SDCs | `signoff` sdc |
 | Throughput | 4 timestamps a cycle | 4.0 | same RTL | bench, `+test=workload` |
 | Dwell loop | at most 64 cycles | 59 cycles | same RTL | bench, `+test=latency` |
 | Partition outline | 1,300 x 1,530 um (goal 1,990,000 um2) | 1,989,000 um2 | unchanged (`frozen`, `make eco-targets`) | `signoff` goals |
-| Partition utilization | 52% +- 1 | 52.37% | 53.65% | `make targets` |
-| Partition clock against the top's | within 0.1 ns | registers' mean +0.044, +0.009, -0.009, +0.020 ns; port registers' mean -0.003, -0.038, -0.056, -0.026 ns | not measured | `make targets` |
+| Partition utilization | 52% +- 1 | 52.35% | 53.62% | `make targets`, `signoff` |
+| Partition clock against the top's | within 0.1 ns | registers' mean +0.035, +0.008, -0.019, -0.012 ns; port registers' mean -0.012, -0.039, -0.067, -0.059 ns | not measured | `make targets` |
 | Top outline | 5,460 x 2,184 um (goal 11,930,000 um2) | 11,924,640 um2 | unchanged | `signoff` goals |
-| Static IR drop | 1.5% per level (3% in all) | partition 0.127%, top 0.219%, together 0.346% | partition 0.133%, top 0.217% (run I2) | `signoff` ir, `make targets` |
-| DRC, LVS | clean | partition clean; top clean | partition clean; top not decided in run I2 (`drc` stopped, `lvs` failed for want of the partition's own run on that GDS) | `signoff` drc, lvs |
+| Static IR drop | 1.5% per level (3% in all) | partition 0.126%, top 0.180%, together 0.307% | partition 0.133%, top 0.177% | `signoff` ir, `make targets` |
+| DRC, LVS | clean | both levels clean | both levels clean | `signoff` drc, lvs |
 | Electrical | Liberty's limits | both levels clean | both levels clean | `signoff` electrical |
-| Power on the workload | | partition 34.57 mW, top 167.51 mW | partition 35.42 mW; top 29.93 mW for its own cells, the partitions not counted (run I2, see Open) | `signoff` power |
-| Banned masters of the kit update | none after the ECO | partition 6,140, top 9,710 | partition 0; top 0 | `make eco-targets` |
-| Unchanged cells | at least 85% of unbanned standard cells | | partition 99.99% (17,562 of 17,564); top 99.87% (33,153 of 33,196) | `make eco-targets` |
-| Size (estimate) | partition 14,000, top 15,000 cells | 18,365 and 26,762 logic cells after synthesis; 23,704 and 42,906 standard cells placed and routed | partition 26,571, top 45,322 | `signoff` size |
+| Power on the workload | | partition 34.57 mW, top 166.97 mW (four partitions included) | partition 35.41 mW, top 171.06 mW | `signoff` power |
+| Banned masters of the kit update | none after the ECO | partition 6,116, top 9,698 | partition 0, top 0 | kit ECO log, `make eco-targets` |
+| Unchanged cells | at least 85% of unbanned standard cells | | partition 100.00% (17,555 of 17,555); top 99.89% (33,169 of 33,206) | `make eco-targets` |
+| Size (estimate) | partition 14,000, top 15,000 cells | 18,365 and 26,762 logic cells after synthesis; 23,671 and 42,904 standard cells placed and routed | partition 26,499, top 45,207 | `signoff` size |
 | Coverage | 90% lines and branches | partition 99.4% / 98.2%; top 99.0% / 97.0% | same RTL | `signoff` coverage; in CI |
 | Mutants | 26 of 30, 14 of 20 | partition 24 of 30 by the top's bench alone at release (miss; 26 of 30 with its own bench); top 28 of 30, control 17 of 20 | same RTL | `signoff` mutants; in CI |
 | Scan | every chain flushes | 2 partition chains, 11 top chains | not run | `make scan-shift` |
@@ -59,43 +55,46 @@ and the top's ECO figures are run I2's. `runs/signoff.csv` holds the rows of run
 ## Status
 
 RTL freeze: the RTL of commit `ab1eaf2` is frozen (doc/spec.rst, section Verification). No RTL has
-changed since. Frozen design: run I's databases, built by commit `4020cc4` (doc/spec.rst, section
-Verification). Its scripts change from now on only for a cause that a report, a review or a failing test
-shows. The kit-update ECO that ships is that of `5c341de` on run I's frozen databases. Later commits
-change documents, records and pictures only.
+changed since. Frozen design: the scripts and constraints of commit `4020cc4` (doc/spec.rst, section
+Verification), unchanged since; the frozen databases that ship are run J's. The kit-update ECO that ships
+is that of `5c341de`, the last flow change, on run J's frozen databases. Later commits change documents,
+records and pictures only. The figures above come from run J on `0298aed`; this README is of a later
+commit that changes no file that the build reads.
 
 Closed:
-- Specification, interface, review table (R1 to R10, S1 to S5, F1 to F18, K1 to K10), integration notes;
+- Specification, interface, review table (R1 to R10, S1 to S5, F1 to F19, K1 to K11), integration notes;
   reference model and generated cases; RTL of both levels; the self-checking bench and the partition bench.
 - The flow of both levels from synthesis to GDS at the outline of the specification, with the settings
   giving only each die's width and height. The partition's placement holds the front-end port registers
   beside their pins and fences the front end into the south band (runs/15_outline_placement.rst).
-- Frozen design, run I from a clean checkout: `hist_channel` SIGNOFF PASS (29 checks) and `wadi_hist`
-  SIGNOFF PASS (30 checks, `drc` and `levels` included). Every own check passes, each with its bad-input
-  run failing as it should: four-state, scan shift (13 chains), flat timing (6 sessions), `make targets`
-  (12 of 12, port registers' clock included), floorplan check, kit update, kit groups and ECO targets.
-- Kit-update ECO: `hist_channel_eco` SIGNOFF PASS (30 checks, run I); `wadi_hist_eco` in run I2 passed 28 checks, timing, electrical, IR, mutants and ECO `frozen` among them, and is not signed off (see Open). `make
-  eco-targets` passes on both levels of run I2: no banned instance, outline, macros, pins and partition
-  view unchanged, 99.99% and 99.87% of unbanned cells unchanged.
+- Run J, one `make signoff` from a clean checkout: SIGNOFF PASS on all four configurations,
+  `hist_channel` (29 checks), `wadi_hist` (30, `drc` and `levels` included), `hist_channel_eco` (30) and
+  `wadi_hist_eco` (31, `drc`, `levels` and `frozen` included), on the kit update's extraction for the two
+  ECOs. Every own check passes, each with its bad-input run failing as it should: four-state, scan shift
+  (13 chains), flat timing (6 sessions), `make targets` (12 of 12), floorplan check, kit update, kit
+  groups and ECO targets (no banned instance; outline, macros, pins and partition view unchanged; 100.00%
+  and 99.89% of unbanned cells unchanged).
+- Hand-off: `make handoff` built `build/handoff/` from run J's ECO databases (doc/integration.rst).
 
 Open:
-- Release: `signoff run --release` on run I's build fails `mutants` on the partition and on its ECO
-  (24 of 30 by the top's bench alone, bar 26; every other check passes), and the top's release run then
-  fails `levels` alone, which reads the partition's release run (30 checks passed). The six survivors
-  change nothing that the top's ports show (runs/14_release_mutants.rst). Three attempts were made: new
-  bench cases that caught other survivors, the window-order case, and a trial of reset pulses in test
-  mode, which matched the design without a mutant line for line. The design and the draw stay as they
-  are. The release run of `wadi_hist_eco` was not made on run I2's build for want of time (its `drc` alone
-  takes over an hour at the top).
+- Release: `signoff run --release` on run J's build fails `mutants` on the partition and on its ECO
+  (24 of 30 by the top's bench alone, bar 26; every other check passes: 29 and 30 checks). The six
+  survivors change nothing that the top's ports show (runs/14_release_mutants.rst). Four attempts were
+  made: new bench cases that caught other survivors, the window-order case, a trial of reset pulses in
+  test mode, and monitors of the partition's peak handshake and memory ports bound inside the top, which
+  the sign-off refuses since a bench judges the design at its ports. The design and the draw stay as they
+  are. The release runs of `wadi_hist` and `wadi_hist_eco` were not made on run J's build for want of
+  time (each takes over an hour, most of it in `drc`); the first would fail `levels`, which reads the
+  partition's failed release run, as in runs G and I.
 - Release 1.0 has not been made and `v1.0` is not tagged, because the partition's release runs fail
   `mutants`.
-- `wadi_hist_eco` is not signed off. Its run I2 sign-off ended SIGNOFF FAIL: `drc` had no verdict
-  (the kernel's out-of-memory killer ended the klayout run of its first extra deck at 10:08, at
-  14 GB, while the sign-off ran six tools at once; the machine has 47 GB and then had no swap), and `lvs` and `levels` failed on the partition, since run I2's build held no
-  sign-off run of the partition ECO's GDS: `make kit-eco` wrote that GDS again, equal in length to run
-  I's but differing in 936 bytes, so run I's report no longer named it. For the same reason the top's
-  power counts its own cells alone. A clean `make signoff` of the present commit is the next run.
-- The hand-off (`make handoff`) was not built from run I2's databases.
+- The flow did not repeat one step exactly at a fixed thread count: run J's partition differs from run
+  I's from the detailed placement after the tree's hold repair on (one instance more mirrored), with
+  every earlier database byte-identical (runs/21_run_j.rst). Run J's figures are its own.
+- Memory: in run I2 a top sign-off at six tools (`SIGNOFF_JOBS`, default 6) lost a `drc` deck to the
+  out-of-memory killer on this 47 GB machine without swap. Run J ran both tops' sign-offs side by side
+  with a 32 GB swap file on the machine and did not use it (at most 26.4 GB in use). A machine without
+  swap may need a lower `SIGNOFF_JOBS`; that was not tried.
 
 ## Build and test
 
