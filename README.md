@@ -59,7 +59,7 @@ changed since. Frozen design: the scripts and constraints of commit `4020cc4` (d
 Verification), unchanged since; the frozen databases that ship are run J's. The kit-update ECO that ships
 is that of `5c341de`, the last flow change, on run J's frozen databases. Later commits change documents,
 records and pictures only. The figures above come from run J on `0298aed`; this README is of a later
-commit that changes no file that the build reads.
+commit that changes no design, bench, constraint or flow file.
 
 Closed:
 - Specification, interface, review table (R1 to R10, S1 to S5, F1 to F19, K1 to K11), integration notes;
