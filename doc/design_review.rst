@@ -5,7 +5,7 @@ The plan was read against the requirements, with concrete cases worked through i
 row is a fault that was shown with a failing case, the fix now in the specification, and the testbench
 run (``+test=NAME``) or flow run that covers it. Rows R1 to R10 come from the first reading of the plan,
 rows S1 to S5 from a second one, F1 from the first placements, F2 to F5 from the first routed runs of
-both levels and their sign-off, F6 to F19 from the closure at the outline goal, and K1 onwards from the
+both levels and their sign-off, F6 to F19 from the closure at the outline goal, F20 from the release runs, and K1 onwards from the
 kit-update ECO.
 
 .. list-table::
@@ -205,8 +205,10 @@ kit-update ECO.
        top's ports (record 14), so the release bar stays unmet on this draw. Test-mode reset pulses
        caught none of them, and monitors of the partition's peak handshake and memory ports, which
        see survivors 13 and 10 inside the top, are refused by the sign-off's rule that a bench judges
-       the design at its ports (record 14).
-     - sign-off ``mutants`` at a release
+       the design at its ports (record 14). The miss stands in ``signoff/pending`` under the project key
+       ``release-mutants``, since a row under ``mutants`` fails every ordinary run, which counts the
+       partition bench and reaches 26 (record 22). Release 1.0 goes on with it open.
+     - sign-off ``mutants`` at a release (record 22)
    * - F10
      - At 5,460 um the gap between the east pair of track memories held no TopMetal1 strap, so 26 Metal1
        rails in it floated (PSM-0069).
@@ -285,9 +287,22 @@ kit-update ECO.
        instances mirrored against 10,347), with every earlier database byte-identical. A rebuild can
        therefore give figures a little off those of an earlier run.
      - medium
-     - Not fixed: the cause inside the placer was not found. Each run's figures are its own, and the
-       README and the records name the run that made each figure.
-     - comparison of run J's databases and logs with run I's (record 21)
+     - Not fixed in the flow. From the same placement the mirroring step gave either count at eight
+       threads, and run J's every time at one thread or with glibc held to one memory arena
+       (``MALLOC_ARENA_MAX=1``), so the order of its candidates follows the memory layout that the
+       threads leave (record 23). Setting it for the flow's OpenROAD steps waits for a whole run. Each
+       run's figures are its own, and the README and the records name the run that made each figure.
+     - comparison of run J's databases and logs with run I's (record 21); 47 repeats of the partition's
+       tree stage (record 23)
+   * - F20
+     - The top ECO's release run passes ``levels`` on the partition ECO's sign-off report, which its
+       ``[[macro]]`` table names, while the partition ECO's own release run fails ``mutants``. The frozen
+       top reads the partition's release run and fails ``levels``.
+     - low
+     - No change: the report named is the partition ECO's sign-off, which ``make signoff`` writes, and the
+       README gives each configuration's release verdict. The top ECO's PASS covers the top's own checks
+       at the release bars.
+     - release runs on run J's build (record 22)
    * - K1
      - The kit has XOR2 and XNOR2 only at drive 1, so the update leaves no XOR cell. NOR2 into A21OI gives
        XOR and NAND2 into O21AI gives XNOR, not the other way round.

@@ -120,7 +120,8 @@ cells are replaced in place or split into groups of allowed cells, only changed 
 changed nets are routed again, and the outline, the macros and every pin stay where they are. The
 ECOs of both levels sign off on the updated kit in run J (``hist_channel_eco`` and ``wadi_hist_eco``
 SIGNOFF PASS; setup +0.350 and +0.064 ns at the slow corner, hold +0.045 and +0.056 ns at the fast one),
-and run J's ``make handoff`` built the hand-off views (section Hand-off views) from them. The hand-off views are not yet
-released as 1.0, since the partition's release runs miss the mutant bar (see the README). The
+and run J's ``make handoff`` built the hand-off views (section Hand-off views) from them. These views
+are release 1.0. The top ECO passes its release run. The partition ECO misses the release's mutant bar
+(24 of 30 against 26), since six of its mutants change nothing at the top's ports (see the README). The
 integrator should time the block with the updated kit's extraction, as the ECO's SPEF and the partition
 views are written.

@@ -1,5 +1,5 @@
 Top: scan enable budget and clock trunks
-=======================================
+========================================
 
 Run E (2026-12-23) rebuilt both levels from a clean checkout of ``88d03ce`` with an empty ``build/``,
 ``make signoff THREADS=8`` from 08:56. Its partition was byte-identical to run D's (``6_final.odb``, md5

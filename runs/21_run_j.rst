@@ -1,5 +1,5 @@
 Run J: both levels and both kit-update ECOs from one clean checkout
-==================================================================
+===================================================================
 
 Run J ran on 2026-12-24 from 14:35 to 18:20, ``make signoff THREADS=8`` from a clean checkout of
 ``0298aed`` with an empty ``build/``. It rebuilt both frozen levels and both kit-update ECOs, ran
@@ -130,7 +130,8 @@ top's build):
 
 The release runs of ``wadi_hist`` and ``wadi_hist_eco`` were not made. The first would fail ``levels``,
 which reads the partition's release run, as in runs G and I; each takes over an hour at the top, most
-of it in ``drc``, and they were not started before this record was written.
+of it in ``drc``, and they were not started before this record was written. They were made afterwards
+(record *Release runs on run J's build*).
 
 Open
 ----

@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow (``make <stage>-<level>``) or a trial in a scratch copy, with the figures
 from its summary report. WNS and TNS are setup at the slow corner with 5% derates and 0.26 ns
 uncertainty; "GR" is the timing estimate after global routing. Hold is at the fast corner. DRC is the
-detailed router's violation count. Area is standard-cell area. Dates are 2026-12-22, and 2026-12-23 for the rows of run C from 00:22 and every row after them up to run G's of 23:43; the rows of run G from 00:28, the trial after them and the rows of runs H, I, I2 and J are of 2026-12-24. A record in this
+detailed router's violation count. Area is standard-cell area. Dates are 2026-12-22, and 2026-12-23 for the rows of run C from 00:22 and every row after them up to run G's of 23:43; the rows of run G from 00:28, the trial after them and the rows of runs H, I, I2 and J and the rows after them are of 2026-12-24. A record in this
 folder covers the runs that decided something.
 
 .. list-table::
@@ -970,6 +970,46 @@ folder covers the runs that decided something.
      - 
      - 787,805
      - 21
+   * - 19:51
+     - ``hist_channel``, ``hist_channel_eco``
+     - ``signoff run --release`` on run J's build at ``81334ae``: SIGNOFF FAIL, ``mutants`` alone (24 of 30), 29 and 30 checks passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 22
+   * - 20:01
+     - ``wadi_hist``
+     - ``signoff run --release`` on run J's build: SIGNOFF FAIL, ``levels`` alone (the partition's release run failed), 30 checks passed
+     - +0.093
+     - 0
+     - +0.061
+     - 
+     - 
+     - 770,273
+     - 22
+   * - 20:01
+     - ``wadi_hist_eco``
+     - ``signoff run --release`` on run J's build: SIGNOFF PASS, 32 checks
+     - +0.064
+     - 0
+     - +0.056
+     - 
+     - 
+     - 787,805
+     - 22
+   * - 20:35 (trial)
+     - ``hist_channel``
+     - tree stage repeated 47 times from run J's ``4_place.odb`` in scratch checkouts: 10,348 or 10,347 mirrored at eight threads, always 10,348 at one thread or with one memory arena
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 23
 
 The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's
 reciprocal stage; every other row ran the committed RTL of its time. From 15:46 on, runs ran on a new
