@@ -288,12 +288,16 @@ kit-update ECO.
        therefore give figures a little off those of an earlier run.
      - medium
      - Not fixed in the flow. From the same placement the mirroring step gave either count at eight
-       threads, and run J's every time at one thread or with glibc held to one memory arena
-       (``MALLOC_ARENA_MAX=1``), so the order of its candidates follows the memory layout that the
-       threads leave (record 23). Setting it for the flow's OpenROAD steps waits for a whole run. Each
-       run's figures are its own, and the README and the records name the run that made each figure.
+       threads, also with glibc held to one memory arena (``MALLOC_ARENA_MAX=1``, run K). At one thread
+       it repeated within one script and environment, but a bare environment and the shell's gave
+       different counts, so the order of its candidates follows the heap layout of the whole process
+       (records 23 and 24). No flow setting makes a rebuild elsewhere repeat. Without the step the
+       tree stage repeated in four runs across both environments, at 1.5% more wirelength; that is
+       not in the flow, since it changes every database after the placement and needs a whole run.
+       Each run's figures are its own, and the README and the records name the run that made each
+       figure.
      - comparison of run J's databases and logs with run I's (record 21); 47 repeats of the partition's
-       tree stage (record 23)
+       tree stage (record 23); run K, ten further repeats and six trials (record 24)
    * - F20
      - The top ECO's release run passes ``levels`` on the partition ECO's sign-off report, which its
        ``[[macro]]`` table names, while the partition ECO's own release run fails ``mutants``. The frozen

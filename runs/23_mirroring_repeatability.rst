@@ -51,3 +51,11 @@ What follows
 Setting ``MALLOC_ARENA_MAX=1`` for every OpenROAD step of the Makefile should make the flow repeat at
 eight threads. It was tried on the partition's tree stage alone. It is not in the flow, since run J's
 databases, which ship, were built without it, and a whole ``make signoff`` with it has not been run.
+
+Correction
+----------
+
+The runs above all used the copy of ``flow/cts.tcl`` that lists the instances. Later repeats with the
+flow's own script (record *Run K: one malloc arena, and the tree stage's mirroring in other
+environments*) varied at eight threads with one arena too, and at one thread gave 10,347 or 10,348
+according to the environment. One arena is therefore no cure, and it stays out of the flow.

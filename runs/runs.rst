@@ -1010,6 +1010,36 @@ folder covers the runs that decided something.
      - 
      - 
      - 23
+   * - 21:16 (run K)
+     - ``hist_channel``
+     - ``MALLOC_ARENA_MAX=1 make signoff`` from a clean checkout of ``0ff109c``: 10,347 mirrored in the tree stage; SIGNOFF PASS, 29 checks (23:16); kit ECO round 1 to setup +0.298, hold +0.025 at fast, 0 banned; stopped at 00:35 (2026-12-25) with the top in detailed routing
+     - +0.329
+     - 0
+     - +0.052
+     - 
+     - 
+     - 408,935
+     - 24
+   * - 21:57 (trial)
+     - ``hist_channel``
+     - tree stage repeated 10 times from run K's ``4_place.odb``: 10,347 or 10,348 mirrored at eight threads with one arena; at one thread 10,347 in the build shell's environment and 10,348 in a bare one
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 24
+   * - 22:37 (trial)
+     - ``hist_channel``
+     - tree stage without ``optimize_mirroring``, 4 runs in both environments: one ``5_cts.odb``; placement stage, 2 runs: run K's ``4_place.odb``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 24
 
 The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's
 reciprocal stage; every other row ran the committed RTL of its time. From 15:46 on, runs ran on a new

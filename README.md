@@ -55,8 +55,9 @@ built the hand-off and ran the own checks. The release runs named below ran on i
 
 ## Status
 
-Release 1.0, tagged `v1.0`, is the commit that brings this README. It ships run J's kit-update ECO
-databases and the hand-off views built from them. It is signed off by `signoff run` on all four
+Release 1.0, tagged `v1.0`, is the commit that brings this README. Its figures and pictures are those of
+run J's kit-update ECO databases and the hand-off views built from them, which `make signoff` rebuilds
+from this commit, within the repeatability noted under Open. It is signed off by `signoff run` on all four
 configurations, but not at the release bars: the partition's release count of mutants stays below its
 bar (Open, below), and that miss stands in `signoff/pending` as `release-mutants`.
 
@@ -93,10 +94,15 @@ Open:
   inside the top, which the sign-off refuses since a bench judges the design at its ports. The design
   and the draw stay as they are. A row under the check's own key can't stand in `signoff/pending`,
   because ordinary runs count the partition bench, reach 26 of 30 and then fail the row.
-- Repeatability: the tree stage's mirroring does not repeat at eight threads. From the same placement it
-  mirrored 10,348 or 10,347 instances in 30 runs, and 10,348 in every run at one thread or with
-  `MALLOC_ARENA_MAX=1` (runs/23_mirroring_repeatability.rst). That setting is not in the flow yet, since
-  no whole run has been made with it. Run J's figures are its own.
+- Repeatability: the tree stage's `optimize_mirroring` does not repeat. From one placement it mirrored
+  10,348 or 10,347 instances, according to the threads' timing at eight threads and, at one thread, to
+  the process's environment; one memory arena (`MALLOC_ARENA_MAX=1`) is no cure and slowed run K's
+  routing a great deal (runs/23_mirroring_repeatability.rst, runs/24_run_k.rst). A rebuild can
+  therefore give run I's or run J's outcome and figures a little off run J's. Run K, with run I's
+  outcome, signed off the partition (SIGNOFF PASS, 29 checks, setup +0.329 ns) and was stopped before
+  the top ended. Without the step the tree stage repeated in four runs at 1.5% more wirelength; that is
+  not in the flow, since it changes every database after the placement and needs a whole run. Run J's
+  figures are its own.
 - Memory: in run I2 a top sign-off at six tools (`SIGNOFF_JOBS`, default 6) lost a `drc` deck to the
   out-of-memory killer on this 47 GB machine without swap. Run J ran both tops' sign-offs side by side
   with a 32 GB swap file on the machine and did not use it (at most 26.4 GB in use). A machine without
@@ -123,7 +129,8 @@ through `.ci/run` on a clean checkout.
 | `make scan-shift`, `make flat-timing`, `make targets`, `make fourstate` | the project's own checks; each has a `-bad` run |
 
 `build/` is where every result goes; nothing in it is committed. The flow runs at eight threads
-(`THREADS ?= 8` in the Makefile), since its results repeat exactly only at a fixed thread count.
+(`THREADS ?= 8` in the Makefile), since its results depend on the thread count. Even at eight threads
+the tree stage's mirroring does not always repeat (Open, Repeatability).
 
 ## Documents
 
