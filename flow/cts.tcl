@@ -278,8 +278,9 @@ if {[info exists cts_port_lag_ns]} {
 # TIMING REPAIR
 repair_timing -setup -setup_margin $setup_margin -sequence $setup_repair_sequence
 repair_timing -hold -hold_margin $hold_margin
+# No mirroring after the repairs: its result depends on where the repairs' objects lie in memory,
+# so it did not repeat from one run to the next, and it saves only 1.5% of the wirelength here.
 detailed_placement
-optimize_mirroring
 check_placement -verbose -report_file_name $build/reports/5_check_placement.rpt
 
 # CHECKS

@@ -32,14 +32,15 @@ signoff:
 	done; \
 	test $$levels -eq 0 -a $$own -eq 0
 
-# Argument: configuration. Under make signoff (SIGNOFF_KEEP_GOING=1) a run that fails still ends
-# its target, so that the runs after it go on; make signoff then reads every verdict.
+# Arguments: configuration, run name (the configuration, or CONFIG_release), further flags. Under
+# make signoff (SIGNOFF_KEEP_GOING=1) a run that fails still ends its target, so that the runs after
+# it go on; make signoff then reads every verdict.
 define signoff_run
 	@mkdir -p $(SIGNOFF_LOGS)
-	@signoff run signoff/$(1).toml --record -j $(SIGNOFF_JOBS) --out build/signoff/$(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
-	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$(1).log | tail -n 1); \
-	echo "$${verdict:-no verdict, see $(SIGNOFF_LOGS)/$(1).log}" > $(SIGNOFF_LOGS)/$(1).verdict; \
-	echo "$(1): $$(cat $(SIGNOFF_LOGS)/$(1).verdict)"; \
+	@signoff run signoff/$(1).toml --record -j $(SIGNOFF_JOBS) $(3) --out build/signoff/$(1) > $(SIGNOFF_LOGS)/$(2).log 2>&1; \
+	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$(2).log | tail -n 1); \
+	echo "$${verdict:-no verdict, see $(SIGNOFF_LOGS)/$(2).log}" > $(SIGNOFF_LOGS)/$(2).verdict; \
+	echo "$(2): $$(cat $(SIGNOFF_LOGS)/$(2).verdict)"; \
 	case "$$verdict" in \
 	  "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; \
 	  *) test "$(SIGNOFF_KEEP_GOING)" = 1 ;; \
@@ -47,7 +48,7 @@ define signoff_run
 endef
 
 signoff-level-%: final-%
-	$(call signoff_run,$*)
+	$(call signoff_run,$*,$*)
 
 # The top's levels check reads the partition's whole run, so the partition signs off first while
 # the top is built.
@@ -57,11 +58,11 @@ signoff-level-$(TOP): signoff-level-$(PARTITION)
 # partition's ECO never shares the machine with the partition's frozen run.
 signoff-level-$(PARTITION)_eco: final-$(PARTITION) kit-update signoff-level-$(PARTITION)
 	$(MAKE) --no-print-directory kit-eco-$(PARTITION) kit-abstract
-	$(call signoff_run,$(PARTITION)_eco)
+	$(call signoff_run,$(PARTITION)_eco,$(PARTITION)_eco)
 
 signoff-level-$(TOP)_eco: final-$(TOP) signoff-level-$(PARTITION)_eco
 	$(MAKE) --no-print-directory kit-eco-$(TOP)
-	$(call signoff_run,$(TOP)_eco)
+	$(call signoff_run,$(TOP)_eco,$(TOP)_eco)
 
 own-checks:
 	@mkdir -p $(SIGNOFF_LOGS); \
@@ -77,3 +78,25 @@ own-checks:
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# RELEASE
+# The release bars, on the build of make signoff. Each run writes the folder that the sign-off of
+# the level above reads, so each top's levels check judges its partition's release run: the two
+# partition configurations first, then the two tops. Nothing is rebuilt here.
+.PHONY: release
+
+release:
+	@rm -f $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_LOGS)/$(config)_release.verdict); \
+	$(MAKE) --no-print-directory -j 2 SIGNOFF_KEEP_GOING=1 $(foreach config,$(SIGNOFF_CONFIGS),release-level-$(config)); \
+	failed=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  echo "$$config release: $$(cat $(SIGNOFF_LOGS)/$${config}_release.verdict 2>/dev/null || echo 'no verdict')"; \
+	  grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/$${config}_release.verdict 2>/dev/null || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+release-level-%: FORCE
+	$(call signoff_run,$*,$*_release,--release)
+
+release-level-$(TOP): release-level-$(PARTITION)
+release-level-$(TOP)_eco: release-level-$(PARTITION)_eco
