@@ -5,6 +5,7 @@ FLAT_TOP_DIR ?= build/$(TOP)
 FLAT_PARTITION_DIR ?= build/$(PARTITION)
 FLAT_SDC_DIR ?= $(CONSTRAINTS)/$(TOP)
 FLAT_OUT ?= build/flat/run
+FLAT_STAGE ?= 6_final
 FLAT_BAD := build/flat/bad/flat
 FLAT_MODES := func shift
 flat_sessions := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner)))
@@ -13,10 +14,11 @@ flat_columns := mode corner verdict seconds setup_wns_ns setup_tns_ns hold_wns_n
 
 # One session for each mode and corner, since several corners in one session mix their clock
 # latencies. A session that stops without a verdict leaves a FAIL row with its first error.
-# Arguments: mode, corner, top folder, partition folder, SDC, output folder.
+# Arguments: mode, corner, top folder, partition folder, SDC, output folder. FLAT_STAGE names the
+# netlists and SPEF of each folder (STAGE.v, STAGE_CORNER.spef).
 flat_session = mkdir -p $(6); \
   start=$$(date +%s); \
-  MODE=$(1) CORNER=$(2) TOP=$(TOP) PARTITION=$(PARTITION) TOP_DIR=$(3) PARTITION_DIR=$(4) SDC_FILE=$(5) \
+  MODE=$(1) CORNER=$(2) STAGE=$(FLAT_STAGE) TOP=$(TOP) PARTITION=$(PARTITION) TOP_DIR=$(3) PARTITION_DIR=$(4) SDC_FILE=$(5) \
     OUT_DIR=$(6) $(STA) -no_init -exit scripts/flat_timing.tcl > $(6)/session.log 2>&1; \
   if ! grep -q '^FLAT TIMING ' $(6)/session.log; then \
     error="$$(grep -m 1 '^Error' $(6)/session.log || echo 'the session ended without a verdict')"; \
@@ -26,7 +28,7 @@ flat_session = mkdir -p $(6); \
   fi; \
   grep '^FLAT TIMING ' $(6)/session.log
 
-.PHONY: flat-timing flat-timing-bad targets targets-bad
+.PHONY: flat-timing flat-timing-bad flat-timing-eco targets targets-bad targets-eco
 
 flat-timing:
 	rm -rf $(FLAT_OUT)
@@ -62,16 +64,21 @@ flat-timing-bad:
 	  echo "flat timing failed on both bad inputs as expected"; \
 	fi
 
+# The ECO's netlists of both levels, with the extraction of the updated kit that the ECO wrote
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_STAGE=7_kit FLAT_OUT=build/flat/eco
+
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 TARGETS_ODB ?= build/$(PARTITION)/6_final.odb
 TARGETS_SESSION ?= $(FLAT_OUT)/func_slow
 TARGETS_TOP_REPORT ?= build/signoff/$(TOP)/report.json
 TARGETS_PARTITION_REPORT ?= build/signoff/$(PARTITION)/report.json
 TARGETS_OUT ?= build/flat/targets.txt
+TARGETS_FLAGS ?=
 TARGETS_BAD := build/flat/bad/targets
 
 targets_run = $(OPENROAD) -python -exit scripts/targets.py --odb $(1) --session $(2) --top-report $(3) \
-  --partition-report $(4) --out $(5)
+  --partition-report $(4) --out $(5) $(TARGETS_FLAGS)
 
 targets: $(TARGETS_SESSION)/result.tsv
 	$(call targets_run,$(TARGETS_ODB),$(TARGETS_SESSION),$(TARGETS_TOP_REPORT),$(TARGETS_PARTITION_REPORT),$(TARGETS_OUT))
@@ -91,3 +98,9 @@ targets-bad: $(TARGETS_SESSION)/result.tsv
 	else \
 	  echo "targets.py did not fail on the bad reports"; exit 1; \
 	fi
+
+# The ECO's partition database and flat session, and the sign-off reports of both ECOs
+targets-eco:
+	$(MAKE) --no-print-directory targets FLAT_STAGE=7_kit FLAT_OUT=build/flat/eco TARGETS_ODB=build/$(PARTITION)/7_kit.odb \
+	  TARGETS_SESSION=build/flat/eco/func_slow TARGETS_TOP_REPORT=build/signoff/$(TOP)_eco/report.json \
+	  TARGETS_PARTITION_REPORT=build/signoff/$(PARTITION)_eco/report.json TARGETS_OUT=build/flat/targets_eco.txt TARGETS_FLAGS=--eco

@@ -1,15 +1,21 @@
 # SCAN SHIFT SIMULATION
-# SCAN_FROM can name another folder laid out as build/ (LEVEL/6_final.v, LEVEL/reports/scan_chains.txt)
+# SCAN_FROM can name another folder laid out as build/ (LEVEL/STAGE.v, LEVEL/reports/scan_chains.txt)
 SCAN_FROM ?= build
-SCAN_OUT := build/scan
+SCAN_STAGE ?= 6_final
+SCAN_OUT ?= build/scan
 SCAN_BAD := $(SCAN_OUT)/bad
 
-scan_netlist = $(SCAN_FROM)/$(1)/6_final.v
+scan_netlist = $(SCAN_FROM)/$(1)/$(SCAN_STAGE).v
 scan_chains = $(SCAN_FROM)/$(1)/reports/scan_chains.txt
 
-.PHONY: scan-shift scan-shift-$(PARTITION) scan-shift-$(TOP) scan-shift-bad
+.PHONY: scan-shift scan-shift-$(PARTITION) scan-shift-$(TOP) scan-shift-bad scan-shift-eco
 
 scan-shift: scan-shift-$(PARTITION) scan-shift-$(TOP)
+
+# Every chain of the ECO's netlists. The ECO keeps the frozen chains, so their order comes from the
+# frozen stitch.
+scan-shift-eco:
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=7_kit SCAN_OUT=build/scan/eco
 
 scan-shift-$(PARTITION):
 	$(PYTHON) scripts/scan_shift.py --jobs $(THREADS) --out $(SCAN_OUT)/$(PARTITION) \

@@ -12,7 +12,7 @@ SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_CONFIGS := $(PARTITION) $(TOP) $(PARTITION)_eco $(TOP)_eco
 own_checks := fourstate fourstate-bad scan-shift scan-shift-bad flat-timing flat-timing-bad \
   targets targets-bad check-floorplan check-floorplan-bad kit-update-bad kit-groups-bad \
-  eco-targets eco-targets-bad
+  eco-targets eco-targets-bad flat-timing-eco targets-eco scan-shift-eco
 
 # The level targets are not declared phony, since make skips pattern rules for phony targets; no
 # file of their name is ever made.

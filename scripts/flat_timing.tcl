@@ -11,10 +11,11 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 array set stdcell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
 array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
-set top_netlist $::env(TOP_DIR)/6_final.v
-set partition_netlist $::env(PARTITION_DIR)/6_final.v
-set top_spef $::env(TOP_DIR)/6_final_$corner.spef
-set partition_spef $::env(PARTITION_DIR)/6_final_$corner.spef
+set stage $::env(STAGE)
+set top_netlist $::env(TOP_DIR)/$stage.v
+set partition_netlist $::env(PARTITION_DIR)/$stage.v
+set top_spef $::env(TOP_DIR)/${stage}_$corner.spef
+set partition_spef $::env(PARTITION_DIR)/${stage}_$corner.spef
 set sdc_file $::env(SDC_FILE)
 
 foreach file [list $top_netlist $partition_netlist $top_spef $partition_spef $sdc_file] {

@@ -13,6 +13,7 @@ parser.add_argument("--session", required=True)
 parser.add_argument("--top-report", required=True)
 parser.add_argument("--partition-report", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--eco", action="store_true")
 arguments = parser.parse_args()
 
 UTILIZATION_TARGET_PCT = 52.0
@@ -68,8 +69,13 @@ utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
 say(f"Partition {block.getName()} from {arguments.odb}")
 say(f"  die {die_width:.2f} x {die_height:.2f} um, core {core_width:.2f} x {core_height:.2f} um")
 say(f"  standard cells {cell_area:,.0f} um2, macros {macro_area:,.0f} um2, utilization {utilization:.2f}%")
-judge("utilization", abs(utilization - UTILIZATION_TARGET_PCT) <= UTILIZATION_TOLERANCE_PCT,
-      f"{utilization:.2f}% against {UTILIZATION_TARGET_PCT:.0f}% +- {UTILIZATION_TOLERANCE_PCT:.1f}")
+# The ECO keeps the frozen outline and replaces banned cells by larger ones, so its utilization is
+# given but not judged.
+if arguments.eco:
+    say(f"NOTE utilization: {utilization:.2f}%, not judged on the ECO's database, which keeps the frozen outline")
+else:
+    judge("utilization", abs(utilization - UTILIZATION_TARGET_PCT) <= UTILIZATION_TOLERANCE_PCT,
+          f"{utilization:.2f}% against {UTILIZATION_TARGET_PCT:.0f}% +- {UTILIZATION_TOLERANCE_PCT:.1f}")
 
 # OUTLINE FOR THE TARGET
 # The core keeps its aspect ratio and snaps to the site and row grid. The die keeps the present
