@@ -31,52 +31,25 @@
     "sync": false
   },
   "bench": {
-    "top": "wadi_hist_tb",
+    "top": "hist_channel_tb",
     "files": [
-      "rtl/dwell_controller.sv",
-      "rtl/reciprocal.sv",
-      "rtl/alpha_beta_filter.sv",
-      "rtl/sync_2ff.sv",
-      "rtl/async_fifo.sv",
-      "rtl/gate_placement.sv",
-      "rtl/gate_state.sv",
-      "rtl/host_receiver.sv",
-      "rtl/reset_sync.sv",
-      "rtl/link_reset.sv",
-      "rtl/packet_decoder.sv",
-      "rtl/packet_encoder.sv",
-      "rtl/register_file.sv",
-      "rtl/report_queue.sv",
-      "rtl/request_handler.sv",
-      "rtl/sector_sequencer.sv",
-      "rtl/shot_port.sv",
-      "rtl/track_ram.sv",
-      "rtl/track_table.sv",
-      "rtl/update_pipeline.sv",
-      "rtl/wadi_hist.sv",
-      "tb/front_end_channel.sv",
-      "tb/host_link_sink.sv",
-      "tb/host_link_source.sv",
-      "tb/wadi_hist_tb.sv"
+      "tb/hist_channel_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "instance": "dut.u_channel0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=close_edge",
-      "+test=revision",
-      "+test=sector",
-      "+test=window",
-      "+test=same_word",
-      "+test=burst",
-      "+test=host_reset",
-      "+test=core_reset",
-      "+test=packets",
-      "+test=all_gates"
+      "+test=remove",
+      "+test=reset",
+      "+test=ready",
+      "+test=states",
+      "+test=forward",
+      "+test=order",
+      "+test=clear",
+      "+test=registers",
+      "+test=gates"
     ]
   },
   "spec": "doc/spec.rst",

@@ -113,9 +113,10 @@ words up to and including the word with ``last`` high.
 Ports of hist_channel
 ---------------------
 
-The partition is reached only through the top. Its ports are listed because the budget of the dwell loop
-is stated at them. All are registered inside the partition except ``peak_ready``, which completes the
-handshake at the edge where ``peak_valid`` and ``peak_ready`` are both high, as on the host link.
+The partition is reached only through the top. It is hardened once and placed four times, so it is
+verified at these ports by a testbench of its own, and the budget of the dwell loop is stated at them.
+All are registered inside the partition except ``peak_ready``, which completes the handshake at the edge
+where ``peak_valid`` and ``peak_ready`` are both high, as on the host link.
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +170,25 @@ handshake at the edge where ``peak_valid`` and ``peak_ready`` are both high, as 
      - in, in, in, out
      - 1, 1, 2, 2
      - scan
+
+Every output of the partition changes only at a rising edge of ``clk``, or when ``rst_n`` falls, and
+holds its value until the next rising edge. A report on ``peak_*`` therefore stays unchanged from the
+cycle in which ``peak_valid`` rises up to and including the edge that takes it, and the next report
+appears on the pins only after that edge. In cycles without a transfer the outputs hold known values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - In a cycle without a transfer
+   * - ``close_gate``
+     - zero while ``close_valid`` is low, except in the three cycles after the edge at which a disable is
+       sampled on ``cfg_*``, where it can keep the gate of the last close
+   * - ``peak_gate`` to ``peak_total``
+     - the last report taken while ``peak_valid`` is low, or zero when no report was taken since the
+       last core reset
+   * - ``cfg_rdata``
+     - zero while ``cfg_rvalid`` is low
 
 Shots
 -----

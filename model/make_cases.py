@@ -972,7 +972,7 @@ def busy_shot(m, rng, length=1024, first=False):
 
 
 def case_workload():
-    m = Model("workload", stall_percent=10, gap_percent=0)
+    m = Model("workload", stall_percent=10, gap_percent=0, pin_channel=0)
     m.stall_rate(10)
     rng = random.Random(111)
     boot(m)

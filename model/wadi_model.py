@@ -51,6 +51,12 @@ CFG_MAX = 12
 RESET_SETTLE_MAX = 12
 LINK_SETTLE_MAX = 40
 
+# The partition's rst_n leaves the top's synchronizer and its copy flop three edges after the pin's release.
+PARTITION_RESET_LAG = 3
+
+# PARTITION PIN TRACE
+PIN_RESET, PIN_SHOT, PIN_GATE, PIN_CFG, PIN_CLOSE, PIN_END = 0x01, 0x02, 0x03, 0x04, 0x05, 0x0F
+
 
 class ModelError(Exception):
     pass
@@ -151,8 +157,10 @@ class Lane:
 # between. A case that the model accepts therefore has one outcome for every timing that the interface
 # allows.
 class Model:
-    def __init__(self, name, period_ns=8.51, stall_percent=0, gap_percent=0):
+    def __init__(self, name, period_ns=8.51, stall_percent=0, gap_percent=0, pin_channel=None):
         self.name = name
+        self.pin_channel = pin_channel
+        self.pins = [[] for _ in range(CHANNELS)]
         self.period_ns = period_ns
         self.stall_percent = stall_percent
         self.gap_percent = gap_percent
@@ -335,6 +343,8 @@ class Model:
         self.strobe_seen = True
         self.last_strobe = now
         self.strobe_history.append(now)
+        for c in range(CHANNELS):
+            self.pin(c, now + 2, PIN_SHOT, 0)
         self.shot = (self.shot + 1) & 0xFFFF
         self.touch("shot")
         sector = (azimuth >> 9) & 7
@@ -438,6 +448,9 @@ class Model:
         gate.open = False
         channel.window = None
         self.log.append((now, "close", channel.index, gate.index, peak.total))
+        self.pin(channel.index, now, PIN_CLOSE,
+                 (gate.index << 92) | (peak.bin << 86) | (peak.count << 70) | (peak.left << 54)
+                 | (peak.right << 38) | (peak.floor << 22) | peak.total)
         self.forbid_strobe(now - 4, now + STAMP_MAX + 2, "close of channel %d gate %d" % (channel.index, gate.index))
         gate.close_time = now
         if self.state[channel.index][gate.index] == "tracking":
@@ -604,6 +617,8 @@ class Model:
             channel.gate_refused = 1
             self.touch(("channel_status", channel.index))
             raise ModelError("%s: gate write to an open dwell" % what)
+        if channel.state != "reset":
+            self.pin(channel.index, self.now, PIN_GATE, (1 << 24) | (gate.index << 19) | (start << 3) | exponent)
         if (channel.index, gate.index) in self.probe_gates:
             del self.probe_gates[(channel.index, gate.index)]
             self.resolve_probe(channel, gate, start, exponent)
@@ -687,6 +702,8 @@ class Model:
         """rst_n low for `edges` edges from the next one."""
         start = self.now + 1
         self.add_op(start, 0x04, edges)
+        for c in range(CHANNELS):
+            self.pin(c, start, PIN_RESET, edges + PARTITION_RESET_LAG)
         self.core_in_reset = True
         for channel in self.channels:
             channel.reset()
@@ -725,6 +742,12 @@ class Model:
         self.link_blocked_until = max(self.link_blocked_until, start + edges + LINK_SETTLE_MAX)
         self.host_ready_from = max(self.host_ready_from, start + edges + LINK_SETTLE_MAX)
         self.host_reset_span = (start, start + edges)
+
+    def pin(self, channel, time, kind, payload):
+        # The partition's gate and cfg ports take one transfer a cycle.
+        if kind in (PIN_GATE, PIN_CFG) and any(item[0] == time and item[1] == kind for item in self.pins[channel]):
+            raise ModelError("channel %d: two transfers of kind %d at edge %d" % (channel, kind, time))
+        self.pins[channel].append((time, kind, payload))
 
     def dont_care_span(self, first, last):
         for c in range(CHANNELS):
@@ -785,9 +808,11 @@ class Model:
         address = words[0] & 0xFFF
         if kind == PKT_REG_WRITE:
             status = self.register_write(address, words[1], early, late, what)
+            self.channel_access(address, 1, words[1], status, 0xFFFF)
             self.answer([header(PKT_REG_ACK, status), address])
         elif kind == PKT_REG_READ:
             status, value, care = self.register_read(address, early, late, what)
+            self.channel_access(address, 0, 0, value, care)
             self.answer([header(PKT_REG_DATA, status), address, value], [0xFFFF, 0xFFFF, care])
         elif kind == PKT_TRACK_WRITE:
             index = address & 0x3FF
@@ -797,6 +822,16 @@ class Model:
             index = address & 0x3FF
             self.stable([("record", index)], early, late, what)
             self.answer([header(PKT_TRACK_DATA, STATUS_OK), index] + self.records[index].words())
+
+    def channel_access(self, address, write, data, answer, care):
+        """A channel register access as the partition's cfg pins see it, with its answer on cfg_rdata.
+
+        The answer to a write carries the status (refused 1, bad address 2) in its low bits.
+        """
+        if not 0x100 <= address < 0x500:
+            return
+        self.pin((address >> 8) - 1, self.now, PIN_CFG,
+                 (write << 56) | ((address & 0xFF) << 48) | ((data & 0xFFFF) << 32) | (care << 16) | (answer & care))
 
     def answer(self, words, mask=None):
         self.answers.append((words, mask))
@@ -1032,6 +1067,10 @@ class Model:
                 report_lines.append("%09x" % ((last << 32) | (0xFFFF << 16) | word))
         report_lines.append("%09x" % (2 << 32))
         lines["reports.hex"] = report_lines
+        if self.pin_channel is not None:
+            c = self.pin_channel
+            pins = sorted(self.pins[c], key=lambda item: item[0]) + [(self.now, PIN_END, 0)]
+            lines["pins%d.hex" % c] = ["%08x%02x%026x" % item for item in pins]
         for c in range(CHANNELS):
             lines["fe%d.hex" % c] = ["%08x%04x" % (time, value) for time, value in self.events[c]] \
                 + ["ffffffff0000"]

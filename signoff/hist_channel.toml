@@ -104,10 +104,6 @@ load_ff = 15
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# The top's track table memories, for the top's bench in which the partition is tested
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -137,9 +133,4 @@ reason = "in test mode rst_n is the top's reset pin, held by the tester while th
 # The partition is fed over its TopMetal1 supply pins, where the top's TopMetal2 straps join them
 [power]
 mode = "func"
-
-# PARTITION BENCH
-[[extra_bench]]
-top = "hist_channel_tb"
-files = ["tb/hist_channel_tb.sv"]
-plusargs = ["+test=remove", "+test=reset", "+test=ready", "+test=states"]
+workload = "test=workload"

@@ -9,7 +9,7 @@ module hist_channel_tb;
   localparam int CLEAR_CYCLES   = hist_pkg::CLEAR_CYCLES;
   localparam int SHOT_CYCLES    = 1100;
   localparam int COUNT_NONE     = 2047;
-  localparam int WATCHDOG       = 200000;
+  localparam int WATCHDOG       = 300000;
   localparam int ERRORS_SHOWN   = 40;
 
   // The clear is stated as 512 cycles. Its first and last few cycles are not fixed by the
@@ -22,6 +22,7 @@ module hist_channel_tb;
   localparam int READY_HIGH     = 1;
   localparam int READY_FIRST    = 2;
   localparam int READY_RANDOM   = 3;
+  localparam int READY_ALTERNATE = 4;
 
   // CLOCK
   real  period_ns = 8.51;
@@ -105,7 +106,8 @@ module hist_channel_tb;
 
   assign peak_ready = (ready_mode == READY_HIGH)
                    || (ready_mode == READY_FIRST && peak_valid && !report_held)
-                   || (ready_mode == READY_RANDOM && ready_random);
+                   || (ready_mode == READY_RANDOM && ready_random)
+                   || (ready_mode == READY_ALTERNATE && edge_number[0]);
 
   always @(posedge clk) begin
     report_held <= peak_valid && !peak_ready;
@@ -133,11 +135,6 @@ module hist_channel_tb;
     logic [15:0] floor;
     logic [21:0] total;
   } peak_report_t;
-
-  typedef struct packed {
-    logic [4:0] gate;
-    int         due;
-  } close_t;
 
   typedef struct packed {
     int          due;
@@ -181,7 +178,7 @@ module hist_channel_tb;
   int unsigned histogram [GATES][BINS];
 
   // outputs to come
-  close_t       close_queue [$];
+  int           close_due [GATES];
   peak_report_t lane_queue [2][$];
   answer_t      answer_queue [$];
   logic         report_offered;
@@ -191,6 +188,7 @@ module hist_channel_tb;
   int           reports_taken;
   int           taken_edge = -1;
   int           closes_seen;
+  peak_report_t last_taken;
 
   // GATE GEOMETRY
   function automatic int gate_end(logic [15:0] start);
@@ -260,11 +258,12 @@ module hist_channel_tb;
       end
     end
 
-    close_queue.delete();
+    forget_closes();
     lane_queue[0].delete();
     lane_queue[1].delete();
     answer_queue.delete();
     report_offered = 1'b0;
+    last_taken = '0;
   endfunction
 
   // ABANDON EVERY DWELL
@@ -278,9 +277,36 @@ module hist_channel_tb;
       end
     end
 
-    close_queue.delete();
+    forget_closes();
     lane_queue[0].delete();
     lane_queue[1].delete();
+  endfunction
+
+  // CLOSES OWED
+  function automatic void forget_closes();
+    for (int gate = 0; gate < GATES; gate++) begin
+      close_due[gate] = -1;
+    end
+  endfunction
+
+  function automatic int closes_owed();
+    int owed;
+    owed = 0;
+
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (close_due[gate] >= 0) owed++;
+    end
+
+    return owed;
+  endfunction
+
+  // Waiting closes leave lowest gate first, whenever they closed.
+  function automatic int next_close(int cycle);
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (close_due[gate] >= 0 && close_due[gate] <= cycle) return gate;
+    end
+
+    return -1;
   endfunction
 
   // PEAK OF A CLOSED DWELL
@@ -545,7 +571,7 @@ module hist_channel_tb;
     for (int gate = 0; gate < GATES; gate++) begin
       if (gate_open[gate] && shot_index[gate] == (1 << open_exponent[gate]) && count == close_count(gate)) begin
         gate_open[gate] = 1'b0;
-        close_queue.push_back('{gate: 5'(gate), due: at_edge + 3});
+        close_due[gate] = at_edge + 3;
         lane_queue[gate >= 16].push_back(scan_gate(gate));
 
         for (int bin = 0; bin < BINS; bin++) begin
@@ -575,6 +601,32 @@ module hist_channel_tb;
     return result;
   endfunction
 
+  // DWELL EDGES
+  // A timestamp at the top of an open gate at counts first - 1 and first of its first shot, and
+  // at the last three counts around last + FE_LAG of its last shot.
+  function automatic int dwell_edge(int count);
+    int top;
+    int last;
+
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (!gate_open[gate]) continue;
+
+      top = gate_end(open_start[gate]);
+      last = last_cycle(gate) + int'(fe_lag);
+
+      if (shot_index[gate] == 1 && (count == first_cycle(gate) - 1 || count == first_cycle(gate))) begin
+        return top;
+      end
+
+      if (shot_index[gate] == (1 << open_exponent[gate])) begin
+        if (count == last - 1) return top - (1 << bin_shift);
+        if (count == last || count == last + 1) return top;
+      end
+    end
+
+    return -1;
+  endfunction
+
   // TRAFFIC
   // Each edge may bring one timestamp, drawn from the ranges set by the test, with a peak
   // timestamp for each range so that the reports have a clear line.
@@ -586,11 +638,17 @@ module hist_channel_tb;
   int traffic_last = 1000;
   int traffic_count;
   int traffic_pick;
+  int traffic_pattern [$];
+  int traffic_step = 0;
+  logic traffic_any_count = 1'b0;
+  logic traffic_edges = 1'b0;
 
   // CHECK AND MODEL, ONE EDGE AT A TIME
   // At each edge the outputs of the cycle just ended are judged against the model as it stood
   // after the previous edge, and then the inputs sampled at this edge are applied to the model.
+  // A replayed case brings its own expected outputs instead of the model's.
   logic window_last = 1'b0;
+  logic window_care = 1'b0;
   int   reset_edges = 0;
 
   always @(posedge clk) begin
@@ -600,19 +658,59 @@ module hist_channel_tb;
       reset_edges++;
       model_reset(edge_number + 1);
       window_last = 1'b0;
+    end else if (replaying) begin
+      replay_window(edge_number - 1);
+      check_outputs();
     end else begin
+      window_care = edge_number - 1 >= window_free_until;
       check_outputs();
       apply_inputs();
     end
 
-    traffic_count = count_at(edge_number + 1);
+    if (reset_edges > 0 && rst_n && !reset_at_fall && pins_now() !== pins_at_fall) begin
+      fail($sformatf("outputs changed between the falling edge and rising edge %0d", edge_number));
+    end
 
-    if (traffic_rate > 0 && traffic_low.size() > 0 && traffic_count >= traffic_first
-        && traffic_count <= traffic_last && $urandom_range(0, 99) < traffic_rate) begin
+    if (replaying) begin
+      replay_drive(edge_number + 1);
+    end else begin
+      drive_traffic();
+    end
+  end
+
+  // OUTPUTS HOLD BETWEEN RISING EDGES
+  logic [121:0] pins_at_fall;
+  logic         reset_at_fall = 1'b1;
+
+  function automatic logic [121:0] pins_now();
+    return {fe_win_en, close_valid, close_gate, peak_valid, peak_gate, peak_bin, peak_count, peak_left,
+            peak_right, peak_floor, peak_total, cfg_rvalid, cfg_rdata};
+  endfunction
+
+  always @(negedge clk) begin
+    pins_at_fall = pins_now();
+    reset_at_fall = !rst_n;
+  end
+
+  task automatic drive_traffic();
+    int edge_ts;
+
+    traffic_count = count_at(edge_number + 1);
+    edge_ts = traffic_edges ? dwell_edge(traffic_count) : -1;
+
+    if (edge_ts >= 0) begin
+      fe_ts_valid <= 1'b1;
+      fe_ts <= 16'(edge_ts);
+    end else if (traffic_rate > 0 && traffic_low.size() > 0
+        && (traffic_any_count || (traffic_count >= traffic_first && traffic_count <= traffic_last))
+        && $urandom_range(0, 99) < traffic_rate) begin
       traffic_pick = $urandom_range(0, traffic_low.size() - 1);
       fe_ts_valid <= 1'b1;
 
-      if ($urandom_range(0, 2) == 0) begin
+      if (traffic_pattern.size() > 0) begin
+        fe_ts <= 16'(traffic_pattern[traffic_step % traffic_pattern.size()]);
+        traffic_step++;
+      end else if ($urandom_range(0, 2) == 0) begin
         fe_ts <= 16'(traffic_peak[traffic_pick]);
       end else begin
         fe_ts <= 16'($urandom_range(traffic_low[traffic_pick], traffic_high[traffic_pick]));
@@ -620,49 +718,179 @@ module hist_channel_tb;
     end else begin
       fe_ts_valid <= 1'b0;
     end
-  end
+  endtask
+
+  // REPLAYED CASE
+  // pins0.hex of a case gives channel 0's pins as the reference model drove and expected them
+  // inside the top, fe0.hex its timestamps and win0.hex its window enable.
+  localparam int PINS_MAX    = 1 << 12;
+  localparam int EVENTS_MAX  = 1 << 17;
+  localparam int TOGGLES_MAX = 1 << 14;
+  localparam logic [31:0] END_MARK = 32'hFFFF_FFFF;
+  localparam logic [7:0]  PIN_RESET = 8'h01;
+  localparam logic [7:0]  PIN_SHOT  = 8'h02;
+  localparam logic [7:0]  PIN_GATE  = 8'h03;
+  localparam logic [7:0]  PIN_CFG   = 8'h04;
+  localparam logic [7:0]  PIN_CLOSE = 8'h05;
+  localparam logic [7:0]  PIN_END   = 8'h0F;
+
+  logic [143:0] pin_entries [PINS_MAX];
+  logic [47:0]  ts_entries [EVENTS_MAX];
+  logic [47:0]  window_entries [TOGGLES_MAX];
+  int           pin_index = 0;
+  int           ts_index = 0;
+  int           window_index = 0;
+  int           release_edge = -1;
+  int           replayed_events = 0;
+  logic         replaying = 1'b0;
+  logic         replay_done = 1'b0;
+
+  function automatic void replay_load(string name);
+    for (int index = 0; index < PINS_MAX; index++) pin_entries[index] = {END_MARK, 112'd0};
+    for (int index = 0; index < EVENTS_MAX; index++) ts_entries[index] = {END_MARK, 16'd0};
+    for (int index = 0; index < TOGGLES_MAX; index++) window_entries[index] = {END_MARK, 16'd0};
+
+    $readmemh($sformatf("tests/cases/%s/pins0.hex", name), pin_entries);
+    $readmemh($sformatf("tests/cases/%s/fe0.hex", name), ts_entries);
+    $readmemh($sformatf("tests/cases/%s/win0.hex", name), window_entries);
+
+    if (pin_entries[0][143:112] == END_MARK) begin
+      fail($sformatf("no pin trace for test %s", name));
+    end
+  endfunction
+
+  // The enable of a cycle is cared for from the edge that starts it.
+  function automatic void replay_window(int cycle);
+    while (window_entries[window_index][47:16] != END_MARK && window_entries[window_index][47:16] <= cycle) begin
+      window_care = window_entries[window_index][8];
+      window_last = window_entries[window_index][0];
+      window_index++;
+    end
+  endfunction
+
+  task automatic replay_drive(int next_edge);
+    logic [31:0]  time_of;
+    logic [7:0]   kind;
+    logic [103:0] payload;
+
+    shot <= 1'b0;
+    gate_valid <= 1'b0;
+    cfg_valid <= 1'b0;
+    cfg_write <= 1'b0;
+
+    if (next_edge == release_edge) begin
+      rst_n <= 1'b1;
+    end
+
+    while (pin_entries[pin_index][143:112] != END_MARK && pin_entries[pin_index][143:112] <= next_edge) begin
+      time_of = pin_entries[pin_index][143:112];
+      kind = pin_entries[pin_index][111:104];
+      payload = pin_entries[pin_index][103:0];
+      pin_index++;
+
+      if (time_of != next_edge) begin
+        fail($sformatf("pin trace entry for edge %0d came late", time_of));
+        continue;
+      end
+
+      case (kind)
+        PIN_RESET: begin
+          rst_n <= 1'b0;
+          release_edge = next_edge + int'(payload[31:0]);
+        end
+
+        PIN_SHOT: shot <= 1'b1;
+
+        PIN_GATE: begin
+          gate_valid <= 1'b1;
+          gate_enable <= payload[24];
+          gate_index <= payload[23:19];
+          gate_start <= payload[18:3];
+          gate_shots <= payload[2:0];
+        end
+
+        // the answer to an access sampled at edge e is seen in cycle e + 2
+        PIN_CFG: begin
+          cfg_valid <= 1'b1;
+          cfg_write <= payload[56];
+          cfg_addr <= payload[55:48];
+          cfg_wdata <= payload[47:32];
+          answer_queue.push_back('{due: next_edge + 2, data: payload[15:0], mask: payload[31:16]});
+        end
+
+        PIN_CLOSE: begin
+          close_due[payload[96:92]] = next_edge + 3;
+          lane_queue[payload[96:92] >= 16].push_back(payload[96:0]);
+        end
+
+        PIN_END: replay_done = 1'b1;
+
+        default: fail($sformatf("unknown pin trace entry %02h", kind));
+      endcase
+    end
+
+    // idle timestamps are random, as from the front end
+    while (ts_entries[ts_index][47:16] != END_MARK && ts_entries[ts_index][47:16] < next_edge) ts_index++;
+
+    if (ts_entries[ts_index][47:16] == next_edge) begin
+      fe_ts <= ts_entries[ts_index][15:0];
+      fe_ts_valid <= 1'b1;
+      replayed_events++;
+      ts_index++;
+    end else begin
+      fe_ts <= 16'($urandom());
+      fe_ts_valid <= 1'b0;
+    end
+  endtask
 
   function automatic void check_outputs();
     int cycle;
+    int gate;
     peak_report_t expected;
+    peak_report_t seen;
     answer_t answer;
 
     cycle = edge_number - 1;
+    seen = {peak_gate, peak_bin, peak_count, peak_left, peak_right, peak_floor, peak_total};
 
     // window enable
-    if (cycle >= window_free_until && fe_win_en !== window_last) begin
+    if (window_care && fe_win_en !== window_last) begin
       fail($sformatf("fe_win_en is %b in cycle %0d of the shot, expected %b", fe_win_en,
                      count_at(cycle), window_last));
     end
 
     // closes
+    gate = next_close(cycle);
+
     if (cycle >= close_free_until) begin
-      if (close_queue.size() > 0 && close_queue[0].due <= cycle) begin
-        if (close_valid !== 1'b1 || close_gate !== close_queue[0].gate) begin
+      if (gate >= 0) begin
+        if (close_valid !== 1'b1 || close_gate !== 5'(gate)) begin
           fail($sformatf("close of gate %0d expected in cycle %0d of the shot, seen close_valid %b gate %0d",
-                         close_queue[0].gate, count_at(cycle), close_valid, close_gate));
+                         gate, count_at(cycle), close_valid, close_gate));
         end else begin
           closes_seen++;
         end
 
-        void'(close_queue.pop_front());
+        close_due[gate] = -1;
       end else if (close_valid !== 1'b0) begin
         fail($sformatf("close_valid for gate %0d in cycle %0d of the shot, none expected", close_gate,
                        count_at(cycle)));
+      end else if (close_gate !== '0) begin
+        fail($sformatf("close_gate is %0d in cycle %0d of the shot without close_valid", close_gate,
+                       count_at(cycle)));
       end
-    end else if (close_valid === 1'b1 && close_queue.size() > 0 && close_queue[0].gate == close_gate) begin
-      void'(close_queue.pop_front());
+    end else if (close_valid === 1'b1 && close_due[close_gate] >= 0) begin
+      close_due[close_gate] = -1;
     end
 
     // peak report
     if (peak_valid === 1'b1) begin
       if (report_offered) begin
-        if ({peak_gate, peak_bin, peak_count, peak_left, peak_right, peak_floor, peak_total} !== offered) begin
+        if (seen !== offered) begin
           fail($sformatf("held report changed from %s to gate %0d bin %0d", report_text(offered),
                          peak_gate, peak_bin));
         end
-      end else if (taken_edge == cycle
-                   && {peak_gate, peak_bin, peak_count, peak_left, peak_right, peak_floor, peak_total} === offered) begin
+      end else if (taken_edge == cycle && seen === offered) begin
         fail($sformatf("report of gate %0d taken at edge %0d is offered again in the next cycle", peak_gate, cycle));
       end else begin
         if (lane_queue[peak_gate >= 16].size() == 0) begin
@@ -670,28 +898,33 @@ module hist_channel_tb;
         end else begin
           expected = lane_queue[peak_gate >= 16].pop_front();
 
-          if ({peak_gate, peak_bin, peak_count, peak_left, peak_right, peak_floor, peak_total} !== expected) begin
-            fail($sformatf("peak report %s, expected %s",
-                           report_text({peak_gate, peak_bin, peak_count, peak_left, peak_right,
-                                        peak_floor, peak_total}),
-                           report_text(expected)));
+          if (seen !== expected) begin
+            fail($sformatf("peak report %s, expected %s", report_text(seen), report_text(expected)));
           end
         end
 
-        offered = {peak_gate, peak_bin, peak_count, peak_left, peak_right, peak_floor, peak_total};
+        offered = seen;
         report_offered = 1'b1;
       end
 
       if (peak_ready) begin
         report_offered = 1'b0;
+        last_taken = offered;
         taken_edge = edge_number;
         reports_taken++;
       end
     end else if (peak_valid !== 1'b0) begin
       fail("peak_valid is unknown");
-    end else if (report_offered) begin
-      fail($sformatf("held report %s withdrawn before peak_ready", report_text(offered)));
-      report_offered = 1'b0;
+    end else begin
+      if (report_offered) begin
+        fail($sformatf("held report %s withdrawn before peak_ready", report_text(offered)));
+        report_offered = 1'b0;
+      end
+
+      if (seen !== last_taken) begin
+        fail($sformatf("peak fields %s without peak_valid, the last report taken was %s", report_text(seen),
+                       report_text(last_taken)));
+      end
     end
 
     // register answers
@@ -704,6 +937,8 @@ module hist_channel_tb;
       end
     end else if (cfg_rvalid !== 1'b0) begin
       fail($sformatf("cfg_rvalid with %h, no access waiting", cfg_rdata));
+    end else if (cfg_rdata !== '0) begin
+      fail($sformatf("cfg_rdata is %h without cfg_rvalid", cfg_rdata));
     end
   endfunction
 
@@ -733,6 +968,8 @@ module hist_channel_tb;
 
   function automatic void traffic_stop();
     traffic_rate = 0;
+    traffic_any_count = 1'b0;
+    traffic_pattern.delete();
     traffic_low.delete();
     traffic_high.delete();
     traffic_peak.delete();
@@ -824,7 +1061,7 @@ module hist_channel_tb;
     int waited;
     waited = 0;
 
-    while ((close_queue.size() > 0 || lane_queue[0].size() > 0 || lane_queue[1].size() > 0
+    while ((closes_owed() > 0 || lane_queue[0].size() > 0 || lane_queue[1].size() > 0
             || answer_queue.size() > 0 || report_offered) && waited < 3000) begin
       step();
       waited++;
@@ -832,7 +1069,7 @@ module hist_channel_tb;
 
     if (waited >= 3000) begin
       fail($sformatf("outputs still owed at the end: %0d closes, %0d and %0d reports, %0d answers",
-                     close_queue.size(), lane_queue[0].size(), lane_queue[1].size(), answer_queue.size()));
+                     closes_owed(), lane_queue[0].size(), lane_queue[1].size(), answer_queue.size()));
     end
   endtask
 
@@ -1032,6 +1269,52 @@ module hist_channel_tb;
     step(20);
     cfg_read_register(8'h07);
     cfg_read_register(8'h09);
+
+    // reset in the clear
+    reset_partition(2);
+    step(200);
+    first_access_after_reset(5, 400 * 64, 2);
+    clear_after_reset();
+
+    // reset while disabled, with every setting away from its reset value
+    cfg_write_register(8'h00, 16'd0);
+    step(CLEAR_LATE + 10);
+    settings(3, 9, 2, 5, 40);
+    write_gate(6, 410 * 64, 3);
+    first_access_after_reset(7, 420 * 64, 2);
+    step(CLEAR_LATE + 10);
+    read_registers();
+
+    // reset in a drain with timestamps in flight
+    cfg_write_register(8'h00, 16'd1);
+    write_gate(8, 150 * 64, 2);
+    write_gate(20, 160 * 64, 2);
+    traffic_gate(150 * 64, 64, 30);
+    traffic_gate(160 * 64, 64, 31);
+    traffic_rate = 100;
+    start_shot();
+    next_shot();
+    until_count(500);
+    cfg_access(1'b1, 8'h00, 16'd0);
+    step(6);
+    first_access_after_reset(8, 150 * 64, 2);
+    clear_after_reset();
+    traffic_gate(150 * 64, 64, 30);
+    traffic_rate = 100;
+    start_shot();
+    repeat (3) next_shot();
+    until_count(300);
+    traffic_stop();
+    step(20);
+    read_registers();
+  endtask
+
+  task automatic read_registers();
+    for (int offset = 0; offset < 10; offset++) begin
+      cfg_access(1'b0, 8'(offset));
+    end
+
+    step(3);
   endtask
 
   // REPORT HANDSHAKE AND LANE ORDER
@@ -1074,6 +1357,11 @@ module hist_channel_tb;
     write_gate(0, 10000, 2);
 
     ready_mode = READY_RANDOM;
+    repeat (4) next_shot();
+    until_count(700);
+    load_lanes();
+
+    ready_mode = READY_ALTERNATE;
     repeat (4) next_shot();
     until_count(700);
     load_lanes();
@@ -1210,6 +1498,348 @@ module hist_channel_tb;
     traffic_stop();
   endtask
 
+  // SAME-BIN FORWARDING AT ONE EVENT A CYCLE
+  // Bins of one LSB, so each gate spans one cycle of range and a pattern names exact bins. Gates 0
+  // and 1 share memory 0 and gate 16 sits in memory 1. Every event of a pattern is one cycle
+  // after the last, so the same word recurs at distances 1 to 4.
+  localparam int FORWARD_GATE0  = 1000 * 64;
+  localparam int FORWARD_GATE1  = 1001 * 64;
+  localparam int FORWARD_GATE16 = 999 * 64;
+
+  task automatic forward_dwell(int first_event, int exponent = 2);
+    write_gate(0, FORWARD_GATE0, exponent);
+    write_gate(1, FORWARD_GATE1, exponent == 6 ? 7 : exponent);
+    write_gate(16, FORWARD_GATE16, exponent);
+    traffic_add(0, 0, 0);
+    traffic_rate = 100;
+
+    if (first_event) begin
+      start_shot();
+    end else begin
+      next_shot();
+    end
+
+    repeat ((1 << exponent) - 1) next_shot();
+    until_count(1050);
+    traffic_stop();
+  endtask
+
+  task automatic test_forward();
+    int scan_pattern [$];
+
+    settings(0, 20, 0, 0, 63);
+    cfg_write_register(8'h00, 16'd1);
+
+    // one bin, then both bins of one word
+    traffic_pattern = '{FORWARD_GATE0 + 5};
+    forward_dwell(1);
+    traffic_pattern = '{FORWARD_GATE0 + 4, FORWARD_GATE0 + 5};
+    forward_dwell(0);
+
+    // two memories in turn, and three words at distance three
+    traffic_pattern = '{FORWARD_GATE0 + 6, FORWARD_GATE16 + 6};
+    forward_dwell(0);
+    traffic_pattern = '{FORWARD_GATE0 + 8, FORWARD_GATE1 + 8, FORWARD_GATE16 + 9};
+    forward_dwell(0);
+
+    // distance four reads the word back from the memory
+    traffic_pattern = '{FORWARD_GATE0 + 10, FORWARD_GATE1 + 10, FORWARD_GATE16 + 10, FORWARD_GATE16 + 11};
+    forward_dwell(0);
+
+    // mixed distances and the bins at both ends of the gates
+    traffic_pattern = '{FORWARD_GATE0 + 12, FORWARD_GATE0 + 12, FORWARD_GATE0 + 13, FORWARD_GATE1 + 12,
+                        FORWARD_GATE0 + 12, FORWARD_GATE16 + 12, FORWARD_GATE16 + 12, FORWARD_GATE0 + 13,
+                        FORWARD_GATE0, FORWARD_GATE0 + 63, FORWARD_GATE1, FORWARD_GATE16 + 63};
+    forward_dwell(0);
+
+    // gate 2 closes early in memory 0, whose every cycle the accumulator takes until count 1000
+    write_gate(2, 10 * 64, 2);
+    traffic_pattern = '{FORWARD_GATE0 + 30, 10 * 64 + 3, FORWARD_GATE0 + 31, FORWARD_GATE1 + 31};
+    forward_dwell(0);
+
+    // Gate 17 closes early in the memory that gate 18 takes every fourth cycle, so lane 1 scans it in
+    // the two free cycles of four. Both gates start on buffer 0 and keep one buffer, and a clear lost
+    // to an increment would show two dwells later.
+    for (int word = 0; word < 32; word++) begin
+      scan_pattern.push_back(998 * 64 + 20);
+      scan_pattern.push_back(FORWARD_GATE0 + 20);
+      scan_pattern.push_back(FORWARD_GATE0 + 21);
+      scan_pattern.push_back(10 * 64 + 2 * word + word % 2);
+    end
+
+    repeat (4) begin
+      traffic_pattern = scan_pattern;
+      write_gate(17, 10 * 64, 2);
+      write_gate(18, 998 * 64, 2);
+      forward_dwell(0);
+    end
+
+    // 64 shots into one bin of each half, which saturate at 65,535
+    traffic_last = 1090;
+    traffic_pattern = '{FORWARD_GATE0 + 41};
+    forward_dwell(0, 6);
+    traffic_pattern = '{FORWARD_GATE16 + 40};
+    forward_dwell(0, 6);
+    traffic_last = 1000;
+  endtask
+
+  // WINDOW ORDER IN BOTH LANES
+  // Gates 4 and 12 close behind the scan of gate 3 with no gate between them waiting, so lane 0
+  // queues the lower gate first. Lane 1 queues gates 22, 21 and 16 in that order, the higher gate
+  // first. Each gate's traffic has lines at bins 0 and 63 and at both edges of the search window,
+  // whose order changes from dwell to dwell.
+  localparam int ORDER_GATES = 6;
+  localparam int ORDER_GATE [ORDER_GATES] = '{3, 4, 12, 22, 21, 16};
+  localparam int ORDER_CYCLE [ORDER_GATES] = '{500, 505, 510, 400, 405, 410};
+
+  task automatic search_dwell(int low, int high, int dwell);
+    if (dwell > 0) begin
+      cfg_write_register(8'h00, 16'd0);
+      step(CLEAR_LATE + 10);
+    end
+
+    settings(2, 6, 1, low, high);
+    cfg_write_register(8'h00, 16'd1);
+
+    for (int index = 0; index < ORDER_GATES; index++) begin
+      int base;
+      base = ORDER_CYCLE[index] * 64;
+      write_gate(ORDER_GATE[index], base, 2);
+      traffic_gate(base, 256, 0);
+      traffic_gate(base, 256, 252 + index % 4);
+      traffic_gate(base, 256, 4 * low + index % 4);
+      traffic_gate(base, 256, 4 * high);
+    end
+
+    traffic_rate = 90;
+    start_shot();
+    repeat (3) next_shot();
+    until_count(1050);
+    traffic_stop();
+    step(60);
+  endtask
+
+  task automatic test_order();
+    search_dwell(10, 50, 0);
+    search_dwell(40, 20, 1);
+    search_dwell(33, 33, 2);
+    search_dwell(63, 0, 3);
+    search_dwell(0, 0, 4);
+    search_dwell(63, 63, 5);
+    search_dwell(0, 63, 6);
+    ready_mode = READY_RANDOM;
+    search_dwell(1, 62, 7);
+    ready_mode = READY_HIGH;
+  endtask
+
+  // BURSTS AT THE CLEAR
+  // Timestamps arrive in every cycle of a clear, with gates and the enable written meanwhile, and
+  // stop only where the clear's end is not fixed.
+  task automatic burst_in_clear(int edges);
+    traffic_gate(200 * 64, 64, 20);
+    traffic_gate(220 * 64, 64, 21);
+    traffic_add(0, 65535, 7);
+    traffic_any_count = 1'b1;
+    traffic_rate = 100;
+    step(edges);
+    traffic_stop();
+  endtask
+
+  task automatic clear_dwell();
+    traffic_gate(200 * 64, 64, 20);
+    traffic_gate(220 * 64, 64, 21);
+    traffic_pattern = '{200 * 64 + 20, 220 * 64 + 21, 200 * 64 + 20, 200 * 64 + 21, 220 * 64 + 5};
+    traffic_rate = 100;
+    start_shot();
+    repeat (3) next_shot();
+    until_count(1050);
+    traffic_stop();
+    step(20);
+    read_registers();
+  endtask
+
+  task automatic test_clear();
+    // in the clear after a reset
+    reset_partition(2);
+    step(3);
+    cfg_write_register(8'h00, 16'd1);
+    write_gate(2, 200 * 64, 2);
+    write_gate(17, 220 * 64, 2);
+    burst_in_clear(CLEAR_EARLY - 20);
+    step(CLEAR_LATE - CLEAR_EARLY + 20);
+    read_registers();
+    clear_dwell();
+
+    // in the clear of a drain that began with every stage of the accumulator full of one word
+    write_gate(2, 200 * 64, 2);
+    write_gate(17, 220 * 64, 2);
+    traffic_pattern = '{200 * 64 + 20, 220 * 64 + 21, 200 * 64 + 21};
+    traffic_add(0, 0, 0);
+    traffic_rate = 100;
+    start_shot();
+    next_shot();
+    until_count(600);
+    cfg_access(1'b1, 8'h00, 16'd0);
+    step(2);
+    traffic_stop();
+    cfg_write_register(8'h00, 16'd1);
+    write_gate(2, 200 * 64, 2);
+    write_gate(17, 220 * 64, 2);
+    burst_in_clear(CLEAR_EARLY - 30);
+    step(CLEAR_LATE - CLEAR_EARLY + 20);
+    read_registers();
+    clear_dwell();
+
+    // in the clear of a drain that waits for a held report
+    write_gate(2, 200 * 64, 2);
+    write_gate(17, 220 * 64, 2);
+    ready_mode = READY_LOW;
+    traffic_gate(200 * 64, 64, 20);
+    traffic_rate = 100;
+    start_shot();
+    repeat (3) next_shot();
+    until_count(1050);
+    step(40);
+    cfg_access(1'b1, 8'h00, 16'd0);
+    step(2);
+    cfg_write_register(8'h00, 16'd1);
+    write_gate(2, 200 * 64, 2);
+    write_gate(17, 220 * 64, 2);
+    step(50);
+    ready_mode = READY_FIRST;
+    burst_in_clear(CLEAR_EARLY - 30);
+    ready_mode = READY_HIGH;
+    step(CLEAR_LATE - CLEAR_EARLY + 20);
+    clear_dwell();
+  endtask
+
+  // REGISTER READ-BACK
+  task automatic test_registers();
+    // every offset, one access a cycle
+    for (int offset = 0; offset < 256; offset++) begin
+      cfg_access(1'b0, 8'(offset));
+    end
+
+    // each setting with walking ones, read in the cycle after its write
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      for (int offset = 1; offset < 6; offset++) begin
+        cfg_access(1'b1, 8'(offset), 16'(1 << bit_index) | 16'(bit_index % 7));
+        cfg_access(1'b0, 8'(offset));
+      end
+    end
+
+    // writes to read-only and unmapped offsets, and STATUS clears one flag at a time
+    for (int offset = 6; offset < 256; offset += 7) begin
+      cfg_access(1'b1, 8'(offset), 16'hFFF3);
+      cfg_access(1'b0, 8'h06);
+    end
+
+    cfg_write_register(8'h01, 16'd7);
+    cfg_write_register(8'h00, 16'd1);
+    cfg_write_register(8'h00, 16'd1);
+    cfg_write_register(8'h02, 16'd4);
+    write_gate(0, 100 * 64, 2);
+    write_gate(0, 100 * 64, 2, 1'b0);
+    write_gate(0, 100 * 64, 2);
+    traffic_gate(100 * 64, 64, 10);
+    traffic_rate = 30;
+    start_shot();
+    until_count(200);
+    write_gate(0, 120 * 64, 3);
+    step(4);
+    cfg_read_register(8'h06);
+    cfg_write_register(8'h06, 16'h0008);
+    cfg_read_register(8'h06);
+    cfg_write_register(8'h06, 16'h0004);
+    cfg_read_register(8'h06);
+    repeat (3) next_shot();
+    until_count(1050);
+    traffic_stop();
+    step(20);
+    read_registers();
+
+    // 65,536 unmatched timestamps with no shot, so UNMATCHED saturates
+    cfg_write_register(8'h00, 16'd0);
+    step(CLEAR_LATE + 10);
+    cfg_write_register(8'h00, 16'd1);
+    traffic_add(0, 65535, 0);
+    traffic_any_count = 1'b1;
+    traffic_rate = 100;
+    step(65600);
+    traffic_stop();
+    step(5);
+    read_registers();
+    cfg_write_register(8'h00, 16'd0);
+    step(100);
+    read_registers();
+  endtask
+
+  // EVERY GATE AT ITS EDGES
+  // The second round's start of a gate is the first round's with every bit inverted below the
+  // range end, and its odd gates start off the cycle grid as the even gates did before. Even gates
+  // of the second round are written early enough to open in their shot, odd gates late in it, so
+  // most of them wait for the next strobe.
+  function automatic int edges_start(int gate, int round = 0);
+    int start;
+    start = (20 + 42 * gate) * 64 + (gate % 2) * 17;
+    return round == 0 ? start : 16'hFFFF ^ start;
+  endfunction
+
+  task automatic test_gates();
+    settings(2, 3, 2, 0, 63);
+    cfg_write_register(8'h00, 16'd1);
+
+    for (int gate = 0; gate < GATES; gate++) begin
+      write_gate(gate, edges_start(gate), 2 + gate % 2);
+      traffic_gate(edges_start(gate), 256, (7 * gate) % 64 * 4);
+    end
+
+    traffic_edges = 1'b1;
+    traffic_rate = 40;
+    start_shot();
+    repeat (8) next_shot();
+    until_count(10);
+
+    traffic_low.delete();
+    traffic_high.delete();
+    traffic_peak.delete();
+
+    for (int gate = 0; gate < GATES; gate++) begin
+      traffic_gate(edges_start(gate, 1), 256, (5 * gate) % 64 * 4);
+    end
+
+    for (int gate = 0; gate < GATES; gate += 2) begin
+      write_gate(gate, edges_start(gate, 1), 3);
+    end
+
+    until_count(500);
+
+    for (int gate = 1; gate < GATES; gate += 2) begin
+      write_gate(gate, edges_start(gate, 1), 2);
+    end
+
+    repeat (9) next_shot();
+    until_count(1050);
+    traffic_stop();
+    traffic_edges = 1'b0;
+    step(20);
+    read_registers();
+  endtask
+
+  // CHANNEL 0 OF THE TOP'S WORKLOAD
+  task automatic test_workload();
+    replay_load("workload");
+    replaying = 1'b1;
+
+    while (!replay_done) step();
+
+    if (ts_entries[ts_index][47:16] != END_MARK) begin
+      fail($sformatf("timestamps of the case left over from edge %0d", ts_entries[ts_index][47:16]));
+    end
+
+    $display("timestamps %0d", replayed_events);
+  endtask
+
   // RUN
   string test_name;
 
@@ -1218,21 +1848,32 @@ module hist_channel_tb;
 
     #1;
     rst_n = 1'b0;
-    step(3);
-    rst_n <= 1'b1;
-    step(CLEAR_LATE + 5);
 
-    case (test_name)
-      "remove": test_remove();
-      "reset": test_reset();
-      "ready": test_ready();
-      "states": test_states();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (test_name == "workload") begin
+      test_workload();
+    end else begin
+      step(3);
+      rst_n <= 1'b1;
+      step(CLEAR_LATE + 5);
+
+      case (test_name)
+        "remove": test_remove();
+        "reset": test_reset();
+        "ready": test_ready();
+        "states": test_states();
+        "forward": test_forward();
+        "order": test_order();
+        "gates": test_gates();
+        "clear": test_clear();
+        "registers": test_registers();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
 
     drain_outputs();
     $display("closes %0d, reports %0d, resets %0d, edges %0d", closes_seen, reports_taken, reset_edges,
              edge_number);
+    $display("FIGURE cycles %0d", edge_number);
 
     if (errors == 0) begin
       $display("BENCH PASS");
