@@ -343,6 +343,13 @@ self-checking testbench (``tb/``) drives the top, compares every track report, a
 cycle with the model, and prints the throughput and dwell-latency figures. Its runs are listed in the
 design review table beside the findings they cover.
 
+The partition is signed off by a self-checking testbench of its own, which judges every output pin in
+every cycle. Its ``workload`` run replays channel 0's share of the top's workload at the partition's pins
+from the model's case, and its other runs cover what the top never drives. The partition's power is the
+activity of that run: 34.67 mW on the routed partition, against 34.57 mW from the top's workload by the
+top's bench in run J, so the replay gives the partition nearly the same activity (power run of commit
+``46b6264``, run record *The partition's own bench at its pins*).
+
 Four-state reset simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
