@@ -183,11 +183,11 @@ module hist_channel_tb;
   answer_t      answer_queue [$];
   logic         report_offered;
   peak_report_t offered;
-  int           window_free_until;
-  int           close_free_until;
-  int           reports_taken;
+  int           window_free_until = 0;
+  int           close_free_until = 0;
+  int           reports_taken = 0;
   int           taken_edge = -1;
-  int           closes_seen;
+  int           closes_seen = 0;
   peak_report_t last_taken;
 
   // GATE GEOMETRY
