@@ -348,7 +348,7 @@ every cycle. Its ``workload`` run replays channel 0's share of the top's workloa
 from the model's case, and its other runs cover what the top never drives. The partition's power is the
 activity of that run: 34.67 mW on the routed partition, against 34.57 mW from the top's workload by the
 top's bench in run J, so the replay gives the partition nearly the same activity (power run of commit
-``46b6264``, run record *The partition's own bench at its pins*).
+``f9d3c93``, run record *The partition's own bench at its pins*).
 
 Four-state reset simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -85,9 +85,10 @@ Results
 -------
 
 The figures after the change come from ``signoff run signoff/hist_channel.toml --only
-design,bench,coverage,mutants,gatesim -j 6 --out /var/cache/wadi-bench/signoff/pb_check`` and ``signoff
+design,bench,coverage,mutants,gatesim -j 6 --out /var/cache/wadi-bench/signoff/pb_final`` and ``signoff
 run signoff/hist_channel.toml --only power --out /var/cache/wadi-bench/signoff/power``, both on commit
-``46b6264`` with the routed partition of the linked build. The figures before are the top's bench alone:
+``f9d3c93`` with the routed partition of the linked build. The same runs on ``46b6264``, whose bench
+left two free windows and two counters without a start value, gave the same figures. The figures before are the top's bench alone:
 coverage from *Partition mutants by the top's bench alone* (commit ``f904153``), mutants from its
 test-mode reset trial (commit ``4020cc4``), gatesim and power from run J, and the run time is
 ``rtl_simulation_s`` of ``signoff run signoff/hist_channel.toml --only design,bench`` on commit
@@ -187,6 +188,9 @@ Not run or not met
 - ``signoff run --release`` was not run, so the release figure is that of the ordinary run, which now
   counts the same bench.
 - Power was measured on ``signoff/hist_channel.toml`` alone. The kit-update configuration names the same
-  workload and was not measured.
-- The top's configuration, bench and cases were not run here, since none of their files changed.
+  workload and was not measured. Its ``--only design,bench`` stops at once, since the linked build holds
+  no kit-update extraction rules (``there is no file build/kit_update/rcx_patterns_slow.rules``), so
+  that configuration was only read by ``signoff validate``.
+- Of the top's configuration only ``--only design,bench`` was run, which passes with its twelve runs
+  (the case writer left the top's case files as they were).
 - Mutants 5, 7, 10, 24 and 109 survive with the reasons above.
