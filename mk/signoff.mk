@@ -32,12 +32,12 @@ signoff:
 	done; \
 	test $$levels -eq 0 -a $$own -eq 0
 
-# Arguments: configuration, run name (the configuration, or CONFIG_release), further flags. Under
+# Arguments: configuration, run name (the configuration, or CONFIG_release), flags. Under
 # make signoff (SIGNOFF_KEEP_GOING=1) a run that fails still ends its target, so that the runs after
 # it go on; make signoff then reads every verdict.
 define signoff_run
 	@mkdir -p $(SIGNOFF_LOGS)
-	@signoff run signoff/$(1).toml --record -j $(SIGNOFF_JOBS) $(3) --out build/signoff/$(1) > $(SIGNOFF_LOGS)/$(2).log 2>&1; \
+	@signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(3) --out build/signoff/$(1) > $(SIGNOFF_LOGS)/$(2).log 2>&1; \
 	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$(2).log | tail -n 1); \
 	echo "$${verdict:-no verdict, see $(SIGNOFF_LOGS)/$(2).log}" > $(SIGNOFF_LOGS)/$(2).verdict; \
 	echo "$(2): $$(cat $(SIGNOFF_LOGS)/$(2).verdict)"; \
@@ -48,7 +48,7 @@ define signoff_run
 endef
 
 signoff-level-%: final-%
-	$(call signoff_run,$*,$*)
+	$(call signoff_run,$*,$*,--record)
 
 # The top's levels check reads the partition's whole run, so the partition signs off first while
 # the top is built.
@@ -58,11 +58,11 @@ signoff-level-$(TOP): signoff-level-$(PARTITION)
 # partition's ECO never shares the machine with the partition's frozen run.
 signoff-level-$(PARTITION)_eco: final-$(PARTITION) kit-update signoff-level-$(PARTITION)
 	$(MAKE) --no-print-directory kit-eco-$(PARTITION) kit-abstract
-	$(call signoff_run,$(PARTITION)_eco,$(PARTITION)_eco)
+	$(call signoff_run,$(PARTITION)_eco,$(PARTITION)_eco,--record)
 
 signoff-level-$(TOP)_eco: final-$(TOP) signoff-level-$(PARTITION)_eco
 	$(MAKE) --no-print-directory kit-eco-$(TOP)
-	$(call signoff_run,$(TOP)_eco,$(TOP)_eco)
+	$(call signoff_run,$(TOP)_eco,$(TOP)_eco,--record)
 
 own-checks:
 	@mkdir -p $(SIGNOFF_LOGS); \
@@ -82,7 +82,8 @@ own-checks:
 # RELEASE
 # The release bars, on the build of make signoff. Each run writes the folder that the sign-off of
 # the level above reads, so each top's levels check judges its partition's release run: the two
-# partition configurations first, then the two tops. Nothing is rebuilt here.
+# partition configurations first, then the two tops. Nothing is rebuilt here. A release compares
+# its figures with runs/signoff.csv, which make signoff writes, so it records none itself.
 .PHONY: release
 
 release:
