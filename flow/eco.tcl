@@ -239,6 +239,19 @@ proc net_pins {net} {
   }
   lsort $pins
 }
+
+# CAPTURE CLOCKS
+# Without the tree stage's mirroring, the top's rounds in run L stalled at -0.06 ns on the filter's
+# operand registers, whose clock arrives 0.7 ns before that of the register launching their worst
+# path. From round 2 those registers get a later clock as in the kit ECO (flow/capture_lag.tcl).
+if {![info exists eco_lag_room]} {
+  set eco_lag_room 0.2
+}
+if {![info exists eco_lag_buffer]} {
+  set eco_lag_buffer sg13g2_buf_4
+}
+source flow/capture_lag.tcl
+
 set changed 0
 set markers 0
 set violations 0
@@ -344,6 +357,9 @@ while {$more || $closing} {
         && [catch {repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_sequence} message]} {
       set aborted "setup repair of round $round: $message"
       break
+    }
+    if {$round > 1 && [sta::worst_slack -max] < $eco_setup_margin} {
+      lag_capture_clocks $eco_setup_margin $eco_lag_room $eco_lag_buffer eco_lag
     }
     if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin} message]} {
       set aborted "hold repair of round $round: $message"

@@ -406,59 +406,7 @@ if {![info exists kit_lag_room]} {
 if {![info exists kit_lag_buffer]} {
   set kit_lag_buffer sg13g2_buf_4
 }
-proc lag_capture_clocks {margin room buffer_master} {
-  global block round
-  # The registers are read out first, and their slacks after a full hold search: asked inside the
-  # loop over paths, the timer stopped on a failed vector index.
-  set registers [dict create]
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
-      -sort_by_slack -slack_max $margin] {
-    set endpoint [$path_end pin]
-    if {![$endpoint is_top_level_port]} {
-      dict set registers [get_full_name [$endpoint instance]] [$endpoint instance]
-    }
-  }
-  sta::worst_slack -min
-  set groups [dict create]
-  dict for {name inst} $registers {
-    if {![string match sg13g2_*df* [[[sta::sta_to_db_inst $inst] getMaster] getName]]} {
-      continue
-    }
-    set clock_pin [get_pins -quiet $name/CLK]
-    if {![llength $clock_pin]} {
-      continue
-    }
-    set room_left 1
-    foreach output [get_pins -quiet [list $name/Q $name/Q_N]] {
-      set slack [get_property $output slack_max]
-      if {$slack ne "INF" && $slack < $room} {
-        set room_left 0
-      }
-    }
-    foreach input [get_pins -quiet [list $name/D $name/SCD]] {
-      set slack [get_property $input slack_min]
-      if {$slack ne "INF" && $slack < $room} {
-        set room_left 0
-      }
-    }
-    if {$room_left} {
-      dict set groups [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin] 1
-    }
-  }
-  set lagged 0
-  dict for {net_name pins} $groups {
-    insert_buffer -buffer_cell $buffer_master -net [get_nets $net_name] -load_pins [get_pins [dict keys $pins]] \
-      -buffer_name kit_lag_${round}_$lagged -net_name kit_lag_net_${round}_$lagged
-    incr lagged
-  }
-  foreach inst [$block getInsts] {
-    if {[string match kit_lag_${round}_* [$inst getName]]} {
-      [[$inst findITerm X] getNet] setSigType CLOCK
-    }
-  }
-  puts "clock nets given a lag buffer for their registers below the margin: $lagged,\
-    setup [format %.3f [sta::worst_slack -max]]"
-}
+source flow/capture_lag.tcl
 
 # PINS BEFORE THE CHANGES
 set pins_before [dict create]
@@ -583,7 +531,7 @@ if {[sta::worst_slack -max] < $eco_setup_margin} {
   isolate_loads $eco_setup_margin
 }
 if {$round > 1 && [sta::worst_slack -max] < $eco_setup_margin} {
-  lag_capture_clocks $eco_setup_margin $kit_lag_room $kit_lag_buffer
+  lag_capture_clocks $eco_setup_margin $kit_lag_room $kit_lag_buffer kit_lag
 }
 # One hold repair can stop with endpoints left (RSZ-0064), and a second pass has closed them.
 for {set pass 1} {$pass <= 3 && [sta::worst_slack -min] < $eco_hold_margin} {incr pass} {
