@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was read against the requirements, with concrete cases worked through it step by step. Each
-row is a fault that was shown with a failing case, the fix now in the specification, and the testbench
-run (``+test=NAME``) or flow run that covers it. Rows R1 to R10 come from the first reading of the plan,
+The plan was read against the requirements, with concrete cases worked through it step by step. Each row
+is a fault that was shown with a failing case, the fix now in the specification, and the testbench run
+(``+test=NAME``) or flow run that covers it. Rows R1 to R10 come from the first reading of the plan,
 rows S1 to S5 from a second one, F1 from the first placements, F2 to F5 from the first routed runs of
-both levels and their sign-off, F6 to F19 from the closure at the outline goal, F20 from the release runs, and K1 onwards from the
-kit-update ECO.
+both levels and their sign-off, F6 to F19 from the closure at the outline goal, F20 to F23 from the
+release runs, and K1 onwards from the kit-update ECO.
 
 .. list-table::
    :header-rows: 1
@@ -287,26 +287,50 @@ kit-update ECO.
        instances mirrored against 10,347), with every earlier database byte-identical. A rebuild can
        therefore give figures a little off those of an earlier run.
      - medium
-     - Not fixed in the flow. From the same placement the mirroring step gave either count at eight
-       threads, also with glibc held to one memory arena (``MALLOC_ARENA_MAX=1``, run K). At one thread
-       it repeated within one script and environment, but a bare environment and the shell's gave
-       different counts, so the order of its candidates follows the heap layout of the whole process
-       (records 23 and 24). No flow setting makes a rebuild elsewhere repeat. Without the step the
-       tree stage repeated in four runs across both environments, at 1.5% more wirelength; that is
-       not in the flow, since it changes every database after the placement and needs a whole run.
-       Each run's figures are its own, and the README and the records name the run that made each
-       figure.
-     - comparison of run J's databases and logs with run I's (record 21); 47 repeats of the partition's
-       tree stage (record 23); run K, ten further repeats and six trials (record 24)
+     - The tree stage no longer mirrors instances after its repairs. From one placement the step gave
+       either count at eight threads, with one memory arena too, and at one thread the count followed
+       the process's environment, so the order of its candidates follows the heap layout of the whole
+       process (records 23 and 24). Without it the tree stage cost 1.5% more wirelength.
+     - two builds of one commit side by side, one by ``make signoff`` and one from a bare shell, compared
+       stage by stage (run L)
    * - F20
      - The top ECO's release run passes ``levels`` on the partition ECO's sign-off report, which its
        ``[[macro]]`` table names, while the partition ECO's own release run fails ``mutants``. The frozen
        top reads the partition's release run and fails ``levels``.
-     - low
-     - No change: the report named is the partition ECO's sign-off, which ``make signoff`` writes, and the
-       README gives each configuration's release verdict. The top ECO's PASS covers the top's own checks
-       at the release bars.
-     - release runs on run J's build (record 22)
+     - medium
+     - ``make release`` runs both partition configurations at the release bars first, each into the
+       folder that its top's ``levels`` reads, and then the two tops, so no top is released on an
+       ordinary run of its partition.
+     - ``make release`` (run L)
+   * - F21
+     - A release counts only the bench of the design file, and the partition's was the top's bench,
+       which reaches the partition only as the top drives it. The top ties ``gate_enable`` to 1 and takes
+       a report before the cycle in which the partition's peak fields move, so six mutants that change the
+       partition's pins survived, and the release failed ``mutants`` at 24 of 30.
+     - high
+     - The partition's own self-checking bench is the bench of its design file. It checks every output
+       pin in every cycle, replays channel 0's share of the top's workload at the pins, and drives what
+       the top never does. The interface states what the pins hold between transfers.
+     - ``signoff`` mutants, coverage and gatesim of ``hist_channel`` (record 25): 26 of 30, control 19 of
+       20, by that bench alone
+   * - F22
+     - The kit ECO replaced 6,116 banned instances in the partition and 9,698 in the top and rerouted
+       about 12,700 partition and 18,000 top nets on 12% more wire capacitance, yet flat timing across the
+       levels, the partition copies' clock arrival against the top's registers, the IR sum of both levels
+       and scan shift were run only on the frozen databases.
+     - medium
+     - ``make signoff`` runs the same own checks on the ECO databases of both levels with the ECO's
+       extraction on the updated kit (``make flat-timing-eco``, ``targets-eco``, ``scan-shift-eco``).
+     - own checks of run L
+   * - F23
+     - Without the tree stage's mirroring the top's frozen ECO stalled at -0.063 ns after four rounds
+       (run L), on paths from the filter's gain register into its ``wide_operand_*`` registers, whose
+       clock arrives 0.71 ns before the launch clock while their own outputs and inputs keep ample slack.
+       Data-path repair can't recover early capture clock, and the frozen ECO had no other remedy.
+     - high
+     - The frozen ECO lags the clock of such capture registers from its second round, with the kit
+       ECO's procedure of row K9, now in ``flow/capture_lag.tcl`` for both ECOs.
+     - ``wadi_hist`` ``slack`` in ``make signoff`` (run M)
    * - K1
      - The kit has XOR2 and XNOR2 only at drive 1, so the update leaves no XOR cell. NOR2 into A21OI gives
        XOR and NAND2 into O21AI gives XNOR, not the other way round.

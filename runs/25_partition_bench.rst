@@ -85,14 +85,14 @@ Results
 -------
 
 The figures after the change come from ``signoff run signoff/hist_channel.toml --only
-design,bench,coverage,mutants,gatesim -j 6 --out /var/cache/wadi-bench/signoff/pb_final`` and ``signoff
-run signoff/hist_channel.toml --only power --out /var/cache/wadi-bench/signoff/power``, both on commit
-``f9d3c93`` with the routed partition of the linked build. The same runs on ``46b6264``, whose bench
-left two free windows and two counters without a start value, gave the same figures. The figures before are the top's bench alone:
-coverage from *Partition mutants by the top's bench alone* (commit ``f904153``), mutants from its
-test-mode reset trial (commit ``4020cc4``), gatesim and power from run J, and the run time is
-``rtl_simulation_s`` of ``signoff run signoff/hist_channel.toml --only design,bench`` on commit
-``129e7bc``, the parent of this change.
+design,bench,coverage,mutants,gatesim -j 6 --out build/signoff/pb_final`` and ``signoff run
+signoff/hist_channel.toml --only power --out build/signoff/power``, both on commit ``f9d3c93`` with run
+K's routed partition (``0ff109c``, record 24) in ``build/hist_channel``. The same runs on ``46b6264``,
+whose bench left two free windows and two counters without a start value, gave the same figures. The
+figures before are the top's bench alone: coverage from *Partition mutants by the top's bench alone*
+(commit ``f904153``), mutants from its test-mode reset trial (commit ``4020cc4``), gatesim and power
+from run J, and the run time is ``rtl_simulation_s`` of ``signoff run signoff/hist_channel.toml --only
+design,bench`` on commit ``129e7bc``, the parent of this change.
 
 .. list-table::
    :header-rows: 1
@@ -185,10 +185,10 @@ every fourth cycle, and the lost clear shows in the report two dwells later.
 Not run or not met
 ------------------
 
-- ``signoff run --release`` was not run, so the release figure is that of the ordinary run, which now
-  counts the same bench.
+- ``signoff run --release`` was not run with this record. A later trial on run L's partition passed
+  (record *Run L: the flow without the tree stage's mirroring*).
 - Power was measured on ``signoff/hist_channel.toml`` alone. The kit-update configuration names the same
-  workload and was not measured. Its ``--only design,bench`` stops at once, since the linked build holds
+  workload and was not measured. Its ``--only design,bench`` stops at once, since that build folder held
   no kit-update extraction rules (``there is no file build/kit_update/rcx_patterns_slow.rules``), so
   that configuration was only read by ``signoff validate``.
 - Of the top's configuration only ``--only design,bench`` was run, which passes with its twelve runs

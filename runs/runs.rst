@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow (``make <stage>-<level>``) or a trial in a scratch copy, with the figures
 from its summary report. WNS and TNS are setup at the slow corner with 5% derates and 0.26 ns
 uncertainty; "GR" is the timing estimate after global routing. Hold is at the fast corner. DRC is the
-detailed router's violation count. Area is standard-cell area. Dates are 2026-12-22, and 2026-12-23 for the rows of run C from 00:22 and every row after them up to run G's of 23:43; the rows of run G from 00:28, the trial after them and the rows of runs H, I, I2 and J and the rows after them are of 2026-12-24. A record in this
+detailed router's violation count. Area is standard-cell area. Dates are 2026-12-22, and 2026-12-23 for the rows of run C from 00:22 and every row after them up to run G's of 23:43; the rows of run G from 00:28, the trial after them and the rows of runs H, I, I2, J and K and the trials after them are of 2026-12-24, and the rows from run L on of 2026-12-25. A record in this
 folder covers the runs that decided something.
 
 .. list-table::
@@ -1040,6 +1040,46 @@ folder covers the runs that decided something.
      - 
      - 
      - 24
+   * - 04:52 (run L)
+     - ``hist_channel``
+     - ``make signoff`` of ``158650b`` from a clean checkout, tree stage without mirroring: frozen level, ECO stage round 1; build LB beside it from a bare shell wrote the same databases but ``6_1_groute.odb``
+     - +0.398
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 408,891
+     - 26
+   * - 05:25 (run L)
+     - ``hist_channel``
+     - kit ECO, round 2 of 3 kept, banned 0, 12,704 nets rerouted; ``signoff run`` of both partition configurations: SIGNOFF PASS, 29 and 30 checks
+     - +0.363
+     - 0
+     - +0.032
+     -
+     - 0
+     - 433,168
+     - 26
+   * - 05:39 (trial)
+     - ``hist_channel``
+     - on run L's partition from ``3c52e15`` (partition bench): ``signoff run`` SIGNOFF PASS, 29 checks, 34.65 mW; ``make release-level-hist_channel`` SIGNOFF PASS, 30 checks
+     - +0.398
+     - 0
+     - +0.062
+     -
+     -
+     - 408,891
+     - 26
+   * - 05:52 (run L)
+     - ``wadi_hist``
+     - frozen ECO stage, rounds -0.117, -0.100, -0.091, -0.063 (build LB), stopped in round 5 with run L and build LB; routed database as in build LB
+     - -0.063
+     -
+     - +0.062
+     - 0
+     - 0
+     -
+     - 26
 
 The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's
 reciprocal stage; every other row ran the committed RTL of its time. From 15:46 on, runs ran on a new
