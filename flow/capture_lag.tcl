@@ -27,10 +27,15 @@ proc lag_capture_clocks {margin room buffer_master prefix} {
         set room_left 0
       }
     }
-    foreach input [get_pins -quiet [list $name/D $name/SCD]] {
-      set slack [get_property $input slack_min]
-      if {$slack ne "INF" && $slack < $room} {
-        set room_left 0
+    # The scan input's hold is left to the hold repair that follows, since a scan path has several
+    # nanoseconds of setup slack to give. Judged at 0.2 ns it blocked the top's kit ECO of run M at
+    # -0.115 ns, with 0.18 to 0.20 ns of hold at the scan inputs of the filter's operand registers.
+    foreach {pin slack_kind} [list $name/D slack_min $name/SCD slack_max] {
+      foreach input [get_pins -quiet $pin] {
+        set slack [get_property $input $slack_kind]
+        if {$slack ne "INF" && $slack < $room} {
+          set room_left 0
+        }
       }
     }
     if {$room_left} {

@@ -398,8 +398,8 @@ proc isolate_loads {margin} {
 # arrives 0.8 ns before that of the register launching their worst path, while their own outputs have
 # 2 ns of setup slack and their data and scan inputs 0.25 ns of hold slack or more (record 19). From
 # round 2, a register still below the setup margin gets a buffer in front of its clock pin when its
-# outputs' setup slack and its inputs' hold slack both exceed kit_lag_room, one buffer for such
-# registers of each clock net.
+# outputs' setup slack, its data input's hold slack and its scan input's setup slack all exceed
+# kit_lag_room, one buffer for such registers of each clock net (flow/capture_lag.tcl).
 if {![info exists kit_lag_room]} {
   set kit_lag_room 0.2
 }

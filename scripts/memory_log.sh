@@ -8,7 +8,8 @@ log=$2
 interval=${3:-30}
 
 # SAMPLES
-echo -e "time\tused_mb\tavailable_mb\tswap_used_mb\ttree_rss_mb\ttree_processes" > "$log"
+echo "# written by scripts/memory_log.sh for process $root and its children, every $interval s" > "$log"
+echo -e "time\tused_mb\tavailable_mb\tswap_used_mb\ttree_rss_mb\ttree_processes" >> "$log"
 while kill -0 "$root" 2> /dev/null; do
   read -r total available swap_total swap_free < <(awk '
     /^MemTotal:/ { total = $2 } /^MemAvailable:/ { available = $2 }
@@ -30,7 +31,7 @@ while kill -0 "$root" 2> /dev/null; do
 done
 
 # PEAKS
-awk -F '\t' 'NR > 1 {
+awk -F '\t' 'NR > 2 {
     if ($2 > used) { used = $2; used_at = $1 }
     if ($5 > tree) { tree = $5; tree_at = $1 }
     if ($4 > swap) swap = $4

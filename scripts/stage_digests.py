@@ -48,6 +48,7 @@ for level in arguments.levels:
         differing += not same
         rows.append((level, name, digests[0], digests[1], "same" if same else "DIFFERS"))
 
+print(f"# written by scripts/stage_digests.py: first {arguments.builds[0]}, second {arguments.builds[1]}")
 print("level\tfile\tfirst\tsecond\tverdict")
 for row in rows:
     print("\t".join(row))
