@@ -415,3 +415,14 @@ release runs, and K1 onwards from the kit-update ECO.
      - A 32 GB swap file on the machine (not part of the repository); run J's two top sign-offs ran side
        by side without using it (at most 26.4 GB in use in samples every 30 s). The README says so.
      - ``drc`` of ``wadi_hist`` and ``wadi_hist_eco`` in run J (record 21)
+   * - K12
+     - Run M's top kit ECO ended its four rounds at -0.115 ns on the filter's operand registers, whose
+       clock arrives 0.6 ns before the launch clock. After five clock nets in round 2, the lag of row
+       K9 refused them, since their scan inputs had 0.18 to 0.20 ns of hold slack, below the 0.2 ns of
+       room asked of every input.
+     - high
+     - The lag asks hold room of a register's data input alone and setup room of its scan input, whose
+       hold the hold repair after the lag restores from the scan path's setup slack. A trial of the kit
+       ECO on run M's frozen top lagged 9 clock nets in round 2 and ended round 3 at +0.056 ns, hold
+       +0.036 ns (record 27).
+     - ``wadi_hist_eco`` ``slack`` in the next ``make signoff``

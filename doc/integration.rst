@@ -121,7 +121,9 @@ changed nets are routed again, and the outline, the macros and every pin stay wh
 ECOs of both levels sign off on the updated kit in run J (``hist_channel_eco`` and ``wadi_hist_eco``
 SIGNOFF PASS; setup +0.350 and +0.064 ns at the slow corner, hold +0.045 and +0.056 ns at the fast one),
 and run J's ``make handoff`` built the hand-off views (section Hand-off views) from them. These views
-are release 1.0. The top ECO passes its release run. The partition ECO misses the release's mutant bar
-(24 of 30 against 26), since six of its mutants change nothing at the top's ports (see the README). The
+are release 1.0. In release 1.0 the top ECO passed its release run and the partition ECO missed the
+release's mutant bar (24 of 30 against 26) by the top's bench. The partition is now signed off by its
+own bench at its pins, and both partition configurations pass their release runs on run M's build. Run
+M's top kit ECO missed setup by 0.115 ns, so release 1.1 is not made yet (see the README). The
 integrator should time the block with the updated kit's extraction, as the ECO's SPEF and the partition
 views are written.

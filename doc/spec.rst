@@ -346,9 +346,9 @@ design review table beside the findings they cover.
 The partition is signed off by a self-checking testbench of its own, which judges every output pin in
 every cycle. Its ``workload`` run replays channel 0's share of the top's workload at the partition's pins
 from the model's case, and its other runs cover what the top never drives. The partition's power is the
-activity of that run: 34.67 mW on the routed partition, against 34.57 mW from the top's workload by the
-top's bench in run J, so the replay gives the partition nearly the same activity (power run of commit
-``f9d3c93``, run record *The partition's own bench at its pins*).
+activity of that run: 34.65 mW in run M's sign-off of the partition, against 34.56 mW from the top's
+workload by the top's bench on the same database in run L, so the replay gives the partition nearly the
+same activity.
 
 Four-state reset simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -395,20 +395,22 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit ``ab1eaf2``. Its last changes were the simulation checks above and the split of
-the filter's stage 9 sums. Coverage over all bench runs is 99.4% of lines and 98.2% of branches in the
-partition and 99.0% and 97.0% in the top (sign-off runs of 06:04 and 07:10), with no exclusion. Later
-changes go by ECO.
+the filter's stage 9 sums. Coverage is 99.7% of lines and 99.5% of branches in the
+partition by its own bench, and 99.0% and 97.0% in the top by the top's bench (run M), with no
+exclusion. Later changes go by ECO.
 
 Frozen design
 ~~~~~~~~~~~~~
 
-The frozen design is built by the scripts and constraints of commit ``4020cc4`` (``make final`` at
-eight threads), which no later commit changed. The databases that ship are those of run J, from a clean
-checkout of ``0298aed``: both sign off with SIGNOFF PASS and every own check passes (run record *Run J:
-both levels and both kit-update ECOs from one clean checkout*). They are not byte-identical to run I's,
-since the placer did not repeat one step (design review, row F19). The kit-update ECO starts from them.
-The frozen design's RTL and scripts change only for a cause that a report, a review or a failing test
-shows: ``5b15ed8`` lagged the partition's port registers for the
-clock arrival that ``make targets`` failed on run G, and ``4020cc4`` gave the scan inputs' hold to the
-top's repairs after run H missed it by 0.011 ns.
+The frozen design is built by the scripts and constraints of commit ``bc2a11f`` (``make final`` at
+eight threads). Release 1.0 ships the databases of run J, built by the scripts of ``4020cc4``. The
+frozen design's RTL and scripts change only for a cause that a report, a review or a failing test
+shows: ``5b15ed8`` lagged the partition's port registers for the clock arrival that ``make targets``
+failed on run G, ``4020cc4`` gave the scan inputs' hold to the top's repairs after run H missed it by
+0.011 ns, ``158650b`` took the mirroring out of the tree stage because it did not repeat (design
+review, row F19), ``1a996d6`` gave the frozen ECO the kit ECO's capture clock lag after the top
+stalled at -0.063 ns without the mirroring (row F23), and ``bc2a11f`` judges a register's scan input by
+its setup slack in that lag (row K12). With all but the last of those, run M built every database twice
+alike, at both levels and in both kit ECOs, except one global route whose difference no later stage
+sees (run record *Run M: the partition's bench at a release, and the top's capture clocks*).
 

@@ -89,9 +89,10 @@ Two builds of one commit
 The two global-route databases of the partition are the same size and differ in 646 bytes. A compare of
 both in OpenDB found the same instances (master, place, orientation), the same scalar attributes of
 every net, the same route guides in the same order with the same ids, and the same preferred access
-points. The cause was not found. The detailed route that reads them wrote byte-identical databases and
-SPEF, so the difference reaches no later stage. The partition's kit ECO and the top's ECO were not
-compared, since build LB was stopped before them.
+points. Run M's global route differs from both in the same way, and there the cause showed (record 27):
+the access points of the antenna diodes' pins carry other ids. The detailed route that reads them wrote
+byte-identical databases and SPEF, so the difference reaches no later stage. The partition's kit ECO and
+the top's ECO were not compared, since build LB was stopped before them.
 
 Partition bench on run L's build
 --------------------------------

@@ -1080,6 +1080,56 @@ folder covers the runs that decided something.
      - 0
      -
      - 26
+   * - 06:13 (run M)
+     - ``hist_channel``
+     - ``make signoff`` of ``1a996d6`` from a clean checkout; build MB beside it from a bare shell wrote the same 117 of 118 files at both levels and both kit ECOs; frozen level as run L's; ``signoff run`` SIGNOFF PASS, 29 checks, by the partition's own bench; release run SIGNOFF PASS, 30 checks
+     - +0.398
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 408,891
+     - 27
+   * - 06:42 (run M)
+     - ``hist_channel``
+     - kit ECO as run L's; ``hist_channel_eco`` SIGNOFF PASS, 30 checks; release run SIGNOFF PASS, 31 checks
+     - +0.363
+     - 0
+     - +0.032
+     -
+     - 0
+     - 433,168
+     - 27
+   * - 07:08 (run M)
+     - ``wadi_hist``
+     - frozen level, ECO stage with capture clock lag, round 4 of 4 (-0.117, -0.030, -0.013, +0.003); ``signoff run`` SIGNOFF PASS, 30 checks; release run SIGNOFF PASS, 31 checks
+     - +0.003
+     - 0
+     - +0.062
+     -
+     - 0
+     - 765,604
+     - 27
+   * - 07:57 (run M)
+     - ``wadi_hist``
+     - kit ECO, round 4 of 4 kept (-0.220, -0.144, -0.158, -0.115), banned 9,560 to 0; ``wadi_hist_eco`` SIGNOFF FAIL, ``slack`` alone; ``flat-timing-eco`` FAIL on the same path
+     - -0.115
+     - -0.242
+     - +0.061
+     -
+     - 0
+     - 785,223
+     - 27
+   * - 08:04 (trial)
+     - ``wadi_hist``
+     - kit ECO on a copy of run M's frozen top, with the lag asking setup room of scan inputs (``bc2a11f``): round 4 of 4 kept (-0.220, -0.026, +0.056, +0.056), banned 0
+     - +0.056
+     - 0
+     - +0.060
+     -
+     - 0
+     - 785,269
+     - 27
 
 The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's
 reciprocal stage; every other row ran the committed RTL of its time. From 15:46 on, runs ran on a new
