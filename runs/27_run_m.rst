@@ -123,7 +123,10 @@ update, from a scratch checkout of ``1a996d6`` carrying the changed procedure:
      - 45,046
      - 45,050
 
-@@TRIAL_RECORD
+``signoff run signoff/wadi_hist_eco.toml -j 3`` on the trial's database (its GDS streamed by the
+recipe's steps, ``levels`` reading run M's partition ECO release run) passed ``slack``, ``electrical``,
+``corners``, ``frozen``, ``lvs`` and 12 other checks; the rest of that run had not ended when this
+record was written.
 The frozen ECO calls the same procedure, so ``bc2a11f`` changes the frozen top as well, and neither
 level's database of that commit has been built.
 
@@ -142,6 +145,22 @@ access points under other ids (6,021 against 6,029 for ``ANTENNA_1``). Their num
 follows the order in which the router's threads find them, which was not traced in the tool. The
 detailed route computes the access points again, and its database, SPEF and every later file are the
 same in both builds. The top's global route repeated.
+
+Frozen ECO with the scan-input rule
+-----------------------------------
+
+``bc2a11f`` changes the frozen ECO too. From 09:11, run N ran ``make -j 2 final-wadi_hist kit-eco
+THREADS=8`` in a checkout of ``bc2a11f`` on a copy of run M's build, so only the stages that read the
+changed procedure ran again. The partition's ECO and kit ECO wrote run M's databases byte for byte. The
+top's frozen ECO lagged 5 clock nets in round 3 where run M's lagged 4, and ended at round 3::
+
+   ECO round 2 after: setup -0.03031708303546974 hold 0.061811113532630954 electrical 1, ...
+   clock nets given a lag buffer for their registers below the margin: 5, setup 0.063
+   ECO round 3 after: setup 0.06331824133118409 hold 0.06169565033480442 electrical 0, ...
+
+That is +0.063 ns of setup at the slow corner in the ECO's own timing, against +0.003 ns in run M. No
+sign-off has judged it. The top's kit ECO on that database started at 09:32 and had not ended
+when this record was written.
 
 Own checks
 ----------

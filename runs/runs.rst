@@ -1130,6 +1130,16 @@ folder covers the runs that decided something.
      - 0
      - 785,269
      - 27
+   * - 09:31 (run N)
+     - ``wadi_hist``
+     - ``make -j 2 final-wadi_hist kit-eco`` of ``bc2a11f`` on a copy of run M's build: partition ECO and kit ECO as run M's byte for byte; top frozen ECO round 3 of 3 (-0.117, -0.030, +0.063); not signed off
+     - +0.063
+     - 0
+     - +0.062
+     -
+     - 0
+     - 765,602
+     - 27
 
 The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's
 reciprocal stage; every other row ran the committed RTL of its time. From 15:46 on, runs ran on a new

@@ -113,7 +113,9 @@ Open:
   the `u_gain_gate` clock gate, and the capture clock reaches `wide_operand_high[20]` at 3.599 ns
   through the `u_wide_gate` clock gate and a lag buffer of the frozen ECO. The tree stage leaves the wide
   operand gate's output 0.86 ns ahead of the gain gate's. Balancing the top's gated clock branches in
-  the tree stage is the fix at the cause, and is not done.
+  the tree stage is the fix at the cause, and is not done. With `bc2a11f` the frozen ECO lags one more
+  clock net and ends at +0.063 ns in its own timing (run N, an incremental build from run M's
+  databases, record 27); no sign-off has judged that database.
 - Repeatability: the partition's global route (`6_1_groute.odb`) differs between builds in the ids of
   the access points of 82 antenna diode pins that `repair_antennas` inserts; the detailed route makes
   them again, and every later database is the same (record 27).
