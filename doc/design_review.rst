@@ -423,6 +423,6 @@ release runs, and K1 onwards from the kit-update ECO.
      - high
      - The lag asks hold room of a register's data input alone and setup room of its scan input, whose
        hold the hold repair after the lag restores from the scan path's setup slack. A trial of the kit
-       ECO on run M's frozen top lagged 9 clock nets in round 2 and ended round 3 at +0.056 ns, hold
-       +0.036 ns (record 27).
-     - ``wadi_hist_eco`` ``slack`` in the next ``make signoff``
+       ECO on run M's frozen top lagged 9 clock nets in round 2 and ended at +0.056 ns, hold +0.060 ns
+       (record 27). The kit ECO on the frozen top that the new rule builds has not been judged.
+     - kit ECO trial (record 27); ``wadi_hist_eco`` ``slack`` in the next ``make signoff``

@@ -124,9 +124,9 @@ update, from a scratch checkout of ``1a996d6`` carrying the changed procedure:
      - 45,050
 
 ``signoff run signoff/wadi_hist_eco.toml -j 3`` on the trial's database (its GDS streamed by the
-recipe's steps, ``levels`` reading run M's partition ECO release run) passed ``slack``, ``electrical``,
-``corners``, ``frozen``, ``lvs`` and 12 other checks; the rest of that run had not ended when this
-record was written.
+recipe's steps, ``levels`` reading run M's partition ECO release run) ended in SIGNOFF FAIL with 31
+checks passed, ``slack``, ``drc`` and ``levels`` among them, and ``record`` failed. The trial's checkout
+held run J's ``runs/signoff.csv``, so ``record`` compared the trial's figures with run J's.
 The frozen ECO calls the same procedure, so ``bc2a11f`` changes the frozen top as well, and neither
 level's database of that commit has been built.
 
@@ -159,8 +159,11 @@ top's frozen ECO lagged 5 clock nets in round 3 where run M's lagged 4, and ende
    ECO round 3 after: setup 0.06331824133118409 hold 0.06169565033480442 electrical 0, ...
 
 That is +0.063 ns of setup at the slow corner in the ECO's own timing, against +0.003 ns in run M. No
-sign-off has judged it. The top's kit ECO on that database started at 09:32 and had not ended
-when this record was written.
+sign-off has judged it.
+
+The top's kit ECO on that frozen top started at 09:32 and had not ended when this record was written.
+Run N's folder was copied from run M's with the kit ECO's round files, which each round of run N
+overwrites as it goes.
 
 Own checks
 ----------

@@ -1122,7 +1122,7 @@ folder covers the runs that decided something.
      - 27
    * - 08:04 (trial)
      - ``wadi_hist``
-     - kit ECO on a copy of run M's frozen top, with the lag asking setup room of scan inputs (``bc2a11f``): round 4 of 4 kept (-0.220, -0.026, +0.056, +0.056), banned 0
+     - kit ECO on a copy of run M's frozen top, with the lag asking setup room of scan inputs (``bc2a11f``): round 4 of 4 kept (-0.220, -0.026, +0.056, +0.056), banned 0; ``signoff run`` of ``wadi_hist_eco``: 31 checks passed, ``record`` failed on run J's figures in the trial's checkout
      - +0.056
      - 0
      - +0.060

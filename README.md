@@ -64,12 +64,15 @@ capture clocks in the ECOs.
 
 Run M, from `1a996d6`, signs off three of the four configurations, `hist_channel` (29 checks),
 `hist_channel_eco` (30) and `wadi_hist` (30), and all three pass their release runs. The top's kit ECO
-ended at -0.115 ns of setup, so `wadi_hist_eco` fails `slack` and was not run at the release bars. Commit
-`bc2a11f` fixes that cause (review row K12): on run M's frozen top a trial of the kit ECO with the fix
-ended at +0.056 ns of setup and +0.060 ns of hold, and its `wadi_hist_eco` sign-off passed `slack`,
-`electrical`, `corners`, `frozen`, `lvs` and 12 other checks, with the rest still running when this was
-written (record 27). That fix also changes the frozen ECO, so run M's databases are not what this commit
-rebuilds, and no `make signoff` of this commit has run.
+ended at -0.115 ns of setup, so `wadi_hist_eco` fails `slack` and was not run at the release bars. Its
+capture clock lag refused the operand registers for their scan inputs' hold, and `bc2a11f` judges a scan
+input by its setup slack instead (review row K12). On run M's frozen top a trial of the kit ECO with that
+rule ended at +0.056 ns of setup and +0.060 ns of hold, and its `wadi_hist_eco` sign-off passed 31 checks
+and failed `record` alone, since the trial's checkout compared its figures with run J's
+`runs/signoff.csv`. The rule also changes the frozen ECO: run N, built from run M's databases with
+`bc2a11f`, ended the frozen top at +0.063 ns, and its kit ECO on that top had not ended when this was
+written. No whole `make signoff` of `bc2a11f` has run, so whether the top's kit ECO closes on the frozen
+top that `bc2a11f` builds is not known.
 
 RTL freeze: the RTL of commit `ab1eaf2` is frozen (doc/spec.rst, section Verification). No RTL has
 changed since. Frozen design: the scripts and constraints of commit `bc2a11f` (doc/spec.rst, section
@@ -100,13 +103,14 @@ Closed:
   three configurations (record 27); the whole target has not run.
 
 Open:
-- Release 1.1: not made. It needs one clean `make signoff` of a commit with `bc2a11f`'s flow, then
-  `make release` on that build, all four configurations passing, and the tag.
+- Release 1.1: not made. It needs the top's kit ECO closed (below), then one clean `make signoff` of
+  the release commit, `make release` on that build with all four configurations passing, and the tag.
 - Top kit ECO setup: run M's `wadi_hist_eco` fails `slack` at -0.115 ns at the slow corner, on paths
   from the filter's `gain` registers into its `wide_operand_*` registers. Their capture clock comes
   about 0.6 ns before the launch clock, and the ECO's capture clock lag refused them because their scan
-  inputs had 0.18 to 0.20 ns of hold slack. `bc2a11f` fixes the lag; it has been tried on the kit ECO
-  alone (Status).
+  inputs had 0.18 to 0.20 ns of hold slack. `bc2a11f` changes that rule. It closed a trial of the kit
+  ECO on run M's frozen top; on the frozen top that `bc2a11f` itself builds (run N) the kit ECO had not
+  ended when this was written (record 27).
 - Top setup margin: run M's frozen top keeps +0.003 ns at the slow corner, below +0.05 ns, on the path
   from `u_update_pipeline.u_filter.gain[0]` to `u_filter.wide_operand_high[20]` (37 levels of logic).
   The launch clock reaches the `gain` registers at 4.182 ns through 20 `delaybuf_*_clk` buffers and
