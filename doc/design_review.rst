@@ -424,5 +424,6 @@ release runs, and K1 onwards from the kit-update ECO.
      - The lag asks hold room of a register's data input alone and setup room of its scan input, whose
        hold the hold repair after the lag restores from the scan path's setup slack. A trial of the kit
        ECO on run M's frozen top lagged 9 clock nets in round 2 and ended at +0.056 ns, hold +0.060 ns
-       (record 27). The kit ECO on the frozen top that the new rule builds has not been judged.
-     - kit ECO trial (record 27); ``wadi_hist_eco`` ``slack`` in the next ``make signoff``
+       (record 27). On the frozen top that the rule builds (run N, +0.063 ns) the kit ECO ended at
+       +0.062 ns, hold +0.060 ns; neither is signed off.
+     - kit ECO trial and run N (record 27); ``wadi_hist_eco`` ``slack`` in the next ``make signoff``

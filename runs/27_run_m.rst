@@ -161,9 +161,28 @@ top's frozen ECO lagged 5 clock nets in round 3 where run M's lagged 4, and ende
 That is +0.063 ns of setup at the slow corner in the ECO's own timing, against +0.003 ns in run M. No
 sign-off has judged it.
 
-The top's kit ECO on that frozen top started at 09:32 and had not ended when this record was written.
-Run N's folder was copied from run M's with the kit ECO's round files, which each round of run N
-overwrites as it goes.
+The top's kit ECO on that frozen top lagged 7 clock nets in round 2 and kept round 4 of 4 at 10:05:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top kit ECO
+     - Run M (``1a996d6``)
+     - Run N (``bc2a11f``)
+   * - Setup after rounds 1 to 4, slow (ns)
+     - -0.220, -0.144, -0.158, -0.115
+     - -0.190, +0.046, +0.062, +0.062
+   * - Hold, slow / fast (ns)
+     - +0.159 / +0.061
+     - +0.161 / +0.060
+   * - Banned instances, electrical misses
+     - 0, 0
+     - 0, 0
+   * - Nets rerouted
+     - 18,234
+     - 18,238
+
+Both of run N's top databases thus close in the flow's own timing, but no sign-off run has judged them.
 
 Own checks
 ----------

@@ -1140,6 +1140,16 @@ folder covers the runs that decided something.
      - 0
      - 765,602
      - 27
+   * - 10:05 (run N)
+     - ``wadi_hist``
+     - kit ECO on run N's frozen top, round 4 of 4 kept (-0.190, +0.046, +0.062, +0.062), banned 9,560 to 0, 18,238 nets rerouted; not signed off
+     - +0.062
+     - 0
+     - +0.060
+     -
+     - 0
+     -
+     - 27
 
 The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's
 reciprocal stage; every other row ran the committed RTL of its time. From 15:46 on, runs ran on a new

@@ -70,9 +70,9 @@ input by its setup slack instead (review row K12). On run M's frozen top a trial
 rule ended at +0.056 ns of setup and +0.060 ns of hold, and its `wadi_hist_eco` sign-off passed 31 checks
 and failed `record` alone, since the trial's checkout compared its figures with run J's
 `runs/signoff.csv`. The rule also changes the frozen ECO: run N, built from run M's databases with
-`bc2a11f`, ended the frozen top at +0.063 ns, and its kit ECO on that top had not ended when this was
-written. No whole `make signoff` of `bc2a11f` has run, so whether the top's kit ECO closes on the frozen
-top that `bc2a11f` builds is not known.
+`bc2a11f`, ended the frozen top at +0.063 ns and its kit ECO on that top at +0.062 ns of setup and +0.060
+ns of hold, with no banned instance and no electrical miss, in the flow's own timing. No sign-off has
+judged run N's databases, and no whole `make signoff` of `bc2a11f` has run.
 
 RTL freeze: the RTL of commit `ab1eaf2` is frozen (doc/spec.rst, section Verification). No RTL has
 changed since. Frozen design: the scripts and constraints of commit `bc2a11f` (doc/spec.rst, section
@@ -109,8 +109,8 @@ Open:
   from the filter's `gain` registers into its `wide_operand_*` registers. Their capture clock comes
   about 0.6 ns before the launch clock, and the ECO's capture clock lag refused them because their scan
   inputs had 0.18 to 0.20 ns of hold slack. `bc2a11f` changes that rule. It closed a trial of the kit
-  ECO on run M's frozen top; on the frozen top that `bc2a11f` itself builds (run N) the kit ECO had not
-  ended when this was written (record 27).
+  ECO on run M's frozen top, and on the frozen top that `bc2a11f` itself builds (run N) the kit ECO
+  ended at +0.062 ns (record 27). Neither is signed off.
 - Top setup margin: run M's frozen top keeps +0.003 ns at the slow corner, below +0.05 ns, on the path
   from `u_update_pipeline.u_filter.gain[0]` to `u_filter.wide_operand_high[20]` (37 levels of logic).
   The launch clock reaches the `gain` registers at 4.182 ns through 20 `delaybuf_*_clk` buffers and
