@@ -330,7 +330,7 @@ release runs, and K1 onwards from the kit-update ECO.
      - high
      - The frozen ECO lags the clock of such capture registers from its second round, with the kit
        ECO's procedure of row K9, now in ``flow/capture_lag.tcl`` for both ECOs.
-     - ``wadi_hist`` ``slack`` in ``make signoff`` (run M)
+     - ``wadi_hist`` ``slack`` in ``make signoff`` (runs M and O; +0.063 ns in run O)
    * - K1
      - The kit has XOR2 and XNOR2 only at drive 1, so the update leaves no XOR cell. NOR2 into A21OI gives
        XOR and NAND2 into O21AI gives XNOR, not the other way round.
@@ -424,6 +424,7 @@ release runs, and K1 onwards from the kit-update ECO.
      - The lag asks hold room of a register's data input alone and setup room of its scan input, whose
        hold the hold repair after the lag restores from the scan path's setup slack. A trial of the kit
        ECO on run M's frozen top lagged 9 clock nets in round 2 and ended at +0.056 ns, hold +0.060 ns
-       (record 27). On the frozen top that the rule builds (run N, +0.063 ns) the kit ECO ended at
-       +0.062 ns, hold +0.060 ns; neither is signed off.
-     - kit ECO trial and run N (record 27); ``wadi_hist_eco`` ``slack`` in the next ``make signoff``
+       (record 27). In run O, the whole ``make signoff`` of the rule, the frozen top ended at +0.063 ns
+       and its kit ECO at +0.062 ns, hold +0.060 ns, and both signed off (record 28).
+     - kit ECO trial and run N (record 27); ``wadi_hist`` and ``wadi_hist_eco`` ``slack`` and
+       ``make flat-timing-eco`` in run O (record 28)

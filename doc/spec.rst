@@ -396,21 +396,22 @@ RTL freeze
 
 The RTL is frozen at commit ``ab1eaf2``. Its last changes were the simulation checks above and the split of
 the filter's stage 9 sums. Coverage is 99.7% of lines and 99.5% of branches in the
-partition by its own bench, and 99.0% and 97.0% in the top by the top's bench (run M), with no
+partition by its own bench, and 99.0% and 97.0% in the top by the top's bench (runs M and O), with no
 exclusion. Later changes go by ECO.
 
 Frozen design
 ~~~~~~~~~~~~~
 
 The frozen design is built by the scripts and constraints of commit ``bc2a11f`` (``make final`` at
-eight threads). Release 1.0 ships the databases of run J, built by the scripts of ``4020cc4``. The
+eight threads). Release 1.1 (commit ``2bbdfc4``, whose scripts are those of ``bc2a11f``) ships the
+databases of run O; release 1.0 shipped those of run J, built by the scripts of ``4020cc4``. The
 frozen design's RTL and scripts change only for a cause that a report, a review or a failing test
 shows: ``5b15ed8`` lagged the partition's port registers for the clock arrival that ``make targets``
 failed on run G, ``4020cc4`` gave the scan inputs' hold to the top's repairs after run H missed it by
 0.011 ns, ``158650b`` took the mirroring out of the tree stage because it did not repeat (design
 review, row F19), ``1a996d6`` gave the frozen ECO the kit ECO's capture clock lag after the top
 stalled at -0.063 ns without the mirroring (row F23), and ``bc2a11f`` judges a register's scan input by
-its setup slack in that lag (row K12). With all but the last of those, run M built every database twice
-alike, at both levels and in both kit ECOs, except one global route whose difference no later stage
-sees (run record *Run M: the partition's bench at a release, and the top's capture clocks*).
+its setup slack in that lag (row K12). With all of those, run O built every database twice alike, at
+both levels and in both kit ECOs, except the partition's global route, whose difference no later stage
+sees (run record *Run O: release 1.1*).
 

@@ -1142,7 +1142,7 @@ folder covers the runs that decided something.
      - 27
    * - 10:05 (run N)
      - ``wadi_hist``
-     - kit ECO on run N's frozen top, round 4 of 4 kept (-0.190, +0.046, +0.062, +0.062), banned 9,560 to 0, 18,238 nets rerouted; not signed off
+     - kit ECO on run N's frozen top, round 4 of 4 kept (-0.190, +0.046, +0.062, +0.062), banned 9,561 to 0, 18,238 nets rerouted; not signed off
      - +0.062
      - 0
      - +0.060
@@ -1150,6 +1150,56 @@ folder covers the runs that decided something.
      - 0
      -
      - 27
+   * - 10:32 (run O)
+     - ``hist_channel``
+     - ``make signoff`` of ``2bbdfc4`` from a clean checkout; build OB beside it from a bare shell wrote the same 117 of 118 files at both levels and both kit ECOs; every partition database as run M's; ``signoff run`` SIGNOFF PASS, 29 checks; ``make release`` SIGNOFF PASS, 30 checks
+     - +0.398
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 408,891
+     - 28
+   * - 10:59 (run O)
+     - ``hist_channel``
+     - kit ECO as run M's; ``hist_channel_eco`` SIGNOFF PASS, 30 checks; ``make release`` SIGNOFF PASS, 31 checks
+     - +0.363
+     - 0
+     - +0.032
+     -
+     - 0
+     - 433,168
+     - 28
+   * - 11:24 (run O)
+     - ``wadi_hist``
+     - frozen level as run N's, ECO round 3 of 3 (-0.117, -0.030, +0.063); ``signoff run`` SIGNOFF PASS, 30 checks; ``make release`` SIGNOFF PASS, 31 checks
+     - +0.063
+     - 0
+     - +0.062
+     -
+     - 0
+     - 765,602
+     - 28
+   * - 12:08 (run O)
+     - ``wadi_hist``
+     - kit ECO as run N's, round 4 of 4 kept (-0.190, +0.046, +0.062, +0.062), banned 9,561 to 0, 18,238 nets rerouted; ``wadi_hist_eco`` SIGNOFF PASS, 31 checks; ``flat-timing-eco`` PASS; ``make release`` SIGNOFF PASS, 32 checks
+     - +0.062
+     - 0
+     - +0.060
+     -
+     - 0
+     - 785,222
+     - 28
+   * - 12:24 to 13:00 (trials)
+     - ``hist_channel``
+     - global route stage alone on run O's ``5_cts.odb``, 33 runs with steps at one thread: four different databases at eight threads; one with every step before the antenna repair at one thread (4 runs) and one at ``THREADS=1`` (3 runs)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 28
 
 The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's
 reciprocal stage; every other row ran the committed RTL of its time. From 15:46 on, runs ran on a new
