@@ -20,7 +20,7 @@ sees it.
    * - ``constraints/LEVEL/shift.sdc``
      - sign-off, mode ``shift``
      - 40 ns both
-     - 1 by case analysis
+     - ``test_mode`` 1 by case analysis, ``scan_en`` timed with an input delay
    * - ``constraints/LEVEL/flow.sdc``
      - the flow, every stage
      - as ``func``
@@ -184,8 +184,13 @@ Scan and test controls
 2c+1 pass through channel c. The longest run is from the west pins to channel 3's north pins, about
 5.2 mm, so the top's part is 5.2 + 0.15 + Δ = 5.45 ns. In ``shift`` the budget is 16 + 5.45, rounded to
 21.5 ns. In ``func`` the top cuts its scan pins, but a chain can continue into top flops, so the partition
-still times its scan ports against that wire alone, 5.5 ns. The flow gives ``scan_en`` and ``test_mode``
-the same 5.5 ns.
+still times its scan ports against that wire alone, 5.5 ns.
+
+``scan_en`` has the same budgets in ``shift``: 16 ns at the top's pin, against both clocks, and 21.5 ns at
+the partition's pin. ``test_mode`` is set before a test and held through it, so ``shift`` holds it at 1 by
+case analysis and its tree is not timed. The flow's files give both controls an input delay of 0 ns. The
+partition's file times them over one functional period. The top's file bounds them to four functional
+periods (34.04 ns), since over one period the top's trees could not be met (design review F12).
 
 In ``shift``, ``test_mode`` makes the top's ``rst_n`` pin drive the partition's ``rst_n`` directly, so the
 partition sees an asynchronous reset there. The top bounds the spread of its reset pins in ``shift`` to
@@ -214,6 +219,9 @@ rounded down to 19.5 ns.
    * - ``scan_in``, ``scan_out``
      - 5.5, 5.5
      - 21.5, 21.5
+   * - ``scan_en``
+     - 0 by case analysis
+     - 21.5
 
 The same numbers stand as ``[[timing.port]]`` entries in the partition's sign-off configuration, so sign-off
 holds the partition's files to them.
@@ -276,9 +284,15 @@ Each exception has its reason in a comment right above it in the file.
    * - Level, modes
      - Exception
      - Reason
-   * - both levels, all
-     - case analysis on ``scan_en`` and ``test_mode`` (not in the flow's file)
+   * - both levels, ``func``
+     - case analysis of 0 on ``scan_en`` and ``test_mode``
      - the mode's definition
+   * - both levels, ``shift``
+     - case analysis of 1 on ``test_mode``
+     - the mode's definition; ``test_mode`` is held through the test
+   * - top, ``shift``
+     - false paths from each clock through ``scan_en`` to the other clock
+     - ``scan_en`` is given against both clocks, and each register takes it against its own
    * - top, ``func``
      - false paths from ``scan_in`` and to ``scan_out``
      - the tester uses the scan pins only while the chains shift
@@ -305,7 +319,7 @@ Each exception has its reason in a comment right above it in the file.
    * - top, flow only
      - ``set_max_delay`` of 34.04 ns (four functional periods) from ``scan_en`` and ``test_mode``; hold
        keeps its check
-     - both stand still in functional use and sign-off times them only in ``shift`` at 40 ns; over one
+     - both stand still in functional use, and sign-off times ``scan_en`` in ``shift`` at 40 ns; over one
        functional period their trees could not be met and stalled the repairs (design review F12)
 
 There is no multicycle path and no false path inside one clock.

@@ -227,8 +227,8 @@ release runs, and K1 onwards from the kit-update ECO.
        (-0.95 ns): the tree step's setup repair stopped early and left the functional paths at -0.72 ns.
      - high
      - The flow's constraints bound both to four functional periods, inside the shift period at which
-       sign-off times them; hold keeps its check.
-     - the top's tree step in each ``make signoff`` (record 16)
+       sign-off times ``scan_en``; hold keeps its check. Sign-off holds ``test_mode`` at 1 in ``shift``.
+     - the top's tree step in each ``make signoff`` (record 16); ``shift`` ``slack`` of both levels
    * - F13
      - At a 100 um buffer distance the top's register tree was made of cells and the branches to the clock
        gates of wires: gated registers took the clock 0.84 ns early at slow and 0.67 ns late at fast

@@ -88,8 +88,9 @@ Test
 Scan is full, with ``scan_en`` and ``test_mode`` at the top. In test mode the two reset pins drive every
 register's reset directly, and the clock gates open on ``scan_en``. The tester holds both resets high
 while the chains shift at 25 MHz, in mode ``shift``. ``scan_en`` and ``test_mode`` are static in
-functional use and are timed only in ``shift``, at 40 ns; the layout was built to reach every pin of
-both within four functional periods (34.04 ns) of a change.
+functional use. Sign-off times ``scan_en`` in ``shift`` at 40 ns with 16 ns outside the top, and holds
+``test_mode`` at 1 there, so ``test_mode`` must be set before a test and held through it. The flow
+builds both trees to reach every pin within four functional periods (34.04 ns) of a change.
 
 .. list-table::
    :header-rows: 1

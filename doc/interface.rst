@@ -165,7 +165,7 @@ where ``peak_valid`` and ``peak_ready`` are both high, as on the host link.
    * - ``cfg_rvalid``, ``cfg_rdata``
      - out
      - 1, 16
-     - answer to every access, three cycles after ``cfg_valid``
+     - answer to every access (Channel registers)
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, 2, 2
@@ -248,13 +248,15 @@ A gate write arrives on ``gate_*`` from the top. ``gate_shots`` is the exponent 
 taken as 2 and above 6 as 6.
 
 * A write with ``gate_enable = 1`` to a gate without an open dwell becomes the gate's pending dwell,
-  replacing an earlier pending one. It takes effect in the current shot when it is sampled at the
-  partition's pins in cycle ``w`` with ``w + GATE_WRITE_LEAD <= first - WIN_LEAD`` (GATE_WRITE_LEAD = 4),
-  the count is at most 1,023, and the channel was already enabled at the shot's strobe. Otherwise it takes
+  replacing an earlier pending one. It takes effect in the current shot when it arrives at the
+  partition's pins at count ``w`` with ``w + GATE_WRITE_LEAD <= first - WIN_LEAD`` (GATE_WRITE_LEAD = 4),
+  the count is at most 1,023, and the channel has stayed enabled since the shot's strobe. Otherwise it takes
   effect at the next accepted strobe at which the channel is enabled. Either way the dwell then holds exactly 2^n shots.
 * A write with ``gate_enable = 0`` removes the gate's pending dwell.
 * A write to a gate whose dwell is open is refused. It changes nothing and sets ``GATE_REFUSED`` in the
-  channel's ``STATUS``. The top never does this in normal operation.
+  channel's ``STATUS``. A refused write sampled at edge ``w`` sets ``GATE_REFUSED`` for reads sampled from
+  edge ``w + 4``, and a write of 1 to it sampled before edge ``w + 4`` does not clear it. The top never does
+  this in normal operation.
 * The new dwell counts into the gate's current buffer bit. Its bins are zero, because every closed dwell is
   scanned and cleared before its peak report leaves the partition, and the top writes a gate only after
   the gate's report or while the gate is idle.
@@ -293,8 +295,8 @@ reports, so the track reports of one lane reach ``host_tx`` in that lane's closi
 Channel registers
 -----------------
 
-Reached from the host at address ``0x100 * (c + 1) + offset``. Every access is answered on ``cfg_rvalid``
-three cycles after ``cfg_valid``, in order. The answer to a write is ``cfg_rdata[0]`` refused and
+Reached from the host at address ``0x100 * (c + 1) + offset``. Every access is answered in order, and
+``cfg_rvalid`` rises at the second edge after the edge that samples ``cfg_valid``. The answer to a write is ``cfg_rdata[0]`` refused and
 ``cfg_rdata[1]`` bad address.
 
 .. list-table::
@@ -339,7 +341,8 @@ three cycles after ``cfg_valid``, in order. The answer to a write is ``cfg_rdata
      - ``STATUS``
      - [0] ``ENABLED``, [1] ``BUSY``, [2] ``REFUSED``, [3] ``GATE_REFUSED``
      - 0
-     - bits 0 and 1 read only, bits 2 and 3 cleared by writing 1
+     - bits 0 and 1 read only, bits 2 and 3 cleared by writing 1. ``ENABLED`` reads 1 in the enabled state
+       only, and ``BUSY`` reads 1 during a clear and during a drain.
    * - 0x07
      - ``EVENTS_LO``
      - [15:0]
@@ -366,7 +369,10 @@ Channel states
 --------------
 
 * **Clear.** After a core reset the channel writes zero to every word of its four memories (CLEAR_CYCLES,
-  512 cycles) with ``BUSY`` = 1, then becomes disabled. Gates are inactive and ``fe_win_en`` is low.
+  512 cycles) with ``BUSY`` = 1, then becomes disabled. Gates are inactive and ``fe_win_en`` is low. A
+  ``STATUS`` read shows ``BUSY`` 0 from 512 edges after the first edge with ``rst_n`` high, from 517 edges
+  after the edge that samples a disable when no report is held, and from 515 edges after the edge that
+  takes a held report.
 * **Enabled.** Writing ``ENABLE`` = 1 to a disabled channel enables it at once. Pending dwells then take
   effect at the next accepted strobe. Writing it during a clear enables the channel when the clear ends.
 * **Drain.** Writing ``ENABLE`` = 0 to an enabled channel abandons every open and pending dwell and every
@@ -449,11 +455,12 @@ Registers of the top
 
 Addresses 0x100 to 0x4FF are the channel registers. Every other address answers bad address. A write to
 a read-only register answers refused. A new ``ALPHA``, ``BETA``, threshold or limit applies from the next
-update. ``REPORTS`` counts a track report when its last word has left on ``host_tx``.
+update. ``REPORTS`` counts a track report when its last word has left on ``host_tx``. A read of ``REPORTS``
+counts every report whose last word left before the read request was taken.
 
 The top keeps a copy of each channel's ``ENABLE`` and ``BIN_SHIFT`` from the answers of the channel. When
 a channel's ``ENABLE`` goes from 1 to 0, the top sets its 24 gates idle and drops its reports that are
-still in flight. When it goes from 0 to 1, the sector sequencer loads the channel's idle gates with the
+still in flight. A dropped report leaves its track record unchanged. When it goes from 0 to 1, the sector sequencer loads the channel's idle gates with the
 current sector's tracks.
 
 Host packets
@@ -484,6 +491,8 @@ Every word is 16 bits. The first word of a packet is its header, whose bits [15:
      - track read
      - 1
      - header ``{0x4, 00, index[9:0]}``
+
+Bits [11:10] of a track request header are ignored.
 
 .. list-table:: Packets to the host
    :header-rows: 1
@@ -611,7 +620,7 @@ it holds. A gate ``(c, g)`` holds the track ``{sector, c, g}``.
   and when a channel is enabled, the sector sequencer reads the record ``{sector, c, g}`` of every idle gate
   of the enabled channels, channel 0 gate 0 first. For a valid record it writes the gate with the
   prediction below, writes ``start`` back into the record and sets the gate tracking. An invalid record
-  leaves the gate idle.
+  leaves the gate idle. Without contention the sequencer reads one record every second cycle.
 * **Close.** ``close_valid`` sets a tracking gate closed and stamps it with ``S[7:0]``.
 * **Update.** A peak report of a closed gate runs the update below. A report of a gate that is not closed,
   or of a disabled channel, is dropped.
@@ -711,7 +720,8 @@ Resets
   has ended in both domains. Answers that were not yet sent are dropped. Track reports stay queued and are
   sent after the reset, so none is lost. The tracking in the ``clk`` domain goes on.
 * **First access.** The first word offered when ``host_rx_ready`` rises after either reset is taken, and
-  its packet is answered. Timestamps are taken from the first edge after the partitions leave reset, and
+  its packet is answered. The core leaves reset at the third rising edge of ``clk`` after ``rst_n`` rises
+  and samples ``fe_shot``, ``fe_azimuth`` and ``fe_ts`` from the fourth. Timestamps are taken from the first edge after the partitions leave reset, and
   counted once the clear is done and the channel is enabled.
 
 Where requests meet

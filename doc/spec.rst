@@ -33,7 +33,7 @@ Levels, clocks and modes
      - 20 ns in ``func``, 40 ns in ``shift``, asynchronous to ``clk``
    * - Modes
      - ``func``, ``shift``
-     - ``shift`` holds ``scan_en`` = 1 and ``test_mode`` = 1 by case analysis
+     - ``shift`` holds ``test_mode`` = 1 by case analysis and times ``scan_en``
    * - Resets
      - ``rst_n``, ``host_rst_n``
      - active low, asserted asynchronously, released through two-flop synchronizers
@@ -100,9 +100,9 @@ Listed in data-flow order.
   at the match stage, so every timestamp that arrived by count ``last + FE_LAG`` is matched with the old
   buffer. The count is not restarted by the next strobe for a gate waiting to close, and such a gate does
   not count that strobe as a shot.
-* **Revision.** A gate write takes effect at once when its cycle ``w`` satisfies ``w + 4 <= first -
-  WIN_LEAD``, and that shot is then the first of the new dwell. Otherwise it takes effect at the next
-  strobe. A new dwell accepts timestamps from count ``first`` on in its first shot.
+* **Revision.** A gate write takes effect in the current shot or at the next strobe by the rule of
+  *Interface of wadi_hist*, section Gate writes. A shot in which it takes effect is the first of the new
+  dwell. A new dwell accepts timestamps from count ``first`` on in its first shot.
 * **Peak finder.** Two lanes, one for gates 0 to 15 and one for gates 16 to 23, since their closed buffers
   always sit in different memories. Each lane takes its closed gates in closing order and starts a gate
   once the last event matched to its closed buffer has been written. It reads one word (two bins) a cycle,

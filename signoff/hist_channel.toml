@@ -89,6 +89,12 @@ input_ns = [0.0, 21.5]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 21.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 21.5]

@@ -114,6 +114,12 @@ modes = ["shift"]
 reason = "in test mode both pins drive every register directly, and the tester holds them while the chains shift"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_en"]
+modes = ["shift"]
+reason = "the tester drives scan_en with the clocks, which run in phase at 40 ns in test mode; it reaches the scan flops and clock gates of both domains, and shift.sdc bounds its path to the host_clk registers to 24 ns"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_receive_fifo.read_pointer_gray", "u_receive_fifo.u_packet_count_sync.data_in", "u_transmit_fifo.read_pointer_gray", "u_transmit_fifo.u_packet_count_sync.data_in"]
 reason = "Gray-coded read pointers and packet counts of the link FIFOs, each into a two-flop synchronizer. Synthesis merges the packet count's Gray register, so it is named by the synchronizer's input"

@@ -46,8 +46,9 @@ set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # SCAN
 # scan_en and test_mode have no case analysis here, so that the flow repairs hold on the shift
-# paths too. Sign-off holds them in each mode. Their trees are timed over the whole functional
-# period with no delay outside, as at the top, since they only change while the clock runs slowly.
+# paths too. Sign-off holds test_mode in each mode and scan_en in func, and times scan_en in shift.
+# Their trees are timed over one functional period with no delay outside, since they only change
+# while the clock runs slowly.
 set_input_delay {*}$outside -max 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max 5.5 [get_ports scan_in*]

@@ -4,8 +4,8 @@ set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # TEST CONTROLS
-# Shift mode: every chain shifts, and rst_n comes straight from the top's pin
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# Shift mode: test_mode is set before the test and held, and rst_n comes straight from the top's pin
+set_case_analysis 1 [get_ports test_mode]
 
 # PROPAGATION
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -44,6 +44,9 @@ set_output_delay {*}$outside -max 5.3 $to_top
 set_output_delay {*}$outside -min 0.0 $to_top
 
 # SCAN
+# scan_en has the scan inputs' budget, the tester's 16 ns and 5.5 ns across the top
+set_input_delay {*}$outside -max 21.5 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 set_input_delay {*}$outside -max 21.5 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 21.5 [get_ports scan_out*]

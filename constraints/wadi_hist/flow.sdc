@@ -70,11 +70,12 @@ set_false_path -setup -to [get_ports scan_out*]
 
 # TEST CONTROLS
 # scan_en and test_mode have no case analysis here, so that the flow repairs hold on the shift
-# paths too. Sign-off holds them in each mode. Their trees are timed over the whole functional
-# period, with no delay outside.
+# paths too. Sign-off holds test_mode in each mode and scan_en in func, and times scan_en in shift.
+# Here both trees are timed with no delay outside, and bounded below.
 set_input_delay {*}$core_outside -max 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
-# Both stand still through every functional test, and sign-off times them only in shift, at 40 ns.
+# Both stand still through every functional test. Sign-off times scan_en in shift at 40 ns and
+# holds test_mode at 1 there.
 # Over one functional period their trees were not feasible: a partition's scan_en needs 4.27 ns
 # inside it, which left 1.8 ns for the 4 mm from the west edge to the last partition, and with
 # -0.95 ns there the tree step's setup repair stopped early and left the worst functional path at

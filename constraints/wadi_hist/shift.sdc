@@ -7,8 +7,9 @@ set_clock_uncertainty -setup 0.6 [get_clocks host_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks host_clk]
 
 # TEST CONTROLS
-# Shift mode: every chain shifts, and test_mode drives every reset straight from its pin
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# Shift mode: test_mode is set before the test and held, and drives every reset straight from its
+# pin. scan_en is timed like the tester's other inputs.
+set_case_analysis 1 [get_ports test_mode]
 
 # PROPAGATION
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -60,6 +61,15 @@ set_input_delay {*}$host_outside -max 16.0 [get_ports {scan_in[10]}]
 set_input_delay {*}$host_outside -min 0.0 [get_ports {scan_in[10]}]
 set_output_delay {*}$host_outside -max 16.0 [get_ports {scan_out[10]}]
 set_output_delay {*}$host_outside -min 0.0 [get_ports {scan_out[10]}]
+
+# SCAN ENABLE
+# The tester drives scan_en like the other scan inputs
+set_input_delay {*}$core_outside -max 16.0 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+# scan_en also reaches the host_clk scan flops and clock gates of chain 10, a crossing from clk. We
+# bound it like the reset pins, to the 40 ns period less the tester's 16 ns; hold is cut with the
+# crossings below.
+set_max_delay 24.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks host_clk]
 
 # RESETS
 # In test mode both reset pins drive every register directly, and the tester holds them while
