@@ -92,6 +92,22 @@ module gate_table
     end
   end
 
+  // ENABLED SINCE THE STROBE
+  // The shot count reads 2 only in the cycle of the strobe at the pin registers. A channel enabled
+  // later in the shot has no window until the next strobe, so its writes and pending dwells wait.
+  logic strobe_now;
+  logic enabled_since_strobe;
+
+  assign strobe_now = shot_count == COUNT_BITS'(2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enabled_since_strobe <= 1'b0;
+    end else begin
+      enabled_since_strobe <= enabled && (strobe_now || enabled_since_strobe);
+    end
+  end
+
   // WRITE DECISION
   // The decision is made two cycles after sampling, the first cycle in which the partition knows
   // of a strobe sampled at the top's pins in the sampling cycle. The limit is the last sampling
@@ -131,7 +147,9 @@ module gate_table
   logic [GATES-1:0]      remove;
 
   assign sample_count = shot_count - COUNT_BITS'(DECISION_DELAY);
-  assign immediate = enabled && $signed({2'b00, sample_count}) <= write_limit;
+  assign immediate = enabled
+                  && (strobe_now || enabled_since_strobe)
+                  && $signed({2'b00, sample_count}) <= write_limit;
 
   // Each gate checks its own dwell, so no choice among the gates lies on the path of the load.
   always_comb begin
@@ -167,7 +185,7 @@ module gate_table
       .load_start    (write_start),
       .load_exponent (write_exponent),
       .abandon       (abandon),
-      .enabled       (enabled),
+      .enabled       (enabled_since_strobe),
       .ts            (group_ts[gate / 4]),
       .range_mask    (range_mask),
       .ts_valid      (group_valid[gate / 4]),

@@ -1496,6 +1496,106 @@ module hist_channel_tb;
     repeat (4) next_shot();
     until_count(1050);
     traffic_stop();
+
+    enable_in_shot();
+  endtask
+
+  // WRITES AFTER AN ENABLE IN MID-SHOT
+  // Strobes come 1,024 cycles apart. The channel has not stayed enabled since the strobe of shot 0
+  // of each case, so the dwell of cycle 900 takes shots 1 to 4 and closes at count 904 of shot 4.
+  // Only the watched gate is open, so a shot with fe_win_en high is one of its armed shots.
+  int watch_gate = -1;
+  int watch_shot = 0;
+  int watch_armed = 0;
+  int watch_armed_shot = -1;
+  int watch_close_shot = -1;
+  int watch_close_count = -1;
+
+  always @(negedge clk) begin
+    if (watch_gate >= 0) begin
+      if (fe_win_en === 1'b1 && watch_armed_shot != watch_shot) begin
+        watch_armed++;
+        watch_armed_shot = watch_shot;
+      end
+
+      if (close_valid === 1'b1 && close_gate === 5'(watch_gate)) begin
+        watch_close_shot = watch_shot;
+        watch_close_count = count_at(edge_number);
+      end
+    end
+  end
+
+  task automatic watch_dwell(string name, int gate);
+    watch_gate = gate;
+    watch_shot = 0;
+    watch_armed = 0;
+    watch_armed_shot = -1;
+    watch_close_shot = -1;
+    watch_close_count = -1;
+
+    repeat (4) begin
+      until_count(1024);
+      start_shot();
+      watch_shot++;
+    end
+
+    until_count(1000);
+
+    if (watch_close_shot != 4 || watch_close_count != 904 || watch_armed != 4) begin
+      fail($sformatf("enable in mid-shot (%s): gate %0d closed at count %0d of shot %0d after %0d armed shots, expected count 904 of shot 4 after 4",
+                     name, gate, watch_close_count, watch_close_shot, watch_armed));
+    end else begin
+      $display("enable in mid-shot (%s): gate %0d closed at count 904 of shot 4 after 4 armed shots", name, gate);
+    end
+
+    watch_gate = -1;
+  endtask
+
+  task automatic enable_in_shot();
+    cfg_write_register(8'h00, 16'd0);
+    step(CLEAR_LATE + 10);
+    settings(0, 0, 0, 0, 63);
+
+    // enabled after the strobe
+    start_shot();
+    until_count(50);
+    cfg_access(1'b1, 8'h00, 16'd1);
+    until_count(60);
+    write_gate(2, 900 * 64, 2);
+    watch_dwell("a", 2);
+
+    // disabled after the strobe and enabled after the clear
+    until_count(1024);
+    start_shot();
+    until_count(30);
+    cfg_access(1'b1, 8'h00, 16'd0);
+    until_count(585);
+    cfg_access(1'b1, 8'h00, 16'd1);
+    until_count(590);
+    write_gate(5, 900 * 64, 2);
+    watch_dwell("b", 5);
+
+    // enabled again during the drain, so from the end of the clear
+    until_count(1024);
+    start_shot();
+    until_count(30);
+    cfg_access(1'b1, 8'h00, 16'd0);
+    cfg_access(1'b1, 8'h00, 16'd1);
+    until_count(600);
+    write_gate(5, 900 * 64, 2);
+    watch_dwell("c", 5);
+
+    // a dwell pending while disabled, and an enable sampled at count 3
+    until_count(1024);
+    start_shot();
+    until_count(30);
+    cfg_access(1'b1, 8'h00, 16'd0);
+    until_count(600);
+    write_gate(7, 900 * 64, 2);
+    until_count(1024);
+    start_shot();
+    cfg_access(1'b1, 8'h00, 16'd1);
+    watch_dwell("d", 7);
   endtask
 
   // SAME-BIN FORWARDING AT ONE EVENT A CYCLE
