@@ -842,6 +842,10 @@ def case_host_reset():
     m.send(reg_read(REG_SHOT))
     m.send(track_read(track_index(3, 2, 2)))
     quiet(m)
+
+    # host reset just after the last word of a track report, with the host always ready
+    m.stall_rate(0)
+    m.host_reset_after_report()
     for _ in range(5):
         shot(m, 0, 1024, events, rng)
     m.run(1200)

@@ -495,6 +495,12 @@ class Model:
             departure = max(late_update, self.link_free, self.link_blocked_until) + cost
             self.link_free = departure
             self.report_departures.append(departure)
+            if self.report_reset_armed:
+                # The reset comes by this report's latest departure at the latest.
+                self.report_reset_armed = False
+                reset_end = departure + int(self.host_cycles(2)) + 2
+                self.link_blocked_until = max(self.link_blocked_until, reset_end + LINK_SETTLE_MAX)
+                self.host_ready_from = max(self.host_ready_from, reset_end + LINK_SETTLE_MAX)
             self.schedule(late_update, lambda channel=channel, close=close: self.run_update(channel, close))
 
     # UPDATE PIPELINE
@@ -742,6 +748,13 @@ class Model:
         self.link_blocked_until = max(self.link_blocked_until, start + edges + LINK_SETTLE_MAX)
         self.host_ready_from = max(self.host_ready_from, start + edges + LINK_SETTLE_MAX)
         self.host_reset_span = (start, start + edges)
+
+    report_reset_armed = False
+
+    def host_reset_after_report(self):
+        """host_rst_n low for two host cycles from just after the last word of the next track report."""
+        self.add_op(self.now + 1, 0x14)
+        self.report_reset_armed = True
 
     def pin(self, channel, time, kind, payload):
         # The partition's gate and cfg ports take one transfer a cycle.

@@ -7,6 +7,17 @@ module packet_encoder
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 queue_rst_n,          // clk, core reset alone
+
+  // DELIVERY ON HOST_TX
+  input  logic                 host_clk,
+  input  logic                 delivery_rst_n,       // host_clk, core reset alone
+  input  logic                 transmit_rst_n,       // host_clk, transmit reader
+  input  logic                 transmit_enable,      // host_clk, the link runs
+  input  logic                 transmit_valid,
+  input  logic                 transmit_ready,
+  input  logic                 transmit_last,
+  input  logic [3:0]           transmit_type,        // type field of the word on host_tx
 
   // ANSWERS
   input  logic                 response_valid,
@@ -33,24 +44,83 @@ module packet_encoder
   localparam int DEPTH = 1 << ADDR_BITS;
   localparam int POINTER_BITS = ADDR_BITS + 1;
 
+  // DELIVERY
+  // A report is delivered at the host_clk edge at which its last word moves. That edge is counted in
+  // host_clk by registers that only the core reset clears, so a host reset just after it loses nothing.
+  // Only a packet started while the link runs counts, since the packet finished after a core reset
+  // belongs to the queue that the reset emptied.
+  logic       transmit_moved;
+  logic       transmit_at_header;
+  logic       transmit_in_report;
+  logic       delivered;
+  logic [1:0] delivered_count;
+  logic [1:0] delivered_next;
+  logic [1:0] delivered_gray;
+
+  assign transmit_moved = transmit_valid && transmit_ready;
+  assign delivered = transmit_moved && transmit_last && !transmit_at_header && transmit_in_report
+                     && transmit_enable;
+  assign delivered_next = delivered_count + 1'b1;
+
+  always_ff @(posedge host_clk or negedge transmit_rst_n) begin
+    if (!transmit_rst_n) begin
+      transmit_at_header <= 1'b1;
+      transmit_in_report <= 1'b0;
+    end else if (transmit_moved) begin
+      transmit_at_header <= transmit_last;
+      if (transmit_at_header) begin
+        transmit_in_report <= transmit_type == PKT_REPORT;
+      end
+    end
+  end
+
+  always_ff @(posedge host_clk or negedge delivery_rst_n) begin
+    if (!delivery_rst_n) begin
+      delivered_count <= '0;
+      delivered_gray <= '0;
+    end else if (delivered) begin
+      delivered_count <= delivered_next;
+      delivered_gray <= delivered_next ^ (delivered_next >> 1);
+    end
+  end
+
+  // DELIVERIES INTO CLK
+  logic [1:0] delivered_gray_sync;
+  logic [1:0] delivered_sync;
+  logic [1:0] popped_count;
+  logic       report_delivered;
+
+  sync_2ff #(.WIDTH(2)) u_delivered_sync (
+    .clk      (clk),
+    .rst_n    (queue_rst_n),
+    .data_in  (delivered_gray),
+    .data_out (delivered_gray_sync)
+  );
+
+  assign delivered_sync = {delivered_gray_sync[1], delivered_gray_sync[1] ^ delivered_gray_sync[0]};
+  assign report_delivered = delivered_sync != popped_count;
+
+  always_ff @(posedge clk or negedge queue_rst_n) begin
+    if (!queue_rst_n) begin
+      popped_count <= '0;
+    end else begin
+      popped_count <= popped_count + 2'(report_delivered);
+    end
+  end
+
   // REPORTS IN FLIGHT
-  // A report leaves the queue only once its last word has left on host_tx, so a host reset, which
-  // empties the FIFO, loses none. sent_offset counts the reports written but not yet seen leaving.
-  logic [2:0]                          sent_offset;
-  logic [SLOTS-1:0][POINTER_BITS-1:0]  end_pointer;
-  logic [1:0]                          report_index;
-  logic                                report_waiting;
-  logic                                void_at_head;
-  logic [POINTER_BITS-1:0]             head_distance;
-  logic                                head_left;
+  // A report leaves the queue only once it is delivered, so a host reset, which empties the FIFO,
+  // loses none. sent_offset counts the reports written but not yet delivered.
+  logic [2:0] sent_offset;
+  logic [1:0] report_index;
+  logic       report_waiting;
+  logic       void_at_head;
 
   assign report_index = report_head + 2'(sent_offset);
   assign report_waiting = sent_offset < report_count && report_ready[report_index];
   assign void_at_head = sent_offset == 3'd0 && report_count != 3'd0 && report_void[report_head];
-  assign head_distance = end_pointer[report_head] - write_read_pointer;
-  assign head_left = sent_offset != 3'd0 && (head_distance == '0 || head_distance > POINTER_BITS'(DEPTH));
-  assign report_pop = head_left || void_at_head;
-  assign report_sent = head_left;
+  assign report_pop = report_delivered || void_at_head;
+  assign report_sent = report_delivered;
 
   // PACKET IN PROGRESS
   logic       busy;
@@ -103,15 +173,13 @@ module packet_encoder
     end
   end
 
+  // A delivery can arrive while a host reset holds the encoder, with sent_offset already cleared.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sent_offset <= '0;
-      end_pointer <= '0;
     end else begin
-      sent_offset <= sent_offset + 3'(packet_done && sending_report) - 3'(head_left);
-      if (packet_done && sending_report) begin
-        end_pointer[report_index] <= write_pointer + 1'b1;
-      end
+      sent_offset <= sent_offset + 3'(packet_done && sending_report)
+                     - 3'(report_delivered && sent_offset != 3'd0);
     end
   end
 

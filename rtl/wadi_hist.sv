@@ -549,10 +549,41 @@ module wadi_hist
   logic [15:0]             transmit_write_data;
   logic [FIFO_ADDR_BITS:0] transmit_write_pointer;
   logic [FIFO_ADDR_BITS:0] transmit_read_pointer;
+  logic                    transmit_write_run;
+  logic                    transmit_write_rst_n;
+  logic                    delivery_rst_n;
+
+  // The encoder and the transmit writer take their reset through this synchronizer, so that a core
+  // reset clears them all at one clk edge. Cleared one by one, the row enables could pass through
+  // another row's value at an edge and rewrite a row of the packet being sent.
+  sync_2ff u_transmit_reset_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .data_in  (core_link_rst_n),
+    .data_out (transmit_write_run)
+  );
+
+  assign transmit_write_rst_n = test_mode ? rst_n : transmit_write_run;
+
+  reset_sync u_delivery_reset_sync (
+    .clk       (host_clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (delivery_rst_n)
+  );
 
   packet_encoder #(.ADDR_BITS(FIFO_ADDR_BITS)) u_packet_encoder (
     .clk                (clk),
-    .rst_n              (core_link_rst_n),
+    .rst_n              (transmit_write_rst_n),
+    .queue_rst_n        (reset_copy_n[RESET_REPORTS]),
+    .host_clk           (host_clk),
+    .delivery_rst_n     (delivery_rst_n),
+    .transmit_rst_n     (transmit_rst_n),
+    .transmit_enable    (transmit_start_enable),
+    .transmit_valid     (host_tx_valid),
+    .transmit_ready     (host_tx_ready),
+    .transmit_last      (host_tx_last),
+    .transmit_type      (host_tx_data[15:12]),
     .response_valid     (response_valid),
     .response           (response),
     .response_ready     (response_ready),
@@ -575,7 +606,7 @@ module wadi_hist
   async_fifo #(.DATA_BITS(16), .ADDR_BITS(FIFO_ADDR_BITS)) u_transmit_fifo (
     .scan_en            (scan_en),
     .write_clk          (clk),
-    .write_rst_n        (core_link_rst_n),
+    .write_rst_n        (transmit_write_rst_n),
     .write_valid        (transmit_write_valid),
     .write_last         (transmit_write_last),
     .write_data         (transmit_write_data),

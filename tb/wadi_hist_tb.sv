@@ -27,6 +27,7 @@ module wadi_hist_tb;
   localparam logic [7:0] OP_PROBE        = 8'h0C;
   localparam logic [7:0] OP_LATENCY      = 8'h0D;
   localparam logic [7:0] OP_END          = 8'h0F;
+  localparam logic [7:0] OP_REPORT_RESET = 8'h14;
 
   // CLOCKS
   real  period_ns = 8.51;
@@ -319,6 +320,35 @@ module wadi_hist_tb;
     core_reset_seen <= !rst_n;
   end
 
+  // HOST RESET AFTER A TRACK REPORT
+  // Once armed, host_rst_n falls 1 ns after the edge at which the last word of the next track report
+  // moves, and rises two host cycles later.
+  logic report_reset_armed = 1'b0;
+  logic tx_at_header = 1'b1;
+  logic tx_in_report = 1'b0;
+
+  always @(posedge host_clk) begin
+    if (!host_rst_n)
+      tx_at_header = 1'b1;
+    else if (host_tx_valid && host_tx_ready) begin
+      if (tx_at_header)
+        tx_in_report = host_tx_data[15:12] == 4'hC;
+      tx_at_header = host_tx_last;
+      if (host_tx_last && tx_in_report && report_reset_armed) begin
+        report_reset_armed = 1'b0;
+        fork
+          begin
+            #1.0;
+            host_rst_n = 1'b0;
+            repeat (2) @(posedge host_clk);
+            #1.0;
+            host_rst_n = 1'b1;
+          end
+        join_none
+      end
+    end
+  end
+
   // LATENCY PROBES
   int unsigned probe_cycle [$];
   logic [1:0]  probe_channel [$];
@@ -415,6 +445,7 @@ module wadi_hist_tb;
       end
       OP_LATENCY:      judge_latency();
       OP_END:          finished = 1'b1;
+      OP_REPORT_RESET: report_reset_armed = 1'b1;
       default:         fail($sformatf("unknown timeline operation %02h", op));
     endcase
   endtask
@@ -479,6 +510,8 @@ module wadi_hist_tb;
       end
     if (missing > 0)
       fail($sformatf("%0d of %0d track reports missing", missing, report_start.size()));
+    if (report_reset_armed)
+      fail("no track report ended after the host reset was armed");
     $display("answers %0d of %0d, track reports %0d of %0d, fe_win_en cycles checked %0d",
              answers_matched, answers_expected, reports_matched, report_start.size(),
              g_front_end[0].u_front_end.checked + g_front_end[1].u_front_end.checked +
