@@ -855,6 +855,37 @@ def case_host_reset():
     return m
 
 
+def host_clock_stops(m):
+    """Core resets while host_clk stands, each before any answer to six register reads has left."""
+    m.stall_rate(0)
+    m.gap_rate(0)
+    for edges in (0, 1):
+        for address in range(REG_ALPHA, REG_MISS_LIMIT + 1):
+            m.send(reg_read(address), cut=True)
+        m.host_stop(edges)
+        m.run(300)
+        m.core_reset(4)
+        m.run(600)
+        m.host_start()
+        m.send(reg_read(REG_SKIPPED))
+        quiet(m)
+    m.stall_rate(20)
+    m.gap_rate(10)
+
+
+def cut_tail(m):
+    """A core reset after seven words of a track write, whose last two words would read as a register write."""
+    words = [0x3009, 0x0001, 0x0002, 0x0003, 0x0004, 0x0005, 0x0006, 0x1001, 0x00AA]
+    m.rx_hold(7)
+    m.send(words, cut=True)
+    m.run(200)
+    m.core_reset(3)
+    m.rx_hold(0)
+    m.drop_tail(2)
+    m.send(reg_read(REG_ALPHA))
+    quiet(m)
+
+
 def case_core_reset():
     m = Model("core_reset", stall_percent=20, gap_percent=10)
     m.stall_rate(20)
@@ -889,6 +920,9 @@ def case_core_reset():
         m.core_reset(3)
         quiet(m)
 
+    host_clock_stops(m)
+    cut_tail(m)
+
     # a core reset in mid-traffic and mid-packet
     positions = ((0, 60), (5, 330), (17, 640), (23, 840))
     tracks = spread_tracks(positions)
@@ -903,8 +937,8 @@ def case_core_reset():
 
     def cut_packet(m):
         m.core_reset(50)
-        m.abort()
         m.gap_rate(10)
+        m.drop_tail(len(long_packet(0)))
         for c in range(CHANNELS):
             m.events[c].append((m.now + 1, (330 + 6 * c) * 64 + 100))
         m.send(reg_read(REG_ID))

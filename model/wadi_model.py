@@ -1023,6 +1023,28 @@ class Model:
     def abort(self):
         self.add_op(self.now + 1, 0x06)
 
+    def rx_hold(self, words):
+        """The host offers `words` more words and then holds; 0 lets it go on."""
+        self.add_op(self.now + 1, 0x10, words)
+
+    def drop_tail(self, words):
+        """The host goes on with up to `words` words of a packet that a reset cut, which the block drops."""
+        per_word = 1.0 / max(0.05, 1.0 - self.gap_percent / 100.0)
+        start = max(self.now + 1, self.rx_free_late, self.host_ready_from)
+        self.rx_free_late = start + int(self.host_cycles(2 * words * per_word)) + 1
+
+    def host_stop(self, edges):
+        """host_clk stops `edges` host edges after the host has offered its last queued word."""
+        self.add_op(self.now + 1, 0x11, edges)
+        self.link_blocked_until = 1 << 31
+        self.host_ready_from = 1 << 31
+
+    def host_start(self):
+        start = self.now + 1
+        self.add_op(start, 0x12)
+        self.link_blocked_until = start + LINK_SETTLE_MAX
+        self.host_ready_from = max(start, self.clear_end or 0) + LINK_SETTLE_MAX
+
     def stall_rate(self, percent):
         self.stall_percent = percent
         self.add_op(self.now + 1, 0x08, percent)

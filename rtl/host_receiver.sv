@@ -5,6 +5,7 @@ module host_receiver #(
 ) (
   input  logic               host_clk,
   input  logic               host_link_rst_n,
+  input  logic               host_rx_rst_n,
 
   // PINS
   input  logic [15:0]        host_rx_data,
@@ -27,6 +28,10 @@ module host_receiver #(
   logic [15:0] data_pin;
   logic        last_pin;
   logic        taken;
+  logic        moved;
+  logic        drop_pin;
+
+  assign moved = host_rx_valid && host_rx_ready;
 
   always_ff @(posedge host_clk) begin
     data_pin <= host_rx_data;
@@ -37,8 +42,35 @@ module host_receiver #(
     if (!host_link_rst_n) begin
       taken <= 1'b0;
     end else begin
-      taken <= host_rx_valid && host_rx_ready;
+      taken <= moved;
     end
+  end
+
+  // PACKET CUT BY A RESET
+  // A core reset does not reach the host, which goes on with the packet that the reset cut. The
+  // host's packet position is therefore kept under the host reset alone, and after a link reset the
+  // words up to that packet's last are taken and dropped.
+  logic in_packet;
+  logic resuming;
+
+  always_ff @(posedge host_clk or negedge host_rx_rst_n) begin
+    if (!host_rx_rst_n) begin
+      in_packet <= 1'b0;
+    end else if (moved) begin
+      in_packet <= !host_rx_last;
+    end
+  end
+
+  always_ff @(posedge host_clk or negedge host_link_rst_n) begin
+    if (!host_link_rst_n) begin
+      resuming <= 1'b1;
+    end else if (moved) begin
+      resuming <= resuming && in_packet && !host_rx_last;
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    drop_pin <= resuming && in_packet;
   end
 
   // LENGTH GUARD
@@ -55,7 +87,7 @@ module host_receiver #(
     if (!host_link_rst_n) begin
       word_count <= '0;
       discarding <= 1'b0;
-    end else if (taken) begin
+    end else if (taken && !drop_pin) begin
       if (last_pin) begin
         word_count <= '0;
         discarding <= 1'b0;
@@ -68,7 +100,7 @@ module host_receiver #(
     end
   end
 
-  assign write_valid = taken && (!discarding || last_pin);
+  assign write_valid = taken && !drop_pin && (!discarding || last_pin);
   assign write_last = last_pin;
   assign write_data = data_pin;
 

@@ -9,6 +9,7 @@ module link_reset (
   output logic core_rst_n,              // clk, everything of the core
   output logic core_link_rst_n,         // clk, receive reader, transmit writer, decoder, encoder
   output logic host_link_rst_n,         // host_clk, receiver and receive writer
+  output logic host_rx_rst_n,           // host_clk, the host's packet position, host reset alone
   output logic transmit_rst_n,          // host_clk, transmit reader
   output logic transmit_start_enable    // host_clk, the transmitter may start a packet
 );
@@ -50,6 +51,8 @@ module link_reset (
   // A core reset is sampled as data, so that the transmitter stops starting packets within one
   // cycle and before the transmit writer's reset can reach the reader through its two-flop
   // synchronizer. The packet already started is sent, and then the reader is reset once.
+  // The start enable also takes the synchronizer's output, which clears at once, because with
+  // host_clk stopped during the reset the sampled flag is still stale at the first edge.
   logic host_side_rst_n;
   logic core_down;
   logic flush_pending;
@@ -123,6 +126,7 @@ module link_reset (
   assign core_link_rst_n = test_mode ? rst_n : core_link_run;
   assign host_link_rst_n = test_mode ? host_rst_n : host_link_run;
   assign transmit_rst_n = test_mode ? host_rst_n : transmit_run;
-  assign transmit_start_enable = !core_down && !flush_pending;
+  assign host_rx_rst_n = host_rst_n_host;
+  assign transmit_start_enable = core_rst_n_host && !core_down && !flush_pending;
 
 endmodule

@@ -37,6 +37,7 @@ module wadi_hist
   logic core_rst_n;
   logic core_link_rst_n;
   logic host_link_rst_n;
+  logic host_rx_rst_n;
   logic transmit_rst_n;
   logic transmit_start_enable;
   logic transmit_busy;
@@ -51,6 +52,7 @@ module wadi_hist
     .core_rst_n            (core_rst_n),
     .core_link_rst_n       (core_link_rst_n),
     .host_link_rst_n       (host_link_rst_n),
+    .host_rx_rst_n         (host_rx_rst_n),
     .transmit_rst_n        (transmit_rst_n),
     .transmit_start_enable (transmit_start_enable)
   );
@@ -99,6 +101,7 @@ module wadi_hist
   host_receiver #(.ADDR_BITS(FIFO_ADDR_BITS)) u_host_receiver (
     .host_clk           (host_clk),
     .host_link_rst_n    (host_link_rst_n),
+    .host_rx_rst_n      (host_rx_rst_n),
     .host_rx_data       (host_rx_data),
     .host_rx_valid      (host_rx_valid),
     .host_rx_last       (host_rx_last),

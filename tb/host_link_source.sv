@@ -10,6 +10,7 @@ module host_link_source (
 
   logic [16:0] queue [$];
   int          gap_percent = 0;
+  int          offer_limit = -1;  // words still offered before the source holds, -1 for no hold
   logic        taken = 1'b0;
 
   initial begin
@@ -58,9 +59,11 @@ module host_link_source (
   always @(negedge host_clk) begin
     if (taken)
       valid = 1'b0;
-    if (!valid && queue.size() > 0 && $urandom_range(99) >= gap_percent) begin
+    if (!valid && queue.size() > 0 && offer_limit != 0 && $urandom_range(99) >= gap_percent) begin
       {last, data} = queue.pop_front();
       valid = 1'b1;
+      if (offer_limit > 0)
+        offer_limit--;
     end
     if (!valid) begin
       data = 16'($urandom());

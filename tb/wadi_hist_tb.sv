@@ -26,6 +26,9 @@ module wadi_hist_tb;
   localparam logic [7:0] OP_WINDOW_END   = 8'h0B;
   localparam logic [7:0] OP_PROBE        = 8'h0C;
   localparam logic [7:0] OP_LATENCY      = 8'h0D;
+  localparam logic [7:0] OP_RX_HOLD      = 8'h10;
+  localparam logic [7:0] OP_HOST_STOP    = 8'h11;
+  localparam logic [7:0] OP_HOST_START   = 8'h12;
   localparam logic [7:0] OP_END          = 8'h0F;
 
   // CLOCKS
@@ -38,9 +41,17 @@ module wadi_hist_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // The host clock stops only after a high phase, so it stands low.
+  logic host_clock_on = 1'b1;
+  int   host_stop_edges = -1;
+
   initial begin
     #7.3;
-    forever #10.0 host_clk = ~host_clk;
+    forever begin
+      #10.0;
+      if (host_clock_on || host_clk)
+        host_clk = ~host_clk;
+    end
   end
 
   // DUT
@@ -319,6 +330,20 @@ module wadi_hist_tb;
     core_reset_seen <= !rst_n;
   end
 
+  // HOST CLOCK STOP
+  // The count starts at the edge at which the source's last queued word moves.
+  logic host_stop_counting = 1'b0;
+
+  always @(posedge host_clk)
+    if (host_stop_edges >= 0 && (host_stop_counting || host_rx_valid && host_rx_ready && u_source.pending() == 1)) begin
+      host_stop_counting = 1'b1;
+      if (host_stop_edges == 0) begin
+        host_clock_on = 1'b0;
+        host_stop_counting = 1'b0;
+      end
+      host_stop_edges--;
+    end
+
   // LATENCY PROBES
   int unsigned probe_cycle [$];
   logic [1:0]  probe_channel [$];
@@ -414,6 +439,9 @@ module wadi_hist_tb;
         probe_margin.push_back(int'(signed'(arg[15:0])));
       end
       OP_LATENCY:      judge_latency();
+      OP_RX_HOLD:      u_source.offer_limit = (arg == 0) ? -1 : int'(arg);
+      OP_HOST_STOP:    host_stop_edges = int'(arg);
+      OP_HOST_START:   host_clock_on = 1'b1;
       OP_END:          finished = 1'b1;
       default:         fail($sformatf("unknown timeline operation %02h", op));
     endcase
