@@ -96,7 +96,7 @@ def update(record, peak, shot_close, bin_shift, settings):
         next_exponent = exponent
     dropped = not hit and new.misses >= max(settings.miss_limit, 1)
     if dropped:
-        next_exponent = exponent
+        new.misses = 0
 
     spacing = (1 << (exponent - 1)) + (1 << (next_exponent - 1))
     new.start = place_gate(predict(new.range, new.rate, spacing), bin_shift)
@@ -112,7 +112,7 @@ def update(record, peak, shot_close, bin_shift, settings):
     outcome.hit = hit
     outcome.dropped = dropped
     outcome.exponent = exponent
-    outcome.next_exponent = next_exponent
+    outcome.next_exponent = exponent if dropped else next_exponent
     outcome.elapsed = elapsed
     outcome.innovation = innovation
     return outcome

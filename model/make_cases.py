@@ -153,8 +153,46 @@ def case_packets():
             m.send(track_read(track_index(0, c, g)))
     m.send(track_read(track_index(0, 3, 5)))
     quiet(m)
+    dropped_tracks(m, rng)
     m.finish()
     return m
+
+
+def dropped_tracks(m, rng):
+    """Tracks of every dwell exponent, moving at 0.5 LSB a shot, that miss their first dwell after a core
+    reset at MISS_LIMIT 1, each record read as its dwell closes."""
+    m.core_reset(10)
+    quiet(m)
+    for c in range(CHANNELS):
+        configure(m, c, bin_shift=1, fe_lag=4)
+    m.send(reg_write(REG_MISS_LIMIT, 1))
+    quiet(m)
+    cycle = 64
+    tracks = [(0, 0, g, 0x4DE2 + 1500 * (g - 2), 2 + g, 2048) for g in range(5)]
+    tracks += [(0, c, 7 + 3 * c, (40 + 150 * c) * cycle + 6, 2 + c, -2048) for c in range(1, CHANNELS)]
+    load_tracks(m, tracks, 0xFFFF)
+    quiet(m)
+    for c in range(CHANNELS):
+        enable(m, c)
+    quiet(m)
+
+    # Each record is read late in the shot in which its dwell closes.
+    reads = {}
+    for sector, c, g, start, exponent, rate in tracks:
+        reads.setdefault((1 << exponent) - 1, []).append(track_index(sector, c, g))
+
+    def read_back(indices):
+        def action(m):
+            for index in indices:
+                m.send(track_read(index))
+        return action
+
+    for index in range(64):
+        during = {900: read_back(reads[index])} if index in reads else None
+        shot(m, 0, 1024, None, rng, during=during)
+    quiet(m)
+    m.send(reg_read(REG_REPORTS))
+    quiet(m)
 
 
 # WINDOW ENABLE

@@ -34,10 +34,9 @@ module dwell_controller
     if (load) begin
       exponent_next = exponent;
     end else if (!hit) begin
-      // A dropped track keeps its exponent, which is the one its report and record show.
-      misses_next = misses_count[3:0];
       drop = misses_count >= {1'b0, miss_bound};
-      exponent_next = drop ? exponent : exponent_down;
+      misses_next = drop ? 4'd0 : misses_count[3:0];
+      exponent_next = exponent_down;
     end else begin
       misses_next = 4'd0;
       hits_next = hits == 12'hFFF ? hits : hits + 12'd1;

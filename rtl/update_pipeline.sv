@@ -472,7 +472,8 @@ module update_pipeline
   end
   assign fill_gate_start = start;
   assign fill_exponent = exponent;
-  assign fill_exponent_next = exponent_next;
+  // A dropped track reports the exponent of its last dwell, while its record keeps n'.
+  assign fill_exponent_next = drop ? exponent : exponent_next;
   assign fill_range = range_next[23:8];
   assign fill_rate = rate_next[19:4];
   assign fill_shot = shot_close;
