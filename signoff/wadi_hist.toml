@@ -91,6 +91,11 @@ reason = "Gray-coded read pointers and packet counts of the link FIFOs, each int
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_packet_encoder.delivered_gray", "u_packet_encoder.u_delivered_sync.data_in"]
+reason = "Gray-coded count of delivered track reports, from host_clk into a two-flop synchronizer. The synchronizer's input names it if synthesis merges the register"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_link_reset.core_link_run", "u_link_reset.host_ready"]
 reason = "single-bit handshakes of the link reset sequence, each into a two-flop synchronizer"
 
