@@ -6,7 +6,8 @@ is a fault that was shown with a failing case, the fix now in the specification,
 (``+test=NAME``) or flow run that covers it. Rows R1 to R10 come from the first reading of the plan,
 rows S1 to S5 from a second one, F1 from the first placements, F2 to F5 from the first routed runs of
 both levels and their sign-off, F6 to F19 from the closure at the outline goal, F20 to F23 from the
-release runs, and K1 onwards from the kit-update ECO.
+release runs, K1 onwards from the kit-update ECO, and P1 to P7 from the repairs at the ports of release
+1.1, which were laid out by a new frozen run and its kit-update ECO.
 
 .. list-table::
    :header-rows: 1
@@ -428,3 +429,71 @@ release runs, and K1 onwards from the kit-update ECO.
        and its kit ECO at +0.062 ns, hold +0.060 ns, and both signed off (record 28).
      - kit ECO trial and run N (record 27); ``wadi_hist`` and ``wadi_hist_eco`` ``slack`` and
        ``make flat-timing-eco`` in run O (record 28)
+   * - P1
+     - A gate write after an enable in mid-shot took effect at once, but ``fe_win_en`` stays low until the
+       next strobe after an enable, so the dwell's first shot was never armed and the dwell held
+       2^n - 1 armed shots (``close_valid`` at count 904 of shot k+3 instead of k+4). A pending dwell
+       opened at count 5 by an enable sampled at count 3 or 4 had the same fault.
+     - high
+     - The gate table keeps a flag set at the partition's strobe while the channel is enabled and cleared
+       whenever it is not. A write takes the current shot, and a pending dwell opens, only with the flag.
+     - partition bench ``+test=states``: enable at count 50, disable and enable after the clear, enable
+       during the drain, and an enable at count 3 with a pending dwell; each closes at count 904 of
+       shot k+4 after four armed shots
+   * - P2
+     - A dropped track's record kept the dwell's ``n`` and ``misses + 1``, and its next start was placed
+       from ``n`` (record 2 read ``{valid 0, n 4, misses 1, start 0x4DEA}`` instead of
+       ``{valid 0, n 3, misses 0, start 0x4DE8}``).
+     - medium
+     - The dwell controller lowers the exponent on every miss and clears the miss count on a drop; only
+       the report takes the old exponent as ``n_next``. The reference model had the same fault and was
+       corrected with it.
+     - top bench ``+test=packets``: tracks with ``n`` from 2 to 6 dropped after one miss, each record
+       read back after its dwell
+   * - P3
+     - After a core reset taken while ``host_clk`` was stopped, the answer to a read from before the reset
+       was sent first, because the transmitter learned of the reset only at a ``host_clk`` edge.
+     - high
+     - The transmitter's start enable also takes the output of the core reset's synchronizer in
+       ``host_clk``, which clears as the reset asserts. This signal changes without a ``host_clk`` edge,
+       so a core reset that asserts within a register's setup window of the edge at which a packet would
+       start can leave the transmit reader's registers disagreeing about that start. No simulation of
+       the project can show this, and it is not mended.
+     - top bench ``+test=core_reset``: six reads, ``host_clk`` stopped, a four-cycle core reset, then a
+       read of 0x00B answered first
+   * - P4
+     - After a core reset alone the host's next words, the rest of the packet that the reset cut, were
+       decoded as a new packet and executed (``ALPHA`` written 0x00AA), or answered as bad type.
+     - high
+     - The receiver keeps the host's packet position under the host reset alone, and after a link reset
+       takes and drops the words up to that packet's ``last``.
+     - top bench ``+test=core_reset``: a track write cut after seven words, its tail dropped, then a read
+       of ``ALPHA`` at 0x80
+   * - P5
+     - A track report whose last word moved just before a host reset was sent again, because the
+       reset cleared the transmit read pointer before its last step reached the encoder.
+     - high
+     - The encoder counts a report as delivered at the ``host_clk`` edge at which its last word moves,
+       in a Gray count that only the core reset clears, synchronized into ``clk``. Only a packet sent
+       while the link runs counts. That condition has no test of its own: with it removed, every bench
+       run still passes.
+     - top bench ``+test=host_reset``: a host reset 1 ns after the edge at which a report's last word
+       moves, no report repeated or lost
+   * - P6
+     - An asynchronous core reset cleared the encoder's ``busy`` and the write pointer bit by bit, so a
+       reset within a few hundred picoseconds of a ``clk`` edge could open another row's clock gate and
+       rewrite a row of the packet still being sent.
+     - medium
+     - The encoder and the transmit writer take their reset through one synchronizer in ``clk``, so all of
+       them clear at one edge. A zero-delay simulation cannot show the case, and no simulation of the
+       project does. The synthesized netlist was read instead: the 11 registers that drive the 16 row
+       enables share one reset net, driven only by that synchronizer and the test-mode multiplexer.
+     - none by simulation; the netlist reading above
+   * - P7
+     - The ``shift`` constraints held ``scan_en`` and ``test_mode`` at 1 by case analysis, so no sign-off
+       mode timed the ``scan_en`` tree to every scan flop and clock gate.
+     - medium
+     - ``shift`` holds only ``test_mode``, which is set before a test and held, and gives ``scan_en`` the
+       tester's 16 ns at the top and 21.5 ns at the partition, with a 24 ns bound into the ``host_clk``
+       registers.
+     - ``shift`` ``slack``, ``constrained`` and ``crossings`` of both levels and ECOs in run P

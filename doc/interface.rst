@@ -711,14 +711,18 @@ Resets
 
 * **Core reset alone.** Every ``clk`` register is reset: shot number, sector, gate states, queues, channel
   registers and counters. The memories are cleared after the reset as given above. ``host_rx_ready`` is
-  low from the reset until the link is up again. A packet being received is dropped whole. A packet being
-  sent on ``host_tx_*`` is finished while ``host_clk`` runs, and only then is the transmit queue emptied.
+  low from the reset until the link is up again. A packet being received is dropped whole. When the host
+  was inside a packet at the reset, the words up to that packet's ``last`` are taken and dropped after
+  ``host_rx_ready`` rises. A packet being sent on ``host_tx_*`` is finished while ``host_clk`` runs, and
+  only then is the transmit queue emptied. No packet starts on ``host_tx_*`` once the core reset has
+  asserted, whether or not ``host_clk`` runs during it.
   The decoder and encoder stay in reset, and ``host_rx_ready`` low, until that emptying is done in both
   domains, so no old word follows the reset.
 * **Host reset alone.** The ``host_clk`` side stops at once: ``host_tx_valid`` and ``host_rx_ready`` are low,
   both queues of the link are emptied, and the decoder and encoder are held in reset until the host reset
   has ended in both domains. Answers that were not yet sent are dropped. Track reports stay queued and are
-  sent after the reset, so none is lost. The tracking in the ``clk`` domain goes on.
+  sent after the reset, so none is lost. A report whose last word moved before the reset is not sent
+  again. The tracking in the ``clk`` domain goes on.
 * **First access.** The first word offered when ``host_rx_ready`` rises after either reset is taken, and
   its packet is answered. The core leaves reset at the third rising edge of ``clk`` after ``rst_n`` rises
   and samples ``fe_shot``, ``fe_azimuth`` and ``fe_ts`` from the fourth. Timestamps are taken from the first edge after the partitions leave reset, and
@@ -759,4 +763,4 @@ Where requests meet
    * - A core reset while a packet is being sent
      - the packet is finished, then the queue is emptied
    * - A packet being received at either reset
-     - dropped whole, no answer
+     - dropped whole, no answer, its rest taken and dropped after a core reset alone
