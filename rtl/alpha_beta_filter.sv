@@ -418,21 +418,22 @@ module alpha_beta_filter
 
   // STAGE 8: RATE SUM
   // The old rate joins the two halves of the product at 2^12, where the division by 4096 leaves
-  // it whole, so one three-input sum serves the step and the update. It is clamped in stage 9.
+  // it whole, so one three-input sum serves the step and the update. It is clamped here, since
+  // stage 9 has the two shifts and sums of the prediction after it.
   logic signed [45:0] rate_sum;
-  logic signed [33:0] s8_rate_candidate;
+  logic [19:0]        s8_rate_clamped;
   logic [23:0]        s8_range;
   logic signed [30:0] s8_range_less_half;
 
   assign rate_sum = (46'($signed(s7_rate)) <<< 12) + (46'(product_high) <<< 8) + 46'(product_low);
 
   always_ff @(posedge stage_clk[7]) begin
-    s8_rate_candidate <= 34'(rate_sum >>> 12);
+    s8_rate_clamped <= clamp_signed_20(34'(rate_sum >>> 12));
     s8_range <= s6_range;
     s8_range_less_half <= (31'($signed({1'b0, s6_range})) <<< 4) - (31'(17'd32 << s7_bin_shift) <<< 12);
   end
 
-  // STAGE 9: RATE CLAMP, PREDICTION AND CENTRING OF THE NEXT DWELL
+  // STAGE 9: PREDICTION AND CENTRING OF THE NEXT DWELL
   // The next centre is 2^(n-1) + 2^(n'-1) shots on, so the product is two shifts, summed with the
   // range at 2^4. A load predicts nothing further, its prediction was made in stage 3. The half
   // gate width comes off at 2^12, where the prediction is whole LSBs. Stage 8 forms the range less
@@ -445,7 +446,7 @@ module alpha_beta_filter
   logic [16:0]        half_width;
   logic [15:0]        offset;
 
-  assign rate_update = s7_hit ? clamp_signed_20(s8_rate_candidate) : s7_rate;
+  assign rate_update = s7_hit ? s8_rate_clamped : s7_rate;
   assign next_first = s7_load ? 31'sd0 : 31'($signed(rate_update)) <<< (s7_exponent - 3'd1);
   assign next_second = s7_load ? 31'sd0 : 31'($signed(rate_update)) <<< (s7_exponent_next - 3'd1);
   assign next_sum = (31'($signed({1'b0, s8_range})) <<< 4) + next_first + next_second;
