@@ -394,24 +394,28 @@ the checks out.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``ab1eaf2``. Its last changes were the simulation checks above and the split of
-the filter's stage 9 sums. Coverage is 99.7% of lines and 99.5% of branches in the
-partition by its own bench, and 99.0% and 97.0% in the top by the top's bench (runs M and O), with no
-exclusion. Later changes go by ECO.
+The RTL is frozen at commit ``a283301``. Its last changes were the repairs at the ports of release 1.1
+(design review, rows P1 to P6) and the clamp of the filter's rate in stage 8 (run record *Runs P and Q:
+the repairs at the ports*). Coverage is 99.7% of lines and 99.5% of branches in the partition by its
+own bench, and 99.0% and 97.1% in the top by the top's bench, with no exclusion. Later changes go by
+ECO.
 
 Frozen design
 ~~~~~~~~~~~~~
 
-The frozen design is built by the scripts and constraints of commit ``bc2a11f`` (``make final`` at
-eight threads). Release 1.1 (commit ``2bbdfc4``, whose scripts are those of ``bc2a11f``) ships the
-databases of run O; release 1.0 shipped those of run J, built by the scripts of ``4020cc4``. The
+The frozen design is built by commit ``a283301`` (``make final`` at eight threads), whose flow scripts
+are those of ``bc2a11f``. Its databases are those of run Q. Release 1.1 (commit ``2bbdfc4``) shipped the databases of run
+O, built from the RTL before the repairs at the ports, and release 1.0 those of run J, built by the
+scripts of ``4020cc4``. The
 frozen design's RTL and scripts change only for a cause that a report, a review or a failing test
 shows: ``5b15ed8`` lagged the partition's port registers for the clock arrival that ``make targets``
 failed on run G, ``4020cc4`` gave the scan inputs' hold to the top's repairs after run H missed it by
 0.011 ns, ``158650b`` took the mirroring out of the tree stage because it did not repeat (design
 review, row F19), ``1a996d6`` gave the frozen ECO the kit ECO's capture clock lag after the top
 stalled at -0.063 ns without the mirroring (row F23), and ``bc2a11f`` judges a register's scan input by
-its setup slack in that lag (row K12). With all of those, run O built every database twice alike, at
+its setup slack in that lag (row K12). ``a283301`` clamps the filter's rate a stage earlier after the
+top of run P, the first layout of the repairs, missed setup by 1.40 ns in that stage. With the scripts
+of ``bc2a11f``, run O built every database twice alike, at
 both levels and in both kit ECOs, except the partition's global route, whose difference no later stage
 sees (run record *Run O: release 1.1*).
 
