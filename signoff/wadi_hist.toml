@@ -19,7 +19,8 @@ sdc = ["constraints/wadi_hist/shift.sdc"]
 # TIMING
 [timing]
 max_fanout = 8
-max_delay_ns = 24.0
+# The longest bound is the shift period, from scan_en into the host_clk registers
+max_delay_ns = 40.0
 
 # The scan pins keep their shift budget in func, where their paths are cut
 [[timing.port]]
@@ -79,20 +80,14 @@ modes = ["shift"]
 reason = "in test mode both pins drive every register directly, and the tester holds them while the chains shift"
 
 [[crossing]]
-scheme = "other"
-from = ["scan_en"]
-modes = ["shift"]
-reason = "the tester drives scan_en with the clocks, which run in phase at 40 ns in test mode; it reaches the scan flops and clock gates of both domains, and shift.sdc bounds its path to the host_clk registers to 24 ns"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_receive_fifo.read_pointer_gray", "u_receive_fifo.u_packet_count_sync.data_in", "u_transmit_fifo.read_pointer_gray", "u_transmit_fifo.u_packet_count_sync.data_in"]
 reason = "Gray-coded read pointers and packet counts of the link FIFOs, each into a two-flop synchronizer. Synthesis merges the packet count's Gray register, so it is named by the synchronizer's input"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_packet_encoder.delivered_gray", "u_packet_encoder.u_delivered_sync.data_in"]
-reason = "Gray-coded count of delivered track reports, from host_clk into a two-flop synchronizer. The synchronizer's input names it if synthesis merges the register"
+from = ["u_packet_encoder.delivered_gray"]
+reason = "Gray-coded count of delivered track reports, from host_clk into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -66,10 +66,11 @@ set_output_delay {*}$host_outside -min 0.0 [get_ports {scan_out[10]}]
 # The tester drives scan_en like the other scan inputs
 set_input_delay {*}$core_outside -max 16.0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
-# scan_en also reaches the host_clk scan flops and clock gates of chain 10, a crossing from clk. We
-# bound it like the reset pins, to the 40 ns period less the tester's 16 ns; hold is cut with the
-# crossings below.
-set_max_delay 24.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks host_clk]
+# scan_en also reaches the host_clk scan flops and clock gates of chain 10, a crossing from clk. The
+# path starts at the input delay above, which counts the tester's 16 ns from the mean clk arrival at
+# the core registers, so we bound it to the shift period, the next edge of the two clocks that the
+# tester runs in phase. Hold is cut with the crossings below.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks host_clk]
 
 # RESETS
 # In test mode both reset pins drive every register directly, and the tester holds them while
