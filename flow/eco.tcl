@@ -162,14 +162,20 @@ proc over_limit_drivers {} {
   }
   return $drivers
 }
+# From round 2, a driver still over its limit at the largest drive of its kind keeps its cell, and a
+# drive-8 buffer beside it takes all its loads: run Q's frozen top kept a 0.648 ns edge at a track
+# memory's data pin, against 0.595 ns, from a drive-2 scan flop that has no larger drive. Round 1
+# leaves such nets to repair_design, which cleared every one of the partition's.
 proc size_up_drivers {} {
-  global dont_use_cells repair_dont_use
+  global dont_use_cells repair_dont_use block round
   set sized 0
+  set buffered 0
   foreach driver [over_limit_drivers] {
     set master [[$driver getMaster] getName]
     if {![regexp {^(.*_)(\d+)$} $master -> stem drive]} {
       continue
     }
+    set larger_found 0
     foreach larger {2 4 8 16} {
       set candidate $stem$larger
       if {$larger <= $drive || $candidate in $dont_use_cells || $candidate in $repair_dont_use
@@ -179,10 +185,28 @@ proc size_up_drivers {} {
       puts "ECO: [$driver getName] from $master to $candidate"
       replace_cell [$driver getName] $candidate
       incr sized
+      set larger_found 1
       break
     }
+    if {$larger_found || $round < 2} {
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set loads [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"]
+      set dbu [$block getDbUnitsPerMicron]
+      set box [$driver getBBox]
+      set location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+      puts "ECO: [$driver getName] keeps $master, a drive-8 buffer takes its [llength $loads] loads"
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $loads \
+        -location $location -buffer_name eco_drive_${round}_$buffered -net_name eco_drive_net_${round}_$buffered
+      incr buffered
+    }
   }
-  return $sized
+  return [expr {$sized + $buffered}]
 }
 
 # DISTANT CLOCK SINKS
