@@ -186,8 +186,8 @@ Scan and test controls
 21.5 ns. In ``func`` the top cuts its scan pins, but a chain can continue into top flops, so the partition
 still times its scan ports against that wire alone, 5.5 ns.
 
-``scan_en`` has the same budgets in ``shift``: 16 ns at the top's pin, against both clocks, and 21.5 ns at
-the partition's pin. ``test_mode`` is set before a test and held through it, so ``shift`` holds it at 1 by
+``scan_en`` has the same budgets in ``shift``: 16 ns at the top's pin and 21.5 ns at the partition's pin,
+against ``clk``, with a bound of one shift period into the top's ``host_clk`` registers. ``test_mode`` is set before a test and held through it, so ``shift`` holds it at 1 by
 case analysis and its tree is not timed. The flow's files give both controls an input delay of 0 ns. The
 partition's file times them over one functional period. The top's file bounds them to four functional
 periods (34.04 ns), since over one period the top's trees could not be met (design review F12).
@@ -291,8 +291,9 @@ Each exception has its reason in a comment right above it in the file.
      - case analysis of 1 on ``test_mode``
      - the mode's definition; ``test_mode`` is held through the test
    * - top, ``shift``
-     - false paths from each clock through ``scan_en`` to the other clock
-     - ``scan_en`` is given against both clocks, and each register takes it against its own
+     - ``set_max_delay -ignore_clock_latency`` of 40 ns from ``scan_en`` to ``host_clk``, no hold
+     - ``scan_en`` is given against ``clk``, and its input delay counts from the mean ``clk`` arrival at
+       the core registers, so the bound is the next edge of the two clocks, which the tester runs in phase
    * - top, ``func``
      - false paths from ``scan_in`` and to ``scan_out``
      - the tester uses the scan pins only while the chains shift

@@ -6,8 +6,8 @@ is a fault that was shown with a failing case, the fix now in the specification,
 (``+test=NAME``) or flow run that covers it. Rows R1 to R10 come from the first reading of the plan,
 rows S1 to S5 from a second one, F1 from the first placements, F2 to F5 from the first routed runs of
 both levels and their sign-off, F6 to F19 from the closure at the outline goal, F20 to F23 from the
-release runs, K1 onwards from the kit-update ECO, and P1 to P7 from the repairs at the ports of release
-1.1, which were laid out by a new frozen run and its kit-update ECO.
+release runs, K1 onwards from the kit-update ECO, P1 to P7 from the repairs at the ports of release
+1.1, and F24 and F25 from their layout by a new frozen run and its kit-update ECO.
 
 .. list-table::
    :header-rows: 1
@@ -332,6 +332,26 @@ release runs, K1 onwards from the kit-update ECO, and P1 to P7 from the repairs 
      - The frozen ECO lags the clock of such capture registers from its second round, with the kit
        ECO's procedure of row K9, now in ``flow/capture_lag.tcl`` for both ECOs.
      - ``wadi_hist`` ``slack`` in ``make signoff`` (runs M and O; +0.063 ns in run O)
+   * - F24
+     - The first layout of the repairs at the ports (run P) missed setup on the top by 1.40 ns after the
+       detailed route, and its ECO rounds reached only -1.27 ns: stage 9 of the filter ran from
+       ``s8_rate_candidate`` through the rate's clamp, two shifts and two sums into ``offset_held``,
+       9.1 ns of logic with the launch clock 0.59 ns after the capture clock.
+     - high
+     - The rate is clamped in stage 8, ahead of its register (``s8_rate_clamped``), with the same
+       function and latency. Run Q's top then stood at -0.061 ns at placement (run P -1.419 ns) and its
+       frozen ECO ended at +0.055 ns.
+     - top bench, all runs; ``wadi_hist`` ``slack`` in run R (run record *Runs P, Q and R: the repairs at
+       the ports*)
+   * - F25
+     - Run Q's frozen top ended with a slew of 0.648 ns at a track memory's data pin against its
+       0.595 ns, driven straight by a drive-2 scan flop, which has no larger drive, so the frozen ECO's
+       driver sizing passed it by in all four rounds.
+     - medium
+     - From round 2 the frozen ECO gives a driver still over its limit at its largest drive a drive-8
+       buffer for all its loads. Run R's frozen ECO buffered that flop in round 2 and ended with no
+       electrical miss.
+     - ``wadi_hist`` ``electrical`` in run R
    * - K1
      - The kit has XOR2 and XNOR2 only at drive 1, so the update leaves no XOR cell. NOR2 into A21OI gives
        XOR and NAND2 into O21AI gives XNOR, not the other way round.
@@ -494,6 +514,8 @@ release runs, K1 onwards from the kit-update ECO, and P1 to P7 from the repairs 
        mode timed the ``scan_en`` tree to every scan flop and clock gate.
      - medium
      - ``shift`` holds only ``test_mode``, which is set before a test and held, and gives ``scan_en`` the
-       tester's 16 ns at the top and 21.5 ns at the partition, with a 24 ns bound into the ``host_clk``
-       registers.
-     - ``shift`` ``slack``, ``constrained`` and ``crossings`` of both levels and ECOs in run P
+       tester's 16 ns at the top and 21.5 ns at the partition. Into the ``host_clk`` registers it is
+       bounded to the shift period, counted like its input delay from the mean ``clk`` arrival at the
+       core registers; a bound of 40 - 16 = 24 ns missed by 2.60 ns in run Q, since it counted that
+       arrival (4.0 ns) against the tree.
+     - ``shift`` ``slack``, ``constrained`` and ``crossings`` of both levels and ECOs in run R

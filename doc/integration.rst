@@ -118,13 +118,7 @@ The block was closed on the kit as installed. A later kit release bans the delay
 ``sg13g2_inv_1``, ``sg13g2_xor2_1`` and ``sg13g2_xnor2_1``, and raises wire capacitance on Metal1 to
 Metal5 by 12%. That update is applied by an ECO on the frozen database (``make kit-eco``): the banned
 cells are replaced in place or split into groups of allowed cells, only changed cells move and only
-changed nets are routed again, and the outline, the macros and every pin stay where they are. The
-ECOs of both levels sign off on the updated kit in run O (``hist_channel_eco`` and ``wadi_hist_eco``
-SIGNOFF PASS; setup +0.363 and +0.062 ns at the slow corner, hold +0.032 and +0.060 ns at the fast one),
-and run O's ``make handoff`` built the hand-off views (section Hand-off views) from them. These views
-are release 1.1 (commit ``2bbdfc4``): all four configurations, both frozen levels and both ECOs, pass
-their release runs on run O's build, each top's ``levels`` reading its partition's release run, and the
-partition is signed off by its own bench at its pins. Release 1.0 shipped run J's views, whose partition
-ECO missed the release's mutant bar by the top's bench. The
+changed nets are routed again, and the outline, the macros and every pin stay where they are.
+{ECO_PARAGRAPH} The
 integrator should time the block with the updated kit's extraction, as the ECO's SPEF and the partition
 views are written.

@@ -395,7 +395,7 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit ``a283301``. Its last changes were the repairs at the ports of release 1.1
-(design review, rows P1 to P6) and the clamp of the filter's rate in stage 8 (run record *Runs P and Q:
+(design review, rows P1 to P6) and the clamp of the filter's rate in stage 8 (run record *Runs P, Q and R:
 the repairs at the ports*). Coverage is 99.7% of lines and 99.5% of branches in the partition by its
 own bench, and 99.0% and 97.1% in the top by the top's bench, with no exclusion. Later changes go by
 ECO.

@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow (``make <stage>-<level>``) or a trial in a scratch copy, with the figures
 from its summary report. WNS and TNS are setup at the slow corner with 5% derates and 0.26 ns
 uncertainty; "GR" is the timing estimate after global routing. Hold is at the fast corner. DRC is the
-detailed router's violation count. Area is standard-cell area. Dates are 2026-12-22, and 2026-12-23 for the rows of run C from 00:22 and every row after them up to run G's of 23:43; the rows of run G from 00:28, the trial after them and the rows of runs H, I, I2, J and K and the trials after them are of 2026-12-24, and the rows from run L on of 2026-12-25. A record in this
+detailed router's violation count. Area is standard-cell area. Dates are 2026-12-22, and 2026-12-23 for the rows of run C from 00:22 and every row after them up to run G's of 23:43; the rows of run G from 00:28, the trial after them and the rows of runs H, I, I2, J and K and the trials after them are of 2026-12-24, and the rows from run L on of 2026-12-25, up to run P's; the rows of runs Q and R are of 2026-12-26. A record in this
 folder covers the runs that decided something.
 
 .. list-table::
@@ -1200,7 +1200,127 @@ folder covers the runs that decided something.
      -
      -
      - 28
+   * - 22:52 (run P)
+     - ``hist_channel``
+     - ``make final`` of ``56d058f`` (repairs at the ports), then ``make signoff`` of ``270596a``; ``hist_channel`` SIGNOFF PASS, 29 checks; kit ECO 2 rounds, banned 5,958 to 0, ``hist_channel_eco`` SIGNOFF PASS, 30 checks
+     - +0.657
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 402,552
+     - 29
+   * - 23:05 (run P)
+     - ``wadi_hist``
+     - placement, GR estimate -2.165
+     - -1.419
+     - -22.312
+     - 
+     - 0
+     - 
+     - 
+     - 29
+   * - 23:12 (run P)
+     - ``wadi_hist``
+     - global route
+     - -2.178
+     - -62.009
+     - -0.114
+     - 0
+     - 
+     - 
+     - 29
+   * - 23:33 (run P)
+     - ``wadi_hist``
+     - detailed route, extracted
+     - -1.403
+     - -33.094
+     - -0.151
+     - 
+     - 0
+     - 
+     - 29
+   * - 23:52 (run P)
+     - ``wadi_hist``
+     - frozen ECO rounds -1.409, -1.274; stopped in round 3 (filter stage 9, 9.1 ns of logic)
+     - -1.274
+     - 
+     - +0.062
+     - 
+     - 0
+     - 
+     - 29
+   * - 00:06 (run Q)
+     - ``wadi_hist``
+     - ``make signoff`` of ``a283301`` (clamp in stage 8) on run P's partition; placement, GR estimate -0.827
+     - -0.061
+     - -0.434
+     - 
+     - 0
+     - 
+     - 658,787
+     - 29
+   * - 00:07 (run Q)
+     - ``wadi_hist``
+     - tree step
+     - -0.311
+     - -5.467
+     - +0.079
+     - 
+     - 
+     - 768,182
+     - 29
+   * - 00:11 (run Q)
+     - ``wadi_hist``
+     - global route
+     - -1.011
+     - -34.081
+     - -0.063
+     - 0
+     - 
+     - 782,894
+     - 29
+   * - 00:27 (run Q)
+     - ``wadi_hist``
+     - detailed route, extracted
+     - -0.920
+     - -54.512
+     - +0.023
+     - 
+     - 0
+     - 783,003
+     - 29
+   * - 00:47 (run Q)
+     - ``wadi_hist``
+     - frozen ECO, round 3 of 4 kept (-0.162, -0.098, +0.055, +0.055), one slew miss at a track memory's data pin; ``wadi_hist`` SIGNOFF FAIL (``electrical``, and ``shift`` ``slack`` and ``crossings`` on the constraints, mended in ``ff23100``)
+     - +0.055
+     - 0
+     - +0.060
+     - 
+     - 0
+     - 784,772
+     - 29
+   * - 01:48 (run Q)
+     - ``wadi_hist``
+     - kit ECO, round 4 of 4 (-0.272, -0.274, -0.296, -0.280) on the filter's stage 8, banned 10,337 to 0, the same slew miss; not signed off, run stopped
+     - -0.280
+     - -2.420
+     - +0.060
+     - 
+     - 0
+     - 
+     - 29
+   * - 01:45 (run R)
+     - ``wadi_hist``
+     - frozen ECO of ``fa1e80c`` (a buffer for a driver at its largest drive) on run Q's routed top, round 3 of 3 (-0.162, -0.100, +0.055), no electrical miss
+     - +0.055
+     - 0
+     - +0.060
+     - 
+     - 0
+     - 784,806
+     - 29
 
 The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's
 reciprocal stage; every other row ran the committed RTL of its time. From 15:46 on, runs ran on a new
-machine; the rows name the commit of the flow, and the RTL is that of ``ab1eaf2`` throughout. Run G and the trial after it ran on another new machine, run G from a clean checkout of ``e1474d4``.
+machine; the rows name the commit of the flow, and the RTL is that of ``ab1eaf2`` up to run O. Runs P, Q and R ran the RTL and scripts of the commits that their rows name. Run G and the trial after it ran on another new machine, run G from a clean checkout of ``e1474d4``.
