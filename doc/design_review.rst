@@ -449,6 +449,16 @@ release runs, K1 onwards from the kit-update ECO, P1 to P7 from the repairs at t
        and its kit ECO at +0.062 ns, hold +0.060 ns, and both signed off (record 28).
      - kit ECO trial and run N (record 27); ``wadi_hist`` and ``wadi_hist_eco`` ``slack`` and
        ``make flat-timing-eco`` in run O (record 28)
+   * - K13
+     - The top's kit ECO of run R ended its four rounds at -0.241 ns (runs Q and R alike), on the filter's
+       stage 8 into ``s8_rate_clamped``, which holds the rate's clamp since row F24, with the capture clock
+       0.56 ns early. The capture clock lag took two clock nets or fewer a round, since stage 9 after
+       those registers has little slack to give.
+     - high
+     - None yet: listed in ``signoff/pending``. A fix at the cause balances the filter's gated clock
+       branches in the tree stage, or splits the work of stages 8 and 9 differently, and needs a new
+       frozen run.
+     - ``wadi_hist_eco`` ``slack`` in run R
    * - P1
      - A gate write after an enable in mid-shot took effect at once, but ``fe_win_en`` stays low until the
        next strobe after an enable, so the dwell's first shot was never armed and the dwell held

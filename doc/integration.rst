@@ -119,6 +119,11 @@ The block was closed on the kit as installed. A later kit release bans the delay
 Metal5 by 12%. That update is applied by an ECO on the frozen database (``make kit-eco``): the banned
 cells are replaced in place or split into groups of allowed cells, only changed cells move and only
 changed nets are routed again, and the outline, the macros and every pin stay where they are.
-{ECO_PARAGRAPH} The
+The partition's ECO signs off on the updated kit (``hist_channel_eco`` SIGNOFF PASS in run Q, setup
++0.606 ns at the slow corner, hold +0.035 ns at the fast one). The top's ECO of run R has no banned
+instance and keeps the outline, macros and pins, but ends at -0.241 ns of setup at the slow corner on
+the filter's stage 8 (design review, row K13), so the top's ECO is not signed off and the hand-off views
+that ``make handoff`` builds from it carry that miss. Release 1.1 (commit ``2bbdfc4``, run O's views)
+is the last signed-off hand-off, without the repairs at the ports. The
 integrator should time the block with the updated kit's extraction, as the ECO's SPEF and the partition
 views are written.

@@ -403,8 +403,9 @@ ECO.
 Frozen design
 ~~~~~~~~~~~~~
 
-The frozen design is built by commit ``a283301`` (``make final`` at eight threads), whose flow scripts
-are those of ``bc2a11f``. Its databases are those of run Q. Release 1.1 (commit ``2bbdfc4``) shipped the databases of run
+The frozen design is built by commit ``fa1e80c`` (``make final`` at eight threads), whose flow scripts
+are those of ``bc2a11f`` with the frozen ECO's buffer for a driver at its largest drive (design
+review, row F25). Its databases are those of run R. Release 1.1 (commit ``2bbdfc4``) shipped the databases of run
 O, built from the RTL before the repairs at the ports, and release 1.0 those of run J, built by the
 scripts of ``4020cc4``. The
 frozen design's RTL and scripts change only for a cause that a report, a review or a failing test
@@ -414,7 +415,8 @@ failed on run G, ``4020cc4`` gave the scan inputs' hold to the top's repairs aft
 review, row F19), ``1a996d6`` gave the frozen ECO the kit ECO's capture clock lag after the top
 stalled at -0.063 ns without the mirroring (row F23), and ``bc2a11f`` judges a register's scan input by
 its setup slack in that lag (row K12). ``a283301`` clamps the filter's rate a stage earlier after the
-top of run P, the first layout of the repairs, missed setup by 1.40 ns in that stage. With the scripts
+top of run P, the first layout of the repairs, missed setup by 1.40 ns in that stage, and ``fa1e80c``
+buffers a driver at its largest drive after run Q's top kept one slew miss (row F25). With the scripts
 of ``bc2a11f``, run O built every database twice alike, at
 both levels and in both kit ECOs, except the partition's global route, whose difference no later stage
 sees (run record *Run O: release 1.1*).

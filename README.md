@@ -11,107 +11,115 @@ out.
 
 ![wadi_hist after the kit-update ECO](runs/wadi_hist_kit_eco.png)
 
-The top at 5,460 x 2,184 um after the kit-update ECO of run O (`build/wadi_hist/7_kit.odb`), drawn by
+The top at 5,460 x 2,184 um after the kit-update ECO of run R (`build/wadi_hist/7_kit.odb`), drawn by
 `make picture-kit-wadi_hist`. The four partition copies sit in one row; the track table, the filter, the
 dwell controller and the host link lie in the band above them.
 
 ![hist_channel after the kit-update ECO](runs/hist_channel_kit_eco.png)
 
-The partition at 1,300 x 1,530 um after the kit-update ECO of run O, drawn by `make picture-kit-hist_channel`
-(run O's partition databases equal run M's byte for byte, and so does the picture).
-`runs/wadi_hist_final.png` and `runs/hist_channel_final.png` are the frozen databases of runs O and M, and
+The partition at 1,300 x 1,530 um after the kit-update ECO of run R, drawn by `make picture-kit-hist_channel`.
+`runs/wadi_hist_final.png` and `runs/hist_channel_final.png` are the frozen databases of run R, and
 `runs/hist_channel_run_c.png` is the partition of run C at the old outline.
 
 ## Targets and results
 
-Every figure comes from run O: `make signoff THREADS=8` from a clean checkout of commit `2bbdfc4`, the
-release commit of 1.1, with an empty `build/`, 2026-12-25 10:19 to 13:31, on a machine of 15 cores and
-47 GB without swap (record `runs/28_run_o.rst`). It rebuilt both frozen levels and both kit-update ECOs,
-ran `signoff run --record` on the four configurations (`runs/signoff.csv`), built the hand-off and ran
-the own checks. `make release` then ran on its build.
+Partition figures come from run Q's sign-off of the partition and its kit ECO, whose databases run R
+kept; top figures come from run R (record `runs/29_runs_p_q_r.rst`). Runs Q and R ran on a machine of
+15 cores and 47 GB without swap, 2026-12-25 23:55 to 2026-12-26 03:55 (the top ECO's sign-off at landing as stated below).
 
-| Target | Specification | Frozen design (run O) | Kit-update ECO (run O) | Check |
+| Target | Specification | Frozen design (runs Q and R) | Kit-update ECO (runs Q and R) | Check |
 |---|---|---|---|---|
-| Core clock, slow corner | 8.51 ns (117.5 MHz) | setup slack partition +0.398 ns, top +0.063 ns | partition +0.363 ns, top +0.062 ns | `signoff` slack |
-| Setup, typical / fast | >= 0 | partition +1.634 / +1.934 ns, top +1.448 / +1.896 ns; `shift` top +5.347 / +6.646 / +7.365 ns | partition +1.736 / +2.112 ns, top +1.702 / +2.068 ns; `shift` top +5.178 / +6.549 / +7.307 ns | `signoff` slack |
-| Hold, slow / typical / fast | >= 0 | partition +0.068 / +0.069 / +0.062 ns, top +0.203 / +0.119 / +0.062 ns (`func` and `shift`) | partition +0.041 / +0.042 / +0.032 ns, top +0.161 / +0.092 / +0.060 ns (`func` and `shift`) | `signoff` slack |
-| Flat timing across both levels | >= 0 | setup +0.063 / +1.370 / +1.835 ns, hold +0.067 / +0.068 / +0.060 ns (`func`); `shift` setup +5.347 / +6.646 / +7.365 ns, the same hold | setup +0.062 / +1.671 / +2.048 ns, hold +0.041 / +0.041 / +0.030 ns (`func`); `shift` setup +5.178 / +6.549 / +7.307 ns, the same hold | `make flat-timing`, `make flat-timing-eco` |
+| Core clock, slow corner | 8.51 ns (117.5 MHz) | setup slack partition +0.657 ns, top +0.055 ns | partition +0.606 ns, top -0.241 (not met) ns | `signoff` slack |
+| Setup, typical / fast | >= 0 | partition +1.643 / +1.926 ns, top +1.119 / +1.676 ns; `shift` partition +13.622 / +15.384 / +16.409 ns, top +5.396 / +6.663 / +7.390 ns | partition +1.649 / +2.132 ns, top +1.615 / +2.010 ns; `shift` partition +14.351 / +15.819 / +16.659 ns, top +5.337 / +6.627 / +7.369 ns | `signoff` slack |
+| Hold, slow / typical / fast | >= 0 | partition +0.046 / +0.050 / +0.041 ns, top +0.181 / +0.112 / +0.061 ns (`func` and `shift`) | partition +0.063 / +0.050 / +0.035 ns, top +0.178 / +0.107 / +0.061 ns (`func` and `shift`) | `signoff` slack |
+| Flat timing across both levels | >= 0 | setup +0.055 / +1.115 / +1.678 ns, hold +0.047 / +0.047 / +0.018 ns (`func`); `shift` setup +5.396 / +6.662 / +7.390 ns | setup -0.241 (not met) / +1.584 / +1.994 ns, hold +0.063 / +0.048 / +0.030 ns (`func`); `shift` setup +5.337 / +6.627 / +7.369 ns | `make flat-timing`, `make flat-timing-eco` |
 | Uncertainty, budgets | 0.26 / 0.6 ns setup, 50 ps hold; `fe_*` 5.5 ns, host 9 ns | in the SDCs of both levels | same SDCs | `signoff` sdc |
 | Throughput | 4 timestamps a cycle | 4.0 | same RTL | bench, `+test=workload` |
 | Dwell loop | at most 64 cycles | 59 cycles | same RTL | bench, `+test=latency` |
 | Partition outline | 1,300 x 1,530 um (goal 1,990,000 um2) | 1,989,000 um2 | unchanged (`frozen`, `make eco-targets`) | `signoff` goals |
-| Partition utilization | 52% +- 1 | 52.37% | 53.63% (given, not judged: the ECO keeps the frozen outline) | `make targets`, `signoff` |
-| Partition clock against the top's | within 0.1 ns | registers' mean -0.014, +0.039, +0.046, -0.018 ns; port registers' mean -0.073, -0.019, -0.012, -0.076 ns | registers' mean +0.012, +0.056, +0.085, +0.033 ns; port registers' mean -0.051, -0.007, +0.022, -0.030 ns | `make targets`, `make targets-eco` |
+| Partition utilization | 52% +- 1 | 52.04% | 53.26% (given, not judged: the ECO keeps the frozen outline) | `make targets`, `signoff` |
+| Partition clock against the top's | within 0.1 ns | registers' mean +0.082, +0.007, -0.067, -0.029 ns; port registers' mean +0.134 (not met), +0.058, -0.015, +0.023 ns | not run: it reads the top ECO's sign-off report, which was not written | `make targets`, `make targets-eco` |
 | Top outline | 5,460 x 2,184 um (goal 11,930,000 um2) | 11,924,640 um2 | unchanged | `signoff` goals |
-| Static IR drop | 1.5% per level (3% in all) | partition 0.130%, top 0.166%, together 0.296% | partition 0.140%, top 0.166%, together 0.306% | `signoff` ir, `make targets`, `make targets-eco` |
-| DRC, LVS | clean | both levels clean | both levels clean | `signoff` drc, lvs |
+| Static IR drop | 1.5% per level (3% in all) | partition 0.136%, top 0.158%, together 0.294% | partition 0.136%, top not read (its sign-off did not finish) | `signoff` ir, `make targets`, `make targets-eco` |
+| DRC, LVS | clean | partition clean (run Q); top not ended at landing | partition clean (run Q); top not checked: the sign-off did not reach `drc` and `lvs` | `signoff` drc, lvs |
 | Electrical | Liberty's limits | both levels clean | both levels clean | `signoff` electrical |
-| Power on the workload | | partition 34.65 mW (its own bench's workload), top 166.1 mW (four partitions included) | partition 35.51 mW, top 170.2 mW | `signoff` power |
-| Banned masters of the kit update | none after the ECO | partition 6,143, top 9,561 | partition 0, top 0 | kit ECO log, `make eco-targets` |
-| Unchanged cells | at least 85% of unbanned standard cells | | partition 100.00% (17,557 of 17,557); top 99.86% (33,068 of 33,113) | `make eco-targets` |
-| Size (estimate) | partition 14,000, top 15,000 cells | 18,365 and 26,762 logic cells after synthesis; 23,700 and 42,674 standard cells placed and routed | partition 26,517, top 45,053 | `signoff` size |
-| Coverage | 90% lines and branches | partition 99.7% / 99.5% by its own bench; top 99.0% / 97.0% | same RTL | `signoff` coverage; in CI |
+| Power on the workload | | partition 34.39 mW (its own bench's workload), top in the sign-off report (`power` passed) | partition 35.22 mW, top not read | `signoff` power |
+| Banned masters of the kit update | none after the ECO | partition 5,958, top 10,337 | partition 0, top 0 | kit ECO log, `make eco-targets` |
+| Unchanged cells | at least 85% of unbanned standard cells | | partition 100.00% (17,187 of 17,187); top 99.73% (33,478 of 33,567) | `make eco-targets` |
+| Size (estimate) | partition 14,000, top 15,000 cells | partition 18,058 logic cells after synthesis (sign-off), top 29,198 cells in the flow's synthesis report; 23,145 and 43,904 standard cells placed and routed | partition 25,744, top 46,217 | `signoff` size |
+| Coverage | 90% lines and branches | partition 99.7% / 99.5% by its own bench; top 99.0% / 97.1% | same RTL | `signoff` coverage; in CI |
 | Mutants | 26 of 30, 14 of 20 | partition 26 of 30, control 19 of 20 by its own bench; top 28 of 30, control 17 of 20 | same RTL | `signoff` mutants; in CI |
-| Release bars | `signoff run --release` passes | partition PASS (30 checks), top PASS (31, `levels` on the partition's release run) | partition PASS (31), top PASS (32, `levels` on the partition ECO's release run) | `make release` on run O's build |
+| Release bars | `signoff run --release` passes | not run on the repaired design | not run | `make release` |
 | Scan | every chain flushes | 2 partition chains, 11 top chains | 2 partition chains, 11 top chains, on the ECO netlists | `make scan-shift`, `make scan-shift-eco` |
 
 ## Status
 
-Release 1.1 is commit `2bbdfc4`, tagged `v1.1`. Run O, one `make signoff` from a clean checkout of it with
-an empty `build/`, signs off all four configurations (`hist_channel` 29 checks, `wadi_hist` 30,
-`hist_channel_eco` 30, `wadi_hist_eco` 31) and passes every own check, and `make release` on its build
-passes all four at the release bars (record `runs/28_run_o.rst`). `signoff/pending` holds no row. The
-commits after `2bbdfc4` change documents and run records only; this README's figures come from run O.
-Release 1.0 (commit `129e7bc`, run J's databases) is superseded.
+The repairs at the ports of release 1.1 (review rows P1 to P7) are in commit `a283301` for the RTL and
+`ff23100` for the `shift` constraints, and were laid out by a new frozen run and its kit-update ECO.
+This README's figures come from run R, at commit `fa1e80c` (record `runs/29_runs_p_q_r.rst`): run Q,
+`make signoff` of `a283301` from a clean checkout on run P's partition files, built the top to its
+routed database, and run R took that routed top through the frozen ECO of `fa1e80c`, the top's kit ECO,
+the top's sign-off runs and the own checks. The partition's databases of runs P, Q and R are the same
+files, and its sign-off runs are run Q's. `hist_channel` and `hist_channel_eco` sign off, `wadi_hist`'s sign-off run in run R had passed every check that it reached (26, `slack`,
+`electrical`, `crossings`, `mutants` and `gatesim` among them) and was still in `drc` at landing; `wadi_hist_eco`
+misses setup by 0.241 ns at the slow corner and is not signed off (two sign-off runs of it passed
+every other check that they reached, 23 in the first, and read that miss under `slack`; the kernel
+ended the first for memory, and the second was stopped before `drc` to leave memory for the frozen
+top's), so the repaired design is signed off at the frozen level only and its hand-off does not
+meet the exit criteria. `signoff/pending` lists the
+top ECO's setup miss and two own checks.
 
-RTL freeze: the RTL of commit `ab1eaf2` is frozen (doc/spec.rst, section Verification). No RTL has
-changed since. Frozen design: the scripts and constraints of commit `bc2a11f`, the same as those of
-`2bbdfc4` (doc/spec.rst, section Verification).
+RTL freeze: the RTL of commit `a283301` is frozen (doc/spec.rst, section Verification). Frozen design:
+commit `fa1e80c`, whose flow scripts are those of `bc2a11f` with the frozen ECO's buffer for a driver at
+its largest drive (review row F25). Release 1.1 (commit `2bbdfc4`, tagged `v1.1`, run O's databases)
+is the last release; it has the faults of rows P1 to P7. No release was made of the repaired design.
 
 Closed:
-- Specification, interface, review table (R1 to R10, S1 to S5, F1 to F23, K1 to K12), integration notes;
-  reference model and generated cases; RTL of both levels; the top's self-checking bench, and the
-  partition's own bench at its pins, which is its sign-off bench (runs/25_partition_bench.rst).
-- The flow of both levels from synthesis to GDS at the outline of the specification, with the settings
-  giving only each die's width and height. The partition's placement holds the front-end port registers
-  beside their pins and fences the front end into the south band (runs/15_outline_placement.rst).
-- Sign-off of run O: SIGNOFF PASS on `hist_channel`, `wadi_hist`, `hist_channel_eco` and `wadi_hist_eco`
-  (record 28). Mutants 26 of 30 and control 19 of 20 by the partition's own bench; 28 of 30 and 17 of
-  20 by the top's.
-- Release bars: `make release` on run O's build passes all four configurations: `hist_channel` (30
-  checks) and `hist_channel_eco` (31) first, then `wadi_hist` (31) and `wadi_hist_eco` (32), each top's
-  `levels` reading its partition's release run.
-- Setup margin at the slow corner: every level keeps at least +0.062 ns (frozen top +0.063 ns, on
-  `host_track_index[1]` into the enable of the track table's data clock gate; top ECO +0.062 ns, on the
-  filter's `s7_hit` into `table_write_data[81]`). The capture clock lag of both ECOs, which judges a scan
-  input by its setup slack since `bc2a11f` (review row K12), lifted the frozen top from run M's +0.003 ns
-  and closed the top's kit ECO from run M's -0.115 ns.
-- Own checks of run O, each with its bad-input run failing as it should: four-state, scan shift (13
-  chains), flat timing (6 sessions), `make targets` (12 of 12), floorplan check, kit update, kit groups,
-  ECO targets (no banned instance; outline, macros, pins and partition view unchanged; 100.00% and
-  99.86% of unbanned cells unchanged), and on the ECO databases with the updated extraction flat timing
-  (6 sessions), `make targets-eco` (11 of 11; utilization given, not judged) and scan shift (13 chains).
-- Repeatability: run O and build OB, a second build of the same commit from a bare shell at a lower
-  priority beside it, wrote the same 117 of 118 databases, netlists and SPEF files at both levels and
-  both kit ECOs (`runs/28_stage_digests.tsv`). Run O's files also equal those of runs M and N wherever
-  their scripts agree.
-- Memory: run O's `make signoff`, at the default `SIGNOFF_JOBS` (6) on this 15-core, 47 GB machine
-  without swap, reached 26.6 GB in its own processes at 12:31 (samples every 30 s, `runs/28_memory.tsv`),
-  with 27.8 GB in use on the machine; `make release` after it reached 25.6 GB
-  (`runs/28_release_memory.tsv`).
+- Specification, interface, review table (R1 to R10, S1 to S5, F1 to F25, K1 to K13, P1 to P7),
+  integration notes; reference model and generated cases; RTL of both levels; the top's self-checking
+  bench, and the partition's own bench at its pins, which is its sign-off bench.
+- Repairs at the ports: each of P1 to P5 has a test that fails on the RTL of `2bbdfc4` and passes now
+  (partition bench `+test=states`, top bench `+test=packets`, `+test=core_reset`, `+test=host_reset`);
+  P6 is shown by no simulation (review row P6); P7 puts `scan_en` into the `shift` timing of both levels.
+- Sign-off: `hist_channel` SIGNOFF PASS (29 checks) and `hist_channel_eco` SIGNOFF PASS (30) in run Q,
+  `wadi_hist` in run R: every check reached passed (setup +0.055 ns at the slow corner, hold +0.061 ns
+  at the fast one, no electrical miss); `drc`, `lvs`, `levels`, `goals` and `record` had not ended at landing.
+- Kit-update ECO targets of both levels: no banned instance, outline, macros, pins and partition view
+  unchanged, 100.00% and 99.73% of unbanned standard cells unchanged (`make eco-targets`).
+- Function: coverage 99.7% of lines and 99.5% of branches in the partition by its own bench, 99.0% and
+  97.1% in the top; mutants 26 of 30 and control 19 of 20 by the partition's bench, 28 of 30 and 17 of 20
+  by the top's.
+- Own checks of run R that pass, each with its bad-input run failing as it should: four-state, scan
+  shift (2 and 11 chains, frozen and ECO netlists), flat timing of the frozen design (6 sessions, `func`
+  slow setup +0.055 ns, hold +0.047 ns), floorplan check, kit update, kit groups, ECO targets.
 
 Open:
-- Repeatability: the partition's global route (`6_1_groute.odb`) differs between builds (in run M, in
-  the ids of the access points of the antenna diodes that `repair_antennas` inserts); the detailed route
-  makes them again, and every later database is the same. The stage's steps before the antenna repair race between
-  threads. In 33 runs of the stage alone on run O's `5_cts.odb`, four different databases came out while
-  any of those steps ran at eight threads; with every one of them at one thread, four runs wrote one
-  database (record 28). That cure changes the scripts and so every
-  later database, and is not in release 1.1.
-- Top clock tree: the tree stage leaves the top's gated branches unbalanced (in runs M and O, whose tree databases are the same, the filter's wide
-  operand clock gate switched 0.86 ns ahead of its gain gate), and the ECOs' capture clock lag recovers
-  the paths that it costs. Balancing the gated branches in the tree stage is the fix at the cause and is
-  not done.
+- Top kit-update ECO: -0.241 ns of setup at the slow corner on the filter's stage 8 into
+  `s8_rate_clamped` (review row K13; `wadi_hist_eco` `slack` and `make flat-timing-eco`). Its sign-off
+  run did not reach `drc`, `lvs`, `levels`, `goals` and `record`, and `make targets-eco` and
+  `make release` were not run. The fix at
+  the cause, balancing the filter's gated clock branches in the tree stage or sharing the work of
+  stages 8 and 9 differently, needs a new frozen run.
+- `make targets` on run R's frozen top: `u_channel0`'s port registers' mean clock arrival is +0.134 ns
+  from the top's, allowance 0.1 ns (the frozen ECO's last round left that clk pin 0.125 ns early);
+  the other seven arrivals and utilization pass; the IR checks need the tops' sign-off reports, which
+  were not written at landing.
+- Weaknesses found by reasoning or by probes, not mended: the transmitter's start enable now takes an
+  asynchronously cleared signal, so a core reset that asserts within a register's setup window of the
+  `host_clk` edge at which a packet would start can leave the transmit reader's registers disagreeing
+  (row P3); the condition that counts a report as delivered only while the link runs has no test of its
+  own (row P5); the partition bench does not try an enable sampled at count 2 of a shot.
+- Mutant survivors of the top's bench (28 of 30 and 17 of 20 caught, above the bars) have no new tests:
+  `gate_table.sv:158`, `host_receiver.sv:114` (`used[0]`), `hist_ram.sv:96`, `peak_lane.sv:287` and
+  `hist_channel.sv:296`.
+- Bench time: the top's twelve runs take 40 to 47 s together on a loaded machine (sign-off notes 47 s),
+  above the 40 s that sign-off asks for, since the dropped-track test of `+test=packets` needs 64 shots.
+- Repeatability: the partition's global route (`6_1_groute.odb`) follows a race between threads in the
+  steps before the antenna repair (record 28); the cure changes every later database and is not applied.
+- Top clock tree: the tree stage leaves the top's gated branches unbalanced (the filter's registers
+  take the clock 0.56 to 0.84 ns apart), and the ECOs' capture clock lag recovers only part of it.
+
+
 ## Build and test
 
 The test command is `make ci`. It needs the `signoff` command, Yosys with read_slang, OpenROAD, Verilator,
