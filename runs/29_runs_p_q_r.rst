@@ -268,3 +268,6 @@ Timeline
      - ``wadi_hist_eco`` sign-off stopped for memory; ``wadi_hist`` sign-off in ``drc``
    * - 03:45
      - landing, with ``wadi_hist``'s ``drc`` still running
+
+``runs/signoff.csv`` holds the partition's and the partition ECO's rows recorded by run Q; the tops'
+rows are still run O's, since neither top's run of run R had written its record at landing.

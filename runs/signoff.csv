@@ -1,32 +1,32 @@
 name,figure,value
 hist_channel,bench_cycles,71002
-hist_channel,cell_area_um2,408891
+hist_channel,cell_area_um2,402552
 hist_channel,core_area_um2,1.93149e+06
 hist_channel,die_area_um2,1.989e+06
-hist_channel,excepted_endpoints,6246
+hist_channel,excepted_endpoints,6248
 hist_channel,exceptions,4
-hist_channel,hold_slack_ns,0.062237
+hist_channel,hold_slack_ns,0.040628
 hist_channel,max_delays_ns,19.5
 hist_channel,period_ns,8.51
-hist_channel,power_mw,34.6518
-hist_channel,setup_slack_ns,0.397653
-hist_channel,synth_cells,20203
-hist_channel,timed_endpoints,19728
-hist_channel,wire_length_um,1.68352e+06
+hist_channel,power_mw,34.3933
+hist_channel,setup_slack_ns,0.657303
+hist_channel,synth_cells,19894
+hist_channel,timed_endpoints,22887
+hist_channel,wire_length_um,1.65508e+06
 hist_channel_eco,bench_cycles,71002
-hist_channel_eco,cell_area_um2,433168
+hist_channel_eco,cell_area_um2,426057
 hist_channel_eco,core_area_um2,1.93149e+06
 hist_channel_eco,die_area_um2,1.989e+06
-hist_channel_eco,excepted_endpoints,6246
+hist_channel_eco,excepted_endpoints,6248
 hist_channel_eco,exceptions,4
-hist_channel_eco,hold_slack_ns,0.03185
+hist_channel_eco,hold_slack_ns,0.034895
 hist_channel_eco,max_delays_ns,19.5
 hist_channel_eco,period_ns,8.51
-hist_channel_eco,power_mw,35.5063
-hist_channel_eco,setup_slack_ns,0.363075
-hist_channel_eco,synth_cells,20203
-hist_channel_eco,timed_endpoints,19728
-hist_channel_eco,wire_length_um,1.72941e+06
+hist_channel_eco,power_mw,35.2158
+hist_channel_eco,setup_slack_ns,0.606004
+hist_channel_eco,synth_cells,19894
+hist_channel_eco,timed_endpoints,22887
+hist_channel_eco,wire_length_um,1.69142e+06
 wadi_hist,bench_cycles,72000
 wadi_hist,bench_dwell_latency_cycles,59
 wadi_hist,bench_events_per_cycle,4
