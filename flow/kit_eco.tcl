@@ -396,17 +396,25 @@ proc isolate_loads {margin} {
 # CAPTURE CLOCKS
 # On run H's top the kit ECO stopped 0.07 ns short at two operand registers of the filter, whose clock
 # arrives 0.8 ns before that of the register launching their worst path, while their own outputs have
-# 2 ns of setup slack and their data and scan inputs 0.25 ns of hold slack or more (record 19). From
-# round 2, a register still below the setup margin gets a buffer in front of its clock pin when its
-# outputs' setup slack, its data input's hold slack and its scan input's setup slack all exceed
-# kit_lag_room, one buffer for such registers of each clock net (flow/capture_lag.tcl).
+# 2 ns of setup slack (record 19). On run R's top the miss was 0.24 ns in the filter's stage 8, whose
+# registers' outputs fail by 0.06 ns into stage 9, while stage 9's registers have 2 ns after them. So
+# from round 2, in passes, a register below the setup margin gets one more buffer in front of its clock
+# pin when its outputs keep more setup slack than its data input has, by the step, and its scan input
+# keeps kit_lag_room of setup slack (flow/kit_lag.tcl). Stage 9's registers then take steps first,
+# and stage 8's follow as their outputs gain slack. Stage 9's registers have only 0.27 to 0.34 ns of
+# hold slack, so a step may take a data input's hold slack down to -0.1 ns, and the hold repair that
+# follows restores the margin with buffers on the short paths.
 if {![info exists kit_lag_room]} {
   set kit_lag_room 0.2
 }
+set kit_lag_hold_room -0.1
 if {![info exists kit_lag_buffer]} {
   set kit_lag_buffer sg13g2_buf_4
 }
-source flow/capture_lag.tcl
+# One drive-4 buffer delayed a filter register's clock by 0.12 to 0.15 ns at the slow corner (run R).
+set kit_lag_step 0.13
+set kit_lag_passes 8
+source flow/kit_lag.tcl
 
 # PINS BEFORE THE CHANGES
 set pins_before [dict create]
@@ -522,16 +530,18 @@ repair_design -slew_margin 10 -cap_margin 10
 puts "drivers sized up: [size_up_drivers]"
 # Buffer removal on the routed top stopped the repair with GRT-0703 (no routed segment at a pin),
 # in the frozen ECO (review F11) and in round 2 of this stage on run F's top (record 17), so the
-# setup repair neither swaps pins nor removes buffers.
+# setup repair neither swaps pins nor removes buffers. The pin swaps of its last pass are skipped
+# too: a swapped net is estimated from the placement at about half its extracted capacitance, and
+# round 4 on run R's top ended its repair at +0.051 ns by estimate and -0.241 ns once extracted.
 if {[worst $start setup] < $eco_setup_margin || $round == 1} {
-  repair_timing -setup -setup_margin $eco_setup_margin -sequence \
+  repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin -sequence \
     [join [lsearch -all -inline -not -regexp [split $setup_repair_sequence ,] {^(swap|unbuffer)$}] ,]
 }
 if {[sta::worst_slack -max] < $eco_setup_margin} {
   isolate_loads $eco_setup_margin
 }
 if {$round > 1 && [sta::worst_slack -max] < $eco_setup_margin} {
-  lag_capture_clocks $eco_setup_margin $kit_lag_room $kit_lag_buffer kit_lag
+  balance_register_clocks $eco_setup_margin $kit_lag_hold_room $kit_lag_room $kit_lag_step $kit_lag_buffer kit_lag $kit_lag_passes
 }
 # One hold repair can stop with endpoints left (RSZ-0064), and a second pass has closed them.
 for {set pass 1} {$pass <= 3 && [sta::worst_slack -min] < $eco_hold_margin} {incr pass} {

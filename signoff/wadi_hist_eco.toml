@@ -179,3 +179,10 @@ sources.VSS = [
   ["TopMetal2", 3125.0, 1875.0], ["TopMetal2", 3375.0, 1875.0], ["TopMetal2", 3625.0, 1875.0], ["TopMetal2", 3875.0, 1875.0], ["TopMetal2", 4125.0, 1875.0], ["TopMetal2", 4375.0, 1875.0],
   ["TopMetal2", 4625.0, 1875.0], ["TopMetal2", 4875.0, 1875.0], ["TopMetal2", 5125.0, 1875.0], ["TopMetal2", 5375.0, 1875.0],
 ]
+
+# DRC
+# The kit's extra rules are left out at the top, as a release run leaves them out over 10,000 cells.
+# In run S the top's extra decks held 36 GB and had not ended after 30 minutes, which leaves no room
+# for the other levels' runs on this 47 GB machine. The partitions' runs keep them.
+[decks]
+extra_rules = false
