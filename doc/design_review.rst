@@ -330,7 +330,8 @@ release runs, K1 onwards from the kit-update ECO, P1 to P7 from the repairs at t
        Data-path repair can't recover early capture clock, and the frozen ECO had no other remedy.
      - high
      - The frozen ECO lags the clock of such capture registers from its second round, with the kit
-       ECO's procedure of row K9, now in ``flow/capture_lag.tcl`` for both ECOs.
+       ECO's procedure of row K9, now in ``flow/capture_lag.tcl``. The kit ECO replaced it by the
+       steps of row K13.
      - ``wadi_hist`` ``slack`` in ``make signoff`` (runs M and O; +0.063 ns in run O)
    * - F24
      - The first layout of the repairs at the ports (run P) missed setup on the top by 1.40 ns after the
@@ -450,15 +451,19 @@ release runs, K1 onwards from the kit-update ECO, P1 to P7 from the repairs at t
      - kit ECO trial and run N (record 27); ``wadi_hist`` and ``wadi_hist_eco`` ``slack`` and
        ``make flat-timing-eco`` in run O (record 28)
    * - K13
-     - The top's kit ECO of run R ended its four rounds at -0.241 ns (runs Q and R alike), on the filter's
-       stage 8 into ``s8_rate_clamped``, which holds the rate's clamp since row F24, with the capture clock
-       0.56 ns early. The capture clock lag took two clock nets or fewer a round, since stage 9 after
-       those registers has little slack to give.
+     - The top's kit ECO of run R ended its four rounds at -0.241 ns, on the filter's stage 8 into
+       ``s8_rate_clamped``, which holds the rate's clamp since row F24, with the capture clock 0.56 ns
+       early. The setup repair met the stage by estimate only through pin swaps, whose nets the
+       estimate read at about half their extracted capacitance, and the capture clock lag gave stage
+       8's registers no later clock, since their outputs failed by 0.06 to 0.11 ns into stage 9, whose
+       registers have about 2 ns of slack after them.
      - high
-     - None yet: listed in ``signoff/pending``. A fix at the cause balances the filter's gated clock
-       branches in the tree stage, or splits the work of stages 8 and 9 differently, and needs a new
-       frozen run.
-     - ``wadi_hist_eco`` ``slack`` in run R
+     - The kit ECO's setup repair swaps no pins. From round 2 the ECO gives, in up to eight passes a
+       round, one buffer step of clock delay to each register below the margin whose outputs keep more
+       slack than its data input by the step, with up to 0.1 ns of hold left to the hold repair
+       (``flow/kit_lag.tcl``). Stage 9's registers step first, and stage 8's follow. Run S: rounds at
+       -0.256, -0.043, +0.026 and +0.026 ns, round 3 kept, hold +0.054 ns.
+     - ``wadi_hist_eco`` ``slack`` and ``make flat-timing-eco`` in run S (record 30)
    * - P1
      - A gate write after an enable in mid-shot took effect at once, but ``fe_win_en`` stays low until the
        next strobe after an enable, so the dwell's first shot was never armed and the dwell held

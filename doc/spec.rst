@@ -312,9 +312,12 @@ sizing, so it holds no such margin. Timed on the updated RC before any change (t
 run J's frozen databases, run record *Run J: both levels and both kit-update ECOs from one clean
 checkout*), the partition reads +0.323 ns of setup at the slow corner (+0.359 ns on the current kit) and
 the top -0.364 ns (+0.093 ns), mostly through ``sg13g2_buf_1`` on long nets, which the ECO replaces in
-any case. The ECO's own repair closes that setup, with a buffer in front of the clock pins of registers
-whose capture clock comes early and whose outputs have slack to spare: in run J +0.350 ns at the
-partition and +0.064 ns at the top after the ECO.
+any case. The ECO's own repair closes that setup by sizing, without pin swaps, whose nets the repair
+would estimate from the placement at about half their extracted capacitance. Where a register's data
+input still misses, its clock takes steps of one buffer (about 0.13 ns at the slow corner) while its
+outputs keep more slack than its input, so that a chain of stages shares the slack of its last
+register. After the repairs at the ports the ECO ends at +0.606 ns at the partition and +0.026 ns at
+the top (run record *Run S: the top's kit ECO by clock steps on register chains*).
 
 The ECO is held to its targets by ``make eco-targets``, which compares each level's ECO database with the
 frozen one:
