@@ -45,7 +45,8 @@ rebuilds both frozen levels and both ECOs when their inputs have changed, and co
      - ``signoff/CONFIG.json``, ``signoff/CONFIG.log``
      - report and log of the four sign-off runs: ``hist_channel`` and ``wadi_hist`` on the frozen
        databases and the current kit, ``hist_channel_eco`` and ``wadi_hist_eco`` on the ECO databases and
-       the updated kit
+       the updated kit; the tops' DRC runs the kit's main deck without its extra rules, which the
+       partitions' runs include
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C). Derates of 5%,
 early and late, on cells and nets, and the uncertainties of the constraints stand for on-chip variation.
@@ -119,11 +120,11 @@ The block was closed on the kit as installed. A later kit release bans the delay
 Metal5 by 12%. That update is applied by an ECO on the frozen database (``make kit-eco``): the banned
 cells are replaced in place or split into groups of allowed cells, only changed cells move and only
 changed nets are routed again, and the outline, the macros and every pin stay where they are.
-The partition's ECO signs off on the updated kit (``hist_channel_eco`` SIGNOFF PASS in run Q, setup
-+0.606 ns at the slow corner, hold +0.035 ns at the fast one). The top's ECO of run R has no banned
-instance and keeps the outline, macros and pins, but ends at -0.241 ns of setup at the slow corner on
-the filter's stage 8 (design review, row K13), so the top's ECO is not signed off and the hand-off views
-that ``make handoff`` builds from it carry that miss. Release 1.1 (commit ``2bbdfc4``, run O's views)
-is the last signed-off hand-off, without the repairs at the ports. The
+Both ECOs sign off on the updated kit in run S: ``hist_channel_eco`` with +0.606 ns of setup at the
+slow corner and +0.035 ns of hold at the fast one, and ``wadi_hist_eco`` with +0.026 ns and +0.054 ns.
+The own check of the partitions' clock arrival against the top's (``make targets-eco``) misses by up
+to 0.084 ns on the ECO databases, so the integrator should expect the partitions' port registers up to
+0.184 ns after the top's mean. Release 1.1 (commit ``2bbdfc4``, run O's views) is the last tagged hand-off and has the faults at the ports that the
+current design repairs; no release run was made of the current design (``make release``). The
 integrator should time the block with the updated kit's extraction, as the ECO's SPEF and the partition
 views are written.
