@@ -17,6 +17,11 @@ module hist_channel_tb;
   localparam int CLEAR_EARLY    = CLEAR_CYCLES - 20;
   localparam int CLEAR_LATE     = CLEAR_CYCLES + 40;
 
+  // BUSY falls at the later of these, counted from the disable and from a timestamp taken 1 to 7
+  // edges before it, in a drain that holds no report.
+  localparam int DRAIN_END      = 517;
+  localparam int TIMESTAMP_END  = 524;
+
   // READY MODES
   localparam int READY_LOW      = 0;
   localparam int READY_HIGH     = 1;
@@ -140,6 +145,7 @@ module hist_channel_tb;
     int          due;
     logic [15:0] data;
     logic [15:0] mask;
+    int          drain_edges;         // STATUS read in a drain with BUSY judged exactly, else -1
   } answer_t;
 
   // registers
@@ -161,6 +167,10 @@ module hist_channel_tb;
   int  busy_until_early;
   int  busy_until_late;
   logic draining;
+  logic busy_exact = 1'b0;
+  int   busy_end;
+  int   drain_edge;
+  int   timestamp_edge = -1000;
 
   // shots
   logic strobe_seen;
@@ -370,10 +380,12 @@ module hist_channel_tb;
     logic [15:0] mask;
     logic        setting_open;
     int          busy;
+    int          drain_edges;
 
     offset = cfg_addr;
     value = '0;
     mask = 16'hFFFF;
+    drain_edges = -1;
     busy = busy_state(at_edge);
     setting_open = !enabled && busy == 0;
 
@@ -396,6 +408,12 @@ module hist_channel_tb;
             busy_from = at_edge;
             busy_until_early = at_edge + CLEAR_EARLY;
             busy_until_late = at_edge + CLEAR_LATE;
+            drain_edge = at_edge;
+            busy_end = at_edge + DRAIN_END;
+
+            if (at_edge - timestamp_edge >= 1 && at_edge - timestamp_edge <= 7) begin
+              busy_end = timestamp_edge + TIMESTAMP_END;
+            end
           end
         end
 
@@ -448,6 +466,12 @@ module hist_channel_tb;
           end else if (draining && busy == 1) begin
             mask[0] = 1'b0;
           end
+
+          if (busy_exact && draining) begin
+            value[1] = at_edge < busy_end;
+            mask[1] = 1'b1;
+            drain_edges = at_edge - drain_edge;
+          end
         end
         8'h07: begin
           value = events[15:0];
@@ -465,7 +489,7 @@ module hist_channel_tb;
       endcase
     end
 
-    answer_queue.push_back('{due: at_edge + 2, data: value, mask: mask});
+    answer_queue.push_back('{due: at_edge + 2, data: value, mask: mask, drain_edges: drain_edges});
   endfunction
 
   // END OF A CLEAR
@@ -557,6 +581,7 @@ module hist_channel_tb;
       bin = int'(fe_ts - open_start[taken]) >> bin_shift;
       if (histogram[taken][bin] < 65535) histogram[taken][bin]++;
       events++;
+      timestamp_edge = at_edge;
     end else if (enabled) begin
       unmatched++;
     end
@@ -815,7 +840,7 @@ module hist_channel_tb;
           cfg_write <= payload[56];
           cfg_addr <= payload[55:48];
           cfg_wdata <= payload[47:32];
-          answer_queue.push_back('{due: next_edge + 2, data: payload[15:0], mask: payload[31:16]});
+          answer_queue.push_back('{due: next_edge + 2, data: payload[15:0], mask: payload[31:16], drain_edges: -1});
         end
 
         PIN_CLOSE: begin
@@ -931,7 +956,10 @@ module hist_channel_tb;
     if (answer_queue.size() > 0 && answer_queue[0].due <= cycle) begin
       answer = answer_queue.pop_front();
 
-      if (cfg_rvalid !== 1'b1 || ((cfg_rdata ^ answer.data) & answer.mask) !== 16'd0) begin
+      if (answer.drain_edges >= 0 && cfg_rvalid === 1'b1 && cfg_rdata[1] !== answer.data[1]) begin
+        fail($sformatf("STATUS read %0d edges after a disable shows BUSY %b, BUSY 0 is due from %0d edges",
+                       answer.drain_edges, cfg_rdata[1], busy_end - drain_edge));
+      end else if (cfg_rvalid !== 1'b1 || ((cfg_rdata ^ answer.data) & answer.mask) !== 16'd0) begin
         fail($sformatf("register answer %b %h, expected %h under mask %h", cfg_rvalid, cfg_rdata,
                        answer.data, answer.mask));
       end
@@ -1758,6 +1786,8 @@ module hist_channel_tb;
     read_registers();
   endtask
 
+  localparam int TIMESTAMP_LEAD [4] = '{1, 2, 4, 7};
+
   task automatic test_clear();
     // in the clear after a reset
     reset_partition(2);
@@ -1811,6 +1841,34 @@ module hist_channel_tb;
     ready_mode = READY_HIGH;
     step(CLEAR_LATE - CLEAR_EARLY + 20);
     clear_dwell();
+
+    // end of a drain with one timestamp in flight, STATUS read in every cycle around it
+    busy_exact = 1'b1;
+
+    foreach (TIMESTAMP_LEAD[index]) begin
+      cfg_write_register(8'h00, 16'd1);
+      write_gate(0, 10 * 64, 2);
+      traffic_pattern = '{10 * 64 + 5};
+      traffic_add(10 * 64, 10 * 64, 10 * 64);
+      traffic_first = 20;
+      traffic_last = 20;
+      traffic_rate = 100;
+      start_shot();
+      until_count(20 + TIMESTAMP_LEAD[index]);
+      cfg_access(1'b1, 8'h00, 16'd0);
+      traffic_stop();
+      step(DRAIN_END - 8);
+
+      repeat (16) begin
+        cfg_access(1'b0, 8'h06);
+      end
+
+      step(CLEAR_LATE - DRAIN_END - 7);
+    end
+
+    busy_exact = 1'b0;
+    traffic_first = 8;
+    traffic_last = 1000;
   endtask
 
   // REGISTER READ-BACK
