@@ -7,7 +7,8 @@ is a fault that was shown with a failing case, the fix now in the specification,
 rows S1 to S5 from a second one, F1 from the first placements, F2 to F5 from the first routed runs of
 both levels and their sign-off, F6 to F19 from the closure at the outline goal, F20 to F23 from the
 release runs, K1 onwards from the kit-update ECO, P1 to P7 from the repairs at the ports of release
-1.1, and F24 and F25 from their layout by a new frozen run and its kit-update ECO.
+1.1, F24 and F25 from their layout by a new frozen run and its kit-update ECO, and P8 from the
+analysis of the benches' surviving mutants.
 
 .. list-table::
    :header-rows: 1
@@ -534,3 +535,13 @@ release runs, K1 onwards from the kit-update ECO, P1 to P7 from the repairs at t
        core registers; a bound of 40 - 16 = 24 ns missed by 2.60 ns in run Q, since it counted that
        arrival (4.0 ns) against the tree.
      - ``shift`` ``slack``, ``constrained`` and ``crossings`` of both levels and ECOs in run R
+   * - P8
+     - The interface note gave ``BUSY`` 0 from 517 edges after the edge that samples a disable. With one
+       timestamp taken 1 to 6 edges before that edge, the partition writes it before the clear starts and
+       reads ``BUSY`` 0 only 518 to 523 edges after the disable. No bench run judged ``BUSY`` at the edge,
+       and the accumulator's busy term for its third stage could be lost without a failing run.
+     - low
+     - The note gives the later of 517 edges after the disable and 524 edges after the last such
+       timestamp. The RTL is unchanged.
+     - partition bench ``+test=clear``: ``STATUS`` read in every cycle around the end of four drains,
+       timestamps 1, 2, 4 and 7 edges before the disable
