@@ -34,6 +34,25 @@ def load_tracks(m, tracks, shot_load):
 
 
 # PACKETS
+def queue_fill(m):
+    """24 register reads with host_tx_ready low. With 21 taken host_rx_ready stays high, and after 23 it stays low."""
+    m.tx_hold(1)
+    m.add_op(m.now + 1, 0x13)
+    m.rx_hold(21)
+    for _ in range(24):
+        m.send(reg_read(REG_ID))
+    m.run(300)
+    m.add_op(m.now + 1, 0x15, (1 << 23) | 21)
+    m.run(40)
+    m.rx_hold(0)
+    m.run(150)
+    m.add_op(m.now + 1, 0x15, 23)
+    m.run(40)
+    m.tx_hold(0)
+    m.run(600)
+    quiet(m)
+
+
 def case_packets():
     m = Model("packets", stall_percent=30, gap_percent=30)
     m.stall_rate(30)
@@ -43,6 +62,9 @@ def case_packets():
     m.run(600)
     read_all(m)
     quiet(m)
+
+    # link queues filled while the host takes no answer
+    queue_fill(m)
 
     # register map
     m.send(reg_write(REG_ALPHA, 0x1A5))

@@ -11,6 +11,7 @@ module wadi_hist_tb;
   localparam int DRAIN_CYCLES = 20000;
   localparam int QUIET_CYCLES = 1000;
   localparam int ERRORS_SHOWN = 30;
+  localparam int READY_EDGES  = 16;
   localparam logic [31:0] END_MARK = 32'hFFFF_FFFF;
 
   // TIMELINE OPERATIONS
@@ -31,6 +32,8 @@ module wadi_hist_tb;
   localparam logic [7:0] OP_HOST_START   = 8'h12;
   localparam logic [7:0] OP_END          = 8'h0F;
   localparam logic [7:0] OP_REPORT_RESET = 8'h14;
+  localparam logic [7:0] OP_RX_COUNT     = 8'h13;
+  localparam logic [7:0] OP_RX_READY     = 8'h15;
 
   // CLOCKS
   real  period_ns = 8.51;
@@ -374,6 +377,33 @@ module wadi_hist_tb;
       host_stop_edges--;
     end
 
+  // RECEIVE FLOW CONTROL
+  // OP_RX_READY compares the words moved on host_rx since OP_RX_COUNT with arg[15:0], and then holds
+  // host_rx_ready to arg[23] for READY_EDGES host_clk edges.
+  int unsigned rx_moved = 0;
+  int          ready_edges = 0;
+  logic        ready_expected = 1'b0;
+
+  always @(posedge host_clk) begin
+    if (host_rx_valid && host_rx_ready)
+      rx_moved++;
+    if (ready_edges > 0) begin
+      ready_edges--;
+      if (host_rx_ready !== ready_expected) begin
+        fail($sformatf("host_rx_ready %b after %0d words moved on host_rx, %b expected", host_rx_ready,
+                       rx_moved, ready_expected));
+        ready_edges = 0;
+      end
+    end
+  end
+
+  task automatic check_receive(input logic [23:0] arg);
+    if (rx_moved != int'(arg[15:0]))
+      fail($sformatf("%0d words moved on host_rx, %0d expected", rx_moved, arg[15:0]));
+    ready_expected = arg[23];
+    ready_edges = READY_EDGES;
+  endtask
+
   // LATENCY PROBES
   int unsigned probe_cycle [$];
   logic [1:0]  probe_channel [$];
@@ -474,6 +504,8 @@ module wadi_hist_tb;
       OP_HOST_START:   host_clock_on = 1'b1;
       OP_END:          finished = 1'b1;
       OP_REPORT_RESET: report_reset_armed = 1'b1;
+      OP_RX_COUNT:     rx_moved = 0;
+      OP_RX_READY:     check_receive(arg);
       default:         fail($sformatf("unknown timeline operation %02h", op));
     endcase
   endtask
