@@ -696,6 +696,12 @@ The report queue holds four track reports. When it is full the update stops taki
 partitions hold theirs on ``peak_valid``, and closed dwells wait in their lanes. No report or count is lost
 while the host is slow.
 
+Host requests wait behind their answers. With the link idle, no track report waiting and
+``host_tx_ready`` then held low, the block takes 23 one-word register reads. Five answers and the first
+word of the sixth fill the 16-word transmit queue, the seventh request waits in the decoder and 16 words
+wait in the receive queue. ``host_rx_ready`` stays high after the first 21 reads while no further word is
+offered, and after the 23rd it stays low until answers move on ``host_tx``.
+
 Dwell loop latency
 ------------------
 
