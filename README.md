@@ -50,7 +50,7 @@ cores and 47 GB without swap, 2026-12-26 04:18 to 07:05.
 | Unchanged cells | at least 85% of unbanned standard cells | | partition 100.00% (17,187 of 17,187); top 99.79% (33,498 of 33,567) | `make eco-targets` |
 | Size (estimate) | partition 14,000, top 15,000 cells | partition 18,058 logic cells after synthesis (sign-off), top 29,190 in the top's synthesis; 23,145 and 43,904 standard cells placed and routed | partition 25,744, top 46,435 | `signoff` size |
 | Coverage | 90% lines and branches | partition 99.7% / 99.5% by its own bench; top 99.0% / 97.1% | same RTL | `signoff` coverage; in CI |
-| Mutants | 26 of 30, 14 of 20 | partition 26 of 30, control 20 of 20 by its own bench (at `fe1a190`); top 28 of 30, control 17 of 20 | same RTL | `signoff` mutants; in CI |
+| Mutants | 26 of 30, 14 of 20 | partition 26 of 30, control 20 of 20 by its own bench (at `fe1a190`); top 29 of 30, control 17 of 20 (at `b9723f2`) | same RTL | `signoff` mutants; in CI |
 | Release bars | `signoff run --release` passes | not run on the repaired design | not run | `make release` |
 | Scan | every chain flushes | 2 partition chains, 11 top chains | 2 partition chains, 11 top chains, on the ECO netlists | `make scan-shift`, `make scan-shift-eco` |
 
@@ -65,11 +65,12 @@ one build: `hist_channel` SIGNOFF PASS (29 checks), `wadi_hist` SIGNOFF PASS (30
 SIGNOFF PASS (30) and `wadi_hist_eco` SIGNOFF PASS (31). The own checks pass except `make targets` and
 `make targets-eco`, so the design is not signed off under the rule that one run gives SIGNOFF PASS at
 every level with every own check passing, and `signoff/pending` lists those two. No `make signoff` from a
-clean checkout was run at this commit, and the release bars (`make release`) were not run. After run S the
-partition's bench gained a check of the end of a drain (review row P8, commit `fe1a190`); its `bench`,
-`coverage` and `mutants` checks were run again at that commit (`signoff run signoff/hist_channel.toml
---only bench,coverage,mutants`: 13, 3 and 2 items passed), and the full sign-off runs of run S used the
-bench before it.
+clean checkout was run at this commit, and the release bars (`make release`) were not run. After run S both
+benches gained a check: the partition's of the end of a drain (review row P8, commit `fe1a190`), and the
+top's of the host link's receive flow control (commit `96008cc`). Their `bench`, `coverage` and
+`mutants` checks were run again (`signoff run ... --only bench,coverage,mutants`, the partition at
+`fe1a190` and the top at `b9723f2`, every item passed), and the full sign-off runs of run S used the
+benches before these checks.
 
 The tops' sign-off runs leave out the kit's extra DRC rules (`[decks] extra_rules = false`, which
 `signoff` allows above 10,000 cells and which its release run also does). With them, the frozen top's
@@ -90,13 +91,14 @@ Closed:
   (partition bench `+test=states`, top bench `+test=packets`, `+test=core_reset`, `+test=host_reset`);
   P6 is shown by no simulation (review row P6); P7 puts `scan_en` into the `shift` timing of both levels.
 - Interface note, section Channel states: the end of a drain with a timestamp in flight (review row P8),
-  checked at the edge by the partition bench's `+test=clear`.
+  checked at the edge by the partition bench's `+test=clear`; section Reports and back pressure: what the
+  host link takes while `host_tx_ready` is held low, checked by the top bench's `+test=packets`.
 - Sign-off of run S: the four configurations above, with the top ECO at +0.026 ns of setup at the
   slow corner and +0.054 ns of hold at the fast one.
 - Kit-update ECO targets of both levels: no banned instance, outline, macros, pins and partition view
   unchanged, 100.00% and 99.79% of unbanned standard cells unchanged (`make eco-targets`).
 - Function: coverage 99.7% of lines and 99.5% of branches in the partition by its own bench, 99.0% and
-  97.1% in the top; mutants 26 of 30 and control 20 of 20 by the partition's bench, 28 of 30 and 17 of 20
+  97.1% in the top; mutants 26 of 30 and control 20 of 20 by the partition's bench, 29 of 30 and 17 of 20
   by the top's.
 - Own checks of run S that pass, each with its bad-input run failing as it should: four-state, scan
   shift (2 and 11 chains, frozen and ECO netlists), flat timing of the frozen design and of the ECO
@@ -124,12 +126,11 @@ Open:
   `gate_enable` is tied high there, so a slot's remove never rises), `hist_ram.sv:96` and
   `peak_lane.sv:287`; in the partition `match_unit.sv:91`, `channel_frontend.sv:163` and
   `peak_lane.sv:213` (lost resets whose registers take their reset value at the first edge in reset and
-  whose users are qualified by reset registers), and `hist_ram.sv:29` (reads that nothing uses). Two
-  change the ports in ways that the interface note gives no figure for: `host_receiver.sv:114` makes the
-  receive FIFO take 15 words instead of 16 under transmit back-pressure, and `hist_channel.sv:296` ends a
-  drain up to 6 cycles early, which the top's bench can't judge through the asynchronous host link.
-- Bench time: the top's twelve runs took 50 to 52 s together in run S's sign-off runs, above the 40 s
-  that sign-off asks for, since the dropped-track test of `+test=packets` needs 64 shots.
+  whose users are qualified by reset registers), and `hist_ram.sv:29` (reads that nothing uses). One,
+  `hist_channel.sv:296` at the top, ends a drain up to 6 cycles early, which the top's bench can't judge
+  through the asynchronous host link.
+- Bench time: the top's twelve runs took 45 to 52 s together in run S's sign-off runs and after, above
+  the 40 s that sign-off asks for, since the dropped-track test of `+test=packets` needs 64 shots.
 - Repeatability: the partition's global route (`6_1_groute.odb`) follows a race between threads in the
   steps before the antenna repair (record 28); the cure changes every later database and is not applied.
 - Top clock tree: the tree divides at its root and balances the top's registers against the partitions
