@@ -26,7 +26,9 @@ frozen databases of run R, and `runs/hist_channel_run_c.png` is the partition of
 Every figure comes from run S (record `runs/30_run_s.rst`), at commit `f6d6fb5`, whose scripts and
 sign-off configurations are those of `2ca0e5e`: the kit ECO of both
 levels and the sign-off runs of all four configurations, on the frozen databases of run R (commit
-`fa1e80c`, record `runs/29_runs_p_q_r.rst`), and the project's own checks. Run S ran on a machine of 15
+`fa1e80c`, record `runs/29_runs_p_q_r.rst`), and the project's own checks. The mutant counts are the
+exception: they come from the function checks run after run S, at the commits that the table names.
+Run S ran on a machine of 15
 cores and 47 GB without swap, 2026-12-26 04:18 to 07:05.
 
 | Target | Specification | Frozen design | Kit-update ECO | Check |
