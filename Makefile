@@ -181,7 +181,7 @@ build/%/6_2_route.odb: build/%/6_2_route.stamp
 # The last setup, hold and electrical misses on the extracted routes are repaired in place, and
 # only the nets that changed are routed again.
 build/%/6_3_eco.stamp: build/%/6_2_route.odb FORCE
-	@$(STAMP) $@ $< $(CONSTRAINTS)/$*/flow.sdc flow/eco.tcl flow/capture_lag.tcl flow/summary.tcl $(common_tcl) flow/settings/$*.tcl
+	@$(STAMP) $@ $< $(CONSTRAINTS)/$*/flow.sdc flow/eco.tcl flow/clock_pins.tcl flow/capture_lag.tcl flow/summary.tcl $(common_tcl) flow/settings/$*.tcl
 
 build/%/6_3_eco.odb: build/%/6_3_eco.stamp
 	@start=$$(date +%s); \

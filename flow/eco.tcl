@@ -47,72 +47,25 @@ set antennas_before [check_antennas -report_file $reports/6_3_eco_antennas_befor
 # the partition's own insertion delay, which its abstract gives. The specification holds both the
 # mean of the partition's registers and the mean of its port registers within 0.1 ns of the top's
 # mean, and in run F the port registers took the clock 0.122 ns before the partition's mean
-# (record 17): the pin is aimed so that the top's mean falls midway between the two. The offsets are
-# read on the extracted routes at the slow corner, and a pin more than 30 ps early gets buffers in
-# front of it.
+# (record 17): the pin is aimed so that the top's mean falls midway between the two, which leaves
+# it about 70 ps on either side. The offsets are read on the extracted routes at the slow corner.
+# A pin more than 30 ps off its aim, early or late, is set again (flow/clock_pins.tcl), and one
+# more than 60 ps off asks for another round. Run R set only early pins, and its last round left
+# u_channel0's pin 0.125 ns late.
 set pin_tolerance 0.03
-# The abstract gives both means for a range of transitions at the pin, and the pin's own
-# transition picks them by linear interpolation. Beyond the table the last step's slope carries on:
-# once the first partition pin of a leaf shared by two was buffered, the placement estimate of the
-# leaf's changed net put the other pin at 0.526 ns, past the table's 0.4 ns, where its extracted
-# transition had been 0.334 ns.
-proc partition_insertion {path transition} {
-  set handle [open $path]
-  set table {}
-  foreach line [split [string trim [read $handle]] "\n"] {
-    if {[llength $line] != 3} {
-      close $handle
-      error "$path: '$line' is not a line of transition, register mean and port-register mean"
-    }
-    lappend table [lindex $line 0] [expr {([lindex $line 1] + [lindex $line 2]) / 2.0}]
-  }
-  close $handle
-  if {[llength $table] < 4} {
-    error "$path holds no table of transitions and insertion delays"
-  }
-  set transition [expr {max($transition, [lindex $table 0])}]
-  foreach {slew_a delay_a} [lrange $table 0 end-2] {slew_b delay_b} [lrange $table 2 end] {
-    if {$slew_b eq ""} {
-      break
-    }
-    if {$transition <= $slew_b} {
-      break
-    }
-  }
-  expr {$delay_a + ($delay_b - $delay_a) * ($transition - $slew_a) / ($slew_b - $slew_a)}
-}
-proc partition_clock_offsets {} {
-  global blocks block
-  set offsets {}
-  if {![llength $blocks]} {
-    return $offsets
-  }
-  sta::worst_slack -max
-  set top_mean [mean_clock_arrival clk slow]
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master ni $blocks} {
-      continue
-    }
-    set pin [get_pins [$inst getName]/clk]
-    set insertion [partition_insertion build/$master/5_abstract/${master}_slow.insertion \
-      [get_property $pin slew_max_rise]]
-    set arrival [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow] * 1e9}]
-    dict set offsets [$inst getName] [expr {$top_mean - $insertion - $arrival}]
-  }
-  return $offsets
-}
-set offsets_before [partition_clock_offsets]
-set early_pins 0
+set pin_allowance 0.06
+source flow/clock_pins.tcl
+set offsets_before [partition_clock_offsets 5_abstract]
+set pins_off 0
 dict for {name early} $offsets_before {
   puts "$name: clk pin [format %.3f $early] ns early"
-  if {$early > $pin_tolerance} {
-    incr early_pins
+  if {abs($early) > $pin_allowance} {
+    incr pins_off
   }
 }
 set needed [expr {[dict get $before setup] < $eco_setup_margin || [dict get $before hold] < $eco_hold_margin
   || [dict get $before electrical] + $antennas_before
-  + $early_pins > 0}]
+  + $pins_off > 0}]
 
 # DRIVERS OVER THEIR LIMITS
 # repair_design sees the wires of a routed net only as estimates, and left a repair buffer of the
@@ -313,62 +266,12 @@ while {$more || $closing} {
   remove_fillers
   global_route -start_incremental
 
-  # Each buffer is kept only if it leaves the pin closer to its target than before. The pin takes
-  # 0.15 pF, so a drive-8 buffer adds about 90 ps at the slow corner; with the aim midway between the
-  # partition's two means, the pin has about 40 ps on either side (record 17), so each step tries
-  # the drive-4, drive-8 and drive-16 buffers and keeps the one that leaves the pin nearest its
-  # target. A buffer is judged on estimated wires, which put a pin of the top 0.24 ns later than its
-  # extraction did, so every round sets the pins again from its fresh extraction.
-  proc add_pin_buffer {name master location tag} {
-    global block
-    set clock_iterm [[$block findInst $name] findITerm clk]
-    insert_buffer -buffer_cell $master -load_pins [get_pins $name/clk] -location $location \
-      -buffer_name clkbuf_pin_$tag -net_name clknet_pin_$tag
-    [$clock_iterm getNet] setSigType CLOCK
-    # The tool appends a number to the names, so the buffer is found as the pin's driver.
-    return [[[$clock_iterm getNet] getFirstOutput] getInst]
-  }
-  proc remove_pin_buffer {name buffer} {
-    global block
-    set clock_iterm [[$block findInst $name] findITerm clk]
-    set output [[$buffer findITerm X] getNet]
-    $clock_iterm disconnect
-    $clock_iterm connect [[$buffer findITerm A] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-  }
-  set pin_buffers 0
   if {$round == 1} {
     reach_sink_buffers
   }
   if {!$closing} {
-    dict for {name early} $round_offsets {
-      set clock_iterm [[$block findInst $name] findITerm clk]
-      set pin_box [$clock_iterm getBBox]
-      set dbu [$block getDbUnitsPerMicron]
-      set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
-      while {$early > $pin_tolerance} {
-        set best_master ""
-        set best_later $early
-        foreach master {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
-          set buffer [add_pin_buffer $name $master $location ${round}_${pin_buffers}_try]
-          set later [dict get [partition_clock_offsets] $name]
-          remove_pin_buffer $name $buffer
-          puts "$name: with $master the clk pin would be [format %.3f $later] ns early"
-          if {abs($later) < abs($best_later)} {
-            set best_master $master
-            set best_later $later
-          }
-        }
-        if {$best_master eq ""} {
-          break
-        }
-        add_pin_buffer $name $best_master $location ${round}_$pin_buffers
-        incr pin_buffers
-        set early [dict get [partition_clock_offsets] $name]
-      }
-      puts "$name: clk pin [format %.3f $early] ns early after the buffers"
-    }
+    lassign [balance_partition_pins $round_offsets $pin_tolerance 5_abstract $round] pin_buffers pin_resized
+    puts "partition clock pins: $pin_buffers buffers added, $pin_resized buffers resized"
   }
   if {!$closing} {
     repair_design -slew_margin 10 -cap_margin 10
@@ -438,8 +341,17 @@ while {$more || $closing} {
   report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 3 -fields {slew cap fanout} > $reports/6_3_eco_round${round}_setup.txt
   report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $reports/6_3_eco_round${round}_hold.txt
   puts "ECO round $round after: $round_misses, router violations $markers, antenna violations $violations"
+  set round_offsets [partition_clock_offsets 5_abstract]
+  set pins_off 0
+  dict for {name early} $round_offsets {
+    puts "$name: clk pin [format %.3f $early] ns early after round $round"
+    if {abs($early) > $pin_allowance} {
+      incr pins_off
+    }
+  }
   set score [expr {min([dict get $round_misses setup], [dict get $round_misses hold])}]
-  set round_electrical [dict get $round_misses electrical]
+  # A clk pin off its aim counts as an electrical miss in the choice of round.
+  set round_electrical [expr {[dict get $round_misses electrical] + $pins_off}]
   if {!$markers && !$violations && ($best_score eq "" || $round_electrical < $best_electrical
       || ($round_electrical == $best_electrical && $score > $best_score))} {
     set best_round $round
@@ -448,18 +360,10 @@ while {$more || $closing} {
     set best_misses $round_misses
     file copy -force $build/6_3_eco.odb $build/6_3_eco_best.odb
   }
-  set round_offsets [partition_clock_offsets]
-  set early_pins 0
-  dict for {name early} $round_offsets {
-    puts "$name: clk pin [format %.3f $early] ns early after round $round"
-    if {$early > $pin_tolerance} {
-      incr early_pins
-    }
-  }
   set needed [expr {[dict get $round_misses setup] < $eco_setup_margin
     || [dict get $round_misses hold] < $eco_hold_margin
-    || [dict get $round_misses electrical] + $violations + $markers + $early_pins > 0}]
-  set missed [expr {[dict get $round_misses setup] < 0 || [dict get $round_misses hold] < 0}]
+    || [dict get $round_misses electrical] + $violations + $markers + $pins_off > 0}]
+  set missed [expr {[dict get $round_misses setup] < 0 || [dict get $round_misses hold] < 0 || $pins_off > 0}]
   set more [expr {!$closing && $needed && ($round < $eco_rounds || ($missed && $round < $eco_rounds + 2))}]
   set closing 0
   if {!$closed && !$more && [llength [over_limit_drivers]]} {

@@ -525,6 +525,18 @@ if {$round > 1} {
   strengthen_groups $eco_setup_margin
 }
 
+# PARTITION CLOCK PINS
+# On the updated kit run S's partition clk pins took the clock 0.07 to 0.11 ns later than on the
+# frozen design, and the partition's own tree grew by 0.057 ns, while the mean of the top's
+# registers moved 0.083 ns. Every round therefore sets the pins again against the ECO's views, as
+# the frozen ECO does against the frozen ones (flow/clock_pins.tcl).
+set pin_tolerance 0.03
+set pin_allowance 0.06
+source flow/clock_pins.tcl
+lassign [balance_partition_pins [partition_clock_offsets 7_abstract] $pin_tolerance 7_abstract kit$round] \
+  pin_buffers pin_resized
+puts "partition clock pins: $pin_buffers buffers added, $pin_resized buffers resized"
+
 # REPAIRS
 repair_design -slew_margin 10 -cap_margin 10
 puts "drivers sized up: [size_up_drivers]"
@@ -619,6 +631,14 @@ write_sdc $build/7_kit_$round.sdc
 # EXTRACTION
 extract_by_corner $build/7_kit_$round
 set after [figures]
+set pins_off 0
+dict for {name early} [partition_clock_offsets 7_abstract] {
+  puts "$name: clk pin [format %.3f $early] ns early after round $round"
+  if {abs($early) > $pin_allowance} {
+    incr pins_off
+  }
+}
+dict set after pins_off $pins_off
 dict set after nets_rerouted $changed
 dict set after router_violations $markers
 dict set after antenna_violations $violations
@@ -628,11 +648,12 @@ puts "kit ECO round $round: $after"
 # LAST ROUND
 # The round is the last when its extraction meets every margin, or at the level's number of rounds.
 # A later round can undo an earlier one's gain, since the repairs judge on estimates (record 13), so
-# at the last round the stage keeps the clean round (no banned instance, electrical miss, router or
-# antenna violation) with the best worst slack of setup and hold; with no clean round it keeps the
-# last, whose misses then stand in the summary. The kept round's files take the stage's names.
+# at the last round the stage keeps the clean round (no banned instance, electrical miss, clk pin off
+# its aim, router or antenna violation) with the best worst slack of setup and hold; with no clean
+# round it keeps the last, whose misses then stand in the summary. The kept round's files take the
+# stage's names.
 set needed [expr {[worst $after setup] < $eco_setup_margin || [worst $after hold] < $eco_hold_margin
-  || [worst $after electrical] + $violations + $markers + [dict get $after banned] > 0}]
+  || [worst $after electrical] + $violations + $markers + [dict get $after banned] + $pins_off > 0}]
 if {$needed && $round < $kit_rounds} {
   exit
 }
@@ -652,7 +673,8 @@ if {$needed} {
   for {set previous 1} {$previous <= $round} {incr previous} {
     set figures_previous [round_figures $previous]
     if {[worst $figures_previous electrical] + [dict get $figures_previous antenna_violations]
-        + [dict get $figures_previous router_violations] + [dict get $figures_previous banned] > 0} {
+        + [dict get $figures_previous router_violations] + [dict get $figures_previous banned]
+        + [dict get $figures_previous pins_off] > 0} {
       continue
     }
     set score [expr {min([worst $figures_previous setup], [worst $figures_previous hold])}]

@@ -21,7 +21,7 @@ kit-abstract: $(kit_abstract_views)
 
 # ECO ON THE FROZEN DATABASE
 build/%/7_kit.stamp: build/%/6_final.odb $$(kit_views_$$*) $(kit_update_files) FORCE
-	@$(STAMP) $@ $< $(kit_views_$*) $(kit_update_files) $(CONSTRAINTS)/$*/flow.sdc flow/kit_eco.tcl flow/kit_lag.tcl flow/kit_groups.tcl \
+	@$(STAMP) $@ $< $(kit_views_$*) $(kit_update_files) $(CONSTRAINTS)/$*/flow.sdc flow/kit_eco.tcl flow/kit_lag.tcl flow/clock_pins.tcl flow/kit_groups.tcl \
 	  flow/summary.tcl $(kit_tcl) flow/settings/$*.tcl
 
 # Each round is a session of its own, and the last one writes the stage's database.
