@@ -371,11 +371,11 @@ Channel states
 * **Clear.** After a core reset the channel writes zero to every word of its four memories (CLEAR_CYCLES,
   512 cycles) with ``BUSY`` = 1, then becomes disabled. Gates are inactive and ``fe_win_en`` is low. A
   ``STATUS`` read shows ``BUSY`` 0 from 512 edges after the first edge with ``rst_n`` high, from 517 edges
-  after the edge that samples a disable when no report is held, and from 515 edges after the edge that
-  takes a held report. A timestamp taken 1 to 7 edges before the edge that samples the disable is still
-  written before the clear starts, so ``BUSY`` then reads 0 from the later of those 517 edges and 524
-  edges after the edge that samples the last such timestamp. One sampled at the same edge as the disable
-  is not taken.
+  after the edge that samples a disable when no report is held, and from the later of 517 edges after the
+  edge that samples the disable and 515 edges after the edge that takes a held report. A timestamp that an
+  open dwell takes 1 to 7 edges before the edge that samples the disable is still written before the clear
+  starts, so ``BUSY`` then reads 0 from the later of those 517 edges and 524 edges after the edge that
+  samples the last such timestamp. One sampled at the same edge as the disable is not taken.
 * **Enabled.** Writing ``ENABLE`` = 1 to a disabled channel enables it at once. Pending dwells then take
   effect at the next accepted strobe. Writing it during a clear enables the channel when the clear ends.
 * **Drain.** Writing ``ENABLE`` = 0 to an enabled channel abandons every open and pending dwell and every
