@@ -7,8 +7,9 @@ is a fault that was shown with a failing case, the fix now in the specification,
 rows S1 to S5 from a second one, F1 from the first placements, F2 to F5 from the first routed runs of
 both levels and their sign-off, F6 to F19 from the closure at the outline goal, F20 to F23 from the
 release runs, K1 onwards from the kit-update ECO, P1 to P7 from the repairs at the ports of release
-1.1, F24 and F25 from their layout by a new frozen run and its kit-update ECO, and P8 from the
-analysis of the benches' surviving mutants.
+1.1, F24 and F25 from their layout by a new frozen run and its kit-update ECO, P8 from the
+analysis of the benches' surviving mutants, and F26 and K14 from the clock arrival check of that
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -354,6 +355,17 @@ analysis of the benches' surviving mutants.
        buffer for all its loads. Run R's frozen ECO buffered that flop in round 2 and ended with no
        electrical miss.
      - ``wadi_hist`` ``electrical`` in run R
+   * - F26
+     - Run R's frozen ECO left ``u_channel0``'s clk pin 0.125 ns later than its aim after its last
+       round, since it set only pins that were early, and that copy's port registers took the clock
+       0.134 ns after the top's mean, against 0.1 ns. The buffers of round 2 had read 0.004 ns late by
+       estimate and 0.126 ns late once extracted.
+     - medium
+     - A pin more than 30 ps late gets a stronger or weaker master on one of its pin buffers, and a pin
+       more than 60 ps off its aim asks for another round and counts as a miss in the choice of round
+       (``flow/clock_pins.tcl``). In run T round 3 gave the pin's last buffer drive 8, which left the pin
+       0.020 ns early, with setup and hold as in run R.
+     - ``make targets`` in run T
    * - K1
      - The kit has XOR2 and XNOR2 only at drive 1, so the update leaves no XOR cell. NOR2 into A21OI gives
        XOR and NAND2 into O21AI gives XNOR, not the other way round.
@@ -465,6 +477,17 @@ analysis of the benches' surviving mutants.
        (``flow/kit_lag.tcl``). Stage 9's registers step first, and stage 8's follow. Run S: rounds at
        -0.256, -0.043, +0.026 and +0.026 ns, round 3 kept, hold +0.054 ns.
      - ``wadi_hist_eco`` ``slack`` and ``make flat-timing-eco`` in run S (record 30)
+   * - K14
+     - On the updated kit the partitions' clk pins took the clock 0.07 to 0.11 ns later and the
+       partition's own tree 0.057 ns later, while the mean of the top's registers moved 0.083 ns. The
+       kit ECO did not set the pins, and in run S the port registers of three copies took the clock
+       0.113 to 0.184 ns after the top's mean, against 0.1 ns.
+     - medium
+     - Every round of the kit ECO sets the pins against the ECO's views as the frozen ECO does (row
+       F26). In run T the pins read 0.051 to 0.136 ns late on the updated kit before the ECO, round 1
+       added two pin buffers and changed four masters, round 2 added one, and the kept round 3 left
+       them 0.054 ns late to 0.029 ns early, with setup +0.032 ns.
+     - ``make targets-eco`` in run T
    * - P1
      - A gate write after an enable in mid-shot took effect at once, but ``fe_win_en`` stays low until the
        next strobe after an enable, so the dwell's first shot was never armed and the dwell held

@@ -316,8 +316,10 @@ any case. The ECO's own repair closes that setup by sizing, without pin swaps, w
 would estimate from the placement at about half their extracted capacitance. Where a register's data
 input still misses, its clock takes steps of one buffer (about 0.13 ns at the slow corner) while its
 outputs keep more slack than its input, so that a chain of stages shares the slack of its last
-register. After the repairs at the ports the ECO ends at +0.606 ns at the partition and +0.026 ns at
-the top (run record *Run S: the top's kit ECO by clock steps on register chains*).
+register. Every round also sets the partitions' clk pins against the ECO's own partition views, as
+the frozen ECO does against the frozen ones (design review, row K14). After the repairs at the ports
+the ECO ends at +0.606 ns at the partition and +0.032 ns at the top (run record *Run T: partition
+clock pins set by both ECOs*).
 
 The ECO is held to its targets by ``make eco-targets``, which compares each level's ECO database with the
 frozen one:
@@ -399,16 +401,17 @@ RTL freeze
 
 The RTL is frozen at commit ``a283301``. Its last changes were the repairs at the ports of release 1.1
 (design review, rows P1 to P6) and the clamp of the filter's rate in stage 8 (run record *Runs P, Q and R:
-the repairs at the ports*). Coverage is 99.7% of lines and 99.5% of branches in the partition by its
+the repairs at the ports*). Coverage is 99.7% of lines and 99.6% of branches in the partition by its
 own bench, and 99.0% and 97.1% in the top by the top's bench, with no exclusion. Later changes go by
 ECO.
 
 Frozen design
 ~~~~~~~~~~~~~
 
-The frozen design is built by commit ``fa1e80c`` (``make final`` at eight threads), whose flow scripts
+The frozen design is built by commit ``47de44b`` (``make final`` at eight threads), whose flow scripts
 are those of ``bc2a11f`` with the frozen ECO's buffer for a driver at its largest drive (design
-review, row F25). Its databases are those of run R. Release 1.1 (commit ``2bbdfc4``) shipped the databases of run
+review, row F25) and its setting of late partition clock pins (row F26). Its databases are those of
+run T. Release 1.1 (commit ``2bbdfc4``) shipped the databases of run
 O, built from the RTL before the repairs at the ports, and release 1.0 those of run J, built by the
 scripts of ``4020cc4``. The
 frozen design's RTL and scripts change only for a cause that a report, a review or a failing test
@@ -419,7 +422,8 @@ review, row F19), ``1a996d6`` gave the frozen ECO the kit ECO's capture clock la
 stalled at -0.063 ns without the mirroring (row F23), and ``bc2a11f`` judges a register's scan input by
 its setup slack in that lag (row K12). ``a283301`` clamps the filter's rate a stage earlier after the
 top of run P, the first layout of the repairs, missed setup by 1.40 ns in that stage, and ``fa1e80c``
-buffers a driver at its largest drive after run Q's top kept one slew miss (row F25). With the scripts
+buffers a driver at its largest drive after run Q's top kept one slew miss (row F25), and ``47de44b``
+sets a late partition clock pin after run R's top left ``u_channel0``'s 0.125 ns late (row F26). With the scripts
 of ``bc2a11f``, run O built every database twice alike, at
 both levels and in both kit ECOs, except the partition's global route, whose difference no later stage
 sees (run record *Run O: release 1.1*).

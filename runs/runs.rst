@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow (``make <stage>-<level>``) or a trial in a scratch copy, with the figures
 from its summary report. WNS and TNS are setup at the slow corner with 5% derates and 0.26 ns
 uncertainty; "GR" is the timing estimate after global routing. Hold is at the fast corner. DRC is the
-detailed router's violation count. Area is standard-cell area. Dates are 2026-12-22, and 2026-12-23 for the rows of run C from 00:22 and every row after them up to run G's of 23:43; the rows of run G from 00:28, the trial after them and the rows of runs H, I, I2, J and K and the trials after them are of 2026-12-24, and the rows from run L on of 2026-12-25, up to run P's; the rows of runs Q, R and S are of 2026-12-26. A record in this
+detailed router's violation count. Area is standard-cell area. Dates are 2026-12-22, and 2026-12-23 for the rows of run C from 00:22 and every row after them up to run G's of 23:43; the rows of run G from 00:28, the trial after them and the rows of runs H, I, I2, J and K and the trials after them are of 2026-12-24, and the rows from run L on of 2026-12-25, up to run P's; the rows of runs Q, R, S and T are of 2026-12-26. A record in this
 folder covers the runs that decided something.
 
 .. list-table::
@@ -1340,7 +1340,47 @@ folder covers the runs that decided something.
      - 0
      - 805,741
      - 30
+   * - 09:42 (run T)
+     - ``hist_channel``
+     - ``make signoff`` of ``47de44b`` from a clean checkout: frozen ECO and final, every database the same file as run R's up to the DEF; ``hist_channel`` SIGNOFF PASS, 29 checks
+     - +0.657
+     - 0
+     - +0.041
+     - 
+     - 0
+     - 402,552
+     - 31
+   * - 10:07 (run T)
+     - ``hist_channel``
+     - kit ECO, round 2 of 2, the same DEF as runs R and S; ``hist_channel_eco`` SIGNOFF PASS, 30 checks
+     - +0.606
+     - 0
+     - +0.040
+     - 
+     - 0
+     - 426,057
+     - 31
+   * - 10:36 (run T)
+     - ``wadi_hist``
+     - frozen ECO with late clk pins set, round 3 of 3 (-0.162, -0.100, +0.055), ``u_channel0``'s last pin buffer at drive 8, pins 0.020, -0.055, 0.025 and -0.020 ns early; ``wadi_hist`` SIGNOFF PASS, 30 checks; ``make targets`` PASS
+     - +0.055
+     - 0
+     - +0.060
+     - 
+     - 0
+     - 784,750
+     - 31
+   * - 11:28 (run T)
+     - ``wadi_hist``
+     - kit ECO with the pins set in every round, round 3 of 4 kept (-0.260, -0.055, +0.032, +0.032), banned 10,333 to 0, no electrical miss; ``wadi_hist_eco`` SIGNOFF PASS, 31 checks; ``make targets-eco`` PASS
+     - +0.032
+     - 0
+     - +0.054
+     - 
+     - 0
+     - 805,648
+     - 31
 
 The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's
 reciprocal stage; every other row ran the committed RTL of its time. From 15:46 on, runs ran on a new
-machine; the rows name the commit of the flow, and the RTL is that of ``ab1eaf2`` up to run O. Runs P, Q, R and S ran the RTL and scripts of the commits that their rows name. Run G and the trial after it ran on another new machine, run G from a clean checkout of ``e1474d4``.
+machine; the rows name the commit of the flow, and the RTL is that of ``ab1eaf2`` up to run O. Runs P, Q, R, S and T ran the RTL and scripts of the commits that their rows name. Run G and the trial after it ran on another new machine, run G from a clean checkout of ``e1474d4``.

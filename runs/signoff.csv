@@ -32,7 +32,7 @@ wadi_hist,bench_dwell_latency_cycles,59
 wadi_hist,bench_events_per_cycle,4
 wadi_hist,bench_window_end_ns,581459
 wadi_hist,bench_window_start_ns,20505
-wadi_hist,cell_area_um2,784806
+wadi_hist,cell_area_um2,784750
 wadi_hist,core_area_um2,1.18464e+07
 wadi_hist,die_area_um2,1.19246e+07
 wadi_hist,excepted_endpoints,3875
@@ -40,26 +40,26 @@ wadi_hist,exceptions,17
 wadi_hist,hold_slack_ns,0.061006
 wadi_hist,max_delays_ns,72.51
 wadi_hist,period_ns,8.51
-wadi_hist,power_mw,165.923
-wadi_hist,setup_slack_ns,0.054806
+wadi_hist,power_mw,165.928
+wadi_hist,setup_slack_ns,0.054828
 wadi_hist,synth_cells,29190
 wadi_hist,timed_endpoints,32914
-wadi_hist,wire_length_um,4.54821e+06
+wadi_hist,wire_length_um,4.54805e+06
 wadi_hist_eco,bench_cycles,72000
 wadi_hist_eco,bench_dwell_latency_cycles,59
 wadi_hist_eco,bench_events_per_cycle,4
 wadi_hist_eco,bench_window_end_ns,581459
 wadi_hist_eco,bench_window_start_ns,20505
-wadi_hist_eco,cell_area_um2,805704
+wadi_hist_eco,cell_area_um2,805588
 wadi_hist_eco,core_area_um2,1.18464e+07
 wadi_hist_eco,die_area_um2,1.19246e+07
 wadi_hist_eco,excepted_endpoints,3875
 wadi_hist_eco,exceptions,17
-wadi_hist_eco,hold_slack_ns,0.054047
+wadi_hist_eco,hold_slack_ns,0.053758
 wadi_hist_eco,max_delays_ns,72.51
 wadi_hist_eco,period_ns,8.51
-wadi_hist_eco,power_mw,169.967
-wadi_hist_eco,setup_slack_ns,0.025987
+wadi_hist_eco,power_mw,170.025
+wadi_hist_eco,setup_slack_ns,0.031757
 wadi_hist_eco,synth_cells,29190
 wadi_hist_eco,timed_endpoints,32914
-wadi_hist_eco,wire_length_um,4.5752e+06
+wadi_hist_eco,wire_length_um,4.57387e+06
