@@ -120,11 +120,10 @@ The block was closed on the kit as installed. A later kit release bans the delay
 Metal5 by 12%. That update is applied by an ECO on the frozen database (``make kit-eco``): the banned
 cells are replaced in place or split into groups of allowed cells, only changed cells move and only
 changed nets are routed again, and the outline, the macros and every pin stay where they are.
-Both ECOs sign off on the updated kit in run S: ``hist_channel_eco`` with +0.606 ns of setup at the
-slow corner and +0.035 ns of hold at the fast one, and ``wadi_hist_eco`` with +0.026 ns and +0.054 ns.
-The own check of the partitions' clock arrival against the top's (``make targets-eco``) misses by up
-to 0.084 ns on the ECO databases, so the integrator should expect the partitions' port registers up to
-0.184 ns after the top's mean. Release 1.1 (commit ``2bbdfc4``, run O's views) is the last tagged hand-off and has the faults at the ports that the
-current design repairs; no release run was made of the current design (``make release``). The
-integrator should time the block with the updated kit's extraction, as the ECO's SPEF and the partition
+Both ECOs sign off on the updated kit in run T: ``hist_channel_eco`` with +0.606 ns of setup at the
+slow corner and +0.035 ns of hold at the fast one, and ``wadi_hist_eco`` with +0.032 ns and +0.054 ns.
+Each partition's registers and its port registers take the clock within 0.1 ns of the top's register
+mean on the ECO databases (``make targets-eco``), as the partition's port budgets assume.
+Release 1.2 (commit ``47de44b``, run T's views) is the hand-off of the current design, and release 1.1
+(commit ``2bbdfc4``) has the faults at the ports that it repairs. The integrator should time the block with the updated kit's extraction, as the ECO's SPEF and the partition
 views are written.

@@ -11,112 +11,97 @@ out.
 
 ![wadi_hist after the kit-update ECO](runs/wadi_hist_kit_eco.png)
 
-The top at 5,460 x 2,184 um after the kit-update ECO of run S (`build/wadi_hist/7_kit.odb`), drawn by
+The top at 5,460 x 2,184 um after the kit-update ECO of run T (`build/wadi_hist/7_kit.odb`), drawn by
 `make picture-kit-wadi_hist`. The four partition copies sit in one row; the track table, the filter, the
 dwell controller and the host link lie in the band above them.
 
 ![hist_channel after the kit-update ECO](runs/hist_channel_kit_eco.png)
 
-The partition at 1,300 x 1,530 um after the kit-update ECO (the same database in runs R and S), drawn by
-`make picture-kit-hist_channel`. `runs/wadi_hist_final.png` and `runs/hist_channel_final.png` are the
-frozen databases of run R, and `runs/hist_channel_run_c.png` is the partition of run C at the old outline.
+The partition at 1,300 x 1,530 um after the kit-update ECO (the same database in runs R, S and T), drawn
+by `make picture-kit-hist_channel`. `runs/wadi_hist_final.png` is the frozen top of run T,
+`runs/hist_channel_final.png` the frozen partition (the same database in runs R and T), and
+`runs/hist_channel_run_c.png` the partition of run C at the old outline.
 
 ## Targets and results
 
-Every figure comes from run S (record `runs/30_run_s.rst`), at commit `f6d6fb5`, whose scripts and
-sign-off configurations are those of `2ca0e5e`: the kit ECO of both
-levels and the sign-off runs of all four configurations, on the frozen databases of run R (commit
-`fa1e80c`, record `runs/29_runs_p_q_r.rst`), and the project's own checks. The mutant counts are the
-exception: they come from the function checks run after run S, at the commits that the table names.
-Run S ran on a machine of 15
-cores and 47 GB without swap, 2026-12-26 04:18 to 07:05.
+Every figure comes from run T (record `runs/31_run_t.rst`): `make signoff` of commit `47de44b` from a
+clean checkout at eight threads, 2026-12-26 09:29 to 12:13, and `make release` on its build from 12:13
+to 12:45, on a machine of 15 cores and 47 GB without swap. The commits after `47de44b` change
+documents only.
 
 | Target | Specification | Frozen design | Kit-update ECO | Check |
 |---|---|---|---|---|
-| Core clock, slow corner | 8.51 ns (117.5 MHz) | setup slack partition +0.657 ns, top +0.055 ns | partition +0.606 ns, top +0.026 ns | `signoff` slack |
-| Setup, typical / fast | >= 0 | partition +1.643 / +1.926 ns, top +1.119 / +1.676 ns; `shift` partition +13.622 / +15.384 / +16.409 ns, top +5.396 / +6.662 / +7.390 ns | partition +1.649 / +2.132 ns, top +1.612 / +2.007 ns; `shift` partition +14.351 / +15.819 / +16.659 ns, top +5.337 / +6.627 / +7.369 ns | `signoff` slack |
-| Hold, slow / typical / fast | >= 0 | partition +0.046 / +0.050 / +0.041 ns, top +0.181 / +0.112 / +0.061 ns (`func` and `shift`) | partition +0.063 / +0.050 / +0.035 ns, top +0.180 / +0.110 / +0.054 ns (`func` and `shift`) | `signoff` slack |
-| Flat timing across both levels | >= 0 | setup +0.055 / +1.115 / +1.678 ns, hold +0.047 / +0.047 / +0.018 ns (`func`); `shift` setup +5.396 / +6.662 / +7.390 ns | setup +0.026 / +1.581 / +1.992 ns, hold +0.063 / +0.048 / +0.026 ns (`func`); `shift` setup +5.337 / +6.627 / +7.369 ns | `make flat-timing`, `make flat-timing-eco` |
+| Core clock, slow corner | 8.51 ns (117.5 MHz) | setup slack partition +0.657 ns, top +0.055 ns | partition +0.606 ns, top +0.032 ns | `signoff` slack |
+| Setup, typical / fast | >= 0 | partition +1.643 / +1.926 ns, top +1.119 / +1.676 ns; `shift` partition +13.622 / +15.384 / +16.409 ns, top +5.396 / +6.662 / +7.390 ns | partition +1.649 / +2.132 ns, top +1.613 / +2.008 ns; `shift` partition +14.351 / +15.819 / +16.659 ns, top +5.350 / +6.635 / +7.373 ns | `signoff` slack |
+| Hold, slow / typical / fast | >= 0 | partition +0.046 / +0.050 / +0.041 ns, top +0.181 / +0.112 / +0.061 ns (`func` and `shift`) | partition +0.063 / +0.050 / +0.035 ns, top +0.172 / +0.106 / +0.054 ns (`func` and `shift`) | `signoff` slack |
+| Flat timing across both levels | >= 0 | setup +0.055 / +1.130 / +1.686 ns, hold +0.047 / +0.047 / +0.037 ns (`func`); `shift` setup +5.396 / +6.662 / +7.390 ns | setup +0.032 / +1.624 / +2.013 ns, hold +0.063 / +0.048 / +0.015 ns (`func`); `shift` setup +5.350 / +6.635 / +7.373 ns | `make flat-timing`, `make flat-timing-eco` |
 | Uncertainty, budgets | 0.26 / 0.6 ns setup, 50 ps hold; `fe_*` 5.5 ns, host 9 ns | in the SDCs of both levels | same SDCs | `signoff` sdc |
 | Throughput | 4 timestamps a cycle | 4.0 | same RTL | bench, `+test=workload` |
 | Dwell loop | at most 64 cycles | 59 cycles | same RTL | bench, `+test=latency` |
 | Partition outline | 1,300 x 1,530 um (goal 1,990,000 um2) | 1,989,000 um2 | unchanged (`frozen`, `make eco-targets`) | `signoff` goals |
 | Partition utilization | 52% +- 1 | 52.04% | 53.26% (given, not judged: the ECO keeps the frozen outline) | `make targets`, `signoff` |
-| Partition clock against the top's | within 0.1 ns | registers' mean +0.082, +0.007, -0.067, -0.029 ns; port registers' mean +0.134 (not met), +0.058, -0.015, +0.023 ns | registers' mean +0.124 (not met), +0.062, +0.005, +0.053 ns; port registers' mean +0.184, +0.122, +0.065, +0.113 ns (three not met) | `make targets`, `make targets-eco` |
+| Partition clock against the top's | within 0.1 ns | registers' mean -0.063, +0.007, -0.067, -0.029 ns; port registers' mean -0.012, +0.058, -0.015, +0.023 ns | registers' mean -0.036, -0.083, +0.002, -0.079 ns; port registers' mean +0.021, -0.025, +0.062, -0.020 ns | `make targets`, `make targets-eco` |
 | Top outline | 5,460 x 2,184 um (goal 11,930,000 um2) | 11,924,640 um2 | unchanged | `signoff` goals |
-| Static IR drop | 1.5% per level (3% in all) | partition 0.136%, top 0.159%, together 0.294% | partition 0.136%, top 0.160%, together 0.296% | `signoff` ir, `make targets`, `make targets-eco` |
+| Static IR drop | 1.5% per level (3% in all) | partition 0.136%, top 0.159%, together 0.294% | partition 0.136%, top 0.161%, together 0.297% | `signoff` ir, `make targets`, `make targets-eco` |
 | DRC, LVS | clean | clean at both levels; the top's DRC without the kit's extra rules | clean at both levels; the top's DRC without the kit's extra rules | `signoff` drc, lvs |
 | Electrical | Liberty's limits | both levels clean | both levels clean | `signoff` electrical |
-| Power on the workload | | partition 34.39 mW (its own bench's workload), top 165.92 mW | partition 35.22 mW, top 169.97 mW | `signoff` power |
-| Banned masters of the kit update | none after the ECO | partition 5,958, top 10,337 | partition 0, top 0 | kit ECO log, `make eco-targets` |
-| Unchanged cells | at least 85% of unbanned standard cells | | partition 100.00% (17,187 of 17,187); top 99.79% (33,498 of 33,567) | `make eco-targets` |
-| Size (estimate) | partition 14,000, top 15,000 cells | partition 18,058 logic cells after synthesis (sign-off), top 29,190 in the top's synthesis; 23,145 and 43,904 standard cells placed and routed | partition 25,744, top 46,435 | `signoff` size |
-| Coverage | 90% lines and branches | partition 99.7% / 99.5% by its own bench; top 99.0% / 97.1% | same RTL | `signoff` coverage; in CI |
-| Mutants | 26 of 30, 14 of 20 | partition 26 of 30, control 20 of 20 by its own bench (at `fe1a190`); top 29 of 30, control 17 of 20 (at `b9723f2`) | same RTL | `signoff` mutants; in CI |
-| Release bars | `signoff run --release` passes | not run on the repaired design | not run | `make release` |
+| Power on the workload | | partition 34.39 mW (its own bench's workload), top 165.93 mW | partition 35.22 mW, top 170.03 mW | `signoff` power |
+| Banned masters of the kit update | none after the ECO | partition 5,958, top 10,333 | partition 0, top 0 | kit ECO log, `make eco-targets` |
+| Unchanged cells | at least 85% of unbanned standard cells | | partition 100.00% (17,187 of 17,187); top 99.79% (33,495 of 33,567) | `make eco-targets` |
+| Size (estimate) | partition 14,000, top 15,000 cells | partition 18,058 logic cells after synthesis (sign-off), top 29,190 in the top's synthesis; 23,145 and 43,900 standard cells placed and routed | partition 25,744, top 46,404 | `signoff` size |
+| Coverage | 90% lines and branches | partition 99.7% / 99.6% by its own bench; top 99.0% / 97.1% | same RTL | `signoff` coverage; in CI |
+| Mutants | 26 of 30, 14 of 20 | partition 26 of 30, control 20 of 20 by its own bench; top 29 of 30, control 17 of 20 | same RTL | `signoff` mutants; in CI |
+| Release bars | `signoff run --release` passes | partition SIGNOFF PASS (30 checks), top SIGNOFF PASS (31) | partition SIGNOFF PASS (31), top SIGNOFF PASS (32) | `make release` |
 | Scan | every chain flushes | 2 partition chains, 11 top chains | 2 partition chains, 11 top chains, on the ECO netlists | `make scan-shift`, `make scan-shift-eco` |
 
 ## Status
 
+The design is signed off. In run T one `make signoff` from a clean checkout of `47de44b` gave SIGNOFF
+PASS on all four configurations (`hist_channel` 29 checks, `wadi_hist` 30, `hist_channel_eco` 30,
+`wadi_hist_eco` 31), each partition before its top, and every own check passed with its bad-input
+run, with `signoff/pending` empty. `make release` then passed the release bars on all four
+configurations, partitions first, so release 1.2 is run T's build of `47de44b`.
+
 The repairs at the ports of release 1.1 (review rows P1 to P7) are in commit `a283301` for the RTL and
-`ff23100` for the `shift` constraints. They were laid out by a new frozen run (runs P, Q and R, record
-`runs/29_runs_p_q_r.rst`), whose databases are run R's, and by the kit-update ECO of commit `2ca0e5e`
-in run S, whose clock steps on register chains closed the top on the updated kit (review row K13).
-In run S all four configurations signed off, each by its own `signoff run`, partition before top, on
-one build: `hist_channel` SIGNOFF PASS (29 checks), `wadi_hist` SIGNOFF PASS (30), `hist_channel_eco`
-SIGNOFF PASS (30) and `wadi_hist_eco` SIGNOFF PASS (31). The own checks pass except `make targets` and
-`make targets-eco`, so the design is not signed off under the rule that one run gives SIGNOFF PASS at
-every level with every own check passing, and `signoff/pending` lists those two. No `make signoff` from a
-clean checkout was run at this commit, and the release bars (`make release`) were not run. After run S both
-benches gained a check: the partition's of the end of a drain (review row P8, commit `fe1a190`), and the
-top's of the host link's receive flow control (commit `96008cc`). Their `bench`, `coverage` and
-`mutants` checks were run again (`signoff run ... --only bench,coverage,mutants`, the partition at
-`fe1a190` and the top at `b9723f2`, every item passed), and the full sign-off runs of run S used the
-benches before these checks.
+`ff23100` for the `shift` constraints. Commit `47de44b` lets both ECOs set a partition clk pin that is
+late as well as one that is early (review rows F26 and K14), which mends the clock arrival misses of
+runs R and S. The tops' sign-off runs leave out the kit's extra DRC rules (`[decks] extra_rules =
+false`, which `signoff` allows above 10,000 cells and which its release run also does). With them, the
+frozen top's first run of run S held 36 GB in the extra decks and had not ended them after 30 minutes,
+which leaves no room for the other runs on this machine. The partitions' runs of `make signoff` include
+the extra rules, and every release run leaves them out.
 
-The tops' sign-off runs leave out the kit's extra DRC rules (`[decks] extra_rules = false`, which
-`signoff` allows above 10,000 cells and which its release run also does). With them, the frozen top's
-first run of run S held 36 GB in the extra decks and had not ended them after 30 minutes, which leaves no
-room for the other runs on this machine. The partitions' runs include the extra rules.
-
-RTL freeze: the RTL of commit `a283301` is frozen (doc/spec.rst, section Verification). Frozen design:
-commit `fa1e80c`, whose flow scripts are those of `bc2a11f` with the frozen ECO's buffer for a driver at
-its largest drive (review row F25). Kit-update ECO: commit `2ca0e5e`. Release 1.1 (commit `2bbdfc4`,
-tagged `v1.1`, run O's databases) is the last release; it has the faults of rows P1 to P7. No release
-was made of the repaired design.
+RTL freeze: the RTL of commit `a283301` is frozen (doc/spec.rst, section Verification). Frozen design
+and kit-update ECO: commit `47de44b`, whose databases are run T's. Release 1.1 (commit `2bbdfc4`, run
+O's databases) has the faults of rows P1 to P7, which release 1.2 repairs. No script or patch of an
+earlier ECO is left unused by this layout.
 
 Closed:
-- Specification, interface, review table (R1 to R10, S1 to S5, F1 to F25, K1 to K13, P1 to P8),
+- Specification, interface, review table (R1 to R10, S1 to S5, F1 to F26, K1 to K14, P1 to P8),
   integration notes; reference model and generated cases; RTL of both levels; the top's self-checking
   bench, and the partition's own bench at its pins, which is its sign-off bench.
 - Repairs at the ports: each of P1 to P5 has a test that fails on the RTL of `2bbdfc4` and passes now
   (partition bench `+test=states`, top bench `+test=packets`, `+test=core_reset`, `+test=host_reset`);
   P6 is shown by no simulation (review row P6); P7 puts `scan_en` into the `shift` timing of both levels.
-- Interface note, section Channel states: the end of a drain with a timestamp in flight (review row P8),
-  checked at the edge by the partition bench's `+test=clear`; section Reports and back pressure: what the
-  host link takes while `host_tx_ready` is held low, checked by the top bench's `+test=packets`.
-- Sign-off of run S: the four configurations above, with the top ECO at +0.026 ns of setup at the
+- Interface note, section Channel states: the end of a drain with a timestamp in flight or a held
+  report (review row P8), checked at the edge by the partition bench's `+test=clear`; section Reports
+  and back pressure: what the host link takes while `host_tx_ready` is held low, checked by the top
+  bench's `+test=packets`.
+- Sign-off of run T: the four configurations above, with the top ECO at +0.032 ns of setup at the
   slow corner and +0.054 ns of hold at the fast one.
+- Partition clock arrival within 0.1 ns of the top's register mean at every copy, for the registers
+  and for the port registers, on the frozen design and on the ECO (`make targets`, `make targets-eco`).
 - Kit-update ECO targets of both levels: no banned instance, outline, macros, pins and partition view
   unchanged, 100.00% and 99.79% of unbanned standard cells unchanged (`make eco-targets`).
-- Function: coverage 99.7% of lines and 99.5% of branches in the partition by its own bench, 99.0% and
+- Function: coverage 99.7% of lines and 99.6% of branches in the partition by its own bench, 99.0% and
   97.1% in the top; mutants 26 of 30 and control 20 of 20 by the partition's bench, 29 of 30 and 17 of 20
   by the top's.
-- Own checks of run S that pass, each with its bad-input run failing as it should: four-state, scan
-  shift (2 and 11 chains, frozen and ECO netlists), flat timing of the frozen design and of the ECO
-  (6 sessions each, `func` slow setup +0.055 and +0.026 ns), floorplan check, kit update, kit groups,
-  ECO targets.
+- Own checks of run T, each with its bad-input run failing as it should: four-state, scan shift (2 and
+  11 chains, frozen and ECO netlists), flat timing of the frozen design and of the ECO (6 sessions
+  each, `func` slow setup +0.055 and +0.032 ns), targets of the frozen design and of the ECO,
+  floorplan check, kit update, kit groups, ECO targets.
 
 Open:
-- `make targets` on run R's frozen top: `u_channel0`'s port registers' mean clock arrival is +0.134 ns
-  from the top's, allowance 0.1 ns; its clk pin arrives at 2.257 ns, 0.08 to 0.15 ns after the other
-  three partitions'. The other seven arrivals, utilization and the IR split pass. Mending it changes the frozen top, and so
-  every database after it.
-- `make targets-eco` on run S's ECO databases: on the updated kit the partitions' clk pins arrive 0.07
-  to 0.11 ns later and their trees are 0.057 ns longer, while the top's registers' mean moved 0.083 ns,
-  so `u_channel0`'s registers' mean is +0.124 ns from the top's and the port registers of `u_channel0`,
-  `u_channel1` and `u_channel3` +0.184, +0.122 and +0.113 ns, allowance 0.1 ns. The kit ECO does not
-  rebalance the partitions' clock pins; the IR split passes.
 - The tops' DRC without the kit's extra rules (above).
 - Weaknesses found by reasoning or by probes, not mended: the transmitter's start enable now takes an
   asynchronously cleared signal, so a core reset that asserts within a register's setup window of the
@@ -131,15 +116,19 @@ Open:
   whose users are qualified by reset registers), and `hist_ram.sv:29` (reads that nothing uses). One,
   `hist_channel.sv:296` at the top, ends a drain up to 6 cycles early, which the top's bench can't judge
   through the asynchronous host link.
-- Bench time: the top's twelve runs took 45 to 52 s together in run S's sign-off runs and after, above
-  the 40 s that sign-off asks for, since the dropped-track test of `+test=packets` needs 64 shots.
+- Bench time: the top's twelve runs took 47 s together in each top sign-off run of run T, above the
+  40 s that sign-off asks for, since the dropped-track test of `+test=packets` needs 64 shots.
 - Repeatability: the partition's global route (`6_1_groute.odb`) follows a race between threads in the
-  steps before the antenna repair (record 28); the cure changes every later database and is not applied.
+  steps before the antenna repair (record 28); the cure changes every later database and is not
+  applied. In run T it wrote the same file as in runs R and S.
 - Top clock tree: the tree divides at its root and balances the top's registers against the partitions
   with chains of delay buffers below that split, so a path between the two halves, such as the filter's
-  stage 9, shares only about 0.5 ns of its 4 ns of clock latency and the common path pessimism gives back 0.047 ns; the gated
-  branches of the filter arrive 0.56 to 0.84 ns apart. The kit ECO's clock steps make up for it on the
-  filter's stages 8 and 9 only.
+  stage 9, shares only about 0.5 ns of its 4 ns of clock latency and the common path pessimism gives
+  back 0.047 ns; the gated branches of the filter arrive 0.56 to 0.84 ns apart. The kit ECO's clock
+  steps make up for it on the filter's stages 8 and 9 only.
+- Clock arrival margin on the ECO: `u_channel1`'s and `u_channel3`'s register means are 0.083 and
+  0.079 ns before the top's, inside the 0.1 ns allowance by 17 and 21 ps, and the flat timing's fast
+  hold across the boundary is +0.015 ns on the ECO.
 
 ## Build and test
 
