@@ -4,7 +4,8 @@
 # soon as its layout is final, side by side with the builds that are still going: the partition's
 # runs while the top is built, and the frozen top's run beside the top's ECO. The partition's ECO
 # waits for the partition's frozen run, so that no more than one build and two sign-off runs share
-# the machine. Then come the hand-off views, from the ECO, and the project's own checks. A failed
+# the machine. The GDS antenna report of each top runs beside them once its GDS is final. Then
+# come the hand-off views, from the ECO, and the project's own checks. A failed
 # own check that has a row own:CHECK in signoff/pending stays open; any other failure fails the
 # target.
 SIGNOFF_JOBS ?= 6
@@ -12,7 +13,7 @@ SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_CONFIGS := $(PARTITION) $(TOP) $(PARTITION)_eco $(TOP)_eco
 own_checks := fourstate fourstate-bad scan-shift scan-shift-bad flat-timing flat-timing-bad \
   targets targets-bad check-floorplan check-floorplan-bad kit-update-bad kit-groups-bad \
-  eco-targets eco-targets-bad flat-timing-eco targets-eco scan-shift-eco
+  eco-targets eco-targets-bad flat-timing-eco targets-eco scan-shift-eco antenna antenna-eco antenna-bad
 
 # The level targets are not declared phony, since make skips pattern rules for phony targets; no
 # file of their name is ever made.
@@ -21,7 +22,8 @@ own_checks := fourstate fourstate-bad scan-shift scan-shift-bad flat-timing flat
 signoff:
 	@levels=0; own=0; \
 	rm -f $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_LOGS)/$(config).verdict); \
-	$(MAKE) --no-print-directory -j 4 SIGNOFF_KEEP_GOING=1 $(foreach config,$(SIGNOFF_CONFIGS),signoff-level-$(config)) || levels=1; \
+	$(MAKE) --no-print-directory -j 6 SIGNOFF_KEEP_GOING=1 $(foreach config,$(SIGNOFF_CONFIGS),signoff-level-$(config)) \
+	  antenna-report-frozen antenna-report-eco || levels=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  grep -q -E '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_LOGS)/$$config.verdict 2>/dev/null || levels=1; \
 	done; \
@@ -60,8 +62,10 @@ signoff-level-$(PARTITION)_eco: final-$(PARTITION) kit-update signoff-level-$(PA
 	$(MAKE) --no-print-directory kit-eco-$(PARTITION) kit-abstract
 	$(call signoff_run,$(PARTITION)_eco,$(PARTITION)_eco,--record)
 
-signoff-level-$(TOP)_eco: final-$(TOP) signoff-level-$(PARTITION)_eco
+kit-eco-level-$(TOP): final-$(TOP) signoff-level-$(PARTITION)_eco
 	$(MAKE) --no-print-directory kit-eco-$(TOP)
+
+signoff-level-$(TOP)_eco: kit-eco-level-$(TOP)
 	$(call signoff_run,$(TOP)_eco,$(TOP)_eco,--record)
 
 own-checks:
