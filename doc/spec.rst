@@ -386,6 +386,27 @@ checks the chains' connections, clocks and resets, and shift timing is left to t
 first chain in a copy of its netlist. That chain then measures 800 flops short, and the target passes
 only when the check fails.
 
+Antennas in the GDS
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off's antenna check runs ``check_antennas`` on each level's database, which sees a partition or a
+memory only through its LEF. The partition's abstract has no antenna values, so a net that crosses the
+partition's edge is judged at the top without the partition's metal and gates, and in the partition
+without the top's wire. Before global routing each level therefore places a diode
+(``sg13g2_antennanp``) beside every input port and beside every gate that an input port drives, beside
+every input of a partition and every gate that a partition's output drives, and beside every memory input
+that logic drives (``flow/edge_antennas.tcl``). A tied memory pin has its tie cell beside it, and the
+memories' clock pins are left to the tree, whose drivers stand beside them.
+
+``make antenna`` and ``make antenna-eco`` run the kit's antenna deck in KLayout on the GDS of the frozen
+top and of the ECO top, which hold the partitions and the memories. The kit's deck takes a net as
+protected once a diffusion is joined to it on any layer. The copy that the target writes into
+``build/antenna/`` at run time counts a layer's metal unless a diffusion of more than 0.16 um2 is joined
+to the gate on that layer or below, as on the wafer. A cumulative metal ratio up to 220 stands, against
+the kit's 200, as the sign-off command's guide for IHP allows, and any other item fails the check.
+``make antenna-bad`` runs the copy on a gate under a 50 x 50 um plate of Metal1 with no diffusion joined,
+and passes only when that run fails.
+
 Simulation checks in the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
