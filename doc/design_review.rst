@@ -36,7 +36,9 @@ layout.
      - An 11-bit count per shot that a later strobe does not restart for a gate waiting to close, and such
        a gate does not count that strobe.
      - ``close_edge``: gate at the end of the range, minimum shot interval, ``FE_LAG`` 127, report and
-       revision checked
+       revision checked; partition bench ``+test=gates``: gates whose range runs past 65,535, so that
+       their last cycle is cut to 1,023, at ``BIN_SHIFT`` 0, 3 and 6 and ``FE_LAG`` 9 to 127, each
+       closing after the next strobe at its exact count
    * - R3
      - A gate revised at cycle 2 of a shot whose window lay ahead took that shot but started its count at
        the next strobe, so a 4-shot dwell held 5 shots.

@@ -140,3 +140,8 @@ reason = "in test mode rst_n is the top's reset pin, held by the tester while th
 [power]
 mode = "func"
 workload = "test=workload"
+
+# FAULTS
+[[fault]]
+patch = "tests/cases/wait_count_flag.patch"
+fails = "bench"

@@ -175,11 +175,13 @@ module hist_channel_tb;
   // shots
   logic strobe_seen;
   int   strobe_edge;
+  int   previous_strobe_edge;
   logic enabled_at_strobe;
 
   // gates
   logic        gate_open [GATES];
   logic        gate_pending [GATES];
+  logic        gate_waiting [GATES];       // in its last shot across a later strobe
   logic [15:0] open_start [GATES];
   int          open_exponent [GATES];
   int          shot_index [GATES];
@@ -230,6 +232,16 @@ module hist_channel_tb;
     return value > COUNT_NONE ? COUNT_NONE : value;
   endfunction
 
+  // A dwell waiting to close keeps counting from the strobe of its last shot.
+  function automatic int gate_count(int gate, int at_edge);
+    int value;
+    if (!gate_waiting[gate]) begin
+      return count_at(at_edge);
+    end
+    value = at_edge - previous_strobe_edge;
+    return value > COUNT_NONE ? COUNT_NONE : value;
+  endfunction
+
   function automatic int clamp_exponent(logic [2:0] shots);
     if (shots < 2) return 2;
     if (shots > 6) return 6;
@@ -256,11 +268,13 @@ module hist_channel_tb;
     busy_until_late = at_edge + CLEAR_LATE;
     strobe_seen = 1'b0;
     strobe_edge = 0;
+    previous_strobe_edge = 0;
     enabled_at_strobe = 1'b0;
 
     for (int gate = 0; gate < GATES; gate++) begin
       gate_open[gate] = 1'b0;
       gate_pending[gate] = 1'b0;
+      gate_waiting[gate] = 1'b0;
       shot_index[gate] = 0;
 
       for (int bin = 0; bin < BINS; bin++) begin
@@ -281,6 +295,7 @@ module hist_channel_tb;
     for (int gate = 0; gate < GATES; gate++) begin
       gate_open[gate] = 1'b0;
       gate_pending[gate] = 1'b0;
+      gate_waiting[gate] = 1'b0;
 
       for (int bin = 0; bin < BINS; bin++) begin
         histogram[gate][bin] = 0;
@@ -506,6 +521,7 @@ module hist_channel_tb;
 
   // STROBE
   function automatic void strobe(int at_edge);
+    previous_strobe_edge = strobe_edge;
     strobe_seen = 1'b1;
     strobe_edge = at_edge - 2;
     enabled_at_strobe = enabled;
@@ -514,8 +530,10 @@ module hist_channel_tb;
       if (gate_open[gate]) begin
         if (shot_index[gate] < (1 << open_exponent[gate])) begin
           shot_index[gate]++;
+        end else if (!gate_waiting[gate]) begin
+          gate_waiting[gate] = 1'b1;
         end else begin
-          fail($sformatf("bench: gate %0d waits to close across a strobe", gate));
+          fail($sformatf("bench: gate %0d waits to close across two strobes", gate));
         end
       end else if (gate_pending[gate] && enabled) begin
         gate_open[gate] = 1'b1;
@@ -572,7 +590,7 @@ module hist_channel_tb;
       if (gate_open[gate] && fe_ts >= open_start[gate] && int'(fe_ts) <= gate_end(open_start[gate])
           && (shot_index[gate] != 1 || count >= first_cycle(gate))
           && (shot_index[gate] != (1 << open_exponent[gate])
-              || count <= ((last_cycle(gate) + int'(fe_lag)) < 3 ? 3 : last_cycle(gate) + int'(fe_lag)))) begin
+              || gate_count(gate, at_edge) <= ((last_cycle(gate) + int'(fe_lag)) < 3 ? 3 : last_cycle(gate) + int'(fe_lag)))) begin
         taken = gate;
       end
     end
@@ -589,13 +607,11 @@ module hist_channel_tb;
 
   // CLOSES
   function automatic void closes(int at_edge);
-    int count;
-
-    count = count_at(at_edge);
-
     for (int gate = 0; gate < GATES; gate++) begin
-      if (gate_open[gate] && shot_index[gate] == (1 << open_exponent[gate]) && count == close_count(gate)) begin
+      if (gate_open[gate] && shot_index[gate] == (1 << open_exponent[gate])
+          && gate_count(gate, at_edge) == close_count(gate)) begin
         gate_open[gate] = 1'b0;
+        gate_waiting[gate] = 1'b0;
         close_due[gate] = at_edge + 3;
         lane_queue[gate >= 16].push_back(scan_gate(gate));
 
@@ -616,7 +632,7 @@ module hist_channel_tb;
 
     if (enabled && strobe_seen && count >= ARM_FIRST && count <= 1023) begin
       for (int gate = 0; gate < GATES; gate++) begin
-        if (gate_open[gate] && count >= first_cycle(gate) - int'(win_lead)
+        if (gate_open[gate] && !gate_waiting[gate] && count >= first_cycle(gate) - int'(win_lead)
             && count <= last_cycle(gate) - int'(win_lead)) begin
           result = 1'b1;
         end
@@ -629,15 +645,17 @@ module hist_channel_tb;
   // DWELL EDGES
   // A timestamp at the top of an open gate at counts first - 1 and first of its first shot, and
   // at the last three counts around last + FE_LAG of its last shot.
-  function automatic int dwell_edge(int count);
+  function automatic int dwell_edge(int at_edge);
     int top;
     int last;
+    int count;
 
     for (int gate = 0; gate < GATES; gate++) begin
       if (!gate_open[gate]) continue;
 
       top = gate_end(open_start[gate]);
       last = last_cycle(gate) + int'(fe_lag);
+      count = gate_count(gate, at_edge);
 
       if (shot_index[gate] == 1 && (count == first_cycle(gate) - 1 || count == first_cycle(gate))) begin
         return top;
@@ -721,7 +739,7 @@ module hist_channel_tb;
     int edge_ts;
 
     traffic_count = count_at(edge_number + 1);
-    edge_ts = traffic_edges ? dwell_edge(traffic_count) : -1;
+    edge_ts = traffic_edges ? dwell_edge(edge_number + 1) : -1;
 
     if (edge_ts >= 0) begin
       fe_ts_valid <= 1'b1;
@@ -1981,6 +1999,46 @@ module hist_channel_tb;
     traffic_stop();
     traffic_edges = 1'b0;
     step(20);
+    read_registers();
+
+    far_dwells(6, 20, 0, '{1, 9, 17, 20}, '{1000 * 64, 1023 * 64, 961 * 64, 900 * 64});
+    far_dwells(0, 9, 2, '{2, 5, 18}, '{1023 * 64 + 5, 1010 * 64 + 33, 1023 * 64});
+    far_dwells(3, 127, 15, '{0, 16}, '{1020 * 64, 1016 * 64});
+  endtask
+
+  // DWELLS THAT CLOSE AFTER THE NEXT STROBE
+  // Strobes come 1,024 cycles apart, so a dwell whose close count lies beyond 1,023 waits across the
+  // fifth strobe and closes at its count from the strobe of its last shot. A gate whose range runs past
+  // 65,535 has its last cycle cut to 1,023, which its close count then follows.
+  task automatic far_dwells(int shift, int lag, int lead, int gates [$], int starts [$]);
+    int width;
+
+    cfg_write_register(8'h00, 16'd0);
+    step(CLEAR_LATE + 10);
+    settings(shift, lag, lead, 0, 63);
+    cfg_write_register(8'h00, 16'd1);
+
+    foreach (gates[index]) begin
+      write_gate(gates[index], starts[index], 2);
+      width = 64 << shift;
+      if (starts[index] + width > 65536) width = 65536 - starts[index];
+      traffic_gate(starts[index], width, width / 2);
+    end
+
+    traffic_edges = 1'b1;
+    traffic_any_count = 1'b1;
+    traffic_rate = 50;
+    start_shot();
+
+    repeat (4) begin
+      until_count(1024);
+      start_shot();
+    end
+
+    until_count(200);
+    traffic_stop();
+    traffic_edges = 1'b0;
+    step(60);
     read_registers();
   endtask
 
