@@ -1024,8 +1024,50 @@ def case_core_reset():
         m.send(reg_read(channel_register(c, CH_UNMATCHED)))
         m.send(reg_read(channel_register(c, CH_STATUS)))
     quiet(m)
+    pending_reset(m, positions, rng)
     m.finish()
     return m
+
+
+def pending_reset(m, positions, rng):
+    """A core reset while every channel's tracks wait as pending dwells, and then no track at all.
+
+    The channels are enabled again after the strobe, so the sequencer's loads wait for the next strobe,
+    which comes only after the reset. After it no gate may open: fe_win_en stays low at BIN_SHIFT 6, and
+    timestamps from 0 to 4,095, which a gate at start 0 would take, count as unmatched.
+    """
+    for c in range(CHANNELS):
+        enable(m, c, 0)
+    quiet(m)
+
+    def reload(m):
+        for c in range(CHANNELS):
+            enable(m, c)
+
+    def reset(m):
+        for c in range(CHANNELS):
+            for g, _ in positions:
+                if m.channels[c].gates[g].pending is None:
+                    raise ModelError("channel %d gate %d has no pending dwell at the reset" % (c, g))
+        m.core_reset(5)
+        for c in range(CHANNELS):
+            m.events[c].append((m.now + 1, rng.randrange(1 << 12)))
+        m.send(reg_read(channel_register(3, CH_STATUS)))
+
+    stray = [(count, c, rng.randrange(1 << 16)) for count in range(20, 800, 3) for c in range(CHANNELS)]
+    shot(m, 0, 800, None, rng, extra=stray, during={40: reload, 700: reset})
+    quiet(m)
+    for c in range(CHANNELS):
+        configure(m, c, bin_shift=6, fe_lag=20)
+        enable(m, c)
+    quiet(m)
+    low = [(count, c, rng.randrange(1 << 12)) for count in range(1, 200, 2) for c in range(CHANNELS)]
+    shot(m, 0, 1024, None, rng, extra=low)
+    quiet(m)
+    for c in range(CHANNELS):
+        m.send(reg_read(channel_register(c, CH_EVENTS_LO)))
+        m.send(reg_read(channel_register(c, CH_UNMATCHED)))
+    quiet(m)
 
 
 # SUSTAINED WORKLOAD

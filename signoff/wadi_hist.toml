@@ -151,3 +151,8 @@ sources.VSS = [
 # for the other levels' runs on this 47 GB machine. The partitions' runs keep them.
 [decks]
 extra_rules = false
+
+# FAULTS
+[[fault]]
+patch = "tests/cases/pending_reset.patch"
+fails = "bench"
