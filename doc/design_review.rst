@@ -75,7 +75,9 @@ layout.
      - ``core_reset`` and ``all_gates``: first dwells after a reset with every gate tracking, against the
        model; ``core_reset``: a reset in mid-shot while the tracks of every channel wait as pending
        dwells, then the channels enabled at ``BIN_SHIFT`` 6 with no track, ``fe_win_en`` low and
-       timestamps from 0 to 4,095 unmatched; ``make fourstate``: Icarus from unknown flops and memories
+       timestamps from 0 to 4,095 unmatched; partition bench ``+test=reset``: a pending dwell at a
+       one-cycle reset, then ``BIN_SHIFT`` 6 with ``fe_win_en`` low outside the one gate written after
+       it; ``make fourstate``: Icarus from unknown flops and memories
    * - R7
      - Bins 2k, 2k, 2k, 2k+1 in consecutive cycles made the fourth event read word k on the edge that port B
        wrote it. The macro has no conflict handling, and its model returns the old word.

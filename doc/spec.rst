@@ -350,10 +350,23 @@ design review table beside the findings they cover.
 
 The partition is signed off by a self-checking testbench of its own, which judges every output pin in
 every cycle. Its ``workload`` run replays channel 0's share of the top's workload at the partition's pins
-from the model's case, and its other runs cover what the top never drives. The partition's power is the
+from the model's case, and its other runs cover what the top never drives, such as a gate whose range
+runs past 65,535, which the top never places. The partition's power is the
 activity of that run: 34.65 mW in run M's sign-off of the partition, against 34.56 mW from the top's
 workload by the top's bench on the same database in run L, so the replay gives the partition nearly the
 same activity.
+
+The frozen design's sign-off configurations also plant faults in copies of the RTL (``[[fault]]``, with
+their patches in ``tests/cases/``), and sign-off fails unless the bench then fails:
+
+* a dwell waiting to close across a strobe takes its past-the-last-cycle flag from both compares, so a
+  gate whose last cycle is cut to 1,023 closes up to 62 cycles late. The top never places such a gate,
+  so only the partition plants it, and its bench's ``+test=gates`` sees the close on ``close_valid`` at
+  the wrong count.
+* a gate's pending dwell survives a core reset and opens at start 0 at the first strobe after the
+  channel is enabled. Both levels plant it. The top bench's ``+test=core_reset`` sees ``fe_win_en``
+  high and the timestamps counted in ``EVENTS_LO`` instead of ``UNMATCHED``, and the partition bench's
+  ``+test=reset`` sees ``fe_win_en`` high.
 
 Four-state reset simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

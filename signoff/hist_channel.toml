@@ -145,3 +145,7 @@ workload = "test=workload"
 [[fault]]
 patch = "tests/cases/wait_count_flag.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/pending_reset.patch"
+fails = "bench"

@@ -1326,10 +1326,26 @@ module hist_channel_tb;
     cfg_write_register(8'h00, 16'd0);
     step(CLEAR_LATE + 10);
     settings(3, 9, 2, 5, 40);
+    write_gate(5, 400 * 64, 2);
+    step(4);
     write_gate(6, 410 * 64, 3);
     first_access_after_reset(7, 420 * 64, 2);
     step(CLEAR_LATE + 10);
     read_registers();
+
+    // the reset ended the pending dwell of gate 5, so only gate 7 opens, and at BIN_SHIFT 6 nothing
+    // arms the first 64 cycles or takes timestamps 0 to 4,095
+    settings(6, 0, 0, 0, 63);
+    cfg_write_register(8'h00, 16'd1);
+    traffic_add(0, 4095, 100);
+    traffic_rate = 50;
+    start_shot();
+    until_count(1000);
+    traffic_stop();
+    read_registers();
+    cfg_write_register(8'h00, 16'd0);
+    step(CLEAR_LATE + 10);
+    settings(0, 0, 0, 0, 63);
 
     // reset in a drain with timestamps in flight
     cfg_write_register(8'h00, 16'd1);
