@@ -346,8 +346,8 @@ run again whenever a source file is added or renamed.
 Checks
 ------
 
-``make ci`` runs, in order and stopping at the first failure, the lock check, the design, bench, coverage
-and mutant checks of both levels, the partition's flow through placement, the partition's timing views, the top's
+``make ci`` runs, in order and stopping at the first failure, the lock check, the design, bench, coverage,
+mutant and planted-fault checks of both levels, the partition's flow through placement, the partition's timing views, the top's
 synthesis, ``signoff run --early`` on the placed partition and on the top's netlist, and the floorplan
 check of the placed partition. The top's early run reads the partition's views, since without them the
 top's registers that take partition outputs alone count as unconstrained. A verdict of ``SIGNOFF FAIL``

@@ -1,7 +1,7 @@
 # CONTINUOUS INTEGRATION
 CI_JOBS ?= 8
 CI_LOGS := build/ci
-ci_groups := lock,design,bench,coverage,mutants
+ci_groups := lock,design,bench,coverage,mutants,faults
 
 ci_steps := lock function-hist_channel function-wadi_hist place-hist_channel abstract-hist_channel \
   synth-wadi_hist early-hist_channel early-wadi_hist floorplan-hist_channel

@@ -27,7 +27,8 @@ by `make picture-kit-hist_channel`. `runs/wadi_hist_final.png` is the frozen top
 Every figure comes from run T (record `runs/31_run_t.rst`): `make signoff` of commit `47de44b` from a
 clean checkout at eight threads, 2026-12-26 09:29 to 12:13, and `make release` on its build from 12:13
 to 12:45, on a machine of 15 cores and 47 GB without swap. The commits after `47de44b` change
-documents only.
+documents, the two benches, the top's `core_reset` case and sign-off's planted faults, not the RTL or
+the flow.
 
 | Target | Specification | Frozen design | Kit-update ECO | Check |
 |---|---|---|---|---|
@@ -96,6 +97,10 @@ Closed:
 - Function: coverage 99.7% of lines and 99.6% of branches in the partition by its own bench, 99.0% and
   97.1% in the top; mutants 26 of 30 and control 20 of 20 by the partition's bench, 29 of 30 and 17 of 20
   by the top's.
+- Planted faults: the partition's sign-off plants a waiting dwell that closes late at a gate cut to
+  cycle 1,023, caught by its bench's `+test=gates`, and both levels plant a pending dwell kept through
+  a core reset, caught by the partition bench's `+test=reset` and the top bench's `+test=core_reset`
+  (*Wadi-HIST specification*, section Verification).
 - Own checks of run T, each with its bad-input run failing as it should: four-state, scan shift (2 and
   11 chains, frozen and ECO netlists), flat timing of the frozen design and of the ECO (6 sessions
   each, `func` slow setup +0.055 and +0.032 ns), targets of the frozen design and of the ECO,
@@ -117,7 +122,13 @@ Open:
   `hist_channel.sv:296` at the top, ends a drain up to 6 cycles early, which the top's bench can't judge
   through the asynchronous host link.
 - Bench time: the top's twelve runs took 47 s together in each top sign-off run of run T, above the
-  40 s that sign-off asks for, since the dropped-track test of `+test=packets` needs 64 shots.
+  40 s that sign-off asks for, since the dropped-track test of `+test=packets` needs 64 shots. The
+  pending-dwell reset of `+test=core_reset` adds 3,965 of the runs' 464,228 cycles. In four bench runs
+  each on this shared machine the twelve runs took 36.5 to 42.1 s before it and 35.5 to 46.0 s with
+  it, so the load's spread hides the change.
+- Planted faults: they came after run T, so no `make signoff` has run them yet. Each run of the faults
+  check alone caught them all, the partition's two in 64 s and the top's one in 72 s at four jobs, and
+  `make ci` now runs them.
 - Repeatability: the partition's global route (`6_1_groute.odb`) follows a race between threads in the
   steps before the antenna repair (record 28); the cure changes every later database and is not
   applied. In run T it wrote the same file as in runs R and S.
@@ -138,7 +149,7 @@ through `.ci/run` on a clean checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | lock, design, bench, coverage and mutants of both levels, the partition placed, both levels' early sign-off, the floorplan check |
+| `make ci` | lock, design, bench, coverage, mutants and planted faults of both levels, the partition placed, both levels' early sign-off, the floorplan check |
 | `make cases` | regenerates `tests/cases/` from the reference model (`model/make_cases.py`) |
 | `make place` | synthesis, floorplan, power grid and placement of both levels into `build/` |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan settings |
