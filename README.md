@@ -127,8 +127,9 @@ Open:
   each on this shared machine the twelve runs took 36.5 to 42.1 s before it and 35.5 to 46.0 s with
   it, so the load's spread hides the change.
 - Planted faults: they came after run T, so no `make signoff` has run them yet. Each run of the faults
-  check alone caught them all, the partition's two in 64 s and the top's one in 72 s at four jobs, and
-  `make ci` now runs them.
+  check alone caught them all, the partition's two in 64 s and the top's one in 72 s at four jobs.
+  `make ci` now runs them, and at four jobs its function steps took 191 s and 678 s with them, against
+  160 s and 583 s for bench, coverage and mutants alone on the same commit.
 - Repeatability: the partition's global route (`6_1_groute.odb`) follows a race between threads in the
   steps before the antenna repair (record 28); the cure changes every later database and is not
   applied. In run T it wrote the same file as in runs R and S.
