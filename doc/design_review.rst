@@ -36,7 +36,9 @@ layout.
      - An 11-bit count per shot that a later strobe does not restart for a gate waiting to close, and such
        a gate does not count that strobe.
      - ``close_edge``: gate at the end of the range, minimum shot interval, ``FE_LAG`` 127, report and
-       revision checked
+       revision checked; partition bench ``+test=gates``: gates whose range runs past 65,535, so that
+       their last cycle is cut to 1,023, at ``BIN_SHIFT`` 0, 3 and 6 and ``FE_LAG`` 9 to 127, each
+       closing after the next strobe at its exact count
    * - R3
      - A gate revised at cycle 2 of a shot whose window lay ahead took that shot but started its count at
        the next strobe, so a 4-shot dwell held 5 shots.
@@ -71,7 +73,11 @@ layout.
      - After a core reset the partitions zero all memories in 512 cycles and the top invalidates every
        record, with gates inactive and ``fe_win_en`` low meanwhile.
      - ``core_reset`` and ``all_gates``: first dwells after a reset with every gate tracking, against the
-       model; ``make fourstate``: Icarus from unknown flops and memories
+       model; ``core_reset``: a reset in mid-shot while the tracks of every channel wait as pending
+       dwells, then the channels enabled at ``BIN_SHIFT`` 6 with no track, ``fe_win_en`` low and
+       timestamps from 0 to 4,095 unmatched; partition bench ``+test=reset``: a pending dwell at a
+       one-cycle reset, then ``BIN_SHIFT`` 6 with ``fe_win_en`` low outside the one gate written after
+       it; ``make fourstate``: Icarus from unknown flops and memories
    * - R7
      - Bins 2k, 2k, 2k, 2k+1 in consecutive cycles made the fourth event read word k on the edge that port B
        wrote it. The macro has no conflict handling, and its model returns the old word.
