@@ -273,8 +273,14 @@ while {$more || $closing} {
     lassign [balance_partition_pins $round_offsets $pin_tolerance 5_abstract $round] pin_buffers pin_resized
     puts "partition clock pins: $pin_buffers buffers added, $pin_resized buffers resized"
   }
-  if {!$closing} {
-    repair_design -slew_margin 10 -cap_margin 10
+  # RSZ-0074 (no tree from a net's global routes) can stop the design repair at its start. With no
+  # electrical miss to repair the round goes on without it, and with one the round is abandoned.
+  if {!$closing && [catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+    if {[dict get $round_misses electrical]} {
+      set aborted "design repair of round $round: $message"
+      break
+    }
+    puts "ECO round $round: design repair stopped with no electrical miss to repair: $message"
   }
   puts "drivers sized up: [size_up_drivers]"
   if {!$closing} {
