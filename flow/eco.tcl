@@ -221,8 +221,11 @@ proc net_pins {net} {
 # Without the tree stage's mirroring, the top's rounds in run L stalled at -0.06 ns on the filter's
 # operand registers, whose clock arrives 0.7 ns before that of the register launching their worst
 # path. From round 2 those registers get a later clock as in the kit ECO (flow/capture_lag.tcl).
+# A register is lagged only with this much hold at its data input and setup at its outputs. At
+# 0.2 ns run U's top kept -0.050 ns at table_write_data[82], whose data input had 0.164 ns of hold
+# and whose output 1.746 ns of setup.
 if {![info exists eco_lag_room]} {
-  set eco_lag_room 0.2
+  set eco_lag_room 0.15
 }
 if {![info exists eco_lag_buffer]} {
   set eco_lag_buffer sg13g2_buf_4
