@@ -8,8 +8,9 @@ rows S1 to S5 from a second one, F1 from the first placements, F2 to F5 from the
 both levels and their sign-off, F6 to F19 from the closure at the outline goal, F20 to F23 from the
 release runs, K1 onwards from the kit-update ECO, P1 to P7 from the repairs at the ports of release
 1.1, F24 and F25 from their layout by a new frozen run and its kit-update ECO, P8 from the
-analysis of the benches' surviving mutants, and F26 and K14 from the clock arrival check of that
-layout.
+analysis of the benches' surviving mutants, F26 and K14 from the clock arrival check of that
+layout, F27 from a stricter reading of the kit's antenna rule on its GDS, and F28 from the layout
+of its fix.
 
 .. list-table::
    :header-rows: 1
@@ -372,6 +373,31 @@ layout.
        (``flow/clock_pins.tcl``). In run T round 3 gave the pin's last buffer drive 8, which left the pin
        0.020 ns early, with setup and hold as in run R.
      - ``make targets`` in run T
+   * - F27
+     - In run T's frozen top GDS, read by a copy of the kit's antenna deck that counts a layer's metal
+       unless a diffusion is joined at that layer or below, three nets into the partitions broke the
+       limit of 200 on Metal4: ``u_channel1``'s ``cfg_wdata[5]`` (329) and ``cfg_wdata[6]`` (308) and
+       ``u_channel2``'s ``rst_n`` (255). ``check_antennas`` sees the partition only through its abstract,
+       which has no antenna values, and the diode that the top put beside each partition input did not
+       protect the gates inside.
+     - high
+     - Each level places a diode beside every input port and every gate that an input port drives, and
+       beside every memory input that logic drives, as well as at the partitions' edges
+       (``flow/edge_antennas.tcl``). ``make antenna`` and ``make antenna-eco`` run the copy of the deck
+       on both tops' GDS.
+     - ``make antenna``, ``make antenna-eco`` and ``make antenna-bad`` in run U
+   * - F28
+     - With the diodes of row F27, run U's frozen top left its frozen ECO at -0.050 ns on one endpoint,
+       ``table_write_data[82]``, whose capture clock came 0.29 ns before the launch clock of the
+       filter's ``s7_hit``. Its data input had 0.164 ns of hold at the fast corner, against the 0.2 ns
+       that the capture lag asked for, so no round lagged it. Round 4 stopped in ``repair_design`` with
+       RSZ-0074 (a net's incremental global route reached one of its two loads), which ended the stage.
+     - high
+     - A capture register takes a lag buffer with 0.15 ns of hold at its data input and of setup at
+       its outputs, and a design repair that stops at a round's start with no electrical miss to repair
+       leaves the round to the timing repairs (``flow/eco.tcl``). The top's frozen ECO then ended on
+       round 3 at +0.060 ns.
+     - ``wadi_hist`` ``slack`` in run U
    * - K1
      - The kit has XOR2 and XNOR2 only at drive 1, so the update leaves no XOR cell. NOR2 into A21OI gives
        XOR and NAND2 into O21AI gives XNOR, not the other way round.

@@ -61,6 +61,9 @@ link and ``host_clk`` take the north centre, and the scan ports the west and eas
 the partitions. The block routes on Metal2 to TopMetal1 and uses TopMetal2 for power only, so the chip
 may route over it on no layer.
 
+Every input pin of the block has an antenna diode beside it, and so has every gate that an input drives,
+for the antenna charge of the chip's wire to that input.
+
 Power
 -----
 
@@ -120,10 +123,11 @@ The block was closed on the kit as installed. A later kit release bans the delay
 Metal5 by 12%. That update is applied by an ECO on the frozen database (``make kit-eco``): the banned
 cells are replaced in place or split into groups of allowed cells, only changed cells move and only
 changed nets are routed again, and the outline, the macros and every pin stay where they are.
-Both ECOs sign off on the updated kit in run T: ``hist_channel_eco`` with +0.606 ns of setup at the
-slow corner and +0.035 ns of hold at the fast one, and ``wadi_hist_eco`` with +0.032 ns and +0.054 ns.
+Both ECOs sign off on the updated kit in run U: ``hist_channel_eco`` with +0.409 ns of setup at the
+slow corner and +0.042 ns of hold at the fast one, and ``wadi_hist_eco`` with +0.064 ns and +0.061 ns.
 Each partition's registers and its port registers take the clock within 0.1 ns of the top's register
 mean on the ECO databases (``make targets-eco``), as the partition's port budgets assume.
-Release 1.2 (commit ``47de44b``, run T's views) is the hand-off of the current design, and release 1.1
-(commit ``2bbdfc4``) has the faults at the ports that it repairs. The integrator should time the block with the updated kit's extraction, as the ECO's SPEF and the partition
+Run U's views (commit ``768878c``) are the hand-off of the current design. Release 1.2 (commit
+``47de44b``, run T's views) breaks the kit's antenna rule on three nets into the partitions, and
+release 1.1 (commit ``2bbdfc4``) has the faults at the ports that release 1.2 repairs. The integrator should time the block with the updated kit's extraction, as the ECO's SPEF and the partition
 views are written.

@@ -317,9 +317,9 @@ would estimate from the placement at about half their extracted capacitance. Whe
 input still misses, its clock takes steps of one buffer (about 0.13 ns at the slow corner) while its
 outputs keep more slack than its input, so that a chain of stages shares the slack of its last
 register. Every round also sets the partitions' clk pins against the ECO's own partition views, as
-the frozen ECO does against the frozen ones (design review, row K14). After the repairs at the ports
-the ECO ends at +0.606 ns at the partition and +0.032 ns at the top (run record *Run T: partition
-clock pins set by both ECOs*).
+the frozen ECO does against the frozen ones (design review, row K14). With the antenna diodes of row F27
+the ECO ends at +0.409 ns at the partition and +0.064 ns at the top (run record *Run U: antenna diodes
+at inputs and memories*).
 
 The ECO is held to its targets by ``make eco-targets``, which compares each level's ECO database with the
 frozen one:
@@ -442,10 +442,12 @@ ECO.
 Frozen design
 ~~~~~~~~~~~~~
 
-The frozen design is built by commit ``47de44b`` (``make final`` at eight threads), whose flow scripts
+The frozen design is built by commit ``768878c`` (``make final`` at eight threads), whose flow scripts
 are those of ``bc2a11f`` with the frozen ECO's buffer for a driver at its largest drive (design
-review, row F25) and its setting of late partition clock pins (row F26). Its databases are those of
-run T. Release 1.1 (commit ``2bbdfc4``) shipped the databases of run
+review, row F25), its setting of late partition clock pins (row F26), the antenna diodes at inputs
+and memories (row F27), and the capture lag and design repair of row F28. Its databases are those of
+run U. Release 1.2 (commit ``47de44b``) shipped the databases of run T, whose top breaks the antenna
+rule on three partition inputs (row F27). Release 1.1 (commit ``2bbdfc4``) shipped the databases of run
 O, built from the RTL before the repairs at the ports, and release 1.0 those of run J, built by the
 scripts of ``4020cc4``. The
 frozen design's RTL and scripts change only for a cause that a report, a review or a failing test
@@ -457,7 +459,11 @@ stalled at -0.063 ns without the mirroring (row F23), and ``bc2a11f`` judges a r
 its setup slack in that lag (row K12). ``a283301`` clamps the filter's rate a stage earlier after the
 top of run P, the first layout of the repairs, missed setup by 1.40 ns in that stage, and ``fa1e80c``
 buffers a driver at its largest drive after run Q's top kept one slew miss (row F25), and ``47de44b``
-sets a late partition clock pin after run R's top left ``u_channel0``'s 0.125 ns late (row F26). With the scripts
+sets a late partition clock pin after run R's top left ``u_channel0``'s 0.125 ns late (row F26),
+``7ab4a77`` places the antenna diodes after a stricter reading of the kit's antenna deck failed run T's
+top on three partition inputs (row F27), and ``82a0c9b`` and ``768878c`` let the frozen ECO go on past
+RSZ-0074 and lag a capture register with 0.15 ns of room after run U's first frozen top kept -0.050 ns
+(row F28). With the scripts
 of ``bc2a11f``, run O built every database twice alike, at
 both levels and in both kit ECOs, except the partition's global route, whose difference no later stage
 sees (run record *Run O: release 1.1*).

@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow (``make <stage>-<level>``) or a trial in a scratch copy, with the figures
 from its summary report. WNS and TNS are setup at the slow corner with 5% derates and 0.26 ns
 uncertainty; "GR" is the timing estimate after global routing. Hold is at the fast corner. DRC is the
-detailed router's violation count. Area is standard-cell area. Dates are 2026-12-22, and 2026-12-23 for the rows of run C from 00:22 and every row after them up to run G's of 23:43; the rows of run G from 00:28, the trial after them and the rows of runs H, I, I2, J and K and the trials after them are of 2026-12-24, and the rows from run L on of 2026-12-25, up to run P's; the rows of runs Q, R, S and T are of 2026-12-26. A record in this
+detailed router's violation count. Area is standard-cell area. Dates are 2026-12-22, and 2026-12-23 for the rows of run C from 00:22 and every row after them up to run G's of 23:43; the rows of run G from 00:28, the trial after them and the rows of runs H, I, I2, J and K and the trials after them are of 2026-12-24, and the rows from run L on of 2026-12-25, up to run P's; the rows of runs Q, R, S and T are of 2026-12-26, and those of run U of 2026-12-27. A record in this
 folder covers the runs that decided something.
 
 .. list-table::
@@ -1380,6 +1380,56 @@ folder covers the runs that decided something.
      - 0
      - 805,648
      - 31
+   * - 00:35 (run U)
+     - ``hist_channel``
+     - ``make signoff`` of ``7ab4a77`` from a clean checkout, 566 antenna diodes at inputs and memories: frozen ECO and final (the same database in the starts of ``82a0c9b`` and ``768878c``); ``hist_channel`` SIGNOFF PASS, 30 checks with the planted faults at ``768878c``
+     - +0.659
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 405,498
+     - 32
+   * - 01:00 (run U)
+     - ``hist_channel``
+     - kit ECO, round 2 of 2; ``hist_channel_eco`` SIGNOFF PASS, 30 checks
+     - +0.409
+     - 0
+     - +0.044
+     -
+     - 0
+     -
+     - 32
+   * - 02:16 (run U)
+     - ``wadi_hist``
+     - frozen ECO of ``82a0c9b`` with 1,576 diodes placed at global route, rounds -0.262, -0.083, -0.050, -0.081, -0.061, round 3 kept (round 4 of ``7ab4a77`` had stopped with RSZ-0074); GDS antennas: no fault
+     - -0.050
+     - -0.050
+     - +0.061
+     - 0
+     - 0
+     - 788,495
+     - 32
+   * - 02:52 (run U)
+     - ``wadi_hist``
+     - frozen ECO of ``768878c`` (capture lag with 0.15 ns of room), rounds -0.262, -0.083, +0.060, round 3 kept; ``wadi_hist`` SIGNOFF PASS, 31 checks; ``make antenna`` PASS
+     - +0.060
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 788,491
+     - 32
+   * - 03:36 (run U)
+     - ``wadi_hist``
+     - kit ECO, rounds -0.342, -0.008, +0.064, +0.064, round 4 kept, banned 10,282 to 0, ``u_channel2``'s clk pin 0.067 ns late; ``wadi_hist_eco`` SIGNOFF PASS, 31 checks; ``make antenna-eco`` PASS
+     - +0.064
+     - 0
+     - +0.060
+     -
+     - 0
+     -
+     - 32
 
 The three top runs of 04:01 to 04:06 ran on a working tree with an uncommitted change to the filter's
 reciprocal stage; every other row ran the committed RTL of its time. From 15:46 on, runs ran on a new
