@@ -127,7 +127,7 @@ Both ECOs sign off on the updated kit in run U: ``hist_channel_eco`` with +0.409
 slow corner and +0.042 ns of hold at the fast one, and ``wadi_hist_eco`` with +0.064 ns and +0.061 ns.
 Each partition's registers and its port registers take the clock within 0.1 ns of the top's register
 mean on the ECO databases (``make targets-eco``), as the partition's port budgets assume.
-Run U's views (commit ``768878c``) are the hand-off of the current design. Release 1.2 (commit
+Release 1.3 (commit ``768878c``, run U's views) is the hand-off of the current design. Release 1.2 (commit
 ``47de44b``, run T's views) breaks the kit's antenna rule on three nets into the partitions, and
 release 1.1 (commit ``2bbdfc4``) has the faults at the ports that release 1.2 repairs. The integrator should time the block with the updated kit's extraction, as the ECO's SPEF and the partition
 views are written.

@@ -26,7 +26,7 @@ and the top's::
 
    placed 1576 antenna diodes: 343 at input ports, 833 at partition edges, 400 at SRAM inputs
 
-The partition's utilization went from 52.04% (run T) to 52.2%. In the routed partition 34 of the 344
+The partition's utilization went from 52.04% (run T) to 52.19%. In the routed partition 34 of the 344
 memory inputs that had a diode are driven by a hold buffer that a later repair put in, whose net has
 no diode of its own, and the 8 clock pins have none.
 
@@ -180,3 +180,10 @@ Not run or not judged
 - No second build compared stage digests of run U.
 - The partition's GDS alone was read by the stricter deck once, as a probe on the first start's
   partition, whose files every later start kept.
+
+Release
+-------
+
+``make release`` ran on run U's build from 04:19 to 04:53, in run U's checkout, and passed on all
+four configurations, partitions first: ``hist_channel`` SIGNOFF PASS (31 checks), ``hist_channel_eco``
+(31), ``wadi_hist`` (32) and ``wadi_hist_eco`` (32). Release 1.3 is this build of ``768878c``.

@@ -28,7 +28,7 @@ Every figure comes from run U (record `runs/32_run_u.rst`): `make signoff` of co
 eight threads, 2026-12-27 02:26 to 04:16, in a checkout laid from `7ab4a77` at 00:22 with an empty
 `build/` and moved to `527e193`, `82a0c9b` and `768878c` on the way (the record gives the starts), on a
 machine of 15 cores and 47 GB without swap. The commits after `768878c` change documents and figures
-only. `make release` was not run on this build.
+only. `make release` then ran on its build from 04:19 to 04:53.
 
 | Target | Specification | Frozen design | Kit-update ECO | Check |
 |---|---|---|---|---|
@@ -54,6 +54,7 @@ only. `make release` was not run on this build.
 | Coverage | 90% lines and branches | partition 99.7% / 99.6% by its own bench; top 99.0% / 97.1% | same RTL | `signoff` coverage; in CI |
 | Mutants | 26 of 30, 14 of 20 | partition 26 of 30, control 20 of 20 by its own bench; top 29 of 30, control 17 of 20 | same RTL | `signoff` mutants; in CI |
 | Planted faults | caught | partition 2 of 2 (`+test=gates`, `+test=reset`), top 1 of 1 (`+test=core_reset`) | same RTL | `signoff` faults; in CI |
+| Release bars | `signoff run --release` passes | partition SIGNOFF PASS (31 checks), top SIGNOFF PASS (32) | partition SIGNOFF PASS (31), top SIGNOFF PASS (32) | `make release` |
 | Scan | every chain flushes | 2 partition chains, 11 top chains | 2 partition chains, 11 top chains, on the ECO netlists | `make scan-shift`, `make scan-shift-eco` |
 
 ## Status
@@ -64,7 +65,8 @@ each partition before its top, and every own check passed with its bad-input run
 empty `signoff/pending`; its row for the antenna check below came after them and names no
 configuration's check. Release 1.2 (run T's build of `47de44b`) breaks the kit's antenna rule on three
 nets into the partitions when the rule is read with the metal and gates inside the partition
-(design review, row F27), so run U's build replaces it; the release bars were not run on it.
+(design review, row F27). `make release` then passed the release bars on all four configurations,
+partitions first, so release 1.3 is run U's build of `768878c` (no git tag was made).
 
 Sign-off's `antenna` check runs `check_antennas` on each level's database, which sees the partition
 and the memories only through their LEFs, and the partition's abstract has no antenna values. That
